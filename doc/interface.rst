@@ -1,0 +1,569 @@
+====================
+Shiraz-AWG interface
+====================
+
+``shiraz_awg`` has four functional interfaces. Commands arrive on a 64-bit valid and ready stream
+in the clk_cmd domain. Registers, interpolator coefficients and shape memory are reached through an
+AXI4-Lite port on clk_axi. Samples leave on the DAC bus on clk_core, and ``timebase_sync`` loads the
+timebase. Cycles, the timebase and the rules by which a command becomes a segment are defined in the
+specification (doc/specification.rst).
+
+Ports
+=====
+
+Budgets are the external input and output delays of the constraints, counted from the mean clock
+arrival at the port registers. The inputs are driven by ``BUFx4_ASAP7_75t_R``. The DAC outputs
+drive 4 fF and the other outputs 10 fF. In ``shift`` each input and output has 20% of the 10 ns
+test period as its budget. Outputs marked registered come straight from a flip-flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 6 12 17 43
+
+   * - port
+     - dir
+     - width
+     - clock
+     - budget
+     - description
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     -
+     - core clock, 1.000 ns
+   * - ``clk_axi``
+     - in
+     - 1
+     -
+     -
+     - register port clock, 2.000 ns, synchronous 2:1 with clk_core
+   * - ``clk_cmd``
+     - in
+     - 1
+     -
+     -
+     - command clock, 1.333 ns, asynchronous to both
+   * - ``rst_core_n``
+     - in
+     - 1
+     - asynchronous
+     - 0.7 ns to its synchronizer
+     - core reset, active low
+   * - ``rst_axi_n``
+     - in
+     - 1
+     - asynchronous
+     - 0.7 ns to its synchronizer
+     - AXI port reset, active low
+   * - ``rst_cmd_n``
+     - in
+     - 1
+     - asynchronous
+     - 0.7 ns to its synchronizer
+     - command stream reset, active low
+   * - ``cmd_valid``
+     - in
+     - 1
+     - clk_cmd
+     - input 600 ps
+     - a command is offered
+   * - ``cmd_data``
+     - in
+     - 64
+     - clk_cmd
+     - input 600 ps
+     - command word
+   * - ``cmd_ready``
+     - out
+     - 1
+     - clk_cmd
+     - output 600 ps
+     - the queue takes a command, registered
+   * - ``axi_awvalid``
+     - in
+     - 1
+     - clk_axi
+     - input 800 ps
+     - write address valid
+   * - ``axi_awaddr``
+     - in
+     - 16
+     - clk_axi
+     - input 800 ps
+     - write byte address
+   * - ``axi_awready``
+     - out
+     - 1
+     - clk_axi
+     - output 800 ps
+     - write address taken, registered
+   * - ``axi_wvalid``
+     - in
+     - 1
+     - clk_axi
+     - input 800 ps
+     - write data valid
+   * - ``axi_wdata``
+     - in
+     - 32
+     - clk_axi
+     - input 800 ps
+     - write data
+   * - ``axi_wstrb``
+     - in
+     - 4
+     - clk_axi
+     - input 800 ps
+     - byte strobes, 4'hF for a valid write
+   * - ``axi_wready``
+     - out
+     - 1
+     - clk_axi
+     - output 800 ps
+     - write data taken, registered
+   * - ``axi_bvalid``
+     - out
+     - 1
+     - clk_axi
+     - output 800 ps
+     - write response valid, registered
+   * - ``axi_bresp``
+     - out
+     - 2
+     - clk_axi
+     - output 800 ps
+     - write response, OKAY or SLVERR, registered
+   * - ``axi_bready``
+     - in
+     - 1
+     - clk_axi
+     - input 800 ps
+     - write response taken
+   * - ``axi_arvalid``
+     - in
+     - 1
+     - clk_axi
+     - input 800 ps
+     - read address valid
+   * - ``axi_araddr``
+     - in
+     - 16
+     - clk_axi
+     - input 800 ps
+     - read byte address
+   * - ``axi_arready``
+     - out
+     - 1
+     - clk_axi
+     - output 800 ps
+     - read address taken, registered
+   * - ``axi_rvalid``
+     - out
+     - 1
+     - clk_axi
+     - output 800 ps
+     - read data valid, registered
+   * - ``axi_rdata``
+     - out
+     - 32
+     - clk_axi
+     - output 800 ps
+     - read data, registered
+   * - ``axi_rresp``
+     - out
+     - 2
+     - clk_axi
+     - output 800 ps
+     - read response, OKAY or SLVERR, registered
+   * - ``axi_rready``
+     - in
+     - 1
+     - clk_axi
+     - input 800 ps
+     - read data taken
+   * - ``dac_data``
+     - out
+     - 32
+     - clk_core
+     - output 400 ps
+     - ``[15:0]`` lane 0 (the earlier sample), ``[31:16]`` lane 1, registered
+   * - ``dac_valid``
+     - out
+     - 1
+     - clk_core
+     - output 400 ps
+     - samples valid, registered
+   * - ``timebase_sync``
+     - in
+     - 1
+     - clk_core
+     - input 500 ps
+     - timebase load, registered at the port
+   * - ``scan_en``
+     - in
+     - 1
+     - test
+     - shift only
+     - shift enable and test enable of the clock gates, held at 0 in ``func``
+   * - ``scan_in``
+     - in
+     - 20
+     - test
+     - shift only
+     - chain inputs, chain i on bit i
+   * - ``scan_out``
+     - out
+     - 20
+     - test
+     - shift only
+     - chain outputs, chain i on bit i
+
+The port has no AXI protection inputs.
+
+Command stream
+==============
+
+A command transfers at each rising edge of clk_cmd at which ``cmd_valid`` and ``cmd_ready`` are
+both 1. The queue keeps commands in arrival order in a 64x64 register file. Its usable capacity is
+set from the RTL and entered here. A command reaches the queue head after its write pointer has
+crossed into clk_core, which takes a number of clk_core cycles that is set from the RTL and entered
+here. The lead of a command counts from the cycle in which the sequencer examines it, so a command
+must be sent early enough to reach the head with a lead of at least ``MIN_LEAD`` (10).
+
+=========  ==============  ==================================================================
+bits       field           meaning
+=========  ==============  ==================================================================
+[63:32]    start           start cycle, compared with the timebase as a signed difference
+[31]       lane            start lane, 0 for the first sample of the cycle, 1 for the second
+[30:24]    descriptor      descriptor index, 0 to 127
+[23:8]     gain            signed Q1.15
+[7:4]      phase           start phase in sixteenths of a sample, selects coefficient set p
+[3]        default gain    1 uses the descriptor's default gain in place of [23:8]
+[2:0]      reserved        written as 0, ignored
+=========  ==============  ==================================================================
+
+Timebase
+========
+
+``timebase_sync`` is registered at the port. If it is 1 at edge e, the timebase reads the value of
+``TIMEBASE_LOAD`` in cycle e + 1 and counts on from there. The input is level sensitive. Each edge
+at which it is sampled 1 loads again, and holding it at 1 holds the timebase at the load value.
+Each load drops the pending segments as described under Requests that meet.
+
+DAC output
+==========
+
+The DAC port register samples ``CTRL.enable``. In every cycle after one in which the enable is 1
+and the core is out of reset, ``dac_valid`` is 1 and ``dac_data`` carries the mixer sum of lane 1
+in ``[31:16]`` and of lane 0 in ``[15:0]``, with zero samples where no segment plays. Otherwise
+both are 0. The first sample of a segment with start S and lane l is on lane l in the cycle in which
+the timebase reads S + 10.
+
+Register port
+=============
+
+Transfers
+---------
+
+The port serves one transfer at a time. A write waits until ``axi_awvalid`` and ``axi_wvalid`` are
+both 1, then raises ``axi_awready`` and ``axi_wready`` together for one cycle. ``axi_bvalid`` rises
+with ``axi_bresp`` once the core has performed the write and stays until ``axi_bready``. A read
+raises ``axi_arready`` for one cycle, and ``axi_rvalid`` rises with ``axi_rdata`` and ``axi_rresp``
+once the core has served it, held until ``axi_rready``.
+
+The number of clk_axi cycles from the address handshake to the response of a register access is set
+from the RTL and entered here. Accesses to the descriptor and shape windows and coefficient writes
+can take longer, because they wait for their macro or gated region. The port has no timeout.
+
+Responses
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 12 33
+
+   * - access
+     - response
+     - effect
+   * - read of a mapped address, or write of one with ``axi_wstrb`` = 4'hF
+     - OKAY
+     - as given for the register
+   * - any address outside the map, including one with bits [1:0] not 0 and ``COEF`` with
+       t >= ``TAPS``
+     - SLVERR
+     - none, read data 0
+   * - write with ``axi_wstrb`` other than 4'hF
+     - SLVERR
+     - none, staging registers included
+   * - write to ``ID``, ``TIMEBASE``, ``PARAMS`` or the read-only bits of ``STATUS``
+     - OKAY
+     - ignored
+   * - write to ``LATE_COUNT``, ``COLLISION_COUNT`` or ``BAD_COUNT``
+     - OKAY
+     - the counter is cleared, whatever the data
+   * - transfer in progress when the core reset is asserted
+     - SLVERR
+     - read data 0
+
+Address map
+-----------
+
+Addresses are byte addresses and the registers are 32 bits wide. Bits that the table does not list
+read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 19 17 15 14 35
+
+   * - offset
+     - name
+     - access
+     - reset
+     - content
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x5341_5700 + ``TAPS``
+     - [31:8] 0x534157, [7:0] ``TAPS``
+   * - 0x0004
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] enable of the DAC output
+   * - 0x0008
+     - ``STATUS``
+     - RW1C [3:0], RO above
+     - 0
+     - see the field table below
+   * - 0x000C
+     - ``LATE_COUNT``
+     - RO, write clears
+     - 0
+     - [15:0] commands dropped as late
+   * - 0x0010
+     - ``COLLISION_COUNT``
+     - RO, write clears
+     - 0
+     - [15:0] commands dropped as collisions
+   * - 0x0014
+     - ``BAD_COUNT``
+     - RO, write clears
+     - 0
+     - [15:0] commands dropped for a bad descriptor
+   * - 0x0018
+     - ``TIMEBASE_LOAD``
+     - RW
+     - 0
+     - [31:0] value loaded by ``timebase_sync``
+   * - 0x001C
+     - ``TIMEBASE``
+     - RO
+     - 0
+     - [31:0] timebase in the cycle in which the core serves the read
+   * - 0x0020
+     - ``PARAMS``
+     - RO
+     - 0x100A_0A00 + ``TAPS``
+     - [7:0] ``TAPS``, [15:8] ``MATCH_LATENCY``, [23:16] ``MIN_LEAD``, [31:24] ``LOOKAHEAD``
+   * - 0x1000 + 8i
+     - ``DESC[i]`` low
+     - RW
+     - none
+     - bits [31:0] of descriptor i, i = 0 to 127
+   * - 0x1004 + 8i
+     - ``DESC[i]`` high
+     - RW
+     - none
+     - bits [63:32] of descriptor i
+   * - 0x2000 + 4(8p + t)
+     - ``COEF[p][t]``
+     - RW
+     - none
+     - [15:0] coefficient t of phase p, p = 0 to 15, t < ``TAPS``
+   * - 0x8000 + 8w
+     - ``SHAPE[w]`` low
+     - RW
+     - none
+     - bits [31:0] of shape word w, w = 0 to 2047
+   * - 0x8004 + 8w
+     - ``SHAPE[w]`` high
+     - RW
+     - none
+     - bits [63:32] of shape word w
+
+With ``TAPS`` = 4, ``ID`` reads 0x5341_5704 and ``PARAMS`` 0x100A_0A04.
+
+====  ==================  ======  ============================================================
+bit   STATUS field        access  meaning
+====  ==================  ======  ============================================================
+0     late                RW1C    sticky, a command was dropped as late
+1     collision           RW1C    sticky, a command was dropped as a collision
+2     bad_descriptor      RW1C    sticky, a command was dropped for a bad descriptor
+3     underrun            RW1C    sticky, a slot gave a zero sample because its word was missing
+8     engine0_active      RO      engine 0 holds a context or its pipeline is busy
+9     engine1_active      RO      engine 1 holds a context or its pipeline is busy
+10    queue_not_empty     RO      the command queue holds at least one command
+====  ==================  ======  ============================================================
+
+Writing 1 to a sticky bit clears it, and writing 0 leaves it. Each counter adds all drops of its
+kind, including several in one cycle after a timebase load, and saturates at 65535.
+
+Descriptors
+-----------
+
+=========  ==============  ================================================================
+bits       field           meaning
+=========  ==============  ================================================================
+[12:0]     address         first sample address
+[26:13]    length          1 to 8192 samples, 0 or more than 8192 is a bad descriptor
+[31:27]    reserved        stored and read back, ignored by the sequencer
+[47:32]    default gain    signed Q1.15
+[63:48]    reserved        stored and read back, ignored by the sequencer
+=========  ==============  ================================================================
+
+Coefficients
+------------
+
+``COEF[p][t]`` holds coefficient t of phase p as signed Q2.14. Bits [31:16] read 0 and are ignored
+on write. The coefficients have no reset. All coefficients of a phase must be written before a
+segment uses that phase.
+
+Shape memory
+------------
+
+Shape word w holds samples 4w to 4w + 3 and lies in bank w[2:0], row w[10:3].
+
+==============  ===========  ==================
+bits of word w  sample       AXI half
+==============  ===========  ==================
+[15:0]          4w           low, [15:0]
+[31:16]         4w + 1       low, [31:16]
+[47:32]         4w + 2       high, [15:0]
+[63:48]         4w + 3       high, [31:16]
+==============  ===========  ==================
+
+64-bit words
+------------
+
+The macros have no write mask, so a descriptor or shape word is written as two 32-bit halves. A
+write to the low half stores the data in the staging register of its window and changes no memory.
+There is one staging register for the descriptor window and one for the shape window. A write to the
+high half writes {data, staging register} into the addressed word in one macro cycle. Reads return
+the current memory half. A reader between the two writes (AXI, the sequencer or an engine) sees
+the old word. The high-half write commits to the word it addresses, whatever word the last
+low-half write named, so software writes the low half first. The staging content after reset is set
+from the RTL and entered here.
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - requests
+     - outcome
+   * - engine read and register access on one bank
+     - The engine read is served. The register access takes the first cycle in which its bank has
+       no engine read, and its response waits for it. No sample moves in time. Which samples of a
+       playing segment see a write to its words is not defined. Software changes only words outside
+       the playing and pending segments.
+   * - both engines on one bank in one cycle
+     - The engine that lost the last such conflict wins, and engine 0 wins the first one after
+       reset. A request waits at most one cycle and the prefetch buffer absorbs it, so no sample
+       moves.
+   * - sequencer read and register access of one descriptor
+     - The sequencer read is served and the register access goes in the next free cycle of the
+       table, so the sequencer sees the old word. A segment keeps the descriptor word read when its
+       command was taken, and later writes do not change it.
+   * - coefficient writes during a segment
+     - A write takes effect at some slot of a segment that uses its phase, and which slot is free.
+       Software changes only phases that no playing or pending segment uses.
+   * - register access into a gated region
+     - A shape window access or a coefficient write wakes its region and is performed once the
+       region is ready. Only the response time changes.
+   * - read and write on AXI in one cycle
+     - If the port is idle and a write (address and data) and a read are both pending, the write
+       goes first and the read is taken after the write response. A write with only its address or
+       only its data present is not pending, so a read can go first.
+   * - two 32-bit halves of a 64-bit word
+     - As given under 64-bit words. A sequencer read between the halves of a descriptor write sees
+       the old descriptor.
+   * - full queue
+     - ``cmd_ready`` is 0 and the sender holds the command. No command is lost or reordered.
+   * - two commands with one start
+     - The first goes to the engine whose last booked slot is earlier (engine 0 on a tie). The second
+       is taken 4 cycles later and goes to the other engine if that engine is free. Both start in the
+       same cycle and the mixer adds them with saturation. The second is late if the first was taken
+       at a lead below 14.
+   * - a third segment for two engines
+     - A segment that finds neither engine free is dropped and counted as a collision, unless it is
+       late or bad. Segments already booked are not disturbed.
+   * - late and bad commands
+     - A command examined with a lead below 10, including a start in the past or 2^31 or more
+       cycles ahead, is dropped as late. A descriptor length of 0 or more than 8192 drops the
+       command as bad. Each dropped command is counted once, in the order late, bad, collision, and
+       sets its sticky bit. A dropped command still occupies the sequencer for 4 cycles, so a run of
+       late commands drains at one every 4 cycles.
+   * - commands out of start order
+     - A command behind one with a later start waits at the head until that one is taken, and is
+       then examined like any other. It may be late by then.
+   * - ``timebase_sync`` during segments
+     - Segments whose start the timebase read before the load cycle play to their end. All pending
+       contexts of both engines and a command held by the sequencer are dropped and counted late, up
+       to nine in one cycle. A pending segment whose start equals the loaded value is dropped, not
+       started. Each engine is free again after the remaining slots of its playing segment, and
+       commands in the queue are examined against the new time.
+   * - ``TIMEBASE_LOAD`` write and a load in one cycle
+     - The load uses the old or the new value. The order is free.
+   * - ``CTRL.enable`` cleared during a segment
+     - From the next cycle ``dac_valid`` and ``dac_data`` are 0. Segments keep playing and commands
+       are still taken, counted and dropped as usual. When the enable is set again the port shows
+       whatever is playing, which can be the middle of a segment.
+   * - sticky status bit cleared and a new event in one cycle
+     - The event wins and the bit stays 1.
+   * - counter write and a drop in one cycle
+     - The counter ends at 0 or at the drops of that cycle. The order is free.
+   * - ``TIMEBASE`` read
+     - The value is the timebase in the cycle in which the core serves the read, which lies between
+       the address handshake and the response.
+
+Resets
+======
+
+Each reset input is asserted asynchronously and must be held for at least four cycles of its clock.
+No port accepts a transfer while the logic behind it is in reset. ``cmd_ready`` stays 0 while
+either side of the queue is in reset and until the write side has seen the read side leave reset.
+The AXI port keeps ``axi_awready``, ``axi_wready`` and ``axi_arready`` at 0 until both its own
+logic and the core are out of reset. A transfer may be offered in any cycle, including the first
+cycle after a reset input rises. It is taken when the ready rises and is performed once. The
+reset synchronizer alone takes four or five edges of its clock to release its domain. The number of
+cycles from the rise of a reset input to the first ready of each port is set from the RTL and
+entered here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 26 30
+
+   * - asserted alone
+     - cleared
+     - kept
+     - ports
+   * - ``rst_core_n``
+     - timebase to 0, registers to their reset values, sequencer and engines (all segments
+       stop), the queue on both sides
+     - descriptor table, shape banks, coefficients
+     - ``dac_data`` and ``dac_valid`` 0, ``timebase_sync`` ignored, ``cmd_ready`` 0. An AXI
+       transfer in progress completes with SLVERR and read data 0, and no new one is taken.
+   * - ``rst_axi_n``
+     - the AXI channel registers
+     - everything in the core, segments play on
+     - ready and valid outputs 0. An outstanding transfer is abandoned with no response. A write
+       that the core had already started may or may not land, and nothing is performed twice.
+   * - ``rst_cmd_n``
+     - the whole queue on both sides, its commands discarded without being counted
+     - segments taken, a command held by the sequencer, registers
+     - ``cmd_ready`` 0 until both queue sides are out of reset. ``STATUS.queue_not_empty`` reads 0.
+
+After a scan shift each domain must be reset before functional use.
