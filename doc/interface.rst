@@ -6,7 +6,7 @@ Shiraz-AWG interface
 in the clk_cmd domain. Registers, interpolator coefficients and shape memory are reached through an
 AXI4-Lite port on clk_axi. Samples leave on the DAC bus on clk_core, and ``timebase_sync`` loads the
 timebase. Cycles, the timebase and the rules by which a command becomes a segment are defined in the
-specification (doc/specification.rst).
+specification.
 
 Ports
 =====
