@@ -1,0 +1,22 @@
+module shiraz_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] data_in,
+  output logic [WIDTH-1:0] data_out
+);
+
+  logic [WIDTH-1:0] stage1;
+  logic [WIDTH-1:0] stage2;
+
+  // No reset. The destination domain is held in reset for at least four of
+  // its cycles, which flushes both stages, and a reset term ahead of stage1
+  // would put logic on the crossing.
+  always_ff @(posedge clk) begin
+    stage1 <= data_in;
+    stage2 <= stage1;
+  end
+
+  assign data_out = stage2;
+
+endmodule
