@@ -1,0 +1,46 @@
+# thread counts are pinned so that runs repeat exactly
+SYNTH_THREADS := 6
+PNR_THREADS := 6
+
+SYNTH_EFFORT ?= high
+SYNTH_LEAK_PRICE ?= 0.3
+
+SYNTH = gatesyn
+PNR = laypnr -threads $(PNR_THREADS) -no_splash -exit
+
+TOOL_SETTINGS := synth=$(SYNTH_THREADS):$(SYNTH_EFFORT):$(SYNTH_LEAK_PRICE) pnr=$(PNR_THREADS)
+
+# synthesis: $(1) netlist, $(2) log
+define run_synth
+$(SYNTH) elab --top $(TOP) --keep-hier $(foreach lib,$(LIBERTY) $(MACRO_LIBERTY),--lib $(lib)) -I rtl \
+  -o $(1:.v=.elaborated.v) $(RTL_SOURCES) > $(2) 2>&1 && \
+SYNTH_ELABORATED=$(1:.v=.elaborated.v) SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(RTL_SOURCES)" SYNTH_SDC=$(SDC) \
+SYNTH_LIBS="$(LIBERTY) $(MACRO_LIBERTY)" SYNTH_DONT_USE="$(DONT_USE)" \
+SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+SYNTH_NETLIST=$(1) SYNTH_STAGES=$(1:.v=.stages) SYNTH_REPORTS=$(REPORTS) \
+$(SYNTH) tools/synth.tcl >> $(2) 2>&1
+endef
+
+# place and route: $(1) script, $(2) log
+define run_pnr
+$(PNR) $(1) > $(2) 2>&1
+endef
+
+tool-versions:
+	@$(SYNTH) --version
+	@laypnr --version
+	@poppy --version
+	@eqcheck --version
+
+.PHONY: tool-versions
+
+# equivalence of the synthesized and the placed netlist with the RTL
+$(BUILD)/1_synth.equivalence: $(BUILD)/1_synth.v $(RTL_SOURCES) tools/equivalence.sh FORCE
+	$(call stage,THREADS=$(SYNTH_THREADS) RTL_SOURCES="$(RTL_SOURCES)" \
+	  tools/equivalence.sh $< $(BUILD)/1_synth.stages $(BUILD)/equivalence/synth \
+	  > $(LOGS)/1_synth_equivalence.log 2>&1 && tail -1 $(LOGS)/1_synth_equivalence.log > $@)
+
+$(BUILD)/3_4_detail.equivalence: $(BUILD)/3_4_detail.odb $(BUILD)/1_synth.v $(RTL_SOURCES) tools/equivalence.sh FORCE
+	$(call stage,THREADS=$(SYNTH_THREADS) RTL_SOURCES="$(RTL_SOURCES)" \
+	  tools/equivalence.sh $(<:.odb=.v) $(BUILD)/1_synth.stages $(BUILD)/equivalence/place placed \
+	  > $(LOGS)/3_4_detail_equivalence.log 2>&1 && tail -1 $(LOGS)/3_4_detail_equivalence.log > $@)
