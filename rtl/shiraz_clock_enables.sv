@@ -27,6 +27,11 @@ module shiraz_clock_enables
   logic [1:0] engine_next;
   logic       engines_on;
 
+  logic       sleep_sequencer;
+  logic [1:0] sleep_engine;
+  logic       sleep_banks;
+  logic       sleep_datapath;
+
   logic       sequencer_previous;
   logic [1:0] engine_previous;
   logic       banks_previous;
@@ -36,19 +41,26 @@ module shiraz_clock_enables
   assign engines_on = engine_next != '0 || enable_engine != '0;
 
   // These flops are clocked late as tree leaves, so each drives its gate with no logic between.
+  // They hold the sleep state, because the kit's flops have only an inverted output, which then
+  // gives the enable without an inverter.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      enable_sequencer <= 1'b1;
-      enable_engine <= 2'b11;
-      enable_banks <= 1'b1;
-      enable_datapath <= 1'b1;
+      sleep_sequencer <= 1'b0;
+      sleep_engine <= 2'b00;
+      sleep_banks <= 1'b0;
+      sleep_datapath <= 1'b0;
     end else begin
-      enable_sequencer <= queue_not_empty || sequencer_busy;
-      enable_engine <= engine_next;
-      enable_banks <= engines_on || bank_access_waiting;
-      enable_datapath <= engines_on || interp_busy != '0 || gain_busy != '0 || coef_write_waiting;
+      sleep_sequencer <= !(queue_not_empty || sequencer_busy);
+      sleep_engine <= ~engine_next;
+      sleep_banks <= !(engines_on || bank_access_waiting);
+      sleep_datapath <= !(engines_on || interp_busy != '0 || gain_busy != '0 || coef_write_waiting);
     end
   end
+
+  assign enable_sequencer = !sleep_sequencer;
+  assign enable_engine = ~sleep_engine;
+  assign enable_banks = !sleep_banks;
+  assign enable_datapath = !sleep_datapath;
 
   // enable seen at the last two edges
   always_ff @(posedge clk) begin
