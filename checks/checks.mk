@@ -1,0 +1,162 @@
+include tools/checks.mk
+
+CHECKS_BUILD := build/checks
+FLOW_BUILD ?= build/flow
+OPENROAD_CHECK := openroad -no_splash -threads 2 -exit -no_init
+
+# inputs, each of which a run may name instead
+PLACED_DEF ?= $(FLOW_BUILD)/3_4_detail.def
+ROUTED_DEF ?= $(FLOW_BUILD)/5_route.def
+CTS_DEF ?= $(FLOW_BUILD)/4_1_cts.def
+CTS_SPEF ?=
+CLOCK_CONSTRAINTS ?= constraints/shiraz_awg_func.sdc
+CHECK_LIBERTY ?= $(LIBERTY)
+CHECK_MACRO_LIBERTY ?= $(MACRO_LIBERTY)
+FOUR_STATE_NETLIST ?= $(FLOW_BUILD)/1_synth.v
+SCAN_DEF ?= $(PLACED_DEF)
+SCAN_NETLIST ?=
+SLVT_DESIGN ?= $(FLOW_BUILD)/1_synth.v
+IDLE_POWER ?= $(FLOW_BUILD)/reports/power_idle.rpt
+WORKLOAD_POWER ?= $(FLOW_BUILD)/reports/power_workload.rpt
+
+FLOW_SETTINGS := flow/*.tcl
+HIERARCHY_SOURCES ?= rtl/*.sv
+CHECK_RTL_FILES := rtl/shiraz_pkg.sv $(filter-out rtl/shiraz_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+MACRO_MODELS := $(sort $(wildcard rtl/models/*.sv))
+
+# kit cell models, read where they lie
+# dff.v holds second copies of three flops of the SEQ file, so it stays out.
+KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS := $(filter-out %/dff.v,$(sort $(wildcard $(KIT_MODELS)/*.v)))
+CELL_FLAVORS := $(CHECKS_BUILD)/cells/flavors.v
+
+# OpenROAD prints its messages in brackets; the checks print plain lines
+show_results = grep -v -e '^\[' -e '^$$' $(1)
+
+# $(1) command that must fail on a bad input, $(2) log
+define expect_failure
+if $(1) > $(2) 2>&1; then $(call show_results,$(2)); echo "$(2): the bad input passed"; exit 1; fi; \
+grep -E 'FAIL|rror' $(2); echo "failed on the bad input, as it should"
+endef
+
+$(CELL_FLAVORS): checks/cell_flavors.py
+	@mkdir -p $(@D)
+	python3 checks/cell_flavors.py $@ $(CELL_MODELS)
+
+# floorplan and scan targets of a placed layout
+floorplan_check = PLACED_DEF=$(1) FLOW_SETTINGS="$(or $(2),$(FLOW_SETTINGS))" CHECK_RTL="$(HIERARCHY_SOURCES)" \
+  $(OPENROAD_CHECK) checks/floorplan_targets.tcl
+
+check-floorplan:
+	@mkdir -p $(CHECKS_BUILD)
+	@$(call floorplan_check,$(PLACED_DEF)) > $(CHECKS_BUILD)/floorplan.log 2>&1; status=$$?; \
+	$(call show_results,$(CHECKS_BUILD)/floorplan.log); exit $$status
+
+# Each damaged copy of the placed layout must fail, and so must a layout that is not there
+# and settings that route signals above M7.
+FLOORPLAN_DAMAGE := orientation halo pins aspect blockages chain sync domain
+
+check-floorplan-fail:
+	@mkdir -p $(CHECKS_BUILD)/damaged
+	@for damage in $(FLOORPLAN_DAMAGE); do \
+	  python3 checks/damage_layout.py $$damage $(PLACED_DEF) $(CHECKS_BUILD)/damaged/$$damage.def || exit 1; \
+	  $(call expect_failure,$(call floorplan_check,$(CHECKS_BUILD)/damaged/$$damage.def),$(CHECKS_BUILD)/damaged/$$damage.log) || exit 1; \
+	done
+	@$(call expect_failure,$(call floorplan_check,$(CHECKS_BUILD)/damaged/missing.def),$(CHECKS_BUILD)/damaged/missing.log)
+	@$(call expect_failure,$(call floorplan_check,$(PLACED_DEF),$(FLOW_SETTINGS) tests/cases/routing_above_m7.tcl),$(CHECKS_BUILD)/damaged/routing.log)
+	@$(if $(wildcard $(ROUTED_DEF)),python3 checks/damage_layout.py wire $(ROUTED_DEF) $(CHECKS_BUILD)/damaged/wire.def \
+	  && $(call expect_failure,$(call floorplan_check,$(CHECKS_BUILD)/damaged/wire.def),$(CHECKS_BUILD)/damaged/wire.log),\
+	  echo "$(ROUTED_DEF) is not there, so signal wires above M7 were not tried")
+
+# no control output unknown after reset, on the RTL and on a netlist
+four_state_rtl = tests/four_state_reset_tb.sv $(CHECK_RTL_FILES) $(MACRO_MODELS)
+four_state_netlist = tests/four_state_reset_tb.sv $(FOUR_STATE_NETLIST) $(MACRO_MODELS)
+
+check-four-state: check-four-state-rtl check-four-state-netlist
+
+check-four-state-rtl: $(CELL_FLAVORS)
+	@mkdir -p $(CHECKS_BUILD)/four_state
+	@$(call check_sim_files,$(CHECKS_BUILD)/four_state/rtl.f,$(four_state_rtl),$(CELL_MODELS))
+	@$(call check_sim_run,$(CHECKS_BUILD)/four_state/rtl.f,four_state_reset_tb,$(CHECKS_BUILD)/four_state/rtl.log); status=$$?; \
+	grep -E 'cycles|four-state|rror' $(CHECKS_BUILD)/four_state/rtl.log; exit $$status
+
+check-four-state-netlist: $(CELL_FLAVORS)
+	@mkdir -p $(CHECKS_BUILD)/four_state
+	@$(call check_sim_files,$(CHECKS_BUILD)/four_state/netlist.f,$(four_state_netlist),$(CELL_MODELS) $(CELL_FLAVORS))
+	@$(call check_sim_run,$(CHECKS_BUILD)/four_state/netlist.f,four_state_reset_tb,$(CHECKS_BUILD)/four_state/netlist.log); status=$$?; \
+	grep -E 'cycles|four-state|rror' $(CHECKS_BUILD)/four_state/netlist.log; exit $$status
+
+# a top whose cmd_ready register has no reset
+check-four-state-fail: $(CELL_FLAVORS)
+	@mkdir -p $(CHECKS_BUILD)/four_state
+	@$(call check_sim_files,$(CHECKS_BUILD)/four_state/unreset.f,tests/four_state_reset_tb.sv tests/cases/four_state_unreset.sv,$(CELL_MODELS))
+	@$(call expect_failure,$(call check_sim_run,$(CHECKS_BUILD)/four_state/unreset.f,four_state_reset_tb,$(CHECKS_BUILD)/four_state/unreset.log),$(CHECKS_BUILD)/four_state/unreset.log)
+
+# shift through every chain of a netlist, written from the placed layout unless one is named
+scan_netlist = $(or $(SCAN_NETLIST),$(CHECKS_BUILD)/scan_shift/netlist.v)
+scan_chains = python3 checks/scan_chains.py $(1) $(2)/scan_chains.svh > $(2)/chains.txt && { grep broken $(2)/chains.txt; true; }
+scan_files = $(call check_sim_files,$(2)/shift.f,tests/scan_shift_tb.sv $(1) $(MACRO_MODELS),$(CELL_MODELS) $(CELL_FLAVORS),$(2))
+
+# the netlist is written afresh on every run, so that it never stands for an older layout
+define write_scan_netlist
+@mkdir -p $(CHECKS_BUILD)/scan_shift
+@$(if $(SCAN_NETLIST),true,NETLIST_DEF=$(SCAN_DEF) NETLIST_OUTPUT=$(scan_netlist) \
+  $(OPENROAD_CHECK) checks/def_netlist.tcl > $(CHECKS_BUILD)/scan_shift/netlist.log 2>&1 \
+  || { $(call show_results,$(CHECKS_BUILD)/scan_shift/netlist.log); echo "netlist from $(SCAN_DEF): FAIL"; exit 1; })
+endef
+
+check-scan-shift: $(CELL_FLAVORS)
+	$(write_scan_netlist)
+	@$(call scan_chains,$(scan_netlist),$(CHECKS_BUILD)/scan_shift)
+	@$(call scan_files,$(scan_netlist),$(CHECKS_BUILD)/scan_shift)
+	@$(call check_sim_run,$(CHECKS_BUILD)/scan_shift/shift.f,scan_shift_tb,$(CHECKS_BUILD)/scan_shift/shift.log); status=$$?; \
+	grep -E '^chain|scan shift|rror' $(CHECKS_BUILD)/scan_shift/shift.log; exit $$status
+
+# the same netlist with one link of a chain cut
+check-scan-shift-fail: $(CELL_FLAVORS)
+	$(write_scan_netlist)
+	@mkdir -p $(CHECKS_BUILD)/scan_shift_cut
+	@python3 checks/damage_netlist.py $(scan_netlist) $(CHECKS_BUILD)/scan_shift_cut/netlist.v
+	@$(call scan_chains,$(CHECKS_BUILD)/scan_shift_cut/netlist.v,$(CHECKS_BUILD)/scan_shift_cut)
+	@$(call scan_files,$(CHECKS_BUILD)/scan_shift_cut/netlist.v,$(CHECKS_BUILD)/scan_shift_cut)
+	@$(call expect_failure,$(call check_sim_run,$(CHECKS_BUILD)/scan_shift_cut/shift.f,scan_shift_tb,$(CHECKS_BUILD)/scan_shift_cut/shift.log),$(CHECKS_BUILD)/scan_shift_cut/shift.log)
+
+# clock arrival, insertion and skew per regional gate, on a layout after the clock tree
+clock_check = CLOCK_DEF=$(1) CLOCK_SDC=$(2) SPEF=$(3) LIBERTY="$(CHECK_LIBERTY)" MACRO_LIBERTY="$(CHECK_MACRO_LIBERTY)" \
+  $(OPENROAD_CHECK) checks/clock_report.tcl
+
+check-clocks:
+	@mkdir -p $(CHECKS_BUILD)
+	@$(call clock_check,$(CTS_DEF),$(CLOCK_CONSTRAINTS),$(CTS_SPEF)) > $(CHECKS_BUILD)/clocks.log 2>&1; status=$$?; \
+	$(call show_results,$(CHECKS_BUILD)/clocks.log); exit $$status
+
+# engine 0 gate moved to the far corner, with wires estimated from placement
+check-clocks-fail:
+	@mkdir -p $(CHECKS_BUILD)/damaged
+	@python3 checks/damage_layout.py gate $(CTS_DEF) $(CHECKS_BUILD)/damaged/gate.def
+	@$(call expect_failure,$(call clock_check,$(CHECKS_BUILD)/damaged/gate.def,$(CLOCK_CONSTRAINTS),),$(CHECKS_BUILD)/damaged/gate.log)
+
+check-slvt:
+	@python3 checks/slvt_share.py $(SLVT_DESIGN)
+
+check-slvt-fail:
+	@mkdir -p $(CHECKS_BUILD)
+	@$(call expect_failure,python3 checks/slvt_share.py tests/cases/slvt_heavy.v,$(CHECKS_BUILD)/slvt_heavy.log)
+
+check-idle-power:
+	@python3 checks/idle_power.py $(IDLE_POWER) $(WORKLOAD_POWER)
+
+# two power reports of a design whose clocks run free while it idles
+check-idle-power-fail:
+	@mkdir -p $(CHECKS_BUILD)
+	@$(call expect_failure,python3 checks/idle_power.py tests/cases/power_free_clock_idle.rpt \
+	  tests/cases/power_free_clock_workload.rpt,$(CHECKS_BUILD)/idle_power_free_clock.log)
+
+checks: check-floorplan check-four-state check-scan-shift check-clocks check-slvt check-idle-power
+
+checks-fail: check-floorplan-fail check-four-state-fail check-scan-shift-fail check-clocks-fail check-slvt-fail \
+  check-idle-power-fail
+
+.PHONY: checks checks-fail check-floorplan check-floorplan-fail check-four-state check-four-state-rtl \
+  check-four-state-netlist check-four-state-fail check-scan-shift check-scan-shift-fail check-clocks \
+  check-clocks-fail check-slvt check-slvt-fail check-idle-power check-idle-power-fail

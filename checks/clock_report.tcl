@@ -1,0 +1,245 @@
+# targets, ps at the slow corner
+set gate_arrival_max 120.0
+set insertion_max 350.0
+set skew_max 80.0
+set regional_gates {u_cg_engine0 u_cg_engine1 u_cg_banks u_cg_datapath u_cg_sequencer}
+set clocks {clk_core 1000 clk_axi 2000 clk_cmd 1333}
+
+set failures 0
+
+proc result {name value limit ok} {
+    puts [format "%-44s %-26s %-12s %s" $name $value $limit [expr {$ok ? "PASS" : "FAIL"}]]
+    if {!$ok} {
+        incr ::failures
+    }
+}
+
+proc finish {} {
+    if {$::failures > 0} {
+        puts "clock report: $::failures failed"
+        exit 1
+    }
+    puts "clock report: all passed"
+    exit 0
+}
+
+# design, slow corner
+set platform [file join $env(FLOW_HOME) platforms asap7]
+set def_file $env(CLOCK_DEF)
+if {[catch {
+    read_lef [file join $platform lef asap7_tech_1x_201209.lef]
+    foreach flavor {R L SL} {
+        read_lef [file join $platform lef asap7sc7p5t_28_${flavor}_1x_220121a.lef]
+    }
+    foreach macro {fakeram_256x64 fakeram7_128x64 fakeregfile_64x64} {
+        read_lef [file join $platform lef $macro.lef]
+    }
+    foreach lib [concat $env(LIBERTY) $env(MACRO_LIBERTY)] {
+        read_liberty $lib
+    }
+    read_def $def_file
+} message]} {
+    result "read design" [file tail $def_file] "readable" 0
+    puts "    $message"
+    finish
+}
+
+# The constraints bring the input drivers and the 5% derates of the sign-off corner. Without
+# them the clocks are made here on their ports.
+if {[info exists env(CLOCK_SDC)] && $env(CLOCK_SDC) ne ""} {
+    if {[catch {read_sdc $env(CLOCK_SDC)} message]} {
+        result "read constraints" [file tail $env(CLOCK_SDC)] "readable" 0
+        puts "    $message"
+        finish
+    }
+} else {
+    foreach {name period} $clocks {
+        create_clock -name $name -period $period [get_ports $name]
+    }
+}
+set_propagated_clock [all_clocks]
+
+# every figure here is in ps, the time unit of the kit's Liberty
+set core_period [get_property [get_clocks clk_core] period]
+if {abs($core_period - [dict get $clocks clk_core]) > 0.5} {
+    result "clk_core period" "$core_period" "[dict get $clocks clk_core] ps" 0
+    finish
+}
+
+if {[info exists env(SPEF)] && $env(SPEF) ne ""} {
+    if {[catch {read_spef $env(SPEF)} message]} {
+        result "read parasitics" [file tail $env(SPEF)] "readable" 0
+        puts "    $message"
+        finish
+    }
+    set parasitics "extracted, [file tail $env(SPEF)]"
+} else {
+    source [file join $platform setRC.tcl]
+    estimate_parasitics -placement
+    set parasitics "estimated from placement"
+}
+puts "parasitics: $parasitics"
+
+set block [ord::get_db_block]
+
+proc kind_of {inst} {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB|CKBUF)} $name]} {
+        return buffer
+    }
+    if {[regexp {^(INV|CKINV)} $name]} {
+        return inverter
+    }
+    if {[string match ICG* $name]} {
+        return gate
+    }
+    return sink
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc regional_gate {inst} {
+    foreach gate $::regional_gates {
+        if {[string first "$gate." [$inst getName]] == 0} {
+            return $gate
+        }
+    }
+    return ""
+}
+
+# Walk the tree from the port through buffers, inverters and clock gates. A sink belongs to the
+# last regional gate above it, or to the free-running branch. Leaf gates that synthesis added
+# inside a region keep their region.
+proc walk {port} {
+    set sinks [dict create]
+    set gates [dict create]
+    set queue [list [list [[$::block findBTerm $port] getNet] free]]
+    set seen [dict create]
+    while {[llength $queue] > 0} {
+        lassign [lindex $queue 0] net branch
+        set queue [lrange $queue 1 end]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+            switch [kind_of $inst] {
+                buffer - inverter {
+                    lappend queue [list [output_net $inst] $branch]
+                }
+                gate {
+                    if {[[$iterm getMTerm] getName] ne "CLK"} {
+                        continue
+                    }
+                    set region [regional_gate $inst]
+                    if {$region ne ""} {
+                        dict set gates $region $pin
+                        lappend queue [list [output_net $inst] $region]
+                    } else {
+                        lappend queue [list [output_net $inst] $branch]
+                    }
+                }
+                default {
+                    dict lappend sinks $branch $pin
+                }
+            }
+        }
+    }
+    return [list $sinks $gates]
+}
+
+proc arrival {pin_name edge} {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+        return ""
+    }
+    set value [get_property $pin arrival_${edge}_rise]
+    if {$value eq "" || abs($value) > 1e20} {
+        return ""
+    }
+    return $value
+}
+
+# insertion is the late arrival of a rising edge at a sink; skew is the late arrival at the
+# latest sink less the early arrival at the earliest, as report_clock_latency takes it
+proc judge {label pins} {
+    set late {}
+    set early {}
+    set missing 0
+    foreach pin $pins {
+        set max [arrival $pin max]
+        set min [arrival $pin min]
+        if {$max eq "" || $min eq ""} {
+            incr missing
+            continue
+        }
+        lappend late $max
+        lappend early $min
+    }
+    if {[llength $late] == 0} {
+        result "$label insertion" "no timed sink" "<= $::insertion_max ps" 0
+        return
+    }
+    set latest [tcl::mathfunc::max {*}$late]
+    set earliest [tcl::mathfunc::min {*}$early]
+    set note [expr {$missing ? ", $missing untimed" : ""}]
+    result "$label insertion, [llength $late] sinks$note" [format "%.1f to %.1f ps" [tcl::mathfunc::min {*}$late] $latest] \
+        "<= $::insertion_max ps" [expr {$latest <= $::insertion_max && $missing == 0}]
+    result "$label skew" [format "%.1f ps" [expr {$latest - $earliest}]] "<= $::skew_max ps" \
+        [expr {$latest - $earliest <= $::skew_max}]
+}
+
+# clk_core per branch
+lassign [walk clk_core] sinks gates
+foreach gate $regional_gates {
+    if {![dict exists $gates $gate]} {
+        result "$gate arrival at the gate" "gate not found" "<= $gate_arrival_max ps" 0
+        continue
+    }
+    set pin [dict get $gates $gate]
+    set value [arrival $pin max]
+    if {$value eq ""} {
+        result "$gate arrival at the gate" "untimed" "<= $gate_arrival_max ps" 0
+    } else {
+        result "$gate arrival at the gate" [format "%.1f ps" $value] "<= $gate_arrival_max ps" [expr {$value <= $gate_arrival_max}]
+    }
+    if {[dict exists $sinks $gate]} {
+        judge $gate [dict get $sinks $gate]
+    } else {
+        result "$gate insertion" "no sinks" "<= $insertion_max ps" 0
+    }
+}
+if {[dict exists $sinks free]} {
+    judge "free-running branch" [dict get $sinks free]
+} else {
+    result "free-running branch insertion" "no sinks" "<= $insertion_max ps" 0
+}
+set all_core {}
+dict for {branch pins} $sinks {
+    lappend all_core {*}$pins
+}
+judge "clk_core, all branches" $all_core
+
+# the other two clocks
+foreach name {clk_axi clk_cmd} {
+    lassign [walk $name] other_sinks other_gates
+    set pins {}
+    dict for {branch branch_pins} $other_sinks {
+        lappend pins {*}$branch_pins
+    }
+    judge $name $pins
+}
+
+finish

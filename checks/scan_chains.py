@@ -1,0 +1,179 @@
+#!/usr/bin/env python3
+"""Trace the scan chains of a flat netlist and write their lengths and polarities for the shift bench."""
+
+import argparse
+import re
+import sys
+
+CHAINS = 20
+OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "H", "L", "CON", "SN"}
+BUFFER = re.compile(r"^(BUF|HB|CKBUF)")
+INVERTER = re.compile(r"^(INV|CKINV)")
+
+
+def net_name(text):
+    text = text.strip()
+    if text.startswith("\\"):
+        return text[1:].split()[0]
+    return re.sub(r"\s+", "", text)
+
+
+class Netlist:
+    def __init__(self, text):
+        text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+        text = re.sub(r"//[^\n]*", "", text)
+        self.alias = {}
+        self.loads = {}
+        self.drivers = {}
+        self.masters = {}
+        self.pins = {}
+        for statement in self.statements(text):
+            self.read(statement)
+
+    @staticmethod
+    def statements(text):
+        # an escaped name may hold a semicolon only in theory; none of the flow's names do
+        for statement in text.split(";"):
+            statement = statement.strip()
+            if statement:
+                yield statement
+
+    def find(self, net):
+        while net in self.alias:
+            net = self.alias[net]
+        return net
+
+    def read(self, statement):
+        match = re.match(r"^assign\s+(.+?)\s*=\s*(.+)$", statement, re.S)
+        if match:
+            left, right = net_name(match.group(1)), net_name(match.group(2))
+            if self.find(left) != self.find(right):
+                self.alias[self.find(left)] = self.find(right)
+            return
+        match = re.match(r"^([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)$", statement, re.S)
+        if not match or match.group(1) in ("module", "input", "output", "wire", "inout", "reg", "endmodule"):
+            return
+        master, inst = match.group(1), net_name(match.group(2))
+        self.masters[inst] = master
+        self.pins[inst] = {}
+        for pin, net in re.findall(r"\.(\w+)\s*\(\s*((?:\\\S+\s)?[^()]*?)\s*\)", match.group(3)):
+            if not net or net.startswith("{") or "'" in net:
+                continue
+            self.pins[inst][pin] = net_name(net)
+
+    def index(self):
+        for inst, pins in self.pins.items():
+            for pin, net in pins.items():
+                net = self.find(net)
+                pins[pin] = net
+                if pin in OUTPUT_PINS:
+                    self.drivers[net] = (inst, pin)
+                else:
+                    self.loads.setdefault(net, []).append((inst, pin))
+
+    def kind(self, inst):
+        master = self.masters[inst]
+        if master.startswith("SDF"):
+            return "scan"
+        if BUFFER.match(master):
+            return "buffer"
+        if INVERTER.match(master):
+            return "inverter"
+        return "other"
+
+    def output(self, inst):
+        for pin in ("QN", "Q", "Y"):
+            if pin in self.pins[inst]:
+                return pin, self.pins[inst][pin]
+        return None, None
+
+    def scan_sinks(self, net, ports):
+        """SI pins and scan_out ports reached from a net through buffers and inverters."""
+        sinks = []
+        queue = [(self.find(net), 0)]
+        seen = set()
+        while queue:
+            net, inversions = queue.pop(0)
+            if net in seen:
+                continue
+            seen.add(net)
+            for port in ports.get(net, []):
+                sinks.append(("port", port, inversions))
+            for inst, pin in self.loads.get(net, []):
+                kind = self.kind(inst)
+                if kind == "scan" and pin == "SI":
+                    sinks.append(("flop", inst, inversions))
+                elif kind in ("buffer", "inverter"):
+                    _, out = self.output(inst)
+                    if out is not None:
+                        queue.append((out, inversions + (kind == "inverter")))
+        return sinks
+
+
+def trace(netlist, chain, ports):
+    net = "scan_in[%d]" % chain
+    length = 0
+    inversions = 0
+    seen = set()
+    while True:
+        sinks = netlist.scan_sinks(net, ports)
+        if len(sinks) != 1:
+            where = "after flop %d" % length if length else "at scan_in"
+            return None, None, "%d scan sinks %s" % (len(sinks), where)
+        kind, sink, steps = sinks[0]
+        inversions += steps
+        if kind == "port":
+            if sink != "scan_out[%d]" % chain:
+                return None, None, "ends on " + sink
+            return length, inversions % 2, ""
+        if sink in seen:
+            return None, None, "meets %s twice" % sink
+        seen.add(sink)
+        length += 1
+        pin, net = netlist.output(sink)
+        if net is None:
+            return None, None, "%s has no output" % sink
+        inversions += pin == "QN"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("netlist")
+    parser.add_argument("include", help="SystemVerilog include with the chains' lengths and polarities")
+    arguments = parser.parse_args()
+
+    try:
+        with open(arguments.netlist) as handle:
+            netlist = Netlist(handle.read())
+    except OSError as error:
+        print("read netlist: %s FAIL" % error.strerror)
+        return 1
+    netlist.index()
+    ports = {}
+    for chain in range(CHAINS):
+        ports.setdefault(netlist.find("scan_out[%d]" % chain), []).append("scan_out[%d]" % chain)
+
+    lengths = []
+    polarities = []
+    broken = 0
+    for chain in range(CHAINS):
+        length, polarity, problem = trace(netlist, chain, ports)
+        if length is None:
+            broken += 1
+            print("chain %2d  broken in the netlist: %s" % (chain, problem))
+            lengths.append(-1)
+            polarities.append(0)
+        else:
+            print("chain %2d  %d flops, %s" % (chain, length, "inverting" if polarity else "not inverting"))
+            lengths.append(length)
+            polarities.append(polarity)
+
+    with open(arguments.include, "w") as handle:
+        handle.write("localparam int CHAIN_LENGTH [%d] = '{%s};\n" % (CHAINS, ", ".join(map(str, lengths))))
+        handle.write("localparam bit CHAIN_INVERTS [%d] = '{%s};\n" % (CHAINS, ", ".join(map(str, polarities))))
+        handle.write("localparam int LONGEST_CHAIN = %d;\n" % max(lengths + [0]))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,21 @@
+module slvt_heavy (a, b, y);
+  input a;
+  input b;
+  output y;
+  wire n1;
+  wire n2;
+  wire n3;
+  wire n4;
+  wire n5;
+  wire n6;
+  NAND2xp5_ASAP7_75t_SL u_nand (.A(a), .B(b), .Y(n1));
+  INVx1_ASAP7_75t_SL u_inv1 (.A(n1), .Y(n2));
+  INVx1_ASAP7_75t_SL u_inv2 (.A(n2), .Y(n3));
+  BUFx2_ASAP7_75t_R u_buf1 (.A(n3), .Y(n4));
+  BUFx2_ASAP7_75t_R u_buf2 (.A(n4), .Y(n5));
+  BUFx2_ASAP7_75t_L u_buf3 (.A(n5), .Y(n6));
+  INVx1_ASAP7_75t_R u_inv3 (.A(n6), .Y(y));
+  TAPCELL_ASAP7_75t_R u_tap1 ();
+  TAPCELL_ASAP7_75t_R u_tap2 ();
+  TAPCELL_ASAP7_75t_R u_tap3 ();
+endmodule
