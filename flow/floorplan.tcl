@@ -35,15 +35,18 @@ foreach inst [$block getInsts] {
     }
 }
 
-# outline: 1.4 to 1, cells and macros filling 54% of the core
+# outline: the die 1.4 to 1, cells and macros filling 54% of the core
+# The core height solves (width + 2 margin) = 1.4 (height + 2 margin) with width x height
+# the core area, so that the die and not only the core keeps the ratio.
 set utilization 0.54
 set aspect 1.4
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [snap [expr {sqrt($core_area * $aspect)}] $site_width]
-set core_height [snap [expr {sqrt($core_area / $aspect)}] $row_height]
 set margin [expr {8 * $row_height}]
-set die_width [expr {$core_width + 2 * $margin}]
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set linear [expr {2.0 * $margin * ($aspect - 1.0)}]
+set core_height [snap [expr {(-$linear + sqrt($linear * $linear + 4.0 * $aspect * $core_area)) / (2.0 * $aspect)}] $row_height]
 set die_height [expr {$core_height + 2 * $margin}]
+set core_width [snap [expr {$aspect * $die_height - 2 * $margin}] $site_width]
+set die_width [expr {$core_width + 2 * $margin}]
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
