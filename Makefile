@@ -15,12 +15,15 @@ LOGS := $(BUILD)/logs
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 THRESHOLDS := RVT LVT SLVT
-LIBERTY := $(foreach vt,$(THRESHOLDS), \
-  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
-  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+corner_liberty = $(foreach vt,$(THRESHOLDS), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+LIBERTY := $(call corner_liberty,SS)
+SLOW_LIBERTY := $(LIBERTY)
+FAST_LIBERTY := $(call corner_liberty,FF)
 MACROS := fakeram_256x64 fakeram7_128x64 fakeregfile_64x64
 MACRO_LIBERTY := $(MACROS:%=$(LIB_DIR)/%.lib)
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -34,7 +37,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF*
 # the sign-off command's folder, whose sdc.tcl the constraints source
 SIGNOFF_HOME := $(patsubst %/bin/,%,$(dir $(realpath $(shell command -v signoff))))
 
-export TOP SDC SIGNOFF_HOME PLATFORM_DIR LIBERTY MACRO_LIBERTY TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE
+export TOP SDC SIGNOFF_HOME PLATFORM_DIR LIBERTY SLOW_LIBERTY FAST_LIBERTY MACRO_LIBERTY TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE
 
 include tools/tools.mk
 
@@ -101,3 +104,22 @@ FORCE:
 .DELETE_ON_ERROR:
 
 .PHONY: synth floorplan place equivalence clean FORCE
+
+# own checks and the landing gate
+include checks/checks.mk
+include checks/gate.mk
+
+# continuous integration: the bench with mutants, the flow through placement with its
+# gate and equivalence, the early sign-off checks and the floorplan targets
+SIGNOFF_JOBS ?= 8
+CI_OUT := build/signoff
+
+ci-function:
+	signoff run signoff/shiraz_awg.toml --only lock,design,bench,mutants --out $(CI_OUT)/ci-function -j $(SIGNOFF_JOBS)
+
+ci-early: $(BUILD)/3_4_detail.odb
+	signoff run signoff/shiraz_awg.toml --early $(BUILD)/3_4_detail.def --out $(CI_OUT)/ci-early -j $(SIGNOFF_JOBS)
+
+ci: ci-function place flow-gate equivalence ci-early check-floorplan
+
+.PHONY: ci ci-function ci-early
