@@ -7,8 +7,9 @@ requirements and the plan. They worked concrete cases through it and recomputed 
 each fault below is shown by its failing case. The plan was then fixed. A second reading of the
 fixed plan found S1 to S3.
 
-A run or check marked planned has not been run yet. Bench runs are named by their test (for example
-``test=long``).
+Bench runs are named by their test (for example ``test=long``), checks of the sign-off command by
+their name (for example ``signoff slack``), and the project's own checks by their script. A run or
+check marked (not yet run) has not been run on the current design.
 
 .. list-table::
    :header-rows: 1
@@ -27,42 +28,43 @@ A run or check marked planned has not been run yet. Bench runs are named by thei
      - The engine stream is continuous, with TAPS - 1 tail slots between segments. Each lane
        carries its own tag, coefficient set and gain, so one segment can end on lane 0 and the next
        start on lane 1 of the same cycle.
-     - ``test=sustained`` (planned) with mixed start lanes, held to one segment every 4 cycles and
-       two samples per cycle. ``test=lanes`` (planned), back-to-back segments on one engine for
-       every pair of lanes.
+     - ``test=workload``, mixed start lanes, with the goals of one segment every 4 cycles and two
+       samples per cycle in ``signoff goals`` (not yet run). ``test=back_to_back``, back-to-back
+       segments on one engine for every pair of lanes.
    * - R2
      - An idle engine's enable is set in the cycle its context is loaded. The gate has latched the
        old enable, so the loading edge never arrives and the first segment after idle is lost.
      - serious
      - Enables are raised with the descriptor read. Nothing is written into a gated region before
        its enable has been high for a full cycle, and the wake-up counts in the minimum lead.
-     - ``test=wakeup`` (planned), the first segment after a long idle and a command at a lead of
-       exactly 10, both at the match latency. A bench assertion that no context write meets a
-       closed gate (planned).
+     - ``test=wake``, the first segment after a long idle and heads placed at leads of exactly 9,
+       10, 16 and 17 by a timebase load, with the latency spread goal in ``signoff goals`` (not yet
+       run). The assertion ``write_into_open_gate`` of the sequencer in every bench run.
    * - R3
      - The sequencer's gate is opened only by its own assignments, so after reset or after the
        queue drains no command is examined again.
      - serious
      - ``u_cg_sequencer`` is set by the registered not-empty flag of the queue's free-running side
        and cleared when the queue is empty and the sequencer idle.
-     - Every test that starts from idle. ``test=drain`` (planned), one command after the queue has
-       drained.
+     - Every test that starts from idle. ``test=wake``, one command after the queue has drained.
    * - R4
      - Coefficient writes while the channel is idle go to flip-flops under a closed datapath gate
        and are lost, though the write answers OKAY.
      - serious
      - A register write into a gated region raises the region's enable and waits until the region
        is ready. ``u_cg_datapath`` has a write term.
-     - ``test=coefficients`` (planned), coefficients loaded from idle, read back and used by a
-       segment.
+     - ``test=load``, coefficients, descriptors and shapes loaded from idle with every region
+       gated off, read back and used by segments.
    * - R5
      - With enables reset to 0, gated regions see no edge during reset. Their synchronous resets
        never act, and stale valid bits from random or scan values reach the mixer.
      - serious
      - The enable registers reset to 1 and clear only after release, once their region is idle.
        Each reset is held for at least four cycles of its clock.
-     - Gate-level run from a random start (planned). Scan shift simulation followed by a reset
-       (planned). Four-state run with no unknown control output after reset (planned).
+     - ``signoff gatesim`` from three random starts and from all ones (not yet run).
+       ``tests/four_state_reset_tb.sv`` (``make check-four-state``) on the RTL and the synthesized
+       netlist. ``tests/scan_shift_tb.sv`` (``make check-scan-shift``) shifts every chain, but no
+       run resets the design after a shift yet.
    * - R6
      - A reset of one side clears only its own toggle of the clk_axi and clk_core request and
        acknowledge pair. An AXI reset then leaves a phantom access, and a core reset repeats the
@@ -71,8 +73,8 @@ A run or check marked planned has not been run yet. Bench runs are named by thei
      - Both toggles clear when either reset is asserted, each side taking the other's synchronized
        reset on a timed path. The AXI port takes nothing until both domains are out of reset, and a
        transfer caught by a core reset ends with SLVERR.
-     - ``test=resets`` (planned), each reset alone in mid-transfer and an access in the first cycle
-       after it ends, with no register changed.
+     - ``test=resets``, each reset alone in mid-transfer and an access in the first cycle after it
+       ends, with no register changed.
    * - R7
      - Comparisons are unsigned modulo 2^32. A late command looks 4.29 s ahead and blocks the
        queue, an equality match never fires after a ``timebase_sync`` jump, and near the wrap an
@@ -81,66 +83,71 @@ A run or check marked planned has not been run yet. Bench runs are named by thei
      - Comparisons of a start or end with the timebase are signed 32-bit differences. A lead
        below the minimum, past included, is late. A load drops the pending contexts and the held
        command (see S1).
-     - ``test=late`` (planned). ``test=timebase`` (planned). ``test=wrap`` (planned), starts and
-       ends across the 2^32 wrap.
+     - ``test=errors``, late commands, starts in the past and 2^31 ahead. ``test=timebase``, loads
+       forward and backward and starts and ends across the 2^32 wrap. ``test=wake``, heads at the
+       edges of the lead window.
    * - R8
      - The bank block (94.9 um with 14 um channels) and a west third of 59 um leave 22 um for the
        interpolators, gain and mixer, about 84% local density.
      - serious
      - The west region is about 35 um with the small macros stacked. Engines and interpolators go
        in the band south of the banks, gain and mixer at the east edge. Regions are sized from the
-       first synthesis to at most 60% local density.
-     - Density map and layout picture of the first placement in runs/ (planned).
+       first synthesis to at most 60% local density. The regions were later dropped, because fences
+       stopped global placement (see the specification, Floorplan), so the 60% limit is judged on
+       the placed layout alone.
+     - Density map and layout picture of the placed design in runs/. The placed utilization in
+       ``checks/floorplan_targets.tcl``.
    * - R9
      - Bank channels of 14 um leave rows of 10 um after the halos. These rows get no taps, yet the
        hold buffers of the bank inputs must sit there.
      - serious
      - Channels are at least 18 um, so 14 um of row remains.
-     - Tap rule of ``signoff run --early`` in CI (planned). Floorplan check of keep-outs, channel
-       widths and taps (planned).
+     - ``signoff placement`` (taps) in ``signoff run --early`` on the placed layout.
+       ``checks/floorplan_targets.tcl``, channel widths, halos and blockages.
    * - R10
      - Idle power and IR drop are judged at the typical corner. Leakage at SS and 100 C is 6 to 14
        times that at TT, so an idle ratio of 10% at TT reads about 15.5% at SS.
      - serious
      - Both are judged at the slow corner, where the requirements state every target. The sign-off
        limits set the power corner to SS.
-     - Sign-off power and IR at SS (planned). Idle-power script from ``test=idle`` and
-       ``test=sustained`` on the final netlist at SS (planned).
+     - ``signoff power`` and ``signoff ir`` at SS (not yet run). ``checks/idle_power.py`` from
+       ``test=idle`` and ``test=workload`` on the final netlist at SS (not yet run).
    * - R11
      - 32-bit AXI writes into 64-bit macros without a write mask wipe the other half of each
        descriptor or shape word.
      - minor
      - The low half is staged and the high-half write commits all 64 bits. A reader between the
        halves sees the old word.
-     - ``test=windows`` (planned), descriptor and shape words written and read back, with a
-       sequencer read between the halves.
+     - ``test=regs``, staging and commit of both windows. ``test=load``, a sequencer read of a
+       descriptor and an engine read of a shape word between the halves.
    * - R12
      - A crossing bound of 0.8 ns with ``-ignore_clock_latency`` leaves out up to 80 ps of launch
        skew, so two Gray pointer bits can arrive more than 800 ps apart.
      - minor
      - The bound is 0.7 ns (``max_delay_ns`` in the sign-off limits), which keeps the bits within
        0.78 ns.
-     - Sign-off timing and constraint checks of the crossing exceptions (planned, the constraints
-       are not written yet).
+     - ``signoff sdc``, ``signoff constrained`` and ``signoff exceptions`` in ``signoff run
+       --early`` on the placed layout. ``signoff slack`` and ``signoff crossings`` (not yet run).
    * - R13
      - A size limit of 100,000 cells lets 150,000 synthesized cells pass.
      - minor
      - None. The requirements give 50,000 as an estimate, and synthesis settings alone move the
        count by half, so the limit is twice the estimate. ``TAPS`` is set from the first synthesis
        to the value nearest 50,000.
-     - Cell count against 50,000 in the first synthesis record and the README table (planned).
+     - Cell count against 50,000 in runs/001-first-synthesis.rst. ``signoff size`` (not yet run).
+       README table (not yet written).
    * - R14
      - No sign-off limit holds the clock insertion and skew, so a 420 ps tree could pass.
      - minor
      - None in the limits. The sign-off clock figures count registers only, not macro clock pins
        or the regional gates, so the project's clock report measures insertion, skew and gate
        arrival against 350, 80 and 120 ps and lists a miss as pending.
-     - Project clock report on each routed layout (planned).
+     - ``checks/clock_report.tcl`` (``make check-clocks``) on the routed layout (not yet run).
    * - R15
      - The block takes the whole 3% IR budget, though the drops of the chip levels add.
      - minor
      - None. The block has one level, so 3% is its own target, measured from its M9 pins.
-     - Sign-off IR (planned).
+     - ``signoff ir`` (not yet run). The integration notes give the chip that share.
    * - S1
      - After a timebase load, stored absolute end cycles lie in the old time. Idle engines look
        busy and commands are dropped as collisions for a long time, or playing engines look free and
@@ -149,14 +156,15 @@ A run or check marked planned has not been run yet. Bench runs are named by thei
      - Booking is a down-counter of slots, not an absolute end cycle. A load drops every pending
        context and the held command, counted late, and sets each engine's booking to the remaining
        slots of its playing segment.
-     - ``test=timebase`` (planned).
+     - ``test=timebase``, including a held command dropped by a load.
    * - S2
      - With one next context per engine, a long segment on one engine and a 4-cycle segment every
        4 cycles on the other, the next context frees only when the previous segment starts. At least
        every other segment is dropped as late.
      - serious
      - Four pending contexts per engine beside the playing one, and a lookahead of 16 cycles.
-     - ``test=long`` (planned).
+     - ``test=long``, a segment of 8192 samples on one engine beside a short segment every 4
+       cycles on the other.
    * - S3
      - The asynchronous assertion of one domain's reset reaches running logic of the other domain
        untimed (the AXI port sampling the core reset, the core sampling the AXI reset), so one
@@ -164,4 +172,5 @@ A run or check marked planned has not been run yet. Bench runs are named by thei
      - serious
      - Each asynchronous-clear synchronizer pair is followed by two plain flip-flops on the same
        clock, and only their output is used, in its own domain and by the other.
-     - ``test=resets`` (planned). Timing of the reset paths at sign-off (planned).
+     - ``test=resets``. Bounds of the reset inputs in ``signoff constrained`` (``signoff run
+       --early``). ``signoff crossings`` and the reset paths in ``signoff slack`` (not yet run).

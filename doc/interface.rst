@@ -11,10 +11,10 @@ specification.
 Ports
 =====
 
-Budgets are the external input and output delays of the constraints, counted from the mean clock
-arrival at the port registers. The inputs are driven by ``BUFx4_ASAP7_75t_R``. The DAC outputs
-drive 4 fF and the other outputs 10 fF. In ``shift`` each input and output has 20% of the 10 ns
-test period as its budget. Outputs marked registered come straight from a flip-flop.
+Budgets are the external input and output delays of the constraints in ``func``, counted from the
+mean clock arrival at the port registers. The inputs are driven by ``BUFx4_ASAP7_75t_R``. The DAC
+outputs drive 4 fF and the other outputs 10 fF. In ``shift`` every input and output has 20% of the
+10 ns test period (2 ns) as its budget. Outputs marked registered come straight from a flip-flop.
 
 .. list-table::
    :header-rows: 1
@@ -209,14 +209,14 @@ test period as its budget. Outputs marked registered come straight from a flip-f
    * - ``scan_in``
      - in
      - 20
-     - test
-     - shift only
-     - chain inputs, chain i on bit i
+     - chain clock
+     - a fifth of the chain's clock period
+     - chain inputs, chain i on bit i (chain 0 clk_cmd, chain 1 clk_axi, chains 2 to 19 clk_core)
    * - ``scan_out``
      - out
      - 20
-     - test
-     - shift only
+     - chain clock
+     - a fifth of the chain's clock period
      - chain outputs, chain i on bit i
 
 The port has no AXI protection inputs.
@@ -225,11 +225,18 @@ Command stream
 ==============
 
 A command transfers at each rising edge of clk_cmd at which ``cmd_valid`` and ``cmd_ready`` are
-both 1. The queue keeps commands in arrival order in a 64x64 register file. Its usable capacity is
-set from the RTL and entered here. A command reaches the queue head after its write pointer has
-crossed into clk_core, which takes a number of clk_core cycles that is set from the RTL and entered
-here. The lead of a command counts from the cycle in which the sequencer examines it, so a command
-must be sent early enough to reach the head with a lead of at least ``MIN_LEAD`` (10).
+both 1. The queue keeps commands in arrival order in a 64x64 register file and holds exactly 64
+commands that the sequencer has not yet taken, the head included. ``cmd_ready`` is registered and
+is 0 while 64 are held.
+
+A command taken at a clk_cmd edge is written at the next clk_cmd edge, and its write pointer passes
+a two-flop synchronizer into clk_core at the second or third clk_core edge after that.
+``STATUS.queue_not_empty`` rises one cycle later. If the sequencer is idle, with its region gated
+off, the head is first examined 3 cycles after that flag rises. After a pop the next head is
+presented 3 cycles later when more commands are queued, which is in time for the next
+examination. The lead of a command counts from the cycle in which the sequencer examines it, so a
+command must be sent early enough to reach the head with a lead of at least ``MIN_LEAD`` (10),
+behind whatever is queued before it.
 
 =========  ==============  ==================================================================
 bits       field           meaning
@@ -254,11 +261,11 @@ Each load drops the pending segments as described under Requests that meet.
 DAC output
 ==========
 
-The DAC port register samples ``CTRL.enable``. In every cycle after one in which the enable is 1
-and the core is out of reset, ``dac_valid`` is 1 and ``dac_data`` carries the mixer sum of lane 1
-in ``[31:16]`` and of lane 0 in ``[15:0]``, with zero samples where no segment plays. Otherwise
-both are 0. The first sample of a segment with start S and lane l is on lane l in the cycle in which
-the timebase reads S + 10.
+The DAC port register samples ``CTRL.enable``, so ``dac_valid`` and ``dac_data`` follow the enable
+one cycle later. In every cycle after one in which the enable is 1 and the core is out of reset,
+``dac_valid`` is 1 and ``dac_data`` carries the mixer sum of lane 1 in ``[31:16]`` and of lane 0 in
+``[15:0]``, with zero samples where no segment plays. Otherwise both are 0. The first sample of a
+segment with start S and lane l is on lane l in the cycle in which the timebase reads S + 10.
 
 Register port
 =============
@@ -272,9 +279,25 @@ with ``axi_bresp`` once the core has performed the write and stays until ``axi_b
 raises ``axi_arready`` for one cycle, and ``axi_rvalid`` rises with ``axi_rdata`` and ``axi_rresp``
 once the core has served it, held until ``axi_rready``.
 
-The number of clk_axi cycles from the address handshake to the response of a register access is set
-from the RTL and entered here. Accesses to the descriptor and shape windows and coefficient writes
-can take longer, because they wait for their macro or gated region. The port has no timeout.
+The latency is counted in clk_axi cycles from the cycle in which the master raises VALID (the later
+of ``axi_awvalid`` and ``axi_wvalid`` for a write) to the first cycle with ``axi_bvalid`` or
+``axi_rvalid`` at 1, with the port idle. A shape access takes longer while engine reads keep its
+bank busy, and a descriptor access can take one cycle more when a sequencer read takes the table
+first. The port has no timeout.
+
+=====================================================================================  ========
+access                                                                                 cycles
+=====================================================================================  ========
+register read or write, coefficient read, low-half write, any access answered SLVERR   4
+descriptor read, high-half descriptor write                                            5
+coefficient write, datapath region running                                             5
+coefficient write, datapath region gated off                                           6
+shape read or high-half shape write, bank region running                               6
+shape read or high-half shape write, bank region gated off                             7
+=====================================================================================  ========
+
+The port takes the next transfer only after the response has been taken with ``axi_bready`` or
+``axi_rready``.
 
 Responses
 ---------
@@ -304,7 +327,7 @@ Responses
      - the counter is cleared, whatever the data
    * - transfer in progress when the core reset is asserted
      - SLVERR
-     - read data 0
+     - read data 0, even if the core had already performed the write
 
 Address map
 -----------
@@ -392,7 +415,7 @@ read 0 and ignore writes.
      - none
      - bits [63:32] of shape word w
 
-With ``TAPS`` = 4, ``ID`` reads 0x5341_5704 and ``PARAMS`` 0x100A_0A04.
+With ``TAPS`` = 5, ``ID`` reads 0x5341_5705 and ``PARAMS`` 0x100A_0A05.
 
 ====  ==================  ======  ============================================================
 bit   STATUS field        access  meaning
@@ -401,8 +424,8 @@ bit   STATUS field        access  meaning
 1     collision           RW1C    sticky, a command was dropped as a collision
 2     bad_descriptor      RW1C    sticky, a command was dropped for a bad descriptor
 3     underrun            RW1C    sticky, a slot gave a zero sample because its word was missing
-8     engine0_active      RO      engine 0 holds a context or its pipeline is busy
-9     engine1_active      RO      engine 1 holds a context or its pipeline is busy
+8     engine0_active      RO      engine 0 holds a context, or a read or slot is in its stages
+9     engine1_active      RO      engine 1 holds a context, or a read or slot is in its stages
 10    queue_not_empty     RO      the command queue holds at least one command
 ====  ==================  ======  ============================================================
 
@@ -452,8 +475,8 @@ There is one staging register for the descriptor window and one for the shape wi
 high half writes {data, staging register} into the addressed word in one macro cycle. Reads return
 the current memory half. A reader between the two writes (AXI, the sequencer or an engine) sees
 the old word. The high-half write commits to the word it addresses, whatever word the last
-low-half write named, so software writes the low half first. The staging content after reset is set
-from the RTL and entered here.
+low-half write named, so software writes the low half first. A core reset clears both staging
+registers to 0, and an AXI reset leaves them.
 
 Requests that meet
 ==================
@@ -511,10 +534,12 @@ Requests that meet
        then examined like any other. It may be late by then.
    * - ``timebase_sync`` during segments
      - Segments whose start the timebase read before the load cycle play to their end. All pending
-       contexts of both engines and a command held by the sequencer are dropped and counted late, up
-       to nine in one cycle. A pending segment whose start equals the loaded value is dropped, not
-       started. Each engine is free again after the remaining slots of its playing segment, and
-       commands in the queue are examined against the new time.
+       contexts of both engines are dropped and counted late. A command held by the sequencer is
+       dropped and counted late if its descriptor is good and an engine was free for it, and is
+       otherwise counted bad or as a collision. Up to nine commands are counted late in one cycle.
+       A pending segment whose start equals the loaded value is dropped, not started. Each engine
+       is free again after the remaining slots of its playing segment, and commands in the queue
+       are examined against the new time.
    * - ``TIMEBASE_LOAD`` write and a load in one cycle
      - The load uses the old or the new value. The order is free.
    * - ``CTRL.enable`` cleared during a segment
@@ -524,7 +549,7 @@ Requests that meet
    * - sticky status bit cleared and a new event in one cycle
      - The event wins and the bit stays 1.
    * - counter write and a drop in one cycle
-     - The counter ends at 0 or at the drops of that cycle. The order is free.
+     - The write clears the counter first, so it ends at the number of drops of that cycle.
    * - ``TIMEBASE`` read
      - The value is the timebase in the cycle in which the core serves the read, which lies between
        the address handshake and the response.
@@ -533,14 +558,25 @@ Resets
 ======
 
 Each reset input is asserted asynchronously and must be held for at least four cycles of its clock.
-No port accepts a transfer while the logic behind it is in reset. ``cmd_ready`` stays 0 while
-either side of the queue is in reset and until the write side has seen the read side leave reset.
-The AXI port keeps ``axi_awready``, ``axi_wready`` and ``axi_arready`` at 0 until both its own
-logic and the core are out of reset. A transfer may be offered in any cycle, including the first
-cycle after a reset input rises. It is taken when the ready rises and is performed once. The
-reset synchronizer alone takes four or five edges of its clock to release its domain. The number of
-cycles from the rise of a reset input to the first ready of each port is set from the RTL and
-entered here.
+No port accepts a transfer while the logic behind it is in reset. A reset reaches its domain at the
+second edge of its clock after the input falls and releases it at the fourth or fifth edge after
+the input rises, so the port registers are cleared at the third edge after the fall. A transfer may
+be offered in any cycle, including the first cycle after a reset input rises. It is taken when the
+ready rises and is performed once.
+
+``cmd_ready`` falls at the third clk_cmd edge after ``rst_cmd_n`` or ``rst_core_n`` falls and can
+stay 1 until then, for about two clk_cmd cycles. A command taken in that time is lost with the rest
+of the queue. After the later of the two inputs rises, the write side leaves reset, the read side leaves reset and
+reports it one clk_core edge later, and the report crosses into clk_cmd in two or three clk_cmd
+edges. ``cmd_ready`` rises at the clk_cmd edge after that, at most 12 ns after the rise.
+
+The AXI port keeps ``axi_awready``, ``axi_wready`` and ``axi_arready`` at 0 while either its own
+logic or the core is in reset. The core reset reaches them at the first clk_axi edge after the core
+domain enters reset. A ready can rise at the first clk_axi edge after both domains are out of
+reset, which after ``rst_axi_n`` alone is the fifth or sixth clk_axi edge after it rises.
+
+A core reset clears ``dac_data`` and ``dac_valid`` at the third clk_core edge after ``rst_core_n``
+falls.
 
 .. list-table::
    :header-rows: 1

@@ -8,7 +8,7 @@ Design
 Shiraz-AWG is one flux and coupler pulse generator channel of the qubit control chip. It plays
 stored pulse shapes at timestamped start cycles, shifted by a fraction of a sample and scaled by a
 gain, and delivers two signed 16-bit samples per clk_core cycle to the DAC (2 GS/s at 1.0 GHz). The
-block is one flat module, ``shiraz_awg``, in ASAP7 with about 50,000 cells and ten SRAM macros. It
+block is one flat module, ``shiraz_awg``, in ASAP7 with about 39,000 cells and ten SRAM macros. It
 is hardened once and placed 64 times on the chip. It has no hardened partitions, because the eight
 shape banks feed both engines and a partition edge would cut the widest bus of the design.
 
@@ -21,7 +21,8 @@ the mixer adds both engines with saturation and drives the DAC bus on the east e
 interpolator coefficients and shape memory are reached through a 32-bit AXI4-Lite port on clk_axi.
 
 The ports, the register map, the command and descriptor fields and the outcome of requests that
-meet on one resource are given in the interface reference.
+meet on one resource are given in the interface reference. Chip-level use of the block is covered
+by the integration notes.
 
 Units
 -----
@@ -46,7 +47,8 @@ Units
    * - ``u_cmd_queue``
      - ``shiraz_cmd_queue``
      - clk_cmd and clk_core
-     - 64x64 two-clock register file, Gray pointers, reset handshake
+     - 64x64 two-clock register file, Gray pointers, reset handshake and the two reset
+       synchronizers of the queue
    * - ``u_timebase``
      - ``shiraz_timebase``
      - clk_core
@@ -93,10 +95,10 @@ Units
      - ``shiraz_clock_gate``
      - clk_core
      - the five regional gates
-   * - ``u_rst_*``
+   * - ``u_rst_core``, ``u_rst_axi``
      - ``shiraz_reset_sync``
      - per domain
-     - reset synchronizers
+     - reset synchronizers of the core and the AXI port
 
 Cells that synthesis must not restructure sit behind wrappers. ``shiraz_sram_256x64``,
 ``shiraz_sram_128x64`` and ``shiraz_rf_64x64`` hold the macros ``fakeram_256x64``,
@@ -105,10 +107,24 @@ Cells that synthesis must not restructure sit behind wrappers. ``shiraz_sram_256
 models of the three macros in rtl/models are the project's own, because the kit's models are
 missing or have other ports. They are used by simulation only.
 
-The only top parameter is ``TAPS``, the interpolator tap count (default 4, allowed 3 to 5). It is
-set once from the first synthesis, to the value whose cell count comes nearest 50,000, and nothing
-else is sized to reach a cell count. The first synthesis has not been run. The cell count and the
-chosen ``TAPS`` are entered here from its run record.
+Tap count
+---------
+
+The only top parameter is ``TAPS``, the interpolator tap count (allowed 3 to 5). It was set once
+from the first synthesis to the value whose cell count comes nearest the estimate of 50,000 cells.
+Nothing else was sized to reach a cell count.
+
+=========  =========================
+``TAPS``   cells, first synthesis
+=========  =========================
+3          30,252
+4          35,320
+5          38,943
+=========  =========================
+
+No allowed value reaches the estimate, and ``TAPS`` = 5 comes nearest, so it is the default of the
+top and the tap count of the design. The current netlist at ``TAPS`` = 5 has 39,359 cells, and the
+floorplan is sized from it.
 
 Pipeline
 --------
@@ -117,15 +133,16 @@ Cycle n is the interval after rising edge n of clk_core. The timebase reads V in
 register holds V between edges n and n+1. If the timebase reads the start cycle S of a segment in
 cycle c0, the segment's first sample reaches the DAC port in cycle c0 + 10.
 
-=========  ===================================================  =====================
-cycle      stage                                                latency
-=========  ===================================================  =====================
-c0         timebase reads S, the engine starts the segment
-c0 + 2     engine lane stream register                          ``ENGINE_LATENCY`` 2
-c0 + 6     interpolator output register                         ``INTERP_LATENCY`` 4
-c0 + 9     gain output register                                 ``GAIN_LATENCY`` 3
-c0 + 10    mixer output register, which is the DAC port         ``MIX_LATENCY`` 1
-=========  ===================================================  =====================
+=========  ======================================================  =====================
+cycle      stage                                                   latency
+=========  ======================================================  =====================
+c0         timebase reads S, the engine matches the start
+c0 + 1     the engine selects the first samples from its buffer
+c0 + 2     engine lane stream register                             ``ENGINE_LATENCY`` 2
+c0 + 6     interpolator output register                            ``INTERP_LATENCY`` 4
+c0 + 9     gain output register                                    ``GAIN_LATENCY`` 3
+c0 + 10    mixer output register, which is the DAC port            ``MIX_LATENCY`` 1
+=========  ======================================================  =====================
 
 The match latency ``L`` (``MATCH_LATENCY``) is therefore 10 cycles, within the 12 that the
 requirements allow, and it is the same for all segments. Each unit meets its latency exactly. A
@@ -133,19 +150,20 @@ unit may move work between its stages to close timing but does not add one. The 
 multipliers take at least two stages, and no stage holds more than about 25 gate levels at the slow
 corner. Bank conflicts and register traffic never move a sample in time.
 
-The sustained workload is a segment of ``16 - (TAPS - 1)`` samples (16 output samples, 8 cycles)
-every 4 cycles, with mixed start lanes, on alternating engines, so that both engines always play.
-It gives two samples per cycle at the DAC and one segment every 4 cycles.
+The sustained workload is a segment of ``16 - (TAPS - 1)`` samples every 4 cycles, with mixed
+start lanes, on alternating engines, so that both engines always play. With ``TAPS`` = 5 a segment
+has 12 samples and gives 16 output samples (8 cycles). The workload gives two samples per cycle at
+the DAC and one segment every 4 cycles.
 
 Slots and segments
 ------------------
 
 Each engine produces a stream of output slots, two per cycle. Slot s = 2c + l is lane l of cycle c,
 and lane 0 is the earlier sample. A segment of length n that starts in cycle c0 on lane l starts at
-slot s0 = 2 c0 + l and owns slots s0 to s0 + n + TAPS - 2. Slot s0 + i carries sample i for i < n,
-and the last ``TAPS - 1`` slots carry a zero sample, so that the interpolator's response to the last
-samples is played out. Each owned slot carries the segment's tag (valid, phase, gain). A slot that
-no segment owns carries valid 0 and a zero sample.
+slot s0 = 2 c0 + l and owns slots s0 to s0 + n + TAPS - 2, which is n + 4 slots with ``TAPS`` = 5.
+Slot s0 + i carries sample i for i < n, and the last ``TAPS - 1`` slots carry a zero sample, so
+that the interpolator's response to the last samples is played out. Each owned slot carries the
+segment's tag (valid, phase, gain). A slot that no segment owns carries valid 0 and a zero sample.
 
 The next segment on the same engine may start at slot s0 + n + TAPS - 1 or later. Each lane carries
 its own tag, coefficient set and gain down the pipeline, so one segment can end on lane 0 and the
@@ -193,23 +211,25 @@ cycle and is loaded by ``timebase_sync``. The lead of a command is the signed 32
 hold across the 2^32 wrap, and a start must lie less than 2^31 cycles ahead.
 
 The sequencer examines the queue head in every cycle in which it holds no command and at least
-``SEQ_INTERVAL`` cycles have passed since it last took one. A command whose lead is below
-``MIN_LEAD``, including one whose start has passed, is taken and dropped as late. A command whose
-lead is at most ``LOOKAHEAD`` is taken. Any other command waits at the head, and the commands
-behind it wait too, because the queue is in order. Commands are expected in non-decreasing start
-order. One that is not is examined like any other.
+``SEQ_INTERVAL`` cycles have passed since it last took one. A head is first examined in the cycle
+after it is presented, once the sequencer's region has been ready for a cycle. A command whose lead
+is below ``MIN_LEAD``, including one whose start has passed, is taken and dropped as late. A
+command whose lead is at most ``LOOKAHEAD`` is taken. Any other command waits at the head, and the
+commands behind it wait too, because the queue is in order. Commands are expected in
+non-decreasing start order. One that is not is examined like any other.
 
-For a taken command the sequencer reads the descriptor. A length of 0 or more than 8192 is a bad
-descriptor, and the command is dropped and counted bad. Otherwise the sequencer picks an engine. An
-engine is free for the segment if its last booked slot lies before the segment's first slot and it
-holds fewer than ``PENDING_DEPTH`` pending contexts. If both engines are free, the one whose last
-booked slot is earlier takes the segment, engine 0 on a tie. If neither is free, the command is
-dropped and counted as a collision. The checks run in the order late, bad, collision, and a dropped
-command is counted once. The gain of the segment is the descriptor's default gain if the command's
-flag is set, and the command's gain otherwise.
+In the cycle in which it takes a command, the sequencer starts the descriptor read and picks the
+engine, because the choice depends on the segment's first slot alone. An engine is free for the
+segment if its last booked slot lies before the segment's first slot and it holds fewer than
+``PENDING_DEPTH`` pending contexts. If both engines are free, the one whose last booked slot is
+earlier takes the segment, engine 0 on a tie. When the descriptor returns, a length of 0 or more
+than 8192 makes it a bad descriptor, and the command is dropped and counted bad. Otherwise, if
+neither engine was free, the command is dropped and counted as a collision. The checks run in the
+order late, bad, collision, and a dropped command is counted once. The gain of the segment is the
+descriptor's default gain if the command's flag is set, and the command's gain otherwise.
 
-Booking is held as a count of slots from the current cycle that runs down by two each cycle, not as
-an absolute end cycle. A timebase load therefore leaves it correct.
+Booking is held per engine as a count of slots from the first slot of the current cycle, which runs
+down by two each cycle, not as an absolute end cycle. A timebase load therefore leaves it correct.
 
 Minimum lead
 ------------
@@ -217,34 +237,37 @@ Minimum lead
 The minimum lead covers the queue read, the descriptor read, the wake-up of the gated regions and
 the first prefetch. The worst case is a command taken at a lead of exactly 10 in cycle t, for an
 engine that is gated off, with a start address whose first two samples lie in two words (a0[1:0]
-= 3, lane 0), and with each of those words losing one bank conflict.
+= 3, lane 0), and with one of those words losing a bank conflict.
 
 ========  ==============================================================================
 cycle     event
 ========  ==============================================================================
-t         head examined at lead 10 and popped
-t + 1     command held, descriptor read issued, engine chosen, enables set at edge t + 2
-t + 3     descriptor returned, ``ready_engine`` is 1, context written at edge t + 4
-t + 4     first word requested, loses a conflict with the other engine
-t + 5     first word granted
-t + 6     second word requested, loses a conflict
-t + 7     second word granted
-t + 10    second word returned, the timebase reads S, the engine starts the segment
+t         head examined at lead 10 and popped, descriptor read started, engine chosen,
+          enable registers set at edge t + 1
+t + 1     descriptor read in the macro, the gates pass edges from t + 2
+t + 2     descriptor returned, ``ready_engine`` is 1, context written at edge t + 3
+t + 3     first word requested, loses a conflict with the other engine
+t + 4     first word granted
+t + 5     second word requested and granted, because the engine lost the last conflict
+t + 8     second word returned, written into the prefetch buffer at edge t + 9
+t + 9     earliest cycle in which the engine can select the first samples
+t + 10    the timebase reads S, the engine matches the start
+t + 11    the engine selects the first samples
 ========  ==============================================================================
 
-The sum is 1 (queue read) + 2 (descriptor read) + 1 (context write) + 3 (two grants with a lost
-conflict each) + 3 (bank read) = 10 cycles. The two wake-up edges of the gate fall inside the
-descriptor read. The bank and datapath regions are ready by cycle t + 4 even if their enables follow
-the engine's by one cycle. A word returned in the match cycle is in time, because the engine's two
-stages carry the samples of cycle c0 to the lane stream register by c0 + 2. A request loses at most
-one cycle, because the engine that lost the last conflict wins the next. Register accesses do not
-delay engine reads. The first segment after a long idle and a command taken at exactly
-``MIN_LEAD`` therefore play at ``L``.
+The words must be in the prefetch buffer by cycle c0 + 1, so a segment could start as early as
+c0 = t + 8, and ``MIN_LEAD`` = 10 keeps two cycles in hand. The two wake-up edges of the gate fall
+inside the descriptor read. The bank and datapath enables are set at the same edge as the
+engine's, so their regions are ready by cycle t + 2 as well. A request loses at most one cycle,
+because the engine that lost the last conflict wins the next, and register accesses never delay
+an engine read. The first segment after a long idle and a command taken at exactly ``MIN_LEAD``
+therefore play at ``L``.
 
-The sequencer holds a command from the cycle after the pop until the context write, which is the
-queue read, the descriptor read and the context write (4 cycles). That sets ``SEQ_INTERVAL`` to 4,
-which meets the rate of one segment every 4 cycles. After a pop the queue presents the next head
-within 3 cycles, before the sequencer can take it.
+After the pop in cycle t the sequencer holds the command in cycles t + 1 and t + 2, writes the
+context in cycle t + 2 and updates the engine's booking at edge t + 4. The next command can
+therefore be taken in cycle t + 4 against the new booking, which sets ``SEQ_INTERVAL`` to 4 and
+meets the rate of one segment every 4 cycles. The queue presents the next head 3 cycles after a pop
+(cycle t + 3), so it is examined in cycle t + 4.
 
 Lookahead and pending contexts
 ------------------------------
@@ -269,18 +292,24 @@ Timebase load
 -------------
 
 A ``timebase_sync`` load makes the timebase jump. Segments that are playing finish. All pending
-context of both engines and the command held by the sequencer (taken and not yet written to an
-engine) are dropped and counted late. Each engine's booking becomes the remaining slots of its
-playing segment. Commands still in the queue are examined against the new time. The port timing of
-the load is given in the interface reference.
+contexts of both engines are dropped and counted late. A command held by the sequencer (taken and
+not yet written to an engine) is dropped and counted late if it would have been written, that is
+if its descriptor is good and an engine was free for it. A held command with a bad descriptor, or
+one that found no engine free, is counted bad or as a collision as it would have been without the
+load. Each engine's booking becomes the remaining slots of its playing segment. Commands still in
+the queue, including one taken in the load cycle itself, are examined against the new time, and in
+that cycle the engine choice sees only the playing segments. The port timing of the load is given
+in the interface reference.
 
 Underrun
 --------
 
 A slot whose sample is not in the prefetch buffer when it is needed outputs a zero sample and sets
 the sticky underrun status bit. Under the stated workloads this must never happen, and the
-testbench asserts that it does not. The depth of the prefetch buffer is set in the RTL and entered
-here.
+testbench asserts that it does not. The prefetch buffer of each engine holds 8 words (32 samples,
+16 cycles of play at two samples per cycle). Its fetcher can request a word in every cycle, and a
+request waits at most one cycle for a conflict, so it stays ahead of the two samples per cycle
+that the engine consumes.
 
 Arithmetic
 ==========
@@ -297,8 +326,8 @@ gain           y g                                               add 2^14, shift
 mixer          z0 + z1                                           none                        saturate 16
 =============  ================================================  ==========================  ===========
 
-Products and the interpolator sum are exact, and the sum has at least 35 bits, which holds any
-sum for ``TAPS`` up to 5. The shifts are arithmetic, so rounding is half up (toward plus infinity).
+Products and the interpolator sum are exact, and the sum has 35 bits, which holds any sum for
+``TAPS`` up to 5. The shifts are arithmetic, so rounding is half up (toward plus infinity).
 Saturation clips to -32768 and 32767. In the interpolator, p is the phase of slot k, and x[k - t]
 is whatever the engine's stream holds in the earlier slot. That is a sample of the same segment, a
 tail zero, or the zero of an idle slot, and not stale data. The ``TAPS - 1`` tail slots keep two
@@ -311,7 +340,7 @@ The mixer output register drives ``dac_data`` with the lane 1 sum above the lane
 =====================================  ==============
 inputs                                 result
 =====================================  ==============
-c[p] = (16384, 0, 0, 0)                y[k] = x[k]
+c[p] = (16384, 0, 0, 0, 0)             y[k] = x[k]
 acc = 3 x 2^13                         y = 2
 acc = -3 x 2^13                        y = -1
 y = 32767, g = 32767                   z = 32766
@@ -340,14 +369,16 @@ inputs. Their bounds are derived under Sizes and margins.
 Regional gates
 --------------
 
-clk_core has one root buffer and five regional gates within a few microns of it. The timebase, the
-queue read side, the register logic (``u_regs``) and its handshake, the enable registers and the
-mixer stay on the free-running branch. Anything that must change while its region is gated off lives
-outside that region. Synthesis may add leaf gates under the regional gates for register banks with
-an enable (coefficients, prefetch slots).
+clk_core has one root buffer at its pin and five regional gates within a few microns of it. The
+root drives the gates and the buffer of the free-running branch. The timebase, the queue read side,
+the register logic (``u_regs``) and its handshake, the enable registers and the mixer stay on the
+free-running branch. Anything that must change while its region is gated off lives outside that
+region. Synthesis may add leaf gates under the regional gates for register banks with an enable
+(coefficients, prefetch slots).
 
-Each gate takes its enable from one register in ``u_clock_enables`` beside it, with no logic
-between the register and the gate's enable pin.
+Each gate takes its enable from one register in ``u_clock_enables`` beside it, with no cell between
+the register and the gate's enable pin. The register holds the sleep state, because the kit's
+scan flip-flops have only an inverted output, and that output drives the enable directly.
 
 .. list-table::
    :header-rows: 1
@@ -367,36 +398,49 @@ between the register and the gate's enable pin.
      - the engine holds no context and its pipeline is drained
    * - ``u_cg_banks``
      - shape store (arbiter, read buses, banks)
-     - either engine enable, or a register access to the shape window waiting
+     - either engine's set term or enable, or a register access to the shape window waiting
      - both engine enables are 0 and no access waits
    * - ``u_cg_datapath``
      - interpolators, coefficient store, gains
-     - either engine enable, or a coefficient write waiting
+     - either engine's set term or enable, or a coefficient write waiting
      - both engine enables are 0, the interpolator and gain pipelines are drained and no write
        waits
 
-A set term wins over the clear condition in the same cycle. The enable registers reset to 1, so
-that all regions see clock edges during reset, and it is cleared only after reset release, once
-its region is idle. The booking counters sit in the sequencer, which is why its gate stays open
-while either of them runs.
+At every edge each enable register takes the OR of its set terms, so an enable falls at the first
+edge at which none of them holds. The registers reset to the open state, so that all regions see
+clock edges during reset, and a region closes only after reset release, once it is idle. The
+booking counters sit in the sequencer, which is why its gate stays open while either of them runs.
 
-An enable register that is set at an edge guarantees gated edges from the second edge after it. The
-ready signal of a region (``ready_engine``, ``ready_banks``, ``ready_datapath``) is 1 in a cycle in
-which its enable register was 1 at the last two edges. Nothing is written into a gated region in a
-cycle when its ready is 0. A register access into a gated region raises that region's enable
-through its waiting term and goes ahead once the region is ready. The wake-up cycles count in the
-minimum lead.
+An enable register that is set at an edge opens its gate for the next edge, because the gate's
+latch takes the enable in the low phase before that edge. The ready signal of a region
+(``ready_sequencer``, ``ready_engine``, ``ready_banks``, ``ready_datapath``) is 1 in a cycle in
+which its enable register was open at the last two edges. Nothing is written into a gated region in
+a cycle when its ready is 0, so the first write into a region that was gated off lands one edge
+after its first gated edge. A register access into a
+gated region raises that region's enable through its waiting term and goes ahead once the region is
+ready. The wake-up cycles count in the minimum lead.
+
+Clock tree
+----------
+
+Each gated branch, the free-running branch, clk_axi and clk_cmd get a tree of their own. The macro
+clock pins join the register tree once it is built, each on a leaf buffer of its own that is tuned
+to the mean register arrival of its branch, because a macro clock pin loads as much as 40 register
+pins. An early branch then gets buffers at its root until its mean arrival is within about 10 ps
+of the latest branch. clk_axi and clk_cmd are held to the same mean, because the clk_axi and
+clk_core paths are timed as they stand.
 
 Targets at the slow corner are an insertion delay of at most 350 ps at every sink, macro clock pins
 included, a skew of at most 80 ps within each clock across the gated and free branches, and an
 arrival within 120 ps of the clock port at every regional gate. The sign-off clock figures count
-registers only. The project's clock report therefore measures all three, per regional gate.
+registers only. The project's clock report therefore measures all three, per regional gate. The
+figures of the tree are set by the routed sign-off run.
 
 Resets
 ======
 
 Each clock has its own active-low reset (``rst_core_n``, ``rst_axi_n``, ``rst_cmd_n``), asserted
-asynchronously. A reset must be held for at least four cycles of its clock.
+asynchronously. A reset must be held for at least four cycles of its clock, with the clock running.
 
 ``shiraz_reset_sync`` contains two flip-flops with asynchronous clear (cleared by the raw input,
 D tied to 1) followed by two plain flip-flops on the same clock. Only the output of the last plain
@@ -407,14 +451,14 @@ core reset, the core sampling the AXI reset), and one flip-flop could see it a c
 another. Assertion reaches the domain at the second edge after the input falls, and release at the
 fourth edge after it rises, or the fifth if the first stage misses the edge.
 
-================  ========  ===================================  ==========================
-instance          clock     input                                use
-================  ========  ===================================  ==========================
-``u_rst_core``    clk_core  ``rst_core_n``                       core logic
-``u_rst_axi``     clk_axi   ``rst_axi_n``                        AXI port
-``u_rst_cmd``     clk_cmd   ``rst_cmd_n`` and ``rst_core_n``     queue write side
-``u_rst_queue``   clk_core  ``rst_core_n`` and ``rst_cmd_n``     queue read side
-================  ========  ===================================  ==========================
+===============================  ========  ===================================  ==================
+instance                         clock     input                                use
+===============================  ========  ===================================  ==================
+``u_rst_core``                   clk_core  ``rst_core_n``                       core logic
+``u_rst_axi``                    clk_axi   ``rst_axi_n``                        AXI port
+``u_cmd_queue.u_rst_cmd``        clk_cmd   ``rst_cmd_n`` and ``rst_core_n``     queue write side
+``u_cmd_queue.u_rst_queue``      clk_core  ``rst_core_n`` and ``rst_cmd_n``     queue read side
+===============================  ========  ===================================  ==================
 
 The queue is therefore reset as a whole when either of its resets is asserted. Between clk_axi and
 clk_core the request and acknowledge toggles are both cleared when either reset is asserted, each
@@ -438,60 +482,73 @@ All flip-flops are on one of 20 chains except the synchronizer stages, which are
 of ``shiraz_sync`` and ``shiraz_reset_sync``. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``,
 and chains do not mix clocks.
 
-=========  ========  ======================================
+=========  ========  ==================================================
 chain      clock     flip-flops
-=========  ========  ======================================
-0          clk_cmd   all clk_cmd flip-flops
-1          clk_axi   all clk_axi flip-flops
-2 to 19    clk_core  all clk_core flip-flops, at most 600 a chain
-=========  ========  ======================================
+=========  ========  ==================================================
+0          clk_cmd   all 80 clk_cmd flip-flops
+1          clk_axi   all 95 clk_axi flip-flops
+2 to 19    clk_core  the clk_core flip-flops, about 384 a chain (at most 600)
+=========  ========  ==================================================
 
-The 18 core chains hold at most 10,800 flip-flops. The RTL has the scan ports with ``scan_in``
-unused and ``scan_out`` tied low, and the chains are stitched after the first global placement.
-After a shift the flip-flops hold scan data and the synchronizer stages arbitrary values. Each
-domain must be reset before functional use.
+The RTL has the scan ports with ``scan_in`` unused and ``scan_out`` tied low. Scan flip-flops take
+the place of the plain ones before global placement, and the chains are stitched after it. The
+clk_core flip-flops are split by position into 18 stripes from west to east, and each chain runs up
+one half of its stripe and down the other, so that it starts and ends at its ports on the south
+edge. The kit's scan flip-flop has only an inverted output, which feeds the next scan input, so a
+chain inverts at every stage. After a shift the flip-flops hold scan data and the synchronizer
+stages arbitrary values, and each domain must be reset before functional use.
 
 Floorplan
 =========
 
-The outline is a 1.4:1 rectangle, sized so that the standard cells of the first synthesis and the
-macros fill 54% of the core (derived under Sizes and margins). The DAC bus is on the east edge,
-where the DAC serializer abuts the block. The command stream and the AXI port are on the west edge.
-``timebase_sync``, the resets and the test ports are on the south edge, with the clock pins at its
-middle.
+The die is a 1.4:1 rectangle. The core is sized so that the standard cells of the current netlist
+and the macros fill 54% of it, and its height solves the die ratio with that area fixed (derived
+under Sizes and margins). The DAC bus is on the east edge, where the DAC serializer abuts the
+block. The command stream and the AXI port are on the west edge, with the command pins beside the
+command queue in the north part of that edge and the AXI pins below them. ``timebase_sync``, the
+resets and the scan ports are on the south edge, with the clock pins within 2 um of its middle.
+Each scan chain has its two ports below the stripe of the core that it serves.
 
 The macros have all their signal pins on one vertical edge, on M4, and each macro is placed R0 or
 MY with its pins facing a channel. The eight banks (16.72 x 42 um) form a block against the north
 edge, in four columns of two. The first and third columns are mirrored, so that columns one and
-two face one shared channel and columns three and four face another. Each channel is at least
-18 um wide. Rows beside a macro that are shorter than 14 um get no taps, and the halos on the two
-sides of a channel take at most 4 um, so at least 14 um of row remains. Each channel holds the bank
-address drivers, the hold buffers of the bank inputs and the first select stage of both read buses.
+two turn their pins to one channel between them and columns three and four to another. Each
+channel is 18.36 um wide and keeps rows of 14.31 um between the 2 um halos of its two sides. Rows
+shorter than 14 um get no taps, which is why the channel is that wide. Each channel holds the bank
+address drivers, the hold buffers of the bank inputs and the first select stage of both read
+buses.
 
-The command queue (8.36 x 28 um) and the descriptor table (16.72 x 21.6 um) are stacked in a west
-region about 35 um wide, with the register logic (``u_regs``) and the sequencer, next to their
-ports. The engines and interpolators sit in the band south of the bank block. The gain multipliers
-and the mixer sit in the east region at the DAC edge. The clock root and the five regional gates are
-at the south middle, with the enable registers beside them. Regions are sized from the first
-synthesis so that no logic region exceeds 60% local density. Channels between macros and the die
-edge are kept free of cells by blockages, and macro halos leave room for hold buffers on the SRAM
-inputs.
+The command queue (8.36 x 28 um) and the descriptor table (16.72 x 21.6 um) are stacked at the
+north of a west region 35 um wide, with their right edges on its border and their pins facing the
+ports. Taps stand every 14 um in every row. Gaps between two macros or between a macro and the
+core edge that are too narrow for a tapped row are kept free of cells by blockages, and the macro
+halos leave room for hold buffers on the SRAM inputs. The clock root and the five regional gates
+are at the south middle, each gate with its enable register beside it to the west, and they are
+fixed before placement.
 
-The outline joins the sign-off limits at RTL freeze, which has not been declared. The final core
-and die size are set from the first synthesis and entered here.
+No logic regions are used, which departs from the plan. The flat netlist names only its registers
+by unit, and region fences stopped global placement for lack of room outside them. The units are
+therefore placed by the macros, the pins and the fixed clock gates, with a target density of 50%
+in global placement, and nothing holds the engines and interpolators to the band south of the
+banks or the gain multipliers and mixer to the DAC edge. The local density is judged from the
+density map of the placed design in runs/. The placed design reached 58% utilization and met
+clk_core by 19 ps at the slow corner with ideal clocks.
+
+The outline joins the sign-off limits at RTL freeze, which has not been declared.
 
 Power grid
 ==========
 
-VDD and VSS run on M1 rails, with straps on M5 and M6 that join a mesh on M8 and M9. The mesh also
-crosses the M4 supply pins of each macro. Signals are routed on M1 to M7 only, and the block's supply
-pins are its M9 straps.
+VDD and VSS run on M1 rails, with straps on M5 (pitch 5.4 um) and M6 (pitch 5.4 um) that join a
+mesh on M8 and M9 (1.6 um straps, pitch 10.8 um). The M4 supply pins of each macro join the M5
+straps that cross it. Signals are routed on M2 to M7 only, and the block's supply pins are its M9
+straps.
 
 Static IR drop must stay within 3% on each rail at the slow corner (SS, 0.63 V, 100 C), which is
 18.9 mV, measured from the block's M9 pins. The block has one level and takes the whole 3%.
 The analysis takes 4 mW for each shape bank at full read rate and 2 mW each for the descriptor
 table and the command queue, 36 mW for the macros in all (57 mA at 0.63 V). The standard-cell power
-comes from the sustained workload run.
+comes from the sustained workload run. The drop figures are set by the routed sign-off run.
 
 Sizes and margins
 =================
@@ -505,15 +562,16 @@ item                                               area (um2)
 eight banks, 16.72 x 42 um                         5,618
 descriptor table, 16.72 x 21.6 um                  361
 command queue, 8.36 x 28 um                        234
-standard cells, estimate for 50,000 cells          6,000
-total                                              12,213
-core at 54% utilization                            22,617
+standard cells, 39,359 cells at synthesis          5,716
+total                                              11,929
+core at 54% utilization                            22,091
 =================================================  ===========
 
-A 1.4:1 core of 22,617 um2 is about 178 x 127 um. The bank block is 4 x 16.72 + 2 x 18 = 102.9 um
-wide and 84 um high. Against the north edge it leaves a band of about 43 um to the south, and with
-the 35 um west region about 40 um at the east edge. The cell area is corrected by the first
-synthesis, which sets the outline.
+A margin of eight rows (2.16 um) surrounds the core. With w x h = 22,091 um2 and
+(w + 4.32) = 1.4 (h + 4.32), the core is 176.7 x 125.0 um and the die about 181.1 x 129.3 um. The
+bank block is 4 x 16.72 + 2 x 18.36 = 103.6 um wide and 84 um high, and it starts 39 um from the
+west core edge (the 35 um region and two halos). Against the north edge it leaves a band of 41 um
+to the south and a column of 34.1 um at the east edge.
 
 Asynchronous crossings
 ----------------------
@@ -529,24 +587,32 @@ The bound is below both destination periods (1.0 ns and 1.333 ns). ``-ignore_clo
 out up to 80 ps of launch skew, so two Gray pointer bits arrive at most 0.7 + 0.08 = 0.78 ns apart,
 within the 800 ps that the pointers allow. A bound of 0.8 ns would allow 0.88 ns.
 
+The queue's register file is written on clk_cmd and read on clk_core, but its timing view has no arc
+from the write side, so no path crosses inside it. A word is read only after its write pointer has
+passed the synchronizer.
+
 Enable path
 -----------
 
 An enable register is a leaf of the free-running tree, so it is clocked about 200 ps after the gate
 it drives, which is close to the root. Of the 1.0 ns period, less 200 ps and the 30 ps setup
 uncertainty, about 770 ps remain for the register's clock to output delay, the wire and the gate's
-enable setup. That cost of a fifth of the period is the reason no logic stands between the register
-and the gate.
+enable setup. That cost of a fifth of the period is the reason no cell stands between the register
+and the gate. The net between them is kept from repair, and the register's other loads (the ready
+logic and the next scan flip-flop) go behind a buffer.
 
-Clock tree
-----------
+Clock tree budget
+-----------------
 
 The gates sit within 120 ps of the clock port, so at least 230 ps of the 350 ps insertion remains
 below each gate to balance its branch against the free-running one within 80 ps. The same 80 ps
-bounds the launch skew that the crossing bound leaves out.
+bounds the launch skew that the crossing bound leaves out. The tree itself is given 40 ps of skew,
+because the 80 ps target also holds about 25 ps of derates.
 
 Timing is checked at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF. The setup uncertainty is
-3% of each period and the hold uncertainty 8 ps. Port budgets are given in the interface reference.
+3% of each period (30, 60 and 40 ps) and the hold uncertainty 8 ps. The SRAM macros have a typical
+view only, so their own delays take 10% either way, and figures that rest on them are estimates.
+Port budgets are given in the interface reference.
 
 Power
 -----
@@ -554,6 +620,7 @@ Power
 Qubits sit idle between sparse flux pulses, and the per-qubit power budget of the control rack caps
 idle supply current. The standard-cell power with no segment active and the ports idle must
 therefore be at most 15% of the standard-cell power of the sustained workload. Both figures come
-from testbench runs on the final netlist at the slow corner, where leakage is 6 to 14 times that at
-the typical corner and so weighs most in the idle figure. SLVT cells must be at most 28% of all
-cells, so SLVT is kept for the paths that need it.
+from testbench runs (``test=idle`` and ``test=workload``) on the final netlist at the slow corner,
+where leakage is 6 to 14 times that at the typical corner and so weighs most in the idle figure.
+SLVT cells must be at most 28% of all cells, so SLVT is kept for the paths that need it. The power
+figures are set by the routed sign-off run.
