@@ -2,6 +2,7 @@
 import math
 import os
 import random
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -39,10 +40,14 @@ FLAG_RESET_TOLERANT = 2
 FLAG_ABANDON = 4
 FLAG_REFERENCE = 8
 FLAG_FIGURES = 16
+FLAG_EXACT = 32
 
 RESET_CORE = 0
 RESET_AXI = 1
 RESET_CMD = 2
+
+# a reset input that falls in cycle k has cleared its clk_core registers from cycle k + 3
+RESET_REACH = 3
 
 # expected DAC word: [31:0] data, [32] valid, [33] lane 0 and [34] lane 1 carry two segments
 DAC_VALID = 1 << 32
@@ -51,6 +56,18 @@ DAC_TWO_LANE1 = 1 << 34
 
 PROBE_SEARCH_CYCLES = 24
 PROBE_OFFSET_LIMIT = 40
+
+# segments of 16 output slots (8 cycles) and of 8 slots (4 cycles)
+WORKLOAD_LENGTH = 16 - (m.TAPS - 1)
+SHORT_LENGTH = 8 - (m.TAPS - 1)
+
+# The timebase run cuts segments of this length with loads this far apart, so that each
+# load's TIMEBASE_LOAD write, which takes up to 40 cycles, lands after the load before it.
+TAIL_LENGTH = 40
+TAIL_LOAD_SPACING = 44
+
+ID_RESET = m.ID_VALUE + m.TAPS
+PARAMS_RESET = 0x100A0A00 + m.TAPS
 
 
 class GenerationError(Exception):
@@ -222,8 +239,8 @@ class Case:
         self.add(Op(WINDOW, first - 2, flags, a=0, b=first))
         self.add(Op(WINDOW, last - 2, flags, a=1, b=last))
 
-    def reset(self, kind, time, cycles):
-        return self.add(Op(RESET, time, a=kind, b=cycles))
+    def reset(self, kind, time, cycles, exact=False):
+        return self.add(Op(RESET, time, FLAG_EXACT if exact else 0, a=kind, b=cycles))
 
     def nop(self, time):
         return self.add(Op(NOP, time))
@@ -310,9 +327,11 @@ def run_block(case, model, block, variant, run, state):
         elif op.code in (CMD, CMD_REPEAT):
             events.append((time, order, 'command', op))
         elif op.code == RESET and op.a == RESET_CORE:
-            events.append((time + variant.delay('core'), order, 'reset_core', op))
+            delay = RESET_REACH if op.flags & FLAG_EXACT else variant.delay('core')
+            events.append((time + delay, order, 'reset_core', op))
         elif op.code == RESET and op.a == RESET_CMD:
-            events.append((time + variant.delay('cmd'), order, 'reset_cmd', op))
+            delay = RESET_REACH if op.flags & FLAG_EXACT else variant.delay('cmd')
+            events.append((time + delay, order, 'reset_cmd', op))
         elif op.code in (CHECK, QUIET):
             last = max(last, op.a + op.b)
         elif op.code in (SHAPE_LOAD, SHAPE_READBACK):
@@ -640,6 +659,13 @@ def lagrange_table(taps=m.TAPS):
     return table
 
 
+def unity_phase():
+    for phase, row in enumerate(lagrange_table()):
+        if sorted(row) == [0] * (m.TAPS - 1) + [16384]:
+            return phase
+    raise GenerationError('no phase of the table passes samples unchanged')
+
+
 def mixed_table(rng):
     table = lagrange_table()
     for phase in range(12, 16):
@@ -684,14 +710,14 @@ def common_setup(case, table=None, readback=False):
 def case_regs():
     case = Case('regs', 11)
     rng = case.rng
-    case.read(m.ID, expect=0x53415704)
+    case.read(m.ID, expect=ID_RESET)
     case.read(m.CTRL, expect=0)
     case.read(m.STATUS, expect=0)
     case.read(m.LATE_COUNT, expect=0)
     case.read(m.COLLISION_COUNT, expect=0)
     case.read(m.BAD_COUNT, expect=0)
     case.read(m.TIMEBASE_LOAD, expect=0)
-    case.read(m.PARAMS, expect=0x100A0A04)
+    case.read(m.PARAMS, expect=PARAMS_RESET)
 
     # control and load value
     case.write(m.CTRL, 1)
@@ -707,8 +733,8 @@ def case_regs():
     # read-only and clear-on-write registers
     for address in (m.ID, m.PARAMS, m.TIMEBASE):
         case.write(address, 0x0F0F0F0F, response=m.OKAY)
-    case.read(m.ID, expect=0x53415704)
-    case.read(m.PARAMS, expect=0x100A0A04)
+    case.read(m.ID, expect=ID_RESET)
+    case.read(m.PARAMS, expect=PARAMS_RESET)
     case.write(m.STATUS, 0xFFFFFFFF, response=m.OKAY)
     case.read(m.STATUS, expect=0)
     for address in (m.LATE_COUNT, m.COLLISION_COUNT, m.BAD_COUNT):
@@ -737,9 +763,9 @@ def case_regs():
     case.write(coef_zero, 0x0777)
     case.write64(m.desc_address(0), 0x0000_0ABC_0000_0DEF)
     case.write64(m.shape_address(0), 0x0001_0002_0003_0004)
-    outside = [0x0024, 0x0028, 0x0100, 0x0FFC, 0x1400, 0x1404, 0x1FFC, 0x2010, 0x2014, 0x201C,
-               0x21F0, 0x2200, 0x2204, 0x3000, 0x4000, 0x7FFC, 0xC000, 0xC004, 0xFFFC,
-               0x0002, 0x0006, 0x1001, 0x2002, 0x8003]
+    outside = [0x0024, 0x0028, 0x0100, 0x0FFC, 0x1400, 0x1404, 0x1FFC, 0x2200, 0x2204, 0x3000,
+               0x4000, 0x7FFC, 0xC000, 0xC004, 0xFFFC, 0x0002, 0x0006, 0x1001, 0x2002, 0x8003]
+    outside += [m.coef_address(phase, tap) for phase in (0, 6, 15) for tap in range(m.TAPS, 8)]
     for address in outside:
         case.read(address, response=m.SLVERR, expect=0)
         case.write(address, 0xDEADBEEF, response=m.SLVERR)
@@ -895,6 +921,8 @@ def case_single():
         case.descriptor(index, start, length, random_gain(rng))
     case.place(0, pulse(rng, 3400, 'random'))
     case.descriptor(40, 0, 3400, 0)
+    case.place(7000, pulse(rng, 16, 'alternate'))
+    case.descriptor(41, 7000, 16, 0x7FFF)
     case.load_shapes()
     case.reference(0x40000000)
 
@@ -911,6 +939,13 @@ def case_single():
     for index, (phase, lane) in enumerate(order):
         case.send(time, (index + 7) % 32, lane=lane, phase=phase, gain=random_gain(rng), default=index % 4 == 2)
         time += 48
+
+    # full scale through the unity phase: the mixer saturates both ways, then the gain stage
+    time += 200
+    case.send(time, 41, lane=0, phase=unity_phase(), default=True)
+    case.send(time, 41, lane=0, phase=unity_phase(), default=True)
+    case.send(time + 40, 41, lane=1, phase=unity_phase(), gain=-32768)
+    time += 80
     case.check(4, time + 80)
     case.final_status()
     return case
@@ -938,7 +973,7 @@ def case_back_to_back():
         for first_lane in range(2):
             for second_lane in range(2):
                 for base_length in (1, 5, 13):
-                    length = base_length + (first_lane + 3 + base_length + second_lane) % 2
+                    length = base_length + (first_lane + m.TAPS - 1 + base_length + second_lane) % 2
                     next_slot = 2 * time + first_lane + length + m.TAPS - 1
                     next_time, next_lane = divmod(next_slot, 2)
                     assert next_lane == second_lane
@@ -979,8 +1014,8 @@ def workload_setup(case):
     common_setup(case)
     for index in range(8):
         address = 200 + 40 * index + index % 4
-        case.place(address, pulse(rng, 13, 'bipolar', amplitude=rng.randint(9000, 16000)))
-        case.descriptor(index, address, 13, random_gain(rng))
+        case.place(address, pulse(rng, WORKLOAD_LENGTH, 'bipolar', amplitude=rng.randint(9000, 16000)))
+        case.descriptor(index, address, WORKLOAD_LENGTH, random_gain(rng))
     case.load_shapes()
 
 
@@ -1110,6 +1145,12 @@ def case_timebase():
         case.descriptor(index, address, 20, random_gain(rng))
     case.place(2000, pulse(rng, 200, 'bipolar'))
     case.descriptor(8, 2000, 200, 0x3000)
+    case.place(3000, pulse(rng, 1400, 'random'))
+    case.descriptor(9, 3000, 1400, 0x2000)
+    for offset in range(4):
+        address = 2400 + 64 * offset + offset
+        case.place(address, pulse(rng, TAIL_LENGTH, 'random'))
+        case.descriptor(10 + offset, address, TAIL_LENGTH, random_gain(rng))
     case.load_shapes()
     case.reference(0x20000000)
     timebase = case.timebase_at
@@ -1158,7 +1199,43 @@ def case_timebase():
     case.sync(3340, hold, cycles=3, write_time=3260)
     case.add(Op(READ_TB, 3380))
     case.send(3500, 7, lane=0, phase=2)
-    case.check(4, 3600)
+
+    # Loads that keep the count fall at every offset into segments on one engine while the other
+    # plays a long one. They come after the segment's last word is requested too, so the buffer
+    # is cut back to the words still in flight. A follower is taken after each load and written
+    # while the cut segment plays, and odd trials also drop a pending segment between them.
+    def tail_sweep(time, engine, offsets):
+        if engine == 0:
+            case.send(time, 2, lane=0, phase=1)
+            case.send(time + 4, 9, lane=1, phase=3, gain=0x2000)
+            start = time + 16
+        else:
+            case.send(time, 9, lane=0, phase=3, gain=0x2000)
+            start = time + 8
+        previous_load = time - TAIL_LOAD_SPACING
+        for trial, offset in enumerate(offsets):
+            lane = trial % 2
+            start = max(start, previous_load + TAIL_LOAD_SPACING - offset)
+            case.send(start, 10 + trial % 4, lane=lane, phase=rng.randint(0, 15), gain=random_gain(rng))
+            free_slot = 2 * start + lane + TAIL_LENGTH + m.TAPS - 1
+            end = (free_slot + 1) // 2
+            load = start + offset
+            if trial % 2 and end - m.LOOKAHEAD < load < end:
+                case.send(end, 2 + trial % 6, lane=0, phase=rng.randint(0, 15), gain=random_gain(rng))
+            case.sync(load, timebase(load), write_time=previous_load + 1)
+            previous_load = load
+            follower_lane = trial // 2 % 2
+            follower = max((free_slot - follower_lane + 1) // 2, load + m.LOOKAHEAD + 1)
+            case.send(follower, 10 + (trial + 1) % 4, lane=follower_lane, phase=rng.randint(0, 15),
+                      gain=random_gain(rng))
+            follower_free = 2 * follower + follower_lane + TAIL_LENGTH + m.TAPS - 1
+            start = (follower_free + 1) // 2 + 4
+
+    tail_sweep(3700, 1, range(1, 12))
+    tail_sweep(4500, 1, range(11, 22))
+    tail_sweep(5300, 0, range(1, 12))
+    tail_sweep(6100, 0, range(11, 22))
+    case.check(4, 7000)
     case.final_status()
     return case
 
@@ -1187,6 +1264,11 @@ def case_conflicts():
     case.send(2400, 1, lane=1, phase=6, default=True)
     case.send(3500, 2, lane=0, phase=7, default=True)
     case.send(3502, 2, lane=0, phase=8, gain=0x5000)
+
+    # reads whose address bits 8 to 2 take every value, as a coefficient address would,
+    # while the datapath runs
+    for half in range(128):
+        case.read(m.shape_address(half // 2, half % 2 == 1), time=226 + 24 * half)
 
     # register traffic over the whole run
     time = 220
@@ -1220,8 +1302,11 @@ def case_conflicts():
         time += 30
         step += 1
     case.check(4, 4000)
-    for tap in range(m.TAPS):
-        case.read(m.coef_address(15, tap))
+
+    # register traffic never touches a coefficient it does not address
+    for phase in range(m.PHASES):
+        for tap in range(m.TAPS):
+            case.read(m.coef_address(phase, tap))
     case.read64(m.desc_address(120))
     case.final_status()
     return case
@@ -1233,8 +1318,8 @@ def case_resets():
     common_setup(case)
     for index in range(8):
         address = 32 * index + index % 4
-        case.place(address, pulse(rng, 13, 'bipolar'))
-        case.descriptor(index, address, 13, random_gain(rng))
+        case.place(address, pulse(rng, WORKLOAD_LENGTH, 'bipolar'))
+        case.descriptor(index, address, WORKLOAD_LENGTH, random_gain(rng))
     case.place(512, pulse(rng, 1000, 'random'))
     case.descriptor(9, 512, 1000, 0x2000)
     case.write(m.coef_address(15, 0), 0x0123)
@@ -1247,8 +1332,9 @@ def case_resets():
             case.send(start, rng.randint(0, 7), lane=rng.randint(0, 1), phase=rng.randint(0, 15),
                       gain=random_gain(rng))
 
-    # register port reset with a write in flight
+    # register port reset with a write in flight, after a read that left SLVERR on the port
     background(100, 960)
+    case.read(0x0100, time=560, response=m.SLVERR)
     case.write(m.TIMEBASE_LOAD, 0x0000AAAA, time=592, flags=FLAG_ABANDON)
     case.reset(RESET_AXI, 600, 16)
     case.write(m.TIMEBASE_LOAD, 0x5555AAAA, time=616, flags=FLAG_CONCURRENT)
@@ -1258,27 +1344,41 @@ def case_resets():
     case.read(m.desc_address(3), time=780)
     case.read(m.shape_address(8, high=True), time=820)
 
-    # command reset with commands waiting in the queue
+    # Register port reset while the core waits for a bank, after a write that left SLVERR. The
+    # write repeats the word that the bank holds, so it may land or not. A reset at 871 reaches
+    # the core in the three cycles of that wait.
+    word = 40
+    value = sum((case.image[4 * word + lane] & 0xFFFF) << (16 * lane) for lane in range(4))
+    case.write(m.shape_address(word), value & FULL, time=840)
+    case.write(m.shape_address(word), 0, time=852, strobe=0x7, response=m.SLVERR)
+    case.write(m.shape_address(word, high=True), value >> 32, time=866, flags=FLAG_ABANDON)
+    case.reset(RESET_AXI, 871, 8)
+    case.read(m.shape_address(word, high=True), time=879)
+
+    # command reset with commands waiting in the queue, the first due in the cycle the reset lands
+    case.command(899, (timebase(1000 + RESET_REACH) + m.LOOKAHEAD) & FULL, 1, phase=2)
     for k in range(6):
         case.command(900 + k, timebase(1300 + 20 * k), k, lane=k % 2)
-    case.reset(RESET_CMD, 1000, 12)
+    case.reset(RESET_CMD, 1000, 12, exact=True)
     case.command(1012, timebase(1100), 3, lane=1, phase=7)
     background(1140, 1480)
 
     # core reset while a long segment plays
     case.send(1500, 9, lane=0, default=True, phase=3)
     case.command(1520, 0x00100000 + 200, 4)
+    case.read(m.PARAMS, time=1570, flags=FLAG_RESET_TOLERANT, response_delay=20)
     for time in range(1586, 1600, 2):
         case.read(m.PARAMS, time=time, flags=FLAG_RESET_TOLERANT)
     case.read(m.shape_address(8), time=1599, flags=FLAG_RESET_TOLERANT)
-    case.reset(RESET_CORE, 1600, 16)
+    case.reset(RESET_CORE, 1600, 16, exact=True)
     case.write(m.TIMEBASE_LOAD, 0x0BADCAFE, time=1616)
     case.command(1616, 0x00100000, 5, lane=1, phase=9, gain=0x6000)
-    case.check(4, 1595)
-    case.quiet(1608, 1700)
+    case.check(4, 1600 + RESET_REACH)
+    case.quiet(1600 + RESET_REACH, 1700)
     case.nop(1700)
 
     # registers reset, memories and coefficients kept
+    case.add(Op(READ_TB))
     for address in (m.CTRL, m.STATUS, m.LATE_COUNT, m.COLLISION_COUNT, m.BAD_COUNT, m.TIMEBASE_LOAD):
         case.read(address)
     case.read(m.coef_address(15, 0))
@@ -1301,6 +1401,15 @@ def case_wake():
         address = 64 * index + 3
         case.place(address, pulse(rng, 20, 'bipolar'))
         case.descriptor(index, address, 20, random_gain(rng))
+    case.place(1024, pulse(rng, 1002, 'random'))
+    case.descriptor(6, 1024, 1000, 0x2000)
+    case.descriptor(7, 1026, 1000, 0x2000)
+    for bank in range(8):
+        address = 4 * (2400 // 4 + 3 * bank) + 3
+        case.place(address, pulse(rng, 16, 'random'))
+        case.descriptor(8 + bank, address, 16, random_gain(rng))
+    case.place(2600 + 1, pulse(rng, 24, 'bipolar'))
+    case.descriptor(16, 2600 + 1, 24, random_gain(rng))
     case.load_shapes()
     case.reference(0x05000000)
     timebase = case.timebase_at
@@ -1322,7 +1431,39 @@ def case_wake():
     exact(2800, 16, 5, 0)
     exact(3300, 17, 2, 1)
     exact(3800, 9, 3, 1)
-    case.check(4, 4200)
+
+    # A segment taken at the minimum lead is still fetching when the next one on its engine,
+    # taken at the full lookahead, is written, and a third follows before the engine goes idle.
+    # The other engine plays a long segment, and its reads meet the short one's in a bank that
+    # moves from trial to trial. A segment between the two groups of an engine moves the three
+    # to the other context slots.
+    def meeting(time, engine, long_index, shift):
+        if engine == 0:
+            case.send(time, 1, lane=0, phase=rng.randint(0, 15))
+            case.send(time + 4, long_index, lane=1, phase=rng.randint(0, 15), gain=random_gain(rng))
+        else:
+            case.send(time, long_index, lane=0, phase=rng.randint(0, 15), gain=random_gain(rng))
+        if shift:
+            case.send(time + 20, 2, lane=1, phase=rng.randint(0, 15), gain=random_gain(rng))
+        load = time + 40
+        for bank in range(8):
+            far = (timebase(time) + 1000000 * (bank + 1)) & FULL
+            lane = bank % 2
+            case.command(time - 60 + bank, far, 8 + bank, lane=lane, phase=rng.randint(0, 15),
+                         gain=random_gain(rng))
+            case.command(time - 60 + bank, (far + 10) & FULL, 16, lane=lane, phase=rng.randint(0, 15),
+                         gain=random_gain(rng))
+            case.command(time - 60 + bank, (far + 24) & FULL, 16, lane=lane, phase=rng.randint(0, 15),
+                         gain=random_gain(rng))
+            case.sync(load, (far - m.MIN_LEAD) & FULL, write_time=load - 40)
+            load += 50
+        return load
+
+    time = 4300
+    for engine in (1, 0):
+        for long_index in (6, 7):
+            time = meeting(time, engine, long_index, long_index == 7) + 100
+    case.check(4, time + 100)
     case.final_status()
     return case
 
@@ -1338,7 +1479,7 @@ def case_long():
     case.place(0, samples)
     case.descriptor(0, 1234, 8192, 0x6000)
     for index in range(1, 9):
-        case.descriptor(index, rng.randint(0, 8191), 5, random_gain(rng))
+        case.descriptor(index, rng.randint(0, 8191), SHORT_LENGTH, random_gain(rng))
     case.load_shapes()
     case.reference(0x70000000)
     case.send(200, 0, lane=0, default=True, phase=2)
@@ -1350,6 +1491,10 @@ def case_long():
         time += 4 if count != 499 else 5
         count += 1
 
+    # descriptor reads meet the sequencer's reads of the same table
+    for read_time in range(230, 4200, 20):
+        case.read(m.desc_address(rng.randint(0, 8), rng.random() < 0.5), time=read_time)
+
     # the enable gates only the port, segments and commands go on
     case.read(m.STATUS, time=1200, mask=0x70F)
     case.write(m.CTRL, 0, time=1500)
@@ -1357,6 +1502,18 @@ def case_long():
     case.check(4, 1504)
     case.quiet(1545, 2004)
     case.check(2045, time + 60)
+
+    # the same on engine 1, whose booking starts above 8192 slots
+    first = time + 200
+    case.send(first, 1, lane=0, phase=rng.randint(0, 15))
+    case.send(first + 4, 0, lane=1, default=True, phase=5)
+    for start in range(first + 8, first + 300, 4):
+        case.send(start, 1 + start % 8, lane=0, phase=rng.randint(0, 15), gain=random_gain(rng))
+    case.check(first - 20, first + 340)
+
+    for phase in range(m.PHASES):
+        for tap in range(m.TAPS):
+            case.read(m.coef_address(phase, tap))
     case.final_status()
     return case
 
@@ -1365,7 +1522,17 @@ BUILDERS = [case_regs, case_load, case_single, case_back_to_back, case_workload,
             case_errors, case_timebase, case_conflicts, case_resets, case_wake, case_long]
 
 
+def rtl_taps():
+    with open(os.path.join(ROOT, 'rtl', 'shiraz_awg.sv')) as handle:
+        found = re.search(r'parameter\s+int\s+TAPS\s*=\s*(\d+)', handle.read())
+    if found is None:
+        raise GenerationError('no TAPS parameter in rtl/shiraz_awg.sv')
+    return int(found.group(1))
+
+
 def main(names):
+    if rtl_taps() != m.TAPS:
+        raise GenerationError('the model has TAPS = %d and the RTL %d' % (m.TAPS, rtl_taps()))
     os.makedirs(CASES_DIR, exist_ok=True)
     for builder in BUILDERS:
         case = builder()

@@ -1,6 +1,6 @@
 from collections import deque
 
-TAPS = 4
+TAPS = 5
 MATCH_LATENCY = 10
 MIN_LEAD = 10
 LOOKAHEAD = 16

@@ -15,10 +15,10 @@ class ChannelTest(unittest.TestCase):
         for phase in range(m.PHASES):
             for tap in range(m.TAPS):
                 self.channel.write(m.coef_address(phase, tap), 0)
-        self.set_coefficients(0, [16384, 0, 0, 0])
+        self.set_coefficients(0, [16384])
 
     def set_coefficients(self, phase, values):
-        for tap, value in enumerate(values):
+        for tap, value in enumerate(values + [0] * (m.TAPS - len(values))):
             self.channel.write(m.coef_address(phase, tap), value & 0xFFFF)
 
     def set_shape(self, word, samples):
@@ -48,7 +48,7 @@ class ChannelTest(unittest.TestCase):
         self.assertTrue(all(port[0] == 1 for port in ports))
 
     def test_round_half_up_and_negative_gain(self):
-        self.set_coefficients(3, [8192, 8192, 0, 0])
+        self.set_coefficients(3, [8192, 8192])
         self.set_shape(4, [3, -3, 0, 0])
         self.set_descriptor(2, 16, 2)
         self.channel.push_command(m.command_word(12, 1, 2, -32768, 3))
@@ -60,7 +60,7 @@ class ChannelTest(unittest.TestCase):
         self.assertEqual(lanes(ports[23])[1:], (0, 1))
 
     def test_saturation_points(self):
-        self.set_coefficients(5, [32767, 32767, 0, 0])
+        self.set_coefficients(5, [32767, 32767])
         self.set_shape(8, [30000, 30000, 0, 0])
         self.set_descriptor(3, 32, 1)
         self.channel.push_command(m.command_word(14, 0, 3, 0x7FFF, 5))
@@ -107,8 +107,9 @@ class ChannelTest(unittest.TestCase):
         self.set_descriptor(1, 0, 64)
         self.channel.push_command(m.command_word(18, 0, 1, 0, 0))
         self.channel.push_command(m.command_word(22, 1, 0, 0x7FFF, 0))
-        # 5 samples and 3 tail slots: the next may start 8 slots later
-        self.channel.push_command(m.command_word(26, 1, 0, 0x7FFF, 0))
+        # 5 samples and TAPS - 1 tail slots from slot 45
+        start, lane = divmod(45 + 5 + m.TAPS - 1, 2)
+        self.channel.push_command(m.command_word(start, lane, 0, 0x7FFF, 0))
         self.advance(60)
         engines = [entry[4] for entry in self.channel.log if entry[1] == 'take']
         self.assertEqual(engines, [0, 1, 1])
@@ -133,11 +134,11 @@ class ChannelTest(unittest.TestCase):
         self.assertEqual(self.channel.read(m.desc_address(5))[1], m.descriptor_word(100, 20, 0) & 0xFFFFFFFF)
         self.channel.write(m.desc_address(6, high=True), 0x00000077)
         self.assertEqual(self.channel.read(m.desc_address(6))[1], 0xAAAA5555)
-        self.assertEqual(self.channel.read(0x2010), (m.SLVERR, 0))
+        self.assertEqual(self.channel.read(m.coef_address(0, m.TAPS)), (m.SLVERR, 0))
         self.assertEqual(self.channel.write(m.CTRL, 0, strobe=0x1), m.SLVERR)
         self.assertEqual(self.channel.read(m.CTRL)[1], 1)
-        self.assertEqual(self.channel.read(m.ID)[1], 0x53415704)
-        self.assertEqual(self.channel.read(m.PARAMS)[1], 0x100A0A04)
+        self.assertEqual(self.channel.read(m.ID)[1], m.ID_VALUE + m.TAPS)
+        self.assertEqual(self.channel.read(m.PARAMS)[1], 0x100A0A00 + m.TAPS)
         self.channel.write(m.coef_address(1, 1), 0xFFFF8001)
         self.assertEqual(self.channel.read(m.coef_address(1, 1))[1], 0x8001)
 

@@ -1,7 +1,7 @@
 module shiraz_awg
   import shiraz_pkg::*;
 #(
-  parameter int TAPS = 4
+  parameter int TAPS = 5
 ) (
   input  logic        clk_core,
   input  logic        clk_axi,

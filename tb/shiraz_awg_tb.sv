@@ -274,9 +274,10 @@ module shiraz_awg_tb;
   logic [1:0] read_response_seen;
   logic [31:0] read_data_seen;
   logic [31:0] timebase_low;
-  int core_reset_age = 0;
-  int axi_reset_age = 0;
-  int cmd_reset_age = 0;
+  // the resets start low with no falling edge, so the first clock edge only clears the first stages
+  int axi_reset_edges = -1;
+  int core_reset_axi_edges = -1;
+  int queue_reset_edges = -1;
 
   function automatic bit axi_idle();
     return write_queue.size() == 0 && read_queue.size() == 0 && !write_busy && !read_busy;
@@ -294,30 +295,27 @@ module shiraz_awg_tb;
     return 1'b0;
   endfunction
 
-  // no port takes a transfer while the logic behind it is in reset
+  // No port takes a transfer while the logic behind it is in reset. A reset reaches its domain
+  // at the second edge after it falls and clears the port registers at the third, which the
+  // bench sees at the fourth. The AXI port samples the core reset from clk_core, so its readies
+  // clear at the second clk_axi edge and read 0 at the third.
   always @(posedge clk_axi) begin
-    if (!rst_axi_n) begin
-      axi_reset_age++;
-    end else begin
-      axi_reset_age = 0;
-    end
-    if (axi_reset_age > 5 && (axi_awready === 1'b1 || axi_wready === 1'b1 || axi_arready === 1'b1
-                              || axi_bvalid === 1'b1 || axi_rvalid === 1'b1)) begin
+    axi_reset_edges = !rst_axi_n ? axi_reset_edges + 1 : 0;
+    core_reset_axi_edges = !rst_core_n ? core_reset_axi_edges + 1 : 0;
+    if (axi_reset_edges > 3 && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0
+                                || axi_bvalid !== 1'b0 || axi_bresp !== 2'b00 || axi_rvalid !== 1'b0
+                                || axi_rresp !== 2'b00 || axi_rdata !== 32'h0)) begin
       fail("register port outputs not 0 in its reset");
     end
-    if (core_reset_age > 10 && (axi_awready === 1'b1 || axi_wready === 1'b1 || axi_arready === 1'b1)) begin
+    if (core_reset_axi_edges > 2 && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0)) begin
       fail("register port ready in the core reset");
     end
   end
 
   always @(posedge clk_cmd) begin
-    if (!rst_cmd_n) begin
-      cmd_reset_age++;
-    end else begin
-      cmd_reset_age = 0;
-    end
-    if ((cmd_reset_age > 5 || core_reset_age > 10) && cmd_ready === 1'b1) begin
-      fail("cmd_ready high in a reset");
+    queue_reset_edges = (!rst_cmd_n || !rst_core_n) ? queue_reset_edges + 1 : 0;
+    if (queue_reset_edges > 3 && cmd_ready !== 1'b0) begin
+      fail("cmd_ready not 0 in a reset");
     end
   end
 
@@ -701,6 +699,13 @@ module shiraz_awg_tb;
     probe_next = (probe_next + 1) % PROBES;
   endtask
 
+  // The core leaves reset at the fourth edge after rst_core_n rises, so the timebase reads 0
+  // in that cycle and counts from there.
+  function automatic void release_timebase();
+    load_cycles.push_back(cycle + 4);
+    load_values.push_back(32'h0);
+  endfunction
+
   function automatic bit resets_idle();
     return core_reset_left == 0 && axi_reset_left == 0 && cmd_reset_left == 0;
   endfunction
@@ -844,6 +849,8 @@ module shiraz_awg_tb;
               core_reset_left = int'(op[95:64]);
               rst_core_n = 1'b0;
               timebase_known = 1'b0;
+              load_cycles.delete();
+              load_values.delete();
             end
             RESET_AXI: begin
               axi_reset_left = int'(op[95:64]);
@@ -885,6 +892,7 @@ module shiraz_awg_tb;
     rst_core_n = 1'b1;
     rst_axi_n = 1'b1;
     rst_cmd_n = 1'b1;
+    release_timebase();
     watchdog_cycles = int'(ops[0][127:96]);
     forever begin
       @(negedge clk_core);
@@ -906,6 +914,7 @@ module shiraz_awg_tb;
         core_reset_left--;
         if (core_reset_left == 0) begin
           rst_core_n = 1'b1;
+          release_timebase();
         end
       end
       if (axi_reset_left > 0) begin
@@ -919,11 +928,6 @@ module shiraz_awg_tb;
         if (cmd_reset_left == 0) begin
           rst_cmd_n = 1'b1;
         end
-      end
-      if (!rst_core_n) begin
-        core_reset_age++;
-      end else begin
-        core_reset_age = 0;
       end
 
       dispatch();
