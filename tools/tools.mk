@@ -1,6 +1,6 @@
 # thread counts are pinned so that runs repeat exactly
 SYNTH_THREADS := 6
-PNR_THREADS := 6
+PNR_THREADS := 8
 
 SYNTH_EFFORT ?= high
 SYNTH_LEAK_PRICE ?= 0.3
@@ -8,7 +8,11 @@ SYNTH_LEAK_PRICE ?= 0.3
 SYNTH = gatesyn
 PNR = laypnr -threads $(PNR_THREADS) -no_splash -exit
 
-TOOL_SETTINGS := synth=$(SYNTH_THREADS):$(SYNTH_EFFORT):$(SYNTH_LEAK_PRICE) pnr=$(PNR_THREADS)
+# The tree builder spends skew on data paths unless a limit bounds it. The 80 ps
+# target holds about 30 ps of derates, so the tree gets 40 ps of its own.
+CTS_OPTIONS := -max_skew 40
+
+TOOL_SETTINGS := synth=$(SYNTH_THREADS):$(SYNTH_EFFORT):$(SYNTH_LEAK_PRICE) pnr=$(PNR_THREADS) cts=$(CTS_OPTIONS)
 
 # synthesis: $(1) netlist, $(2) log
 define run_synth
@@ -44,3 +48,9 @@ $(BUILD)/3_4_detail.equivalence: $(BUILD)/3_4_detail.odb $(BUILD)/1_synth.v $(RT
 	$(call stage,THREADS=$(SYNTH_THREADS) RTL_SOURCES="$(RTL_SOURCES)" \
 	  tools/equivalence.sh $(<:.odb=.v) $(BUILD)/1_synth.stages $(BUILD)/equivalence/place placed \
 	  > $(LOGS)/3_4_detail_equivalence.log 2>&1 && tail -1 $(LOGS)/3_4_detail_equivalence.log > $@)
+
+# the routed hand-off netlist, without taps and fill
+$(BUILD)/6_final.equivalence: $(HANDOFF)/$(TOP).v $(BUILD)/1_synth.v $(RTL_SOURCES) tools/equivalence.sh FORCE
+	$(call stage,THREADS=$(SYNTH_THREADS) RTL_SOURCES="$(RTL_SOURCES)" \
+	  tools/equivalence.sh $< $(BUILD)/1_synth.stages $(BUILD)/equivalence/final placed \
+	  > $(LOGS)/6_final_equivalence.log 2>&1 && tail -1 $(LOGS)/6_final_equivalence.log > $@)
