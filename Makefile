@@ -10,6 +10,7 @@ SDC_FILES = $(SDC) $(filter-out $(SDC),$(wildcard $(dir $(SDC))*.sdc))
 BUILD := build/flow
 REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
+HANDOFF := $(BUILD)/handoff
 
 # kit views
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -51,21 +52,51 @@ define stage
 if [ -e $@ ] && [ "$$stamp" = "$$(cat $@.sha256 2>/dev/null)" ]; then \
   echo "$@ is up to date"; \
 else \
-  rm -f $@.sha256; echo "making $@"; \
-  $(1) && echo $$stamp > $@.sha256; \
+  rm -f $@.sha256; echo "making $@"; start=$$(date +%s); \
+  $(1) && echo $$stamp > $@.sha256 && echo "$@ took $$(( $$(date +%s) - start )) s"; \
 fi
 endef
 
-SETTINGS = $(TOP) $(notdir $(LIBERTY) $(MACRO_LIBERTY) $(CELL_LEFS) $(MACRO_LEFS)) $(DONT_USE)
+# From the clock tree on, stages time the slow and the fast corner together and
+# repair both. The margins are in ps.
+CORNERS := slow fast
+SETUP_MARGIN := 10
+HOLD_MARGIN := 20
+
+# Each threshold has an implant layer of its own, so every kind brings its fill cells.
+FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+PHYSICAL_CELLS := TAPCELL_ASAP7_75t_R $(FILL_CELLS)
+
+SETTINGS = $(TOP) $(notdir $(LIBERTY) $(FAST_LIBERTY) $(MACRO_LIBERTY) $(CELL_LEFS) $(MACRO_LEFS)) $(DONT_USE) \
+  $(CORNERS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(FILL_CELLS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) \
+  $(HOLD_BUFFER)
 
 # pnr stage: $(1) script, $(2) input, $(3) step
 pnr_stage = STAGE_INPUT=$(2) STAGE_OUTPUT=$(@:.odb=) STEP=$(3) SYNC_LIST=$(BUILD)/1_synth.sync REPORTS=$(REPORTS) \
   $(call run_pnr,$(1),$(LOGS)/$(notdir $(@:.odb=.log)))
 
+# stage behind the tree: $(1) script, $(2) input, $(3) step, $(4) 1 once the tree is built
+timed_stage = CORNERS="$(CORNERS)" CLOCK_TREE_BUILT=$(4) SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) \
+  FILL_CELLS="$(FILL_CELLS)" CTS_OPTIONS="$(CTS_OPTIONS)" $(call pnr_stage,$(1),$(2),$(3))
+
+# image of a stage from its DEF: $(1) stage name
+image_stage = QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(<:.odb=.def) IMAGE_OUTPUT=$(@:.png=) \
+  openroad -no_splash -exit flow/image.tcl > $(LOGS)/$(1)_image.log 2>&1
+
+KLAYOUT ?= klayout
+
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_3_scan.odb
 place: $(BUILD)/3_4_detail.odb $(BUILD)/3_4_detail.png
+cts: $(BUILD)/4_2_repair.odb
+route: $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.png
+eco: $(BUILD)/5_3_eco.odb
+final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
+gds: $(BUILD)/6_final.gds
+handoff: $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef) \
+  $(HANDOFF)/$(TOP)_func.sdc $(HANDOFF)/$(TOP)_shift.sdc
 equivalence: $(BUILD)/1_synth.equivalence $(BUILD)/3_4_detail.equivalence
+equivalence-final: $(BUILD)/6_final.equivalence
 
 $(BUILD)/1_synth.v: $(RTL_SOURCES) $(SDC_FILES) tools/synth.tcl FORCE
 	$(call stage,$(call run_synth,$@,$(LOGS)/1_synth.log))
@@ -93,17 +124,99 @@ $(BUILD)/3_4_detail.odb: $(BUILD)/3_3_repair.odb $(SDC_FILES) flow/setup.tcl flo
 
 # pictures come from the DEF, which the open tools read
 $(BUILD)/3_4_detail.png: $(BUILD)/3_4_detail.odb flow/image.tcl FORCE
-	$(call stage,QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(<:.odb=.def) IMAGE_OUTPUT=$(@:.png=) \
-	  openroad -no_splash -exit flow/image.tcl > $(LOGS)/3_4_image.log 2>&1)
+	$(call stage,$(call image_stage,3_4))
+
+$(BUILD)/4_1_cts.odb: $(BUILD)/3_4_detail.odb $(SDC_FILES) flow/setup.tcl flow/cts.tcl flow/clock_branches.tcl FORCE
+	$(call stage,$(call timed_stage,flow/cts.tcl,$<,tree,0))
+
+$(BUILD)/4_2_repair.odb: $(BUILD)/4_1_cts.odb $(SDC_FILES) flow/setup.tcl flow/cts.tcl flow/clock_branches.tcl \
+  flow/timing_report.tcl FORCE
+	$(call stage,$(call timed_stage,flow/cts.tcl,$<,repair,1))
+
+$(BUILD)/5_1_global.odb: $(BUILD)/4_2_repair.odb $(SDC_FILES) flow/setup.tcl flow/route.tcl flow/timing_report.tcl FORCE
+	$(call stage,$(call timed_stage,flow/route.tcl,$<,global,1))
+
+$(BUILD)/5_2_route.odb: $(BUILD)/5_1_global.odb $(SDC_FILES) flow/setup.tcl flow/route.tcl flow/timing_report.tcl FORCE
+	$(call stage,$(call timed_stage,flow/route.tcl,$<,detail,1))
+
+$(BUILD)/5_2_route.png: $(BUILD)/5_2_route.odb flow/image.tcl FORCE
+	$(call stage,$(call image_stage,5_2))
+
+# The ECO stage mends what the routed layout still misses, in up to three rounds of a
+# session each, and passes the layout on as it is when nothing is violated. Its margins
+# are small, so that it only mends.
+ECO_SETUP_MARGIN := 0
+ECO_HOLD_MARGIN := 2
+HOLD_BUFFER := BUFx2_ASAP7_75t_R
+
+eco_rounds = input=$<; \
+  for round in 1 2 3; do \
+    ROUND=$$round ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) HOLD_BUFFER=$(HOLD_BUFFER) \
+    CORNERS="$(CORNERS)" CLOCK_TREE_BUILT=1 FILL_CELLS="$(FILL_CELLS)" STAGE_INPUT=$$input \
+    STAGE_OUTPUT=$(@:.odb=) STEP=eco REPORTS=$(REPORTS) \
+    $(call run_pnr,flow/eco.tcl,$(LOGS)/5_3_eco_$$round.log) || exit 1; \
+    [ "$$(cat $(@:.odb=.left))" = 0 ] && break; \
+    input=$@; \
+  done
+
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(SDC_FILES) flow/setup.tcl flow/eco.tcl flow/timing_report.tcl FORCE
+	$(call stage,$(eco_rounds))
+
+$(BUILD)/6_final.odb: $(BUILD)/5_3_eco.odb $(SDC_FILES) flow/setup.tcl flow/final.tcl flow/timing_report.tcl \
+  flow/clock_branches.tcl FORCE
+	$(call stage,$(call timed_stage,flow/final.tcl,$<,final,1))
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/gds.py FORCE
+	$(call stage,GDS_DEF=$(<:.odb=.def) GDS_OUTPUT=$@ $(KLAYOUT) -zz -r flow/gds.py > $(LOGS)/6_final_gds.log 2>&1)
+
+# the project's own clock report on the final layout, with the slow corner's parasitics
+clock-report: $(REPORTS)/6_final_clock_report.txt
+
+$(REPORTS)/6_final_clock_report.txt: $(BUILD)/6_final.odb checks/clock_report.tcl FORCE
+	$(call stage,CLOCK_DEF=$(BUILD)/6_final.def CLOCK_SDC=$(SDC) SPEF=$(BUILD)/6_final_slow.spef \
+	  openroad -no_splash -exit checks/clock_report.tcl > $@.log 2>&1; status=$$?; \
+	  grep -v '^\[\|^read ' $@.log > $@; cat $@; exit $$status)
+
+# hand-off views
+$(HANDOFF)/$(TOP).gds: $(BUILD)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(TOP)_%.spef: $(BUILD)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/6_final_$*.spef $@
+
+# each mode's constraints with the files they source
+$(HANDOFF)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc $(SDC_FILES)
+	@mkdir -p $(@D)
+	cp $(SDC_FILES) $(@D)/
+
+$(HANDOFF)/$(TOP).lef: $(BUILD)/6_final.odb flow/setup.tcl flow/handoff.tcl FORCE
+	@mkdir -p $(@D)
+	$(call stage,VIEWS=$(HANDOFF) PHYSICAL_CELLS="$(PHYSICAL_CELLS)" CORNERS="$(CORNERS)" CLOCK_TREE_BUILT=1 \
+	  STAGE_INPUT=$< STEP=abstract REPORTS=$(REPORTS) $(call run_pnr,flow/handoff.tcl,$(LOGS)/handoff_abstract.log))
+
+$(HANDOFF)/$(TOP).v: $(HANDOFF)/$(TOP).lef
+
+# The timing views are written from constraints without the driving cells of the
+# inputs, which the model would count into every arc, and one corner a session, so
+# that the fast view keeps its own clock-to-output.
+$(HANDOFF)/$(TOP)_%.lib: $(BUILD)/6_final.odb $(SDC_FILES) flow/setup.tcl flow/handoff.tcl FORCE
+	@mkdir -p $(HANDOFF)/model_sdc
+	for file in $(SDC_FILES); do grep -v 'set_driving_cell' $$file > $(HANDOFF)/model_sdc/$$(basename $$file); done
+	$(call stage,VIEWS=$(HANDOFF) SPEF=$(BUILD)/6_final_$*.spef CORNERS=$* CLOCK_TREE_BUILT=1 \
+	  SDC=$(HANDOFF)/model_sdc/$(notdir $(SDC)) STAGE_INPUT=$< STEP=model REPORTS=$(REPORTS) \
+	  $(call run_pnr,flow/handoff.tcl,$(LOGS)/handoff_$*.log))
 
 clean:
-	rm -rf $(BUILD)/1_* $(BUILD)/2_* $(BUILD)/3_* $(BUILD)/equivalence $(REPORTS) $(LOGS)
+	rm -rf $(BUILD)/1_* $(BUILD)/2_* $(BUILD)/3_* $(BUILD)/4_* $(BUILD)/5_* $(BUILD)/6_* $(BUILD)/equivalence \
+	  $(HANDOFF) $(REPORTS) $(LOGS)
 
 FORCE:
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan place equivalence clean FORCE
+.PHONY: synth floorplan place cts route eco final gds handoff clock-report equivalence equivalence-final clean FORCE
 
 # own checks and the landing gate
 include checks/checks.mk

@@ -101,6 +101,11 @@ proc place_inside {name x y orientation} {
     }
 }
 
+# The two banks of a column stand two M4 tracks apart. The lowest pin of a bank lies
+# 48 nm above its edge, and a wire to it must keep 72 nm from the wide obstruction of
+# the bank below.
+set bank_gap [expr {2 * $pin_pitch}]
+
 # bank block against the north edge
 # Four columns of two banks. Columns 0 and 2 are mirrored, so that each pair of columns
 # turns its pins to one channel between them, and columns 1 and 2 stand back to back.
@@ -124,7 +129,8 @@ foreach name $banks {
         place_inside $name $x [expr {$core_top - $bank_height}] $orientation
         set upper_bottom [lindex [box_of [$block findInst $name]] 1]
     } else {
-        place_macro -macro_name $name -location [list $x [expr {$upper_bottom - $bank_height}]] -orientation $orientation
+        place_macro -macro_name $name -location [list $x [expr {$upper_bottom - $bank_gap - $bank_height}]] \
+            -orientation $orientation
     }
 }
 
@@ -271,7 +277,8 @@ proc driver_of {iterm} {
     return "NULL"
 }
 
-# ASAP7 flops have QN only, so an inverter stands between the enable register and ENA.
+# Each enable register holds the sleep state, so its QN drives ENA with no cell between
+# them, and the walk back from ENA finds the register alone.
 set index 4
 foreach gate_name [names_of [get_cells u_cg_*.u_icg]] {
     set gate [$block findInst $gate_name]
