@@ -80,6 +80,9 @@ if {[info exists env(SPEF)] && $env(SPEF) ne ""} {
 }
 puts "parasitics: $parasitics"
 
+# arrivals are read by property, which needs a timed graph first
+sta::worst_slack -max
+
 set block [ord::get_db_block]
 
 proc kind_of {inst} {
