@@ -4,8 +4,13 @@ design = "design.json"
 # clk_axi and clk_core are edge aligned at the pins and timed together
 related_clocks = [["clk_core", "clk_axi"]]
 
+[vars]
+layout = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
+synth = "$layout/1_synth.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -20,6 +25,10 @@ name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
 [power]
+# the bench's sustained run and its measured window
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
 macro_mw.fakeram_256x64 = 4.0
 macro_mw.fakeram7_128x64 = 2.0
 macro_mw.fakeregfile_64x64 = 2.0
