@@ -1,0 +1,47 @@
+====
+Runs
+====
+
+Each row is a run that decided something; its record gives the paths, the diagnosis and what
+followed. Slack is the worst at the slow corner unless it says fast, in ps, and area is the
+die's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS setup
+     - TNS
+     - hold (slow / fast)
+     - overflow
+     - DRC markers
+     - area (um2)
+   * - `001 <001-first-synthesis.rst>`_
+     - cadfe45
+     - synthesis and placement, ``TAPS`` 3 to 5
+     - +21 (``TAPS`` = 4, placed)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 22,320 (``TAPS`` = 4)
+   * - `002 <002-first-placement.rst>`_
+     - 15065a6
+     - detailed placement
+     - +19.4
+     - 0
+     - not run
+     - not run
+     - not run
+     - 23,417
+   * - `003 <003-clock-tree-to-gds.rst>`_
+     - 71546ad
+     - GDS and hand-off views
+     - +47.8
+     - 0
+     - +41.8 / +18.3
+     - 0
+     - 0 (router)
+     - 23,417
