@@ -2,6 +2,23 @@ source flow/setup.tcl
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# Every port but the clocks must meet one buffer and nothing else. The clocks get their
+# root buffers in the tree.
+proc unbuffered_ports {} {
+    set ports {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getSigType] ne "SIGNAL" || $net eq "NULL" || [string match clk_* [$bterm getName]]} {
+            continue
+        }
+        set cells [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+        if {[llength $cells] != 1 || ![string match BUF* [lindex $cells 0]]} {
+            lappend ports $bterm
+        }
+    }
+    return $ports
+}
+
 # No logic region may exceed 60% local density, and repair adds cells after this.
 set density 0.5
 
@@ -15,10 +32,25 @@ switch $env(STEP) {
         global_placement -incremental -timing_driven -density $density
         estimate_parasitics -placement
 
+        # port buffers
+        # buffer_ports leaves out the ports that the constraints hold constant (scan_en, and
+        # scan_out behind its gate), so those get theirs by hand, kept from repair.
+        buffer_ports -inputs -outputs
+        set block [ord::get_db_block]
+        set core [$block getCoreArea]
+        foreach bterm [unbuffered_ports] {
+            set box [$bterm getBBox]
+            set x [expr {max([$core xMin], min([$core xMax], ([$box xMin] + [$box xMax]) / 2))}]
+            set y [expr {max([$core yMin], min([$core yMax], ([$box yMin] + [$box yMax]) / 2))}]
+            set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [[$bterm getNet] getName]] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name port_buffer -net_name port_buffer]
+            set_dont_touch $buffer
+        }
+
         # Each enable register drives its gate's ENA with nothing between them. Its other
         # loads, the ready logic and the next scan flop, go behind a buffer, and the net
         # to the gate is kept from repair.
-        set block [ord::get_db_block]
         foreach gate [get_cells u_cg_*.u_icg] {
             set enable [[[$block findInst [get_full_name $gate]] findITerm ENA] getNet]
             set others {}
@@ -51,6 +83,12 @@ switch $env(STEP) {
                     error "place: [get_full_name $gate] takes its enable from [[$iterm getInst] getName]"
                 }
             }
+        }
+
+        # port buffers kept through repair
+        set unbuffered [lmap bterm [unbuffered_ports] {$bterm getName}]
+        if {[llength $unbuffered] > 0} {
+            error "place: [llength $unbuffered] ports without a buffer: [lrange $unbuffered 0 9]"
         }
 
         # scan_en reaches every flop and gate, so it must arrive through a buffer tree

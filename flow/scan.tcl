@@ -168,6 +168,17 @@ switch $env(STEP) {
             lappend chains [serpentine [lmap entry [lrange $core $first $last] {lindex $entry 0}]]
         }
 
+        set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
+        set core [$block getCoreArea]
+        set core_left [$core xMin]
+        set core_right [$core xMax]
+        set core_bottom [$core yMin]
+        foreach row [$block getRows] {
+            if {[[$row getBBox] yMin] == $core_bottom} {
+                set bottom_orient [$row getOrient]
+            }
+        }
+
         set report [open $env(REPORTS)/scan_chains.txt w]
         puts $report "# chain clock length, then the flops from scan_in to scan_out"
         puts $report "# SDFH passes QN to the next SI, so flop k holds the scan_in bit inverted k times"
@@ -188,11 +199,25 @@ switch $env(STEP) {
                 }
             }
 
-            # the tie cell and port buffers that held scan_out low go
+            # The last flops of most chains have no reset, so scan_out passes through an AND
+            # with scan_en to stay 0 in functional mode, as in the RTL. The gate starts at its
+            # pin, and placement may pull it toward the last flop.
             set port [$block findBTerm "scan_out\[$index\]"]
+            set gate [odb::dbInst_create $block $gate_master scan_out_gate_$index]
+            set gated [odb::dbNet_create $block scan_out_gated_$index]
+            [$gate findITerm A] connect $previous
+            [$gate findITerm B] connect $scan_enable
+            [$gate findITerm Y] connect $gated
+            set pin_box [$port getBBox]
+            set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [$gate_master getWidth] / 2}]
+            $gate setOrient $bottom_orient
+            $gate setLocation [expr {max($core_left, min($x, $core_right - [$gate_master getWidth]))}] $core_bottom
+            $gate setPlacementStatus PLACED
+
+            # the tie cell and port buffers that held scan_out low go
             set tied [$port getNet]
             $port disconnect
-            $port connect $previous
+            $port connect $gated
             while {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
                 set driver "NULL"
                 set loads 0
