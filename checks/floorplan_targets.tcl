@@ -666,6 +666,35 @@ proc first_input {inst} {
     return NULL
 }
 
+# the AND2 that passes a chain to scan_out while scan_en is high
+proc enable_gate {inst iterm} {
+    if {![string match AND2x* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    set other [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]
+    set net [[$inst findITerm $other] getNet]
+    set inversions 0
+    for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq "scan_en"} {
+                return [expr {$inversions % 2 == 0}]
+            }
+        }
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin getIoType] eq "OUTPUT"} {
+                set driver [$pin getInst]
+            }
+        }
+        if {$driver eq "" || [kind_of $driver] ni {buffer inverter}} {
+            return 0
+        }
+        incr inversions [expr {[kind_of $driver] eq "inverter"}]
+        set net [first_input $driver]
+    }
+    return 0
+}
+
 # Scan sinks of a net, through buffers and inverters: SI pins of scan flops and scan_out ports.
 proc scan_sinks {net} {
     set sinks {}
@@ -691,7 +720,7 @@ proc scan_sinks {net} {
             set kind [kind_of $inst]
             if {$kind eq "scan" && [[$iterm getMTerm] getName] eq "SI"} {
                 lappend sinks [list flop $inst]
-            } elseif {$kind in {buffer inverter}} {
+            } elseif {$kind in {buffer inverter} || [enable_gate $inst $iterm]} {
                 lappend queue [output_net $inst]
             }
         }

@@ -87,6 +87,24 @@ class Netlist:
                 return pin, self.pins[inst][pin]
         return None, None
 
+    def enable_gate(self, inst, pin):
+        """True for the AND2 that passes a chain to scan_out while scan_en is high."""
+        if not self.masters[inst].startswith("AND2x"):
+            return False
+        net = self.pins[inst].get("B" if pin == "A" else "A")
+        inversions = 0
+        for _ in range(100):
+            if net is None:
+                return False
+            if net == self.find("scan_en"):
+                return inversions % 2 == 0
+            driver = self.drivers.get(net)
+            if driver is None or self.kind(driver[0]) not in ("buffer", "inverter"):
+                return False
+            inversions += self.kind(driver[0]) == "inverter"
+            net = self.pins[driver[0]].get("A")
+        return False
+
     def scan_sinks(self, net, ports):
         """SI pins and scan_out ports reached from a net through buffers and inverters."""
         sinks = []
@@ -103,7 +121,7 @@ class Netlist:
                 kind = self.kind(inst)
                 if kind == "scan" and pin == "SI":
                     sinks.append(("flop", inst, inversions))
-                elif kind in ("buffer", "inverter"):
+                elif kind in ("buffer", "inverter") or self.enable_gate(inst, pin):
                     _, out = self.output(inst)
                     if out is not None:
                         queue.append((out, inversions + (kind == "inverter")))
