@@ -236,3 +236,37 @@ ci-early: $(BUILD)/3_4_detail.odb
 ci: ci-function place flow-gate equivalence ci-early check-floorplan
 
 .PHONY: ci ci-function ci-early
+
+# the whole sign-off: a clean rebuild to GDS, the sign-off command, the idle power from a
+# power-only run on the idle bench, and the project's own checks on the final layout
+SIGNOFF_OUT := build/signoff/shiraz_awg
+IDLE_OUT := build/signoff/shiraz_awg-idle
+SIGNOFF_FLAGS ?=
+FINAL_CHECKS := check-floorplan check-four-state check-scan-shift check-slvt clock-report
+
+signoff-run: final handoff
+	signoff run signoff/shiraz_awg.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-idle: final
+	signoff run signoff/shiraz_awg.toml --only power -D power_run=idle --out $(IDLE_OUT) -j $(SIGNOFF_JOBS)
+
+signoff-checks: final handoff
+	@status=0; \
+	for target in $(FINAL_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target FOUR_STATE_NETLIST=$(HANDOFF)/$(TOP).v \
+	    SCAN_DEF=$(BUILD)/6_final.def SLVT_DESIGN=$(BUILD)/6_final.def || status=1; \
+	done; \
+	$(MAKE) --no-print-directory check-idle-power IDLE_POWER=$(IDLE_OUT)/report.json \
+	  WORKLOAD_POWER=$(SIGNOFF_OUT)/report.json || status=1; \
+	exit $$status
+
+signoff:
+	$(MAKE) clean
+	$(MAKE) final handoff
+	@status=0; \
+	$(MAKE) signoff-run || status=1; \
+	$(MAKE) signoff-idle || status=1; \
+	$(MAKE) signoff-checks || status=1; \
+	exit $$status
+
+.PHONY: signoff signoff-run signoff-idle signoff-checks

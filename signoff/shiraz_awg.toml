@@ -6,6 +6,8 @@ related_clocks = [["clk_core", "clk_axi"]]
 
 [vars]
 layout = "build/flow"
+# the bench run whose activity gives power: workload, or idle for the idle-power check
+power_run = "workload"
 
 [files]
 synth = "$layout/1_synth.v"
@@ -26,7 +28,7 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 
 [power]
 # the bench's sustained run and its measured window
-workload = "test=workload"
+workload = "test=$power_run"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 macro_mw.fakeram_256x64 = 4.0
