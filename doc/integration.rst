@@ -113,7 +113,9 @@ Ports
 =====
 
 The block was closed against these budgets and loads. Inputs are driven by ``BUFx4_ASAP7_75t_R``,
-every output comes straight from a flip-flop, and the minimum external delay is 0 on every port.
+and the minimum external delay is 0 on every port. Every port meets one buffer inside the block
+and nothing else. Each output comes from a flip-flop through that buffer, except ``scan_out``,
+which passes its AND with ``scan_en`` first.
 
 ==========  =========================================  ======  ============  ============================  =====
 interface   ports                                      edge    clock         budget (func)                 load
@@ -151,7 +153,8 @@ chain      clock     flip-flops
 2 to 19    clk_core  about 384 each, split west to east by position
 =========  ========  ===========================================
 
-The synchronizer stages are off the chains. The kit's scan flip-flop has only an inverted output,
+Each ``scan_out`` is the AND of its chain's last flip-flop and ``scan_en``, so it reads 0 whenever
+``scan_en`` is 0. The synchronizer stages are off the chains. The kit's scan flip-flop has only an inverted output,
 which feeds the next scan input, so every stage inverts. A bit shifted through a chain of odd
 length arrives inverted at ``scan_out``, and the pattern generator must take the inversion of each
 stage into account. The scan step writes the order and length of every chain into its report

@@ -491,7 +491,10 @@ chain      clock     flip-flops
 =========  ========  ==================================================
 
 The RTL has the scan ports with ``scan_in`` unused and ``scan_out`` tied low. Scan flip-flops take
-the place of the plain ones before global placement, and the chains are stitched after it. The
+the place of the plain ones before global placement, and the chains are stitched after it. Each
+chain's last flip-flop reaches its ``scan_out`` through an AND with ``scan_en``, so that the port is
+0 in functional mode as in the RTL, and a chain that ends on a register without reset shows no
+unknown value after reset. The
 clk_core flip-flops are split by position into 18 stripes from west to east, and each chain runs up
 one half of its stripe and down the other, so that it starts and ends at its ports on the south
 edge. The kit's scan flip-flop has only an inverted output, which feeds the next scan input, so a
@@ -539,10 +542,17 @@ The outline joins the sign-off limits at RTL freeze, which has not been declared
 Power grid
 ==========
 
-VDD and VSS run on M1 rails, with straps on M5 (pitch 5.4 um) and M6 (pitch 5.4 um) that join a
-mesh on M8 and M9 (1.6 um straps, pitch 10.8 um). The M4 supply pins of each macro join the M5
-straps that cross it. Signals are routed on M2 to M7 only, and the block's supply pins are its M9
-straps.
+VDD and VSS run on M1 rails doubled by M2 rails, as in the kit's own grid, with straps on M5
+(pitch 5.4 um) and M6 (pitch 5.4 um) that join a mesh on M8 and M9 (1.6 um straps, pitch
+10.8 um). The M4 supply pins of each macro join the M5 straps that cross it. Signals are routed on
+M2 to M7 only, and the block's supply pins are its M9 straps.
+
+Two details of the grid come from the design rules. The M2 rails exist because a power via from
+M1 to M2 on a short M2 pad counts as a cut without an end cap, which then needs 30 nm to the
+router's vias on the next track; inside a continuous rail the 27 nm rule applies and the tracks
+meet it. The via stacks from the M5 straps to the M8 straps have eight rows of cuts, because a
+stack as tall as the 1.6 um M8 strap makes M6 pads wider than the 640 nm that M6 allows across its
+direction.
 
 Static IR drop must stay within 3% on each rail at the slow corner (SS, 0.63 V, 100 C), which is
 18.9 mV, measured from the block's M9 pins. The block has one level and takes the whole 3%.
