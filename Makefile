@@ -222,13 +222,13 @@ FORCE:
 include checks/checks.mk
 include checks/gate.mk
 
-# continuous integration: the bench with mutants, the flow through placement with its
+# continuous integration: the bench with coverage and mutants, the flow through placement with its
 # gate and equivalence, the early sign-off checks and the floorplan targets
 SIGNOFF_JOBS ?= 8
 CI_OUT := build/signoff
 
 ci-function:
-	signoff run signoff/shiraz_awg.toml --only lock,design,bench,mutants --out $(CI_OUT)/ci-function -j $(SIGNOFF_JOBS)
+	signoff run signoff/shiraz_awg.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci-function -j $(SIGNOFF_JOBS)
 
 ci-early: $(BUILD)/3_4_detail.odb
 	signoff run signoff/shiraz_awg.toml --early $(BUILD)/3_4_detail.def --out $(CI_OUT)/ci-early -j $(SIGNOFF_JOBS)

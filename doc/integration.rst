@@ -76,8 +76,8 @@ clk_axi edges. clk_cmd meets the other two only in the command queue, through sy
 The port budgets below count from the mean clock arrival at the block's port registers, not from
 the clock pins. The chip must therefore clock the logic on the far side of each interface at the
 block's insertion delay, which is given by the timing model and by the project's clock report. The
-block's target is an insertion delay of at most 350 ps, and the figure is set by the routed
-sign-off run.
+block's target is an insertion delay of at most 350 ps. The signed-off layout has a mean arrival
+at its registers of 266 ps in clk_core at the slow corner, and 252 to 280 ps over all sinks.
 
 In ``shift`` all three clock pins carry the 100 MHz test clock.
 
@@ -172,7 +172,8 @@ chip level the drops of the levels add, so the chip grid must deliver the supply
 every copy within its own share and leave the block the whole 3%. The block's analysis takes 4 mW
 for each shape bank at full read rate and 2 mW each for the descriptor table and the command
 queue, 36 mW for the macros of one copy (57 mA). For 64 copies at full read rate that is 2.3 W of
-macro power alone, before the standard cells, whose power is set by the routed sign-off run.
+macro power alone, before the standard cells (18.3 mW a copy at the sustained workload, 1.6 mW
+idle, at the slow corner).
 
 SRAM views
 ==========
@@ -186,8 +187,7 @@ estimates. The chip's GDS merge must supply the macro layouts for the empty cell
 Status
 ======
 
-The block is not signed off. The routed sign-off run is still to come, and with it the timing of
-both modes at both corners on extracted parasitics, the clock tree figures, power and the idle
-ratio, static IR drop, DRC and LVS, the gate-level simulations and the equivalence of the final
-netlist. RTL freeze has not been declared, so the outline is not yet locked either. Views built
-before that run describe a layout that may still change.
+The block is signed off: the sign-off command passed on the routed layout in both modes at the slow
+and fast corners, with power, static IR drop, DRC, LVS, the gate-level simulations and the
+equivalence of the final netlist, and the project's own checks passed too. The RTL is frozen, and
+the views of ``make handoff`` describe that layout. Its die is 181.062 x 129.33 um.

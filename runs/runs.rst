@@ -45,3 +45,21 @@ die's.
      - 0
      - 0 (router)
      - 23,417
+   * - trial on 003
+     - 71546ad
+     - sign-off of the logic, timing, layout and deck groups
+     - +45.8
+     - 0
+     - +32.9 / +7.8
+     - 0
+     - 272
+     - 23,417
+   * - `004 <004-first-signoff.rst>`_
+     - 5f828cd
+     - whole sign-off, SIGNOFF PASS
+     - +41.5
+     - 0
+     - +41.3 / +16.8
+     - 0
+     - 0
+     - 23,417
