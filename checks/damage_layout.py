@@ -117,18 +117,32 @@ def chain_end(lines, chain):
     for net in re.finditer(r"^\s*-\s+(\S+)(.*?);", "".join(lines[start + 1:end]), re.S | re.M):
         nets[net.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", net.group(2))
     driver_of = {}
-    input_of = {}
+    inputs_of = {}
     for name, pins in nets.items():
         for inst, pin in pins:
             if pin in ("Y", "QN", "Q"):
                 driver_of[name] = inst
-            if pin == "A":
-                input_of[inst] = name
+            if pin in ("A", "B"):
+                inputs_of.setdefault(inst, {})[pin] = name
+
+    # back through buffers, inverters and the scan_out gate, whose other input is scan_en
+    def flop_behind(net):
+        inst = driver_of.get(net)
+        while inst is not None and re.match(r"^(BUF|HB|INV|CKINV)", masters[inst]):
+            inst = driver_of.get(inputs_of.get(inst, {}).get("A"))
+        if inst is not None and masters[inst].startswith("AND2"):
+            for pin in ("A", "B"):
+                flop = flop_behind(inputs_of[inst][pin])
+                if flop is not None:
+                    return flop
+            return None
+        if inst is None or not masters[inst].startswith("SDF"):
+            return None
+        return inst
+
     net = next(name for name, pins in nets.items() if ("PIN", "scan_out[%d]" % chain) in pins)
-    inst = driver_of.get(net)
-    while inst is not None and re.match(r"^(BUF|HB|INV|CKINV)", masters[inst]):
-        inst = driver_of.get(input_of.get(inst))
-    if inst is None or not masters[inst].startswith("SDF"):
+    inst = flop_behind(net)
+    if inst is None:
         sys.exit("no scan flop found at the end of chain %d" % chain)
     return inst, masters, nets
 
