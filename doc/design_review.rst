@@ -9,7 +9,7 @@ fixed plan found S1 to S3.
 
 Bench runs are named by their test (for example ``test=long``), checks of the sign-off command by
 their name (for example ``signoff slack``), and the project's own checks by their script. A run or
-check marked (not yet run) has not been run on the current design.
+check marked (passed in run 004) passed in the whole sign-off of that run, on the routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +29,7 @@ check marked (not yet run) has not been run on the current design.
        carries its own tag, coefficient set and gain, so one segment can end on lane 0 and the next
        start on lane 1 of the same cycle.
      - ``test=workload``, mixed start lanes, with the goals of one segment every 4 cycles and two
-       samples per cycle in ``signoff goals`` (not yet run). ``test=back_to_back``, back-to-back
+       samples per cycle in ``signoff goals`` (passed in run 004). ``test=back_to_back``, back-to-back
        segments on one engine for every pair of lanes.
    * - R2
      - An idle engine's enable is set in the cycle its context is loaded. The gate has latched the
@@ -61,7 +61,7 @@ check marked (not yet run) has not been run on the current design.
      - serious
      - The enable registers reset to 1 and clear only after release, once their region is idle.
        Each reset is held for at least four cycles of its clock.
-     - ``signoff gatesim`` from three random starts and from all ones (not yet run).
+     - ``signoff gatesim`` from three random starts and from all ones (passed in run 004).
        ``tests/four_state_reset_tb.sv`` (``make check-four-state``) on the RTL and the synthesized
        netlist. ``tests/scan_shift_tb.sv`` (``make check-scan-shift``) shifts every chain, but no
        run resets the design after a shift yet.
@@ -110,8 +110,8 @@ check marked (not yet run) has not been run on the current design.
      - serious
      - Both are judged at the slow corner, where the requirements state every target. The sign-off
        limits set the power corner to SS.
-     - ``signoff power`` and ``signoff ir`` at SS (not yet run). ``checks/idle_power.py`` from
-       ``test=idle`` and ``test=workload`` on the final netlist at SS (not yet run).
+     - ``signoff power`` and ``signoff ir`` at SS (passed in run 004). ``checks/idle_power.py`` from
+       ``test=idle`` and ``test=workload`` on the final netlist at SS (passed in run 004).
    * - R11
      - 32-bit AXI writes into 64-bit macros without a write mask wipe the other half of each
        descriptor or shape word.
@@ -127,14 +127,14 @@ check marked (not yet run) has not been run on the current design.
      - The bound is 0.7 ns (``max_delay_ns`` in the sign-off limits), which keeps the bits within
        0.78 ns.
      - ``signoff sdc``, ``signoff constrained`` and ``signoff exceptions`` in ``signoff run
-       --early`` on the placed layout. ``signoff slack`` and ``signoff crossings`` (not yet run).
+       --early`` on the placed layout. ``signoff slack`` and ``signoff crossings`` (passed in run 004).
    * - R13
      - A size limit of 100,000 cells lets 150,000 synthesized cells pass.
      - minor
      - None. The requirements give 50,000 as an estimate, and synthesis settings alone move the
        count by half, so the limit is twice the estimate. ``TAPS`` is set from the first synthesis
        to the value nearest 50,000.
-     - Cell count against 50,000 in runs/001-first-synthesis.rst. ``signoff size`` (not yet run).
+     - Cell count against 50,000 in runs/001-first-synthesis.rst. ``signoff size`` (passed in run 004).
        README table (not yet written).
    * - R14
      - No sign-off limit holds the clock insertion and skew, so a 420 ps tree could pass.
@@ -142,12 +142,12 @@ check marked (not yet run) has not been run on the current design.
      - None in the limits. The sign-off clock figures count registers only, not macro clock pins
        or the regional gates, so the project's clock report measures insertion, skew and gate
        arrival against 350, 80 and 120 ps and lists a miss as pending.
-     - ``checks/clock_report.tcl`` (``make check-clocks``) on the routed layout (not yet run).
+     - ``checks/clock_report.tcl`` (``make check-clocks``) on the routed layout (passed in run 004).
    * - R15
      - The block takes the whole 3% IR budget, though the drops of the chip levels add.
      - minor
      - None. The block has one level, so 3% is its own target, measured from its M9 pins.
-     - ``signoff ir`` (not yet run). The integration notes give the chip that share.
+     - ``signoff ir`` (passed in run 004). The integration notes give the chip that share.
    * - S1
      - After a timebase load, stored absolute end cycles lie in the old time. Idle engines look
        busy and commands are dropped as collisions for a long time, or playing engines look free and
@@ -173,4 +173,4 @@ check marked (not yet run) has not been run on the current design.
      - Each asynchronous-clear synchronizer pair is followed by two plain flip-flops on the same
        clock, and only their output is used, in its own domain and by the other.
      - ``test=resets``. Bounds of the reset inputs in ``signoff constrained`` (``signoff run
-       --early``). ``signoff crossings`` and the reset paths in ``signoff slack`` (not yet run).
+       --early``). ``signoff crossings`` and the reset paths in ``signoff slack`` (passed in run 004).
