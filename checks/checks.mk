@@ -110,9 +110,9 @@ check-scan-shift: $(CELL_FLAVORS)
 	@$(call scan_chains,$(scan_netlist),$(CHECKS_BUILD)/scan_shift)
 	@$(call scan_files,$(scan_netlist),$(CHECKS_BUILD)/scan_shift)
 	@$(call check_sim_run,$(CHECKS_BUILD)/scan_shift/shift.f,scan_shift_tb,$(CHECKS_BUILD)/scan_shift/shift.log); status=$$?; \
-	grep -E '^chain|scan shift|rror' $(CHECKS_BUILD)/scan_shift/shift.log; exit $$status
+	grep -E '^chain|^reset after|scan shift|rror' $(CHECKS_BUILD)/scan_shift/shift.log; exit $$status
 
-# the same netlist with one link of a chain cut
+# the same netlist with one link of a chain cut, and the intact one without its reset after the shift
 check-scan-shift-fail: $(CELL_FLAVORS)
 	$(write_scan_netlist)
 	@mkdir -p $(CHECKS_BUILD)/scan_shift_cut
@@ -120,6 +120,9 @@ check-scan-shift-fail: $(CELL_FLAVORS)
 	@$(call scan_chains,$(CHECKS_BUILD)/scan_shift_cut/netlist.v,$(CHECKS_BUILD)/scan_shift_cut)
 	@$(call scan_files,$(CHECKS_BUILD)/scan_shift_cut/netlist.v,$(CHECKS_BUILD)/scan_shift_cut)
 	@$(call expect_failure,$(call check_sim_run,$(CHECKS_BUILD)/scan_shift_cut/shift.f,scan_shift_tb,$(CHECKS_BUILD)/scan_shift_cut/shift.log),$(CHECKS_BUILD)/scan_shift_cut/shift.log)
+	@$(call scan_chains,$(scan_netlist),$(CHECKS_BUILD)/scan_shift)
+	@$(call scan_files,$(scan_netlist),$(CHECKS_BUILD)/scan_shift)
+	@$(call expect_failure,$(call check_sim_run,$(CHECKS_BUILD)/scan_shift/shift.f,scan_shift_tb +no_reset,$(CHECKS_BUILD)/scan_shift/no_reset.log),$(CHECKS_BUILD)/scan_shift/no_reset.log)
 
 # clock arrival, insertion and skew per regional gate, on a layout after the clock tree
 clock_check = CLOCK_DEF=$(1) CLOCK_SDC=$(2) SPEF=$(3) LIBERTY="$(CHECK_LIBERTY)" MACRO_LIBERTY="$(CHECK_MACRO_LIBERTY)" \

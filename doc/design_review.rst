@@ -63,8 +63,9 @@ check marked (passed in run 004) passed in the whole sign-off of that run, on th
        Each reset is held for at least four cycles of its clock.
      - ``signoff gatesim`` from three random starts and from all ones (passed in run 004).
        ``tests/four_state_reset_tb.sv`` (``make check-four-state``) on the RTL and the synthesized
-       netlist. ``tests/scan_shift_tb.sv`` (``make check-scan-shift``) shifts every chain, but no
-       run resets the design after a shift yet.
+       netlist. ``tests/scan_shift_tb.sv`` (``make check-scan-shift``) shifts every chain and
+       then resets every domain, after which the control outputs must show their reset values
+       (passed on the routed netlist).
    * - R6
      - A reset of one side clears only its own toggle of the clk_axi and clk_core request and
        acknowledge pair. An AXI reset then leaves a phantom access, and a core reset repeats the

@@ -11,18 +11,30 @@ module scan_shift_tb;
   localparam int CYCLES = LONGEST_CHAIN + MARGIN + WINDOW;
 
   logic test_clock = 1'b0;
+  logic scan_en = 1'b1;
+  logic reset_n = 1'b1;
   logic [19:0] scan_in = '0;
   logic [19:0] scan_out;
+
+  logic cmd_ready;
+  logic dac_valid;
+  logic axi_awready;
+  logic axi_wready;
+  logic axi_bvalid;
+  logic axi_arready;
+  logic axi_rvalid;
+  logic [1:0] axi_bresp;
+  logic [1:0] axi_rresp;
 
   shiraz_awg dut (
     .clk_core      (test_clock),
     .clk_axi       (test_clock),
     .clk_cmd       (test_clock),
-    .rst_core_n    (1'b1),
-    .rst_axi_n     (1'b1),
-    .rst_cmd_n     (1'b1),
+    .rst_core_n    (reset_n),
+    .rst_axi_n     (reset_n),
+    .rst_cmd_n     (reset_n),
     .cmd_valid     (1'b0),
-    .cmd_ready     (),
+    .cmd_ready     (cmd_ready),
     .cmd_data      (64'd0),
     .axi_awvalid   (1'b0),
     .axi_wvalid    (1'b0),
@@ -33,18 +45,18 @@ module scan_shift_tb;
     .axi_araddr    (16'd0),
     .axi_wdata     (32'd0),
     .axi_wstrb     (4'd0),
-    .axi_awready   (),
-    .axi_wready    (),
-    .axi_bvalid    (),
-    .axi_arready   (),
-    .axi_rvalid    (),
-    .axi_bresp     (),
-    .axi_rresp     (),
+    .axi_awready   (axi_awready),
+    .axi_wready    (axi_wready),
+    .axi_bvalid    (axi_bvalid),
+    .axi_arready   (axi_arready),
+    .axi_rvalid    (axi_rvalid),
+    .axi_bresp     (axi_bresp),
+    .axi_rresp     (axi_rresp),
     .axi_rdata     (),
     .dac_data      (),
-    .dac_valid     (),
+    .dac_valid     (dac_valid),
     .timebase_sync (1'b0),
-    .scan_en       (1'b1),
+    .scan_en       (scan_en),
     .scan_in       (scan_in),
     .scan_out      (scan_out)
   );
@@ -126,10 +138,38 @@ module scan_shift_tb;
       end
     end
 
+    // reset straight after the shift
+    // Every flop holds scan data now, so each domain is reset before functional use, and the
+    // control outputs must then show their reset values. +no_reset leaves the reset out, the
+    // bad procedure on which this part must fail.
+    scan_en = 1'b0;
+    if (!$test$plusargs("no_reset")) begin
+      reset_n = 1'b0;
+      repeat (8) @(negedge test_clock);
+      reset_n = 1'b1;
+    end
+    repeat (8) @(negedge test_clock);
+    begin
+      int wrong;
+      wrong = 0;
+      for (int cycle = 0; cycle < 32; cycle++) begin
+        @(negedge test_clock);
+        if ($isunknown(cmd_ready) || {dac_valid, axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid} !== '0
+            || {axi_bresp, axi_rresp} !== '0 || scan_out !== '0) begin
+          wrong++;
+        end
+      end
+      $display("reset after shift  control outputs off their reset values in %0d of 32 cycles  %s", wrong,
+               wrong == 0 ? "PASS" : "FAIL");
+      if (wrong != 0) begin
+        failed = 1'b1;
+      end
+    end
+
     if (failed) begin
-      $error("scan shift: a chain does not shift");
+      $error("scan shift: a chain does not shift, or a reset after the shift does not act");
     end else begin
-      $display("scan shift: all %0d chains passed", CHAINS);
+      $display("scan shift: all %0d chains passed, and the reset after the shift acted", CHAINS);
     end
     $finish;
   end
