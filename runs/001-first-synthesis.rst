@@ -1,6 +1,6 @@
-=====================================
+======================================
 Run 001: first synthesis and tap count
-=====================================
+======================================
 
 The whole block was synthesized at the slow corner (SS, RVT, LVT and SLVT Liberty with the
 macros last, the func constraints at 1.0 GHz) at each allowed tap count, with registers kept as

@@ -1,6 +1,6 @@
-================================
+==================================
 Run 002: first full-size placement
-================================
+==================================
 
 The block with ``TAPS = 5`` was placed on its designed floorplan by ``make place``: the flow of
 commit 15065a6 on the RTL of commit 0f1bd58 with the tap count set to 5 (the change that
