@@ -1,8 +1,6 @@
-# placed design against the rules that stop a landing
-# Reads a placed DEF in a fresh session with one mode's constraints, and fails on an
-# unconstrained endpoint, an unclocked register, an illegal macro or an open supply.
-# Names in the constraints that match nothing are caught in this session's log by the caller.
-
+# placed design and one mode's constraints
+# Names in the constraints that match nothing show only as warnings in this session's log,
+# so the make rule that runs it fails on those.
 set platform $env(PLATFORM_DIR)
 read_lef $env(TECH_LEF)
 foreach lef [concat $env(CELL_LEFS) $env(MACRO_LEFS)] {
