@@ -1,7 +1,7 @@
 # placed design and one mode's constraints
 # Names in the constraints that match nothing show only as warnings in this session's log,
 # so the make rule that runs it fails on those.
-set platform $env(PLATFORM_DIR)
+
 read_lef $env(TECH_LEF)
 foreach lef [concat $env(CELL_LEFS) $env(MACRO_LEFS)] {
     read_lef $lef
