@@ -117,4 +117,7 @@ switch $env(STEP) {
     }
 }
 
+# cells added in this step take their supplies
+global_connect
+
 save_stage
