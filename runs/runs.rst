@@ -63,3 +63,12 @@ die's.
      - 0
      - 0
      - 23,417
+   * - `005 <005-signoff-after-supply-fix.rst>`_
+     - 883cead
+     - whole sign-off, SIGNOFF PASS
+     - +41.5
+     - 0
+     - +41.3 / +16.8
+     - 0
+     - 0
+     - 23,417
