@@ -126,6 +126,11 @@ No allowed value reaches the estimate, and ``TAPS`` = 5 comes nearest, so it is 
 top and the tap count of the design. The current netlist at ``TAPS`` = 5 has 39,359 cells, and the
 floorplan is sized from it.
 
+The planned size is therefore corrected to about 40,000 synthesized cells. The specification's cell
+ceiling is 80,000, twice that estimate, because synthesis settings alone move the count by half.
+The outline was fixed at RTL freeze (181.062 x 129.33 um, 23,416.7 um2, from 54% starting
+utilization) and is held as a goal on the die area between 23,410 and 23,420 um2.
+
 Pipeline
 --------
 

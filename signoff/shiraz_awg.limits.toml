@@ -1,7 +1,7 @@
 # shiraz_awg: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 100000                 # twice the estimate of 50,000, since synthesis settings alone move the count by half
+cells = 80000                  # twice the estimate of 40,000 synthesized cells at TAPS = 5, since synthesis settings alone move the count by half
 
 [limits]
 ir_drop_pct = 3
@@ -108,3 +108,9 @@ max = 12
 figure = "match_latency_spread_cycles"
 value = "bench_max_match_latency_cycles - bench_min_match_latency_cycles"
 max = 0
+
+# outline at RTL freeze: 181.062 x 129.33 um (1.4:1), sized from 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 23410.0
+max = 23420.0
