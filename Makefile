@@ -233,9 +233,13 @@ ci-function:
 ci-early: $(BUILD)/3_4_detail.odb
 	signoff run signoff/shiraz_awg.toml --early $(BUILD)/3_4_detail.def --out $(CI_OUT)/ci-early -j $(SIGNOFF_JOBS)
 
-ci: ci-function place flow-gate equivalence ci-early check-floorplan
+# the reference model's own tests
+model-test:
+	cd model && python3 -m unittest -q test_shiraz_model test_net_zero
 
-.PHONY: ci ci-function ci-early
+ci: ci-function model-test place flow-gate equivalence ci-early check-floorplan
+
+.PHONY: ci ci-function ci-early model-test
 
 # the whole sign-off: a clean rebuild to GDS, the sign-off command, the idle power from a
 # power-only run on the idle bench, and the project's own checks on the final layout

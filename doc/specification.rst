@@ -353,6 +353,26 @@ y = -32768, g = -32768                 z = 32767
 z0 = z1 = 20000                        d = 32767
 =====================================  ==============
 
+Net-zero shapes
+---------------
+
+The net-zero property of a pulse comes from the loaded shape. Software loads each shape with a
+sample sum of zero, and the block neither forces nor checks it. The datapath keeps the sum as
+follows, for a segment of n samples x[0] to x[n-1] with sum S that plays alone on its engine.
+
+Every slot of a segment uses the coefficient set of its own phase p, and the ``TAPS - 1`` tail
+slots play out the whole response, so the interpolator sums over the segment's n + ``TAPS`` - 1
+slots add to C[p] S, where C[p] is the sum of the set. A net-zero shape therefore leaves a zero
+sum of accumulators with any coefficient set, unity or not. Each of the two rounding steps then
+moves every output sample by less than half an LSB at its own scale. The sum of the segment's
+samples at the DAC port is therefore within (n + ``TAPS`` - 1)(1 + \|g\| / 2^15) / 2 of zero, and it
+is exactly zero where both roundings are exact (for example the unity set of phase 0 with
+g = -32768). Saturation in the interpolator, the gain or the mixer clips samples, and the sum then
+moves by the clipped amount. A shape that stays net-zero at the port must therefore keep every
+stage inside the 16-bit range, also where two segments overlap in the mixer. The model's tests in
+model/test_net_zero.py play a net-zero shape through a fractional set, a set off unity and a
+saturating case, and hold the sum to this bound.
+
 Clocking
 ========
 
