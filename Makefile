@@ -208,15 +208,26 @@ $(HANDOFF)/$(TOP)_%.lib: $(BUILD)/6_final.odb $(SDC_FILES) flow/setup.tcl flow/h
 	  SDC=$(HANDOFF)/model_sdc/$(notdir $(SDC)) STAGE_INPUT=$< STEP=model REPORTS=$(REPORTS) \
 	  $(call run_pnr,flow/handoff.tcl,$(LOGS)/handoff_$*.log))
 
+# The sign-off adds the specification's macro powers to whatever the macros' Liberty states, so
+# it reads views whose power groups are taken out, and each macro draws exactly its planned power.
+MACRO_VIEWS := $(MACROS:%=$(BUILD)/macro_views/%.lib)
+
+macro-views: $(MACRO_VIEWS)
+
+$(BUILD)/macro_views/%.lib: $(LIB_DIR)/%.lib flow/macro_views.py
+	@mkdir -p $(@D)
+	python3 flow/macro_views.py $< $@
+
 clean:
 	rm -rf $(BUILD)/1_* $(BUILD)/2_* $(BUILD)/3_* $(BUILD)/4_* $(BUILD)/5_* $(BUILD)/6_* $(BUILD)/equivalence \
-	  $(HANDOFF) $(REPORTS) $(LOGS)
+	  $(BUILD)/macro_views $(HANDOFF) $(REPORTS) $(LOGS)
 
 FORCE:
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan place cts route eco final gds handoff clock-report equivalence equivalence-final clean FORCE
+.PHONY: synth floorplan place cts route eco final gds handoff clock-report equivalence equivalence-final macro-views \
+  clean FORCE
 
 # own checks and the landing gate
 include checks/checks.mk
@@ -227,10 +238,10 @@ include checks/gate.mk
 SIGNOFF_JOBS ?= 8
 CI_OUT := build/signoff
 
-ci-function:
+ci-function: macro-views
 	signoff run signoff/shiraz_awg.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci-function -j $(SIGNOFF_JOBS)
 
-ci-early: $(BUILD)/3_4_detail.odb
+ci-early: $(BUILD)/3_4_detail.odb macro-views
 	signoff run signoff/shiraz_awg.toml --early $(BUILD)/3_4_detail.def --out $(CI_OUT)/ci-early -j $(SIGNOFF_JOBS)
 
 # the reference model's own tests
@@ -248,10 +259,10 @@ IDLE_OUT := build/signoff/shiraz_awg-idle
 SIGNOFF_FLAGS ?=
 FINAL_CHECKS := check-floorplan check-four-state check-scan-shift check-slvt clock-report
 
-signoff-run: final handoff
+signoff-run: final handoff macro-views
 	signoff run signoff/shiraz_awg.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff-idle: final
+signoff-idle: final macro-views
 	signoff run signoff/shiraz_awg.toml --only power -D power_run=idle --out $(IDLE_OUT) -j $(SIGNOFF_JOBS)
 
 signoff-checks: final handoff

@@ -149,11 +149,13 @@ check-slvt-fail:
 check-idle-power:
 	@python3 checks/idle_power.py $(IDLE_POWER) $(WORKLOAD_POWER)
 
-# two power reports of a design whose clocks run free while it idles
+# a design whose clocks run free while it idles, and one whose logic toggles while it idles
 check-idle-power-fail:
 	@mkdir -p $(CHECKS_BUILD)
 	@$(call expect_failure,python3 checks/idle_power.py tests/cases/power_free_clock_idle.rpt \
 	  tests/cases/power_free_clock_workload.rpt,$(CHECKS_BUILD)/idle_power_free_clock.log)
+	@$(call expect_failure,python3 checks/idle_power.py tests/cases/power_hot_idle.rpt \
+	  tests/cases/power_free_clock_workload.rpt,$(CHECKS_BUILD)/idle_power_hot_idle.log)
 
 checks: check-floorplan check-four-state check-scan-shift check-clocks check-slvt check-idle-power
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Standard-cell idle power against the standard-cell power of the sustained workload."""
+"""Standard-cell idle power against the power of the sustained workload."""
 
 import argparse
 import json
@@ -8,9 +8,11 @@ import sys
 
 LIMIT_PCT = 15.0
 
-# Macros and pads are taken out of both figures: report_power gives them rows of their own, and
+# Macros and pads are taken out of the idle figure: report_power gives them rows of their own, and
 # the sign-off figures give macro_power_mw and pad_power_mw. What remains is the sequential,
 # combinational and clock power of the standard cells, clock gates and tree buffers included.
+# The target divides by the whole power of the workload. The standard cells' share of it is
+# judged as well, because the macros' power is an estimate and only makes the ratio smaller.
 STANDARD_GROUPS = ("Sequential", "Combinational", "Clock")
 OTHER_GROUPS = ("Macro", "Pad")
 
@@ -32,7 +34,7 @@ def from_report_power(text):
     rest = rows["Total"] - rows["Macro"] - rows["Pad"]
     if abs(standard - rest) > 0.02 * max(rows["Total"], 1e-12):
         raise ReportError("groups add to %.4g W, the total less macros and pads to %.4g W" % (standard, rest))
-    return standard * 1e3
+    return standard * 1e3, rows["Total"] * 1e3
 
 
 def find_figures(data):
@@ -50,13 +52,14 @@ def from_figures(data):
     figures = find_figures(data)
     if figures is None:
         raise ReportError("no power_mw figure")
+    total = float(figures["power_mw"])
     parts = ["%s_power_mw" % group.lower() for group in STANDARD_GROUPS]
     if all(part in figures for part in parts):
-        return sum(float(figures[part]) for part in parts)
+        return sum(float(figures[part]) for part in parts), total
     missing = [key for key in ("macro_power_mw", "pad_power_mw") if key not in figures]
     if missing:
         raise ReportError("no %s figure" % ", ".join(missing))
-    return float(figures["power_mw"]) - float(figures["macro_power_mw"]) - float(figures["pad_power_mw"])
+    return total - float(figures["macro_power_mw"]) - float(figures["pad_power_mw"]), total
 
 
 def standard_power(path):
@@ -73,7 +76,7 @@ def standard_power(path):
 
 
 def line(name, value, limit, status):
-    print("%-36s %-20s %-12s %s" % (name, value, limit, status))
+    print("%-44s %-14s %-10s %s" % (name, value, limit, status))
 
 
 def main():
@@ -89,15 +92,21 @@ def main():
         except ReportError as error:
             line("read %s power" % name, str(error), "readable", "FAIL")
             return 1
-        line("%s standard-cell power" % name, "%.4f mW" % figures[name], "", "INFO")
+        line("%s standard-cell power" % name, "%.4f mW" % figures[name][0], "", "INFO")
+        line("%s power" % name, "%.4f mW" % figures[name][1], "", "INFO")
 
-    if figures["workload"] <= 0.0:
-        line("workload standard-cell power", "%.4f mW" % figures["workload"], "> 0", "FAIL")
-        return 1
-    share = 100.0 * figures["idle"] / figures["workload"]
-    ok = share <= LIMIT_PCT
-    line("idle share of workload power", "%.2f %%" % share, "<= %.0f %%" % LIMIT_PCT, "PASS" if ok else "FAIL")
-    return 0 if ok else 1
+    idle = figures["idle"][0]
+    status = 0
+    for name, workload in (("whole", figures["workload"][1]), ("standard-cell", figures["workload"][0])):
+        if workload <= 0.0:
+            line("workload %s power" % name, "%.4f mW" % workload, "> 0", "FAIL")
+            return 1
+        share = 100.0 * idle / workload
+        ok = share <= LIMIT_PCT
+        line("idle share of %s workload power" % name, "%.2f %%" % share, "<= %.0f %%" % LIMIT_PCT,
+             "PASS" if ok else "FAIL")
+        status = status or (0 if ok else 1)
+    return status
 
 
 if __name__ == "__main__":

@@ -14,16 +14,21 @@ synth = "$layout/1_synth.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
+# The views are the kit's without their power groups (flow/macro_views.py), so that each macro
+# draws exactly the power given below.
 [[macro]]
 name = "fakeram_256x64"
+lib = "$layout/macro_views/fakeram_256x64.lib"
 model = ["rtl/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram7_128x64"
+lib = "$layout/macro_views/fakeram7_128x64.lib"
 model = ["rtl/models/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "fakeregfile_64x64"
+lib = "$layout/macro_views/fakeregfile_64x64.lib"
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
 [power]
