@@ -155,11 +155,55 @@ check-idle-power-fail:
 	@$(call expect_failure,python3 checks/idle_power.py tests/cases/power_free_clock_idle.rpt \
 	  tests/cases/power_free_clock_workload.rpt,$(CHECKS_BUILD)/idle_power_free_clock.log)
 
+# figures of the integration notes, from the hand-off views, the clock report and the
+# reports of the whole sign-off and of the idle power run
+INTEGRATION_BUILD := $(CHECKS_BUILD)/integration
+INTEGRATION_VIEWS ?= $(FLOW_BUILD)/handoff
+INTEGRATION_CLOCK_REPORT ?= $(FLOW_BUILD)/reports/6_final_clock_report.txt
+INTEGRATION_SIGNOFF ?= build/signoff/shiraz_awg/report.json
+INTEGRATION_IDLE ?= build/signoff/shiraz_awg-idle/report.json
+
+# insertion at one corner: $(1) corner, $(2) its cell Liberty, $(3) parasitics
+insertion_check = INSERTION_CORNER=$(1) INSERTION_NETLIST=$(INTEGRATION_VIEWS)/$(TOP).v INSERTION_SPEF=$(3) \
+  INSERTION_SDC=$(CLOCK_CONSTRAINTS) LIBERTY="$(2)" MACRO_LIBERTY="$(CHECK_MACRO_LIBERTY)" \
+  $(OPENROAD_CHECK) checks/clock_insertion.tcl
+
+integration_report = python3 checks/integration_figures.py --clock-report $(1) --signoff $(INTEGRATION_SIGNOFF) \
+  --idle $(INTEGRATION_IDLE) --limits signoff/shiraz_awg.limits.toml --configuration signoff/shiraz_awg.toml \
+  --netlist $(INTEGRATION_VIEWS)/$(TOP).v --scan-chains $(FLOW_BUILD)/reports/scan_chains.txt
+
+integration-figures:
+	@mkdir -p $(INTEGRATION_BUILD)
+	@status=0; \
+	python3 checks/pin_table.py $(INTEGRATION_VIEWS)/$(TOP).lef > $(INTEGRATION_BUILD)/pins.txt || status=1; \
+	cat $(INTEGRATION_BUILD)/pins.txt; echo; \
+	$(call insertion_check,slow,$(SLOW_LIBERTY),$(INTEGRATION_VIEWS)/$(TOP)_slow.spef) \
+	  > $(INTEGRATION_BUILD)/insertion_slow.log 2>&1 || status=1; \
+	$(call show_results,$(INTEGRATION_BUILD)/insertion_slow.log); echo; \
+	$(call insertion_check,fast,$(FAST_LIBERTY),$(INTEGRATION_VIEWS)/$(TOP)_fast.spef) \
+	  > $(INTEGRATION_BUILD)/insertion_fast.log 2>&1 || status=1; \
+	$(call show_results,$(INTEGRATION_BUILD)/insertion_fast.log); echo; \
+	$(call integration_report,$(INTEGRATION_CLOCK_REPORT)) > $(INTEGRATION_BUILD)/reports.txt || status=1; \
+	cat $(INTEGRATION_BUILD)/reports.txt; echo; \
+	python3 checks/idle_power.py $(INTEGRATION_IDLE) $(INTEGRATION_SIGNOFF) || status=1; \
+	exit $$status
+
+# an abstract without its size, a clock report without one gate's arrival, and a corner
+# whose parasitics are not there
+integration-figures-fail:
+	@mkdir -p $(INTEGRATION_BUILD)/damaged
+	@grep -v '^  SIZE ' $(INTEGRATION_VIEWS)/$(TOP).lef > $(INTEGRATION_BUILD)/damaged/no_size.lef
+	@$(call expect_failure,python3 checks/pin_table.py $(INTEGRATION_BUILD)/damaged/no_size.lef,$(INTEGRATION_BUILD)/damaged/no_size.log)
+	@grep -v '^u_cg_banks arrival' $(INTEGRATION_CLOCK_REPORT) > $(INTEGRATION_BUILD)/damaged/clock_report.txt
+	@$(call expect_failure,$(call integration_report,$(INTEGRATION_BUILD)/damaged/clock_report.txt),$(INTEGRATION_BUILD)/damaged/clock_report.log)
+	@$(call expect_failure,$(call insertion_check,slow,$(SLOW_LIBERTY),$(INTEGRATION_BUILD)/damaged/missing.spef),$(INTEGRATION_BUILD)/damaged/missing_spef.log)
+
 checks: check-floorplan check-four-state check-scan-shift check-clocks check-slvt check-idle-power
 
 checks-fail: check-floorplan-fail check-four-state-fail check-scan-shift-fail check-clocks-fail check-slvt-fail \
-  check-idle-power-fail
+  check-idle-power-fail integration-figures-fail
 
 .PHONY: checks checks-fail check-floorplan check-floorplan-fail check-four-state check-four-state-rtl \
   check-four-state-netlist check-four-state-fail check-scan-shift check-scan-shift-fail check-clocks \
-  check-clocks-fail check-slvt check-slvt-fail check-idle-power check-idle-power-fail
+  check-clocks-fail check-slvt check-slvt-fail check-idle-power check-idle-power-fail integration-figures \
+  integration-figures-fail
