@@ -8,51 +8,190 @@ Block
 ``shiraz_awg`` is one pulse generator channel, hardened once as a flat ASAP7 block and placed 64
 times on the chip. Each copy takes its own three clocks and three resets, its own command stream
 and AXI4-Lite port, and drives its own DAC serializer, which abuts the east edge of the block. The
-copies are identical and share no logic, so the views below serve all 64. The function and the
-registers are given in the specification and the interface reference.
+copies are identical and share no logic, so these notes serve all 64. The function, the ports and
+the registers are given in the specification and the interface reference.
 
-The die is 181.1 x 129.3 um (1.4:1). Signals use M2 to M7 inside the block, and M8 and M9 carry its
-power mesh, so chip signals must not cross the block on M8 or M9.
+The chip receives the layout (GDS), the LEF abstract, the gate-level netlist, and the timing views
+and constraints, which are described under Timing views and Hand-off constraints.
 
-Views
-=====
+Every figure in these notes was measured on the layout of commit 883cead, which run 005 signed off.
+``make integration-figures`` prints all of them again from the hand-off views, the clock report
+and the sign-off reports of the current build, and stops with an error if an input is missing or
+a report cannot be read. The tables below are copied from its output.
 
-The views are built by ``make handoff`` from the final database of the block.
+Outline and keep-out
+====================
+
+The outline is a rectangle of 181.062 x 129.33 um with its origin at the lower left corner. The
+core sits 2.16 um (eight rows) inside the outline on every side. The block routes its signals on
+M2 to M7 and carries its supply mesh on M8 and M9.
+
+Only the pin stubs and the wires to them lie in the 2.16 um margin. The block's rails, taps, wells
+and implants all stay inside the core. The abstract obstructs M2 and M3 to within 31 nm and 36 nm
+of the outline, M4 and M5 up to it at the pins, and M6 and M7 to within 64 nm. Chip cells can therefore be placed against the
+outline, and the chip router must read the obstructions of the abstract. The keep-out that the
+chip must leave follows from the supply mesh, and is given in the table below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 30 52
+   :widths: 24 30 46
 
-   * - view
-     - file
-     - content
-   * - layout
-     - ``shiraz_awg.gds``
-     - the final layout with the kit's cell layouts merged in. The three SRAM masters
-       (``fakeram_256x64``, ``fakeram7_128x64``, ``fakeregfile_64x64``) stay empty cells, because
-       the kit has no layout for them.
-   * - abstract
-     - ``shiraz_awg.lef``
-     - outline, pins, routing obstructions and the supply pins on M9
-   * - timing model
-     - ``shiraz_awg_slow.lib``, ``shiraz_awg_fast.lib``
-     - one model per corner (SS 0.63 V 100 C, and FF), extracted with the final parasitics. The
-       input driving cells of the constraints are left out, so that the chip's own drivers count.
-   * - netlist
-     - ``shiraz_awg.v``
-     - flat gate-level netlist without tap and fill cells
-   * - parasitics
-     - ``shiraz_awg_slow.spef``, ``shiraz_awg_fast.spef``
-     - extracted from the final layout. ASAP7 has one set of extraction rules, so both files hold
-       the same parasitics and the corners differ in their cells only.
-   * - constraints
-     - ``shiraz_awg_func.sdc``, ``shiraz_awg_shift.sdc``
-     - one file per mode, with the constraint files that they source in ``constraints/`` beside
-       them
+   * - where
+     - keep-out
+     - reason
+   * - over the outline, M1 to M8
+     - no chip shape
+     - The block's signals use M2 to M7 up to the outline and its M8 straps cover the core. Timing
+       and IR drop were signed off with nothing above M7 but the block's own mesh.
+   * - over the outline, M9
+     - no chip shape except the supply straps described under Power
+     - The chip's M9 straps lie on the block's M9 pins and feed them along their whole length.
+   * - between two copies side by side
+     - at least 2.538 um, or more in steps of 10.8 um
+     - One chip mesh meets the straps of every copy only if every copy origin lies on the 10.8 um
+       grid of the mesh. The outline is 16.77 pitches wide, so copies side by side stand at least
+       17 x 10.8 = 183.6 um apart, origin to origin.
+   * - north and south, first 2.151 um inside the outline
+     - kept free on M9 for the chip's straps
+     - The M9 pins end 2.151 um inside the north and south edges, and the chip's straps cross
+       this band to reach them. The block has no M9 shape there.
 
-The constraints count port delays from the mean clock arrival at the block's port registers. They
-measure that arrival with a procedure of the sign-off installation, found through ``SIGNOFF_HOME``
-or the ``signoff`` command on the path, so they must be read where that installation is present.
+The north edge has no signal pins. Copies can be stacked north to south with their M9 straps
+running through, but the chip must leave room below each south edge for its wires to the 49 south
+pins.
+
+Pins
+====
+
+Every signal pin is a stub of 24 x 84 nm on the outline, on M4 on the west and east edges and on
+M5 on the south edge. The chip wire must reach a stub on its own layer from outside the outline,
+because the chip draws nothing else inside it. Adjacent pins stand at least 96 nm apart (every second track). The
+buses of the AXI port share the range 58.86 to 82.38 um and are interleaved, so a row of the table
+gives the span of a bus, not a band of its own.
+
+The table lists the pins of the hand-off abstract of run 005 (commit 883cead) by edge. Positions
+are the pin centres along the edge, in y on the west and east edges and in x on the south edge.
+The table is printed by ``checks/pin_table.py``, which ``make integration-figures`` runs.
+
+=====  ====================  =====  ======  =========  =======  =====
+edge   pins                  layer  dir     from (um)  to (um)  count
+=====  ====================  =====  ======  =========  =======  =====
+west   ``axi_wdata[31:0]``   M4     input   58.860     82.380   32
+west   ``axi_rresp[1:0]``    M4     output  59.148     64.620   2
+west   ``axi_rdata[31:0]``   M4     output  59.340     78.828   32
+west   ``axi_awaddr[15:0]``  M4     input   59.532     67.500   16
+west   ``axi_araddr[15:0]``  M4     input   59.724     67.308   16
+west   ``axi_wvalid``        M4     input   62.604     62.604   1
+west   ``axi_awvalid``       M4     input   62.700     62.700   1
+west   ``axi_arvalid``       M4     input   62.796     62.796   1
+west   ``axi_wready``        M4     output  63.084     63.084   1
+west   ``axi_awready``       M4     output  63.180     63.180   1
+west   ``axi_arready``       M4     output  63.276     63.276   1
+west   ``axi_rvalid``        M4     output  63.372     63.372   1
+west   ``axi_rready``        M4     input   63.564     63.564   1
+west   ``axi_bvalid``        M4     output  63.756     63.756   1
+west   ``axi_bready``        M4     input   63.852     63.852   1
+west   ``axi_bresp[1:0]``    M4     output  64.236     64.428   2
+west   ``axi_wstrb[3:0]``    M4     input   68.364     69.420   4
+west   ``cmd_data[63:0]``    M4     input   106.572    112.716  64
+west   ``cmd_ready``         M4     output  111.660    111.660  1
+west   ``cmd_valid``         M4     input   115.788    115.788  1
+south  ``scan_in[19:0]``     M5     input   1.932      173.292  20
+south  ``scan_out[19:0]``    M5     output  3.372      174.252  20
+south  ``timebase_sync``     M5     input   18.252     18.252   1
+south  ``rst_axi_n``         M5     input   19.980     19.980   1
+south  ``rst_cmd_n``         M5     input   24.780     24.780   1
+south  ``rst_core_n``        M5     input   26.124     26.124   1
+south  ``scan_en``           M5     input   28.140     28.140   1
+south  ``clk_axi``           M5     input   88.620     88.620   1
+south  ``clk_cmd``           M5     input   88.716     88.716   1
+south  ``clk_core``          M5     input   88.812     88.812   1
+east   ``dac_data[31:0]``    M4     output  51.372     69.036   32
+east   ``dac_valid``         M4     output  54.732     54.732   1
+=====  ====================  =====  ======  =========  =======  =====
+
+Each scan chain has its ``scan_in`` and ``scan_out`` side by side below the part of the core that
+it serves, so the two buses alternate along the whole south edge.
+
+Power
+=====
+
+Supply pins
+-----------
+
+The block's only supply pins are the VDD and VSS straps of its M9 mesh, as the hand-off abstract
+of run 005 (commit 883cead) gives them.
+
+===  =====  ========  =====  ==========  ==========  ==========  =========  ================
+net  layer  straps    count  width (um)  pitch (um)  first (um)  last (um)  span (um)
+===  =====  ========  =====  ==========  ==========  ==========  =========  ================
+VDD  M9     vertical  16     1.600       10.800      6.760       168.760    2.151 to 127.179
+VSS  M9     vertical  17     1.600       10.800      4.160       176.960    2.151 to 127.179
+===  =====  ========  =====  ==========  ==========  ==========  =========  ================
+
+First and last are the x positions of the strap centres, and the span is in y. The power grid
+script (``flow/pdn.tcl``) draws the mesh with the same straps on M8 and M9: 1.6 um wide, 1.0 um
+apart and at a pitch of 10.8 um for each net, the first centred 2.0 um from the core edge. The M8 straps
+run east to west inside the block and are obstructions in the abstract, not pins.
+
+The chip grid must meet the block on M9 with straps of the same width and pitch, VSS centred at
+x0 + 4.16 + 10.8k um and VDD at x0 + 6.76 + 10.8k um for a copy whose origin is x0, so that each
+chip strap lies on a block pin. The next VDD position, x0 + 179.56 um, falls over the east margin,
+where the block has no pin and no M8 or M9 shape. The chip's M8 straps stay outside the outline.
+
+IR drop
+-------
+
+The block's budget for static IR drop is 3% of the supply (18.9 mV at 0.63 V) on each rail at the
+slow corner, counted from its M9 pins. The sign-off analysis holds every M9 pin at the ideal supply
+over its whole length, so any drop in the chip grid, including the drop along a strap from the
+point where the chip feeds it, is the chip's. The chip grid must deliver the supply to the M9 pins
+of every copy within its own budget, outside the block's 3%.
+
+The drop of run 005 (commit 883cead), from the ``ir`` check of its sign-off report:
+
+====  ========  =========  ========  =========  ========================
+rail  drop (%)  drop (mV)  left (%)  left (mV)  worst at
+====  ========  =========  ========  =========  ========================
+VDD   2.25      14.2       0.75      4.7        u_cmd_queue.u_rf.u_macro
+VSS   2.15      13.5       0.85      5.4        u_cmd_queue.u_rf.u_macro
+====  ========  =========  ========  =========  ========================
+
+The share of the block's 3% that its layout leaves unused is 0.75% (4.7 mV) on VDD. This is left to
+the chip only as long as the macro powers below hold, because the worst drop lies at a macro and
+those powers are planned figures.
+
+The analysis adds planned powers to what the typical Liberty of each macro gives, as listed in the
+sign-off configuration:
+
+=================  =====  =========  ==========
+macro              count  each (mW)  total (mW)
+=================  =====  =========  ==========
+fakeram_256x64     8      4.0        32.0
+fakeram7_128x64    1      2.0        2.0
+fakeregfile_64x64  1      2.0        2.0
+=================  =====  =========  ==========
+
+The planned powers are 36.0 mW a copy (57.1 mA at 0.63 V), the shape banks at full read rate.
+
+Power of one copy
+-----------------
+
+The sign-off power check of run 005 (commit 883cead) gives these totals at the slow corner, from
+the bench's sustained workload and from its idle run, in which no segment plays and the ports are
+idle:
+
+=============  ==========  ===========  ===================
+run            total (mW)  macros (mW)  standard cells (mW)
+=============  ==========  ===========  ===================
+test=workload  84.65       66.32        18.33
+test=idle      46.27       44.69        1.58
+=============  ==========  ===========  ===================
+
+The idle check (``make check-idle-power``) compares the standard-cell power of the two runs. Idle
+takes 8.61% of the workload figure, against the specification's limit of 15%. The macro figures of
+both runs rest on the typical Liberty and the planned powers, so they are estimates. At the
+workload, 64 copies draw about 5.4 W at the slow corner on these figures.
 
 Clocks
 ======
@@ -65,129 +204,210 @@ clk_axi    2.000 ns   divided from clk_core, each rising edge on a rising edge o
 clk_cmd    1.333 ns   the control processor, asynchronous to both
 =========  =========  ==========================================================================
 
-All three clock pins are within 2 um of the middle of the south edge, and the root of each tree
-is at its pin. clk_axi and clk_core must arrive edge aligned at the pins. The paths between them
-(the request and acknowledge of the register port) are timed as ordinary synchronous paths with
-both clocks defined at the ports with no offset, and the block balances its own two trees against
-each other. Any offset between the two clocks at the pins is therefore not covered by the block's
-timing and comes straight off the slack of those paths. Either phase of clk_core can carry the
-clk_axi edges. clk_cmd meets the other two only in the command queue, through synchronizers.
+The three clock pins lie within 0.2 um of one another at the middle of the south edge, and the
+root of each tree is at its pin. In ``shift`` all three pins carry the 100 MHz test clock.
 
-The port budgets below count from the mean clock arrival at the block's port registers, not from
-the clock pins. The chip must therefore clock the logic on the far side of each interface at the
-block's insertion delay, which is given by the timing model and by the project's clock report. The
-block's target is an insertion delay of at most 350 ps. The signed-off layout has a mean arrival
-at its registers of 266 ps in clk_core at the slow corner, and 252 to 280 ps over all sinks.
+Edge alignment
+--------------
 
-In ``shift`` all three clock pins carry the 100 MHz test clock.
+clk_axi and clk_core must arrive edge aligned at the pins. The paths between them (the request and
+acknowledge of the register port) are timed as ordinary synchronous paths, with both clocks
+defined at the pins with no offset, and the block balances its two trees against each other.
+Either set of alternate clk_core edges can carry the clk_axi edges. An offset between the two pins
+is not covered by the block's timing and comes straight off the slack of those paths. The worst
+slacks of run 005 (commit 883cead), in ps:
+
+=====================  ==========  ==========  ==========  ==========
+path                   setup, SS   hold, SS    setup, FF   hold, FF
+=====================  ==========  ==========  ==========  ==========
+clk_axi to clk_core    160.2       98.5        575.6       36.0
+clk_core to clk_axi    389.3       73.3        667.7       30.0
+=====================  ==========  ==========  ==========  ==========
+
+clk_axi may therefore reach its pin at most 30 ps after clk_core, or at most 36 ps before it. Both
+limits are set by hold at the fast corner. clk_cmd meets the other two only in the command queue,
+through synchronizers, and needs no alignment.
+
+Insertion delay
+---------------
+
+The chip balances its clock tree against the insertion delay of the block. It was measured on the
+hand-off netlist and parasitics of run 005 (commit 883cead) with the ``func`` constraints, in one
+OpenROAD session for each corner (``checks/clock_insertion.tcl``). Insertion is the late arrival
+of the rising edge at each register and macro clock pin, with the 5% derate of the constraints,
+as the project's clock report takes it. The clk_core sinks include the ten macro clock pins, and
+the clk_cmd sinks the write clock of the command queue.
+
+=========  =====  ===================  ==========  ===================  ==========
+clock      sinks  insertion, SS (ps)   mean, SS    insertion, FF (ps)   mean, FF
+=========  =====  ===================  ==========  ===================  ==========
+clk_core   6934   252.1 to 276.6       248.5       143.8 to 169.4       146.8
+clk_axi    99     274.0 to 275.4       258.6       164.7 to 166.2       156.0
+clk_cmd    101    272.2 to 279.9       263.2       160.8 to 163.4       153.7
+=========  =====  ===================  ==========  ===================  ==========
+
+The port budgets in the interface reference count from the mean clock arrival at the block's
+registers, not from the clock pins. The mean column is the value that the constraints' helper
+(``mean_clock_arrival``, behind ``at_mean_arrival``) gives in the same session, and the port delays
+take the register nearest that mean as their reference pin. The helper averages over the registers
+alone, macros left out, and takes each arrival midway between early and late, so its mean lies
+below the late insertion. The sign-off extracts its parasitics afresh, and the clock arrival
+figures of its report lie within 3 ps of these means. The block's target is an insertion delay of at most 350 ps at the slow corner.
+
+Regional gates
+--------------
+
+clk_core passes a root buffer at its pin and then five regional clock gates or the free-running
+branch. The project's clock report (``make clock-report``, ``checks/clock_report.tcl``) measures
+each branch on the final layout of run 005 (commit 883cead) with the slow corner's parasitics. The
+gate column is the arrival at the gate's clock pin.
+
+======================  =========  =====  ==============  =========
+branch                  gate (ps)  sinks  insertion (ps)  skew (ps)
+======================  =========  =====  ==============  =========
+u_cg_engine0            35.9       1121   256.7 to 270.7  48.8
+u_cg_engine1            36.0       1121   254.1 to 263.2  43.6
+u_cg_banks              35.6       488    252.1 to 273.1  55.2
+u_cg_datapath           35.8       3480   267.0 to 273.0  43.7
+u_cg_sequencer          36.0       189    269.9 to 271.7  37.7
+free-running branch                535    263.9 to 276.6  47.4
+clk_core, all branches             6934   252.1 to 276.6  58.6
+clk_axi                            99     274.0 to 275.4  33.6
+clk_cmd                            101    272.2 to 279.9  37.2
+======================  =========  =====  ==============  =========
+
+The targets are an arrival of at most 120 ps at each gate and a skew of at most 80 ps within each
+clock. Skew is the late arrival at the latest sink less the early arrival at the earliest.
 
 Resets
 ======
 
-``rst_core_n``, ``rst_axi_n`` and ``rst_cmd_n`` are active low and belong to clk_core, clk_axi
-and clk_cmd. Each is asserted asynchronously and released through a synchronizer inside the block,
-so the chip can drive them from any domain, but every low pulse is a reset and the inputs must be
-free of glitches. The path from each reset pin to its synchronizers is bounded to 0.7 ns inside the
-block. Each reset must be held for at least four cycles of its own clock with that clock running,
-because assertion also passes through the synchronizer and the block's registers reset
-synchronously.
+``rst_core_n``, ``rst_axi_n`` and ``rst_cmd_n`` are active low and belong to clk_core, clk_axi and
+clk_cmd. Each is asserted asynchronously and released through a synchronizer in its own domain, so
+the chip can drive it from any domain. Every low pulse is a reset, so the chip's reset lines must
+be free of glitches. The path from each reset pin to its synchronizers is bounded to 0.7 ns inside
+the block.
 
-The block needs no order between the three resets. The AXI port takes no transfer until both
-``rst_axi_n`` and ``rst_core_n`` are released, and ``cmd_ready`` stays low until both
-``rst_cmd_n`` and ``rst_core_n`` are released. At power-up all three are asserted together with the
-clocks running and released in any order. The memories and the coefficients have no defined
-content after power-up and keep their content through any reset, so software loads them over the
-register port after release.
+Each reset must be held low for at least four cycles of its own clock with that clock running
+(4 ns for ``rst_core_n``, 8 ns for ``rst_axi_n`` and 5.33 ns for ``rst_cmd_n``), because assertion
+also passes through the synchronizer and the registers behind it reset synchronously. A reset
+reaches its domain at the second edge of its clock after the pin falls, the port registers are
+cleared at the third, and the domain is released at the fourth or fifth edge after the pin rises.
 
-A reset of one domain alone has these effects at the chip level. ``rst_core_n`` stops every
-segment, clears the command queue and answers a transfer in progress on the register port with
-SLVERR, even if the core had already performed a write. ``rst_axi_n`` abandons an outstanding
-transfer with no response, so the interconnect must not wait for one across that reset.
-``rst_cmd_n`` discards the commands in the queue, including any taken in the two clk_cmd cycles
-before ``cmd_ready`` falls. The exact port timing is given in the interface reference.
+Each reset can be asserted alone, and the table gives what each one does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 26 30
+
+   * - asserted alone
+     - cleared
+     - kept
+     - ports
+   * - ``rst_core_n``
+     - timebase to 0, registers to their reset values, sequencer and engines (all segments
+       stop), the command queue on both sides
+     - descriptor table, shape banks, coefficients
+     - ``dac_data`` and ``dac_valid`` 0, ``timebase_sync`` ignored, ``cmd_ready`` 0. An AXI
+       transfer in progress completes with SLVERR and read data 0, even if the core had already
+       performed the write, and no new one is taken.
+   * - ``rst_axi_n``
+     - the AXI channel registers
+     - everything in the core, segments play on
+     - ready and valid outputs 0. An outstanding transfer is abandoned with no response, so the
+       interconnect must not wait for one across this reset. A write that the core had already
+       started may or may not land, and nothing is performed twice.
+   * - ``rst_cmd_n``
+     - the whole queue on both sides, its commands discarded without being counted
+     - segments taken, a command held by the sequencer, registers
+     - ``cmd_ready`` 0 until both sides of the queue are out of reset. ``STATUS.queue_not_empty``
+       reads 0.
+
+After release the ports behave as follows.
+
+- A transfer may be offered in any cycle, including the first cycle after a reset pin rises. It
+  is taken when the ready rises and is performed once.
+- ``cmd_ready`` falls at the third clk_cmd edge after ``rst_cmd_n`` or ``rst_core_n`` falls and
+  can stay 1 for about two clk_cmd cycles until then. A command taken in that time is lost with
+  the rest of the queue. ``cmd_ready`` rises at most 12 ns after the later of the two pins rises.
+- ``axi_awready``, ``axi_wready`` and ``axi_arready`` stay 0 while the AXI port or the core is in
+  reset. After ``rst_axi_n`` alone a ready can rise at the fifth or sixth clk_axi edge after the
+  pin rises.
+- ``dac_valid`` and ``dac_data`` are 0 from the third clk_core edge after ``rst_core_n`` falls,
+  and stay 0 after release until software sets ``CTRL.enable``. The timebase starts from 0.
+- The shape banks, the descriptor table and the coefficients have no defined content after
+  power-up and keep their content through any reset, so software loads them over the register
+  port after release.
 
 After a scan shift the flip-flops hold scan data and the synchronizer stages arbitrary values, so
 every domain must be reset before functional use.
 
-Ports
-=====
-
-The block was closed against these budgets and loads. Inputs are driven by ``BUFx4_ASAP7_75t_R``,
-and the minimum external delay is 0 on every port. Every port meets one buffer inside the block
-and nothing else. Each output comes from a flip-flop through that buffer, except ``scan_out``,
-which passes its AND with ``scan_en`` first.
-
-==========  =========================================  ======  ============  ============================  =====
-interface   ports                                      edge    clock         budget (func)                 load
-==========  =========================================  ======  ============  ============================  =====
-DAC         ``dac_data[31:0]``, ``dac_valid``          east    clk_core      output 400 ps                 4 fF
-command     ``cmd_valid``, ``cmd_data[63:0]``,         west    clk_cmd       input and output 600 ps       10 fF
-            ``cmd_ready``
-register    ``axi_*`` (AXI4-Lite, 16-bit address,      west    clk_axi       input and output 800 ps       10 fF
-            32-bit data)
-timebase    ``timebase_sync``                          south   clk_core      input 500 ps
-resets      ``rst_core_n``, ``rst_axi_n``,             south   asynchronous  0.7 ns to the synchronizers
-            ``rst_cmd_n``
-scan        ``scan_in[19:0]``, ``scan_out[19:0]``      south   chain clock   a fifth of the chain period   10 fF
-test        ``scan_en``                                south   static
-==========  =========================================  ======  ============  ============================  =====
-
-The command pins lie in the north part of the west edge, beside the command queue, and the AXI
-pins below them. In ``shift`` every input and output has a budget of 2 ns against the 10 ns test
-clock. ``scan_en`` is held static in each mode (0 in ``func``, 1 in ``shift``), so it has no
-budget, and it must settle before the first edge of either mode.
-
 Scan
 ====
 
-The block has 20 scan chains, and chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Chains do
-not mix clocks. In shift mode ``scan_en`` is 1, the three clock pins carry the 100 MHz test clock,
-and ``scan_en`` also holds the five regional clock gates open. Only ``func`` and ``shift`` are
-constrained.
+The block has 20 scan chains. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and no chain
+mixes clocks. All flip-flops are on a chain except the synchronizer stages. The scan step of the
+flow (``flow/scan.tcl``) swaps the flip-flops for scan flip-flops after the floorplan and stitches
+the chains by position after global placement. The clk_core flip-flops are split into 18 stripes
+from west to east, and each chain runs up one half of its stripe and down the other.
 
-=========  ========  ===========================================
-chain      clock     flip-flops
-=========  ========  ===========================================
-0          clk_cmd   80
-1          clk_axi   95
-2 to 19    clk_core  about 384 each, split west to east by position
-=========  ========  ===========================================
+In ``shift`` the three clock pins carry the 100 MHz test clock, and ``scan_en`` is 1. ``scan_en``
+also drives the test enable of the five regional clock gates, so the gated regions shift with the
+rest. It is held static in each mode (0 in ``func``, 1 in ``shift``), has no timing budget and
+must settle before the first clock edge of either mode. In ``shift`` every other input and output
+has a budget of 2 ns against the test clock. Only ``func`` and ``shift`` are constrained, so
+capture at speed is not timed.
 
-Each ``scan_out`` is the AND of its chain's last flip-flop and ``scan_en``, so it reads 0 whenever
-``scan_en`` is 0. The synchronizer stages are off the chains. The kit's scan flip-flop has only an inverted output,
-which feeds the next scan input, so every stage inverts. A bit shifted through a chain of odd
-length arrives inverted at ``scan_out``, and the pattern generator must take the inversion of each
-stage into account. The scan step writes the order and length of every chain into its report
-(``scan_chains.txt``).
+The kit's scan flip-flop has only an inverted output, which feeds the next scan input, so every
+stage inverts and a chain of odd length delivers each bit inverted at ``scan_out``. Each
+``scan_out`` is the AND of its chain's last flip-flop with ``scan_en``, so it reads 0 whenever
+``scan_en`` is 0. The chains of run 005 (commit 883cead), from the chain report of the scan step:
 
-Power
-=====
+=====  ========  =====  ========
+chain  clock     flops  scan_out
+=====  ========  =====  ========
+0      clk_cmd   80     true
+1      clk_axi   95     inverted
+2      clk_core  383    inverted
+3      clk_core  383    inverted
+4      clk_core  384    true
+5      clk_core  383    inverted
+6      clk_core  384    true
+7      clk_core  383    inverted
+8      clk_core  384    true
+9      clk_core  383    inverted
+10     clk_core  384    true
+11     clk_core  383    inverted
+12     clk_core  383    inverted
+13     clk_core  384    true
+14     clk_core  383    inverted
+15     clk_core  384    true
+16     clk_core  383    inverted
+17     clk_core  384    true
+18     clk_core  383    inverted
+19     clk_core  384    true
+=====  ========  =====  ========
 
-The block's supply pins are the VDD and VSS straps of its M9 mesh (1.6 um wide, pitch 10.8 um),
-and the block has no supply pins on any other layer. The chip grid connects to these straps.
+The scan check (``make check-scan-shift``) shifted a pattern through all 20 chains of the final
+layout of run 005 and reset every domain after the shift, and it passed. The order of the
+flip-flops in each chain stands in the chain report of the build (``scan_chains.txt``), and the
+chains are in the hand-off netlist.
 
-The static IR drop target of the block is 3% of the supply on each rail at the slow corner
-(18.9 mV at 0.63 V), measured from its M9 pins. This 3% is the block's own whole budget. At the
-chip level the drops of the levels add, so the chip grid must deliver the supply to the M9 pins of
-every copy within its own share and leave the block the whole 3%. The block's analysis takes 4 mW
-for each shape bank at full read rate and 2 mW each for the descriptor table and the command
-queue, 36 mW for the macros of one copy (57 mA). For 64 copies at full read rate that is 2.3 W of
-macro power alone, before the standard cells (18.3 mW a copy at the sustained workload, 1.6 mW
-idle, at the slow corner).
+Estimates and limits
+====================
 
-SRAM views
-==========
+These parts of the figures rest on estimates or on checks that cover less than the whole block.
 
-The kit has a typical Liberty view only for the three SRAM macros, and no layout. The block uses
-that one view at both corners, with the macros' own delays derated by 10% either way, and takes
-the macro power figures above as given. Timing through the macros, the balance of the macro clock pins
-and every power and IR drop figure that includes the macros rest on these views, so they are
-estimates. The chip's GDS merge must supply the macro layouts for the empty cells named above.
-
-Status
-======
-
-The block is signed off: the sign-off command passed on the routed layout in both modes at the slow
-and fast corners, with power, static IR drop, DRC, LVS, the gate-level simulations and the
-equivalence of the final netlist, and the project's own checks passed too. The RTL is frozen, and
-the views of ``make handoff`` describe that layout. Its die is 181.062 x 129.33 um.
+- The kit has a typical Liberty view for the three SRAM macros and no layout. The block uses that
+  one view at both corners, with the macros' own delays derated by 10% either way. Timing through
+  the macros and the arrival at the macro clock pins are therefore estimates.
+- The power and IR drop figures take the planned macro powers on top of the typical Liberty, so
+  they are estimates. The activity comes from a simulation without cell delays, so glitch power is
+  left out.
+- DRC ran the flow's deck on 50 of the die's 247 windows. Its 20,498 markers in 14 rules that stock
+  blocks also break were not judged. No DRC has been run with chip cells or another copy against
+  the outline.
+- The SRAMs are black boxes in DRC and LVS, taken as their LEF pins. LVS traced the metal of the
+  GDS to the pins of the cells and extracted no device, because the kit has no LVS deck. The three
+  SRAM masters (``fakeram_256x64``, ``fakeram7_128x64``, ``fakeregfile_64x64``) are empty cells
+  in the GDS, and the chip's GDS merge must supply their layouts.
