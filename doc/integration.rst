@@ -233,7 +233,7 @@ Insertion delay
 
 The chip balances its clock tree against the insertion delay of the block. It was measured on the
 hand-off netlist and parasitics of run 005 (commit 883cead) with the ``func`` constraints, in one
-OpenROAD session for each corner (``checks/clock_insertion.tcl``). Insertion is the late arrival
+OpenROAD run for each corner (``checks/clock_insertion.tcl``). Insertion is the late arrival
 of the rising edge at each register and macro clock pin, with the 5% derate of the constraints,
 as the project's clock report takes it. The clk_core sinks include the ten macro clock pins, and
 the clk_cmd sinks the write clock of the command queue.
@@ -247,12 +247,13 @@ clk_cmd    101    272.2 to 279.9       263.2       160.8 to 163.4       153.7
 =========  =====  ===================  ==========  ===================  ==========
 
 The port budgets in the interface reference count from the mean clock arrival at the block's
-registers, not from the clock pins. The mean column is the value that the constraints' helper
-(``mean_clock_arrival``, behind ``at_mean_arrival``) gives in the same session, and the port delays
-take the register nearest that mean as their reference pin. The helper averages over the registers
-alone, macros left out, and takes each arrival midway between early and late, so its mean lies
-below the late insertion. The sign-off extracts its parasitics afresh, and the clock arrival
-figures of its report lie within 3 ps of these means. The block's target is an insertion delay of at most 350 ps at the slow corner.
+registers, not from the clock pins. The mean column is the value that the sign-off procedure
+sourced by the constraints (``mean_clock_arrival``, behind ``at_mean_arrival``) gives in the same
+run, and the port delays take the register nearest that mean as their reference pin. The
+procedure averages over the registers alone, macros left out, and takes each arrival midway
+between early and late, so its mean lies below the late insertion. The sign-off extracts its
+parasitics afresh, and the clock arrival figures of its report lie within 3 ps of these means.
+The block's target is an insertion delay of at most 350 ps at the slow corner.
 
 Regional gates
 --------------
