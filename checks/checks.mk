@@ -155,11 +155,28 @@ check-idle-power-fail:
 	@$(call expect_failure,python3 checks/idle_power.py tests/cases/power_free_clock_idle.rpt \
 	  tests/cases/power_free_clock_workload.rpt,$(CHECKS_BUILD)/idle_power_free_clock.log)
 
-checks: check-floorplan check-four-state check-scan-shift check-clocks check-slvt check-idle-power
+# each unit of a layout in its own colour, its main cluster and the longest nets between units
+UNITS_DEF ?= $(FLOW_BUILD)/6_final.def
+UNITS_OUT := $(CHECKS_BUILD)/units
+unit_map = $(OPENROAD_CHECK) -python checks/unit_map.py $(1) \
+  $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) --cells $(2).cells
+unit_image = UNIT_CELLS=$(1).cells UNIT_IMAGE=$(1).png UNIT_TITLE=$(notdir $(2)) QT_QPA_PLATFORM=offscreen \
+  $(KLAYOUT) -zz -r checks/unit_image.py
+
+check-units:
+	@mkdir -p $(UNITS_OUT)
+	@rm -f $(UNITS_OUT)/units.cells $(UNITS_OUT)/units.png
+	@$(call unit_map,$(UNITS_DEF),$(UNITS_OUT)/units) > $(UNITS_OUT)/units.log 2>&1; status=$$?; \
+	$(call show_results,$(UNITS_OUT)/units.log); \
+	$(call unit_image,$(UNITS_OUT)/units,$(UNITS_DEF)) > $(UNITS_OUT)/image.log 2>&1 \
+	  || { cat $(UNITS_OUT)/image.log; echo "unit picture: FAIL"; exit 1; }; \
+	echo "unit picture: $(UNITS_OUT)/units.png"; exit $$status
+
+checks: check-units check-floorplan check-four-state check-scan-shift check-clocks check-slvt check-idle-power
 
 checks-fail: check-floorplan-fail check-four-state-fail check-scan-shift-fail check-clocks-fail check-slvt-fail \
   check-idle-power-fail
 
-.PHONY: checks checks-fail check-floorplan check-floorplan-fail check-four-state check-four-state-rtl \
+.PHONY: checks checks-fail check-units check-floorplan check-floorplan-fail check-four-state check-four-state-rtl \
   check-four-state-netlist check-four-state-fail check-scan-shift check-scan-shift-fail check-clocks \
   check-clocks-fail check-slvt check-slvt-fail check-idle-power check-idle-power-fail
