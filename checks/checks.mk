@@ -172,11 +172,18 @@ check-units:
 	  || { cat $(UNITS_OUT)/image.log; echo "unit picture: FAIL"; exit 1; }; \
 	echo "unit picture: $(UNITS_OUT)/units.png"; exit $$status
 
+# the mixer's cells renamed out of every unit, and a layout that is not there
+check-units-fail:
+	@mkdir -p $(UNITS_OUT)/damaged
+	@python3 checks/damage_layout.py unit $(UNITS_DEF) $(UNITS_OUT)/damaged/unit.def
+	@$(call expect_failure,$(call unit_map,$(UNITS_OUT)/damaged/unit.def,$(UNITS_OUT)/damaged/unit),$(UNITS_OUT)/damaged/unit.log)
+	@$(call expect_failure,$(call unit_map,$(UNITS_OUT)/damaged/missing.def,$(UNITS_OUT)/damaged/missing),$(UNITS_OUT)/damaged/missing.log)
+
 checks: check-units check-floorplan check-four-state check-scan-shift check-clocks check-slvt check-idle-power
 
-checks-fail: check-floorplan-fail check-four-state-fail check-scan-shift-fail check-clocks-fail check-slvt-fail \
+checks-fail: check-units-fail check-floorplan-fail check-four-state-fail check-scan-shift-fail check-clocks-fail check-slvt-fail \
   check-idle-power-fail
 
-.PHONY: checks checks-fail check-units check-floorplan check-floorplan-fail check-four-state check-four-state-rtl \
+.PHONY: checks checks-fail check-units check-units-fail check-floorplan check-floorplan-fail check-four-state check-four-state-rtl \
   check-four-state-netlist check-four-state-fail check-scan-shift check-scan-shift-fail check-clocks \
   check-clocks-fail check-slvt check-slvt-fail check-idle-power check-idle-power-fail

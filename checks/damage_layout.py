@@ -171,6 +171,18 @@ def foreign_clock(lines):
     sys.exit("no clk_cmd net")
 
 
+def rename_unit(lines):
+    # the mixer's cells under a name that no unit claims, in components and nets alike
+    renamed = 0
+    for index, line in enumerate(lines):
+        if "u_mix." in line:
+            lines[index] = line.replace("u_mix.", "u_lost.")
+            renamed += 1
+    if not renamed:
+        sys.exit("no mixer cell found")
+    return "%d lines of u_mix renamed to u_lost" % renamed
+
+
 DAMAGE = {
     "orientation": rotate_bank,
     "halo": cell_in_halo,
@@ -182,6 +194,7 @@ DAMAGE = {
     "wire": lift_wire,
     "sync": sync_at_chain_end,
     "domain": foreign_clock,
+    "unit": rename_unit,
 }
 
 
