@@ -72,3 +72,12 @@ die's.
      - 0
      - 0
      - 23,417
+   * - `008 <008-unit-placement.rst>`_
+     - 8bd2a52
+     - unit map of run 005's final layout, fence trials to the clock tree (not kept)
+     - +41.5 (run 005)
+     - 0
+     - +41.3 / +16.8 (run 005)
+     - not run
+     - not run
+     - 23,417
