@@ -543,6 +543,104 @@ banks or the gain multipliers and mixer to the DAC edge. The local density is ju
 density map of the placed design in runs/. The placed design reached 58% utilization and met
 clk_core by 19 ps at the slow corner with ideal clocks.
 
+``make check-units`` assigns every cell of a layout to a unit. Registers and macros take the
+unit of their instance name, and every other logic cell takes the unit that owns most of the
+registers and macros it reaches forward through logic. A unit's main cluster is the largest
+8-connected group of 5 um bins in each of which the unit holds at least 20% of the logic cells.
+Every register must belong to a unit and every unit must have registers. The centre of the main
+cluster must lie west of the bank block for the queue, the AXI port with the registers, the
+sequencer and the table, east of the bank block's west edge for the engines and interpolators,
+and east of the bank block for the gains and the mixer. The share of a unit's cells outside its
+main cluster is reported but not judged, because the shape store is split between the two
+channels by design and a select tree counts to the unit it feeds while it is placed beside the
+registers it selects from.
+
+On the signed-off layout every unit is placed where the floorplan intends (run 008, on the final
+layout of run 005, commit 883cead). Each engine reaches from its start comparisons beside the
+timebase in the west region to its prefetch buffer in the east column, and the coefficient stage
+of interpolator 0 sits beside the coefficient store in the south-west corner, about 85 um from its
+multipliers. A fence that held the coefficient registers between the interpolators raised the wire
+length by 12 to 15% and moved other units off their places, so it is not used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - main cluster x (um)
+     - main cluster y (um)
+     - cells
+     - outside
+   * - command queue
+     - 10.5 to 26.7
+     - 97.5 to 127.2
+     - 1,007
+     - 7.2%
+   * - AXI port and registers
+     - 2.3 to 39.0
+     - 57.5 to 96.7
+     - 2,398
+     - 44.1%
+   * - sequencer and timebase
+     - 6.5 to 22.4
+     - 88.0 to 112.0
+     - 1,150
+     - 51.7%
+   * - descriptor table logic
+     - 12.1 to 18.3
+     - 72.4 to 81.8
+     - 393
+     - 73.8%
+   * - shape store and read buses
+     - 60.0 to 74.1
+     - 42.1 to 96.9
+     - 2,900
+     - 67.4%
+   * - engine 0
+     - 146.9 to 165.0
+     - 52.1 to 102.1
+     - 4,700
+     - 58.2%
+   * - engine 1
+     - 106.8 to 129.2
+     - 5.4 to 106.1
+     - 4,687
+     - 36.2%
+   * - interpolator 0
+     - 126.8 to 178.6
+     - 2.2 to 52.1
+     - 9,319
+     - 24.1%
+   * - interpolator 1
+     - 21.9 to 112.6
+     - 2.2 to 56.2
+     - 9,144
+     - 8.6%
+   * - coefficient store
+     - 2.3 to 52.6
+     - 2.2 to 67.2
+     - 3,453
+     - 3.0%
+   * - gain 0
+     - 164.3 to 178.8
+     - 89.6 to 126.1
+     - 1,449
+     - 2.5%
+   * - gain 1
+     - 157.7 to 177.1
+     - 52.1 to 90.7
+     - 1,521
+     - 2.6%
+   * - mixer
+     - 175.4 to 178.8
+     - 57.2 to 67.2
+     - 222
+     - 50.9%
+   * - clock enables and core reset
+     - 65.1 to 65.3
+     - 61.3 to 61.6
+     - 137
+     - 99.3%
+
 The RTL is frozen, and the outline joins the sign-off limits: a die of 181.062 x 129.33 um
 (23,417 um2, 1.4:1) with a core of 176.742 x 125.01 um, from 54% starting utilization. A later
 RTL change needs a reason from a report, a review or a failing test.

@@ -3,14 +3,10 @@ Run 008: placement of the units
 ===============================
 
 ``make check-units`` on commit 8bd2a52 read the signed-off final layout of run 005 (commit
-883cead, ``build/flow/6_final.def``) and assigned each of its cells to a unit. Registers and
-macros take the unit of their instance name. Every other logic cell takes the unit that owns
-most of the registers and macros it reaches forward through logic, and a cell that reaches none,
+883cead, ``build/flow/6_final.def``) and assigned each of its cells to a unit, with the main
+cluster of each unit as the specification defines it (Floorplan). A cell that reaches no register,
 or as many of two units, is counted as shared. Clock tree cells, the scan enable tree, port
-buffers with the ``scan_out`` gates, taps and fill are classes of their own. The main cluster of
-a unit is the largest 8-connected group of 5 um bins in each of which the unit holds at least 20%
-of the logic cells, and the share outside is the part of the unit's cells in no bin of that
-group.
+buffers with the ``scan_out`` gates, taps and fill are classes of their own.
 
 .. image:: images/008_units.png
    :alt: final layout with each unit's cells in its own colour and the macros outlined
