@@ -200,12 +200,36 @@ integration-figures-fail:
 	@$(call expect_failure,$(call integration_report,$(INTEGRATION_BUILD)/damaged/clock_report.txt),$(INTEGRATION_BUILD)/damaged/clock_report.log)
 	@$(call expect_failure,$(call insertion_check,slow,$(SLOW_LIBERTY),$(INTEGRATION_BUILD)/damaged/missing.spef),$(INTEGRATION_BUILD)/damaged/missing_spef.log)
 
-checks: check-floorplan check-four-state check-scan-shift check-clocks check-slvt check-idle-power
+# each unit of a layout in its own colour, its main cluster and the longest nets between units
+UNITS_DEF ?= $(FLOW_BUILD)/6_final.def
+UNITS_OUT := $(CHECKS_BUILD)/units
+unit_map = $(OPENROAD_CHECK) -python checks/unit_map.py $(1) \
+  $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) --cells $(2).cells
+unit_image = UNIT_CELLS=$(1).cells UNIT_IMAGE=$(1).png UNIT_TITLE=$(notdir $(2)) QT_QPA_PLATFORM=offscreen \
+  $(KLAYOUT) -zz -r checks/unit_image.py
 
-checks-fail: check-floorplan-fail check-four-state-fail check-scan-shift-fail check-clocks-fail check-slvt-fail \
-  check-idle-power-fail integration-figures-fail
+check-units:
+	@mkdir -p $(UNITS_OUT)
+	@rm -f $(UNITS_OUT)/units.cells $(UNITS_OUT)/units.png
+	@$(call unit_map,$(UNITS_DEF),$(UNITS_OUT)/units) > $(UNITS_OUT)/units.log 2>&1; status=$$?; \
+	$(call show_results,$(UNITS_OUT)/units.log); \
+	$(call unit_image,$(UNITS_OUT)/units,$(UNITS_DEF)) > $(UNITS_OUT)/image.log 2>&1 \
+	  || { cat $(UNITS_OUT)/image.log; echo "unit picture: FAIL"; exit 1; }; \
+	echo "unit picture: $(UNITS_OUT)/units.png"; exit $$status
 
-.PHONY: checks checks-fail check-floorplan check-floorplan-fail check-four-state check-four-state-rtl \
+# the mixer's cells renamed out of every unit, and a layout that is not there
+check-units-fail:
+	@mkdir -p $(UNITS_OUT)/damaged
+	@python3 checks/damage_layout.py unit $(UNITS_DEF) $(UNITS_OUT)/damaged/unit.def
+	@$(call expect_failure,$(call unit_map,$(UNITS_OUT)/damaged/unit.def,$(UNITS_OUT)/damaged/unit),$(UNITS_OUT)/damaged/unit.log)
+	@$(call expect_failure,$(call unit_map,$(UNITS_OUT)/damaged/missing.def,$(UNITS_OUT)/damaged/missing),$(UNITS_OUT)/damaged/missing.log)
+
+checks: check-units check-floorplan check-four-state check-scan-shift check-clocks check-slvt check-idle-power
+
+checks-fail: check-units-fail check-floorplan-fail check-four-state-fail check-scan-shift-fail check-clocks-fail \
+  check-slvt-fail check-idle-power-fail integration-figures-fail
+
+.PHONY: checks checks-fail check-units check-units-fail check-floorplan check-floorplan-fail check-four-state check-four-state-rtl \
   check-four-state-netlist check-four-state-fail check-scan-shift check-scan-shift-fail check-clocks \
   check-clocks-fail check-slvt check-slvt-fail check-idle-power check-idle-power-fail integration-figures \
   integration-figures-fail
