@@ -220,6 +220,7 @@ FORCE:
 
 # own checks and the landing gate
 include checks/checks.mk
+include checks/views.mk
 include checks/gate.mk
 
 # continuous integration: the bench with coverage and mutants, the flow through placement with its
