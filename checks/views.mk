@@ -1,4 +1,5 @@
 VIEWS_BUILD := $(CHECKS_BUILD)/views
+VIEWS_DAMAGED := $(CHECKS_BUILD)/views_damaged
 VIEW_DIR ?= $(FLOW_BUILD)/handoff
 VIEW_DEF ?= $(FLOW_BUILD)/6_final.def
 VIEW_NETLIST ?= $(VIEW_DIR)/$(TOP).v
@@ -69,4 +70,59 @@ check-views:
 	done; \
 	exit $$status
 
-.PHONY: check-views check-views-lef check-views-liberty check-views-spef check-views-gds
+# damaged copies, written under build/checks, each of which must fail its check
+VIEW_LEF_DAMAGE := lef_size lef_edge lef_supply
+VIEW_LIBERTY_DAMAGE := lib_arc lib_missing
+VIEW_SPEF_DAMAGE := spef_net spef_name
+VIEW_GDS_DAMAGE := gds_top gds_outline gds_cell
+
+check-views-lef-fail:
+	@mkdir -p $(VIEWS_DAMAGED)
+	@for damage in $(VIEW_LEF_DAMAGE); do \
+	  python3 checks/damage_views.py $$damage $(VIEW_DIR)/$(TOP).lef $(VIEWS_DAMAGED)/$$damage.lef || exit 1; \
+	  $(call expect_failure,$(call lef_view,$(VIEWS_DAMAGED)/$$damage.lef),$(VIEWS_DAMAGED)/$$damage.log) || exit 1; \
+	done
+	@$(call expect_failure,$(call lef_view,$(VIEWS_DAMAGED)/missing.lef),$(VIEWS_DAMAGED)/lef_missing.log)
+
+# The slow view renamed as the fast one stands for a fast view written with the slow
+# corner loaded.
+check-views-liberty-fail:
+	@mkdir -p $(VIEWS_DAMAGED)
+	@$(call liberty_view,$(VIEW_DIR)/$(TOP)_slow.lib,slow,$(VIEWS_DAMAGED)/arcs_slow.txt,) \
+	  > $(VIEWS_DAMAGED)/liberty_intact.log 2>&1 || { $(call show_view,$(VIEWS_DAMAGED)/liberty_intact.log); exit 1; }
+	@for damage in $(VIEW_LIBERTY_DAMAGE); do \
+	  python3 checks/damage_views.py $$damage $(VIEW_DIR)/$(TOP)_slow.lib $(VIEWS_DAMAGED)/$$damage.lib || exit 1; \
+	  $(call expect_failure,$(call liberty_view,$(VIEWS_DAMAGED)/$$damage.lib,slow,$(VIEWS_DAMAGED)/arcs_$$damage.txt,),$(VIEWS_DAMAGED)/$$damage.log) || exit 1; \
+	done
+	@python3 checks/damage_views.py lib_fast $(VIEW_DIR)/$(TOP)_slow.lib $(VIEWS_DAMAGED)/lib_fast.lib
+	@$(call expect_failure,$(call liberty_view,$(VIEWS_DAMAGED)/lib_fast.lib,fast,$(VIEWS_DAMAGED)/arcs_lib_fast.txt,$(VIEWS_DAMAGED)/arcs_slow.txt),$(VIEWS_DAMAGED)/lib_fast.log)
+	@$(call expect_failure,$(call liberty_view,$(VIEWS_DAMAGED)/missing.lib,slow,$(VIEWS_DAMAGED)/arcs_missing.txt,),$(VIEWS_DAMAGED)/lib_missing_file.log)
+
+check-views-spef-fail:
+	@mkdir -p $(VIEWS_DAMAGED)
+	@for damage in $(VIEW_SPEF_DAMAGE); do \
+	  python3 checks/damage_views.py $$damage $(VIEW_DIR)/$(TOP)_slow.spef $(VIEWS_DAMAGED)/$$damage.spef || exit 1; \
+	  $(call expect_failure,$(call spef_view,$(VIEWS_DAMAGED)/$$damage.spef,slow,$(VIEWS_DAMAGED)/$${damage}_explained.txt),$(VIEWS_DAMAGED)/$$damage.log) || exit 1; \
+	  rm -f $(VIEWS_DAMAGED)/$$damage.spef; \
+	done
+	@$(call expect_failure,$(call spef_view,$(VIEWS_DAMAGED)/missing.spef,fast,$(VIEWS_DAMAGED)/spef_missing_explained.txt),$(VIEWS_DAMAGED)/spef_missing.log)
+
+check-views-gds-fail:
+	@mkdir -p $(VIEWS_DAMAGED)
+	@for damage in $(VIEW_GDS_DAMAGE); do \
+	  python3 checks/damage_views.py $$damage $(VIEW_DIR)/$(TOP).gds $(VIEWS_DAMAGED)/$$damage.gds || exit 1; \
+	  $(call expect_failure,$(call gds_view,$(VIEWS_DAMAGED)/$$damage.gds),$(VIEWS_DAMAGED)/$$damage.log) || exit 1; \
+	  rm -f $(VIEWS_DAMAGED)/$$damage.gds; \
+	done
+	@$(call expect_failure,$(call gds_view,$(VIEWS_DAMAGED)/missing.gds),$(VIEWS_DAMAGED)/gds_missing.log)
+
+check-views-fail:
+	@status=0; \
+	for view in lef liberty spef gds; do \
+	  $(MAKE) --no-print-directory check-views-$$view-fail || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "every view check failed on its damaged copies"; fi; \
+	exit $$status
+
+.PHONY: check-views check-views-lef check-views-liberty check-views-spef check-views-gds check-views-fail \
+  check-views-lef-fail check-views-liberty-fail check-views-spef-fail check-views-gds-fail
