@@ -30,7 +30,8 @@ The views are built by ``make handoff`` from the final database of the block.
      - ``shiraz_awg.gds``
      - the final layout with the kit's cell layouts merged in. The three SRAM masters
        (``fakeram_256x64``, ``fakeram7_128x64``, ``fakeregfile_64x64``) stay empty cells, because
-       the kit has no layout for them.
+       the kit has no layout for them. They are the only cells of the GDS without layout, as
+       ``make check-views`` shows.
    * - abstract
      - ``shiraz_awg.lef``
      - outline, pins, routing obstructions and the supply pins on M9
@@ -191,3 +192,47 @@ The block is signed off: the sign-off command passed on the routed layout in bot
 and fast corners, with power, static IR drop, DRC, LVS, the gate-level simulations and the
 equivalence of the final netlist, and the project's own checks passed too. The RTL is frozen, and
 the views of ``make handoff`` describe that layout. Its die is 181.062 x 129.33 um.
+
+Timing views
+============
+
+``make check-views`` reads each timing view alone in OpenSTA, linked into a wrapper that has the
+ports of the hand-off netlist. The clocks are propagated from their pins, every input and clock is
+driven by ``BUFx4_ASAP7_75t_R``, and the outputs carry the loads given under Ports. The budget of a
+port group is its clock period less the external delay and less a setup uncertainty of 3% of the
+period, counted from the clock pin with the far side clocked at 0. The arc in the table is the
+budget less the worst slack of the group, so it includes the driver. The figures come from the
+views that ``make handoff`` wrote from the layout of commit 883cead (run 005).
+
+===========  ===============================  =========  ========  ========  =========  =========
+group        ports                            clock      delay     budget    SS         FF
+===========  ===============================  =========  ========  ========  =========  =========
+DAC          ``dac_data``, ``dac_valid``      clk_core   400 ps    570 ps    434.1 ps   240.8 ps
+timebase     ``timebase_sync``                clk_core   500 ps    470 ps    -30.8 ps   -45.7 ps
+command in   ``cmd_valid``, ``cmd_data``      clk_cmd    600 ps    693 ps    -59.2 ps   -55.4 ps
+command out  ``cmd_ready``                    clk_cmd    600 ps    693 ps    524.6 ps   271.5 ps
+AXI in       AXI inputs                       clk_axi    800 ps    1140 ps   227.6 ps   88.9 ps
+AXI out      AXI outputs                      clk_axi    800 ps    1140 ps   451.8 ps   244.5 ps
+===========  ===============================  =========  ========  ========  =========  =========
+
+The arcs of the outputs are clock to output, and those of the inputs are setup. The setup arcs are
+small or negative because the block's own clock tree delays the capture. When the far side is
+clocked at the block's insertion delay, as required under Clocks, an input launches later by that
+delay. The check therefore also adds the largest entry of the view's clock tree path to every input
+arc and applies the same budget to the sum.
+
+===========  =========  ==============  ==============  ==============  ==============
+group        budget     insertion SS    sum SS          insertion FF    sum FF
+===========  =========  ==============  ==============  ==============  ==============
+timebase     470 ps     338.7 ps        307.9 ps        211.2 ps        165.4 ps
+command in   693 ps     317.6 ps        258.4 ps        189.8 ps        134.4 ps
+AXI in       1140 ps    337.0 ps        564.6 ps        200.8 ps        289.7 ps
+===========  =========  ==============  ==============  ==============  ==============
+
+Each clock-to-output arc of the fast view is 52 to 57% of the slow one, so each view keeps its own
+corner. Hold at the ports and the reset and scan ports are not judged by this check.
+
+Both SPEF files annotate the 49,201 driven nets of the hand-off netlist that have a load. The 69
+outputs that nothing reads (66 carry outputs of full adders and bits 0 to 2 of the command queue's
+read data) have no parasitics, and neither have the 20 ``scan_out`` names, which the netlist joins
+to their driven nets by ``assign``.
