@@ -54,3 +54,5 @@ $(BUILD)/6_final.equivalence: $(HANDOFF)/$(TOP).v $(BUILD)/1_synth.v $(RTL_SOURC
 	$(call stage,THREADS=$(SYNTH_THREADS) RTL_SOURCES="$(RTL_SOURCES)" \
 	  tools/equivalence.sh $< $(BUILD)/1_synth.stages $(BUILD)/equivalence/final placed \
 	  > $(LOGS)/6_final_equivalence.log 2>&1 && tail -1 $(LOGS)/6_final_equivalence.log > $@)
+
+include tools/random_start.mk
