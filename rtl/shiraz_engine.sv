@@ -498,11 +498,15 @@ module shiraz_engine
   assign active = context_count != '0 || playing || match_registered || fetch_busy || flight_valid != '0 || lane_valid != '0 || underrun;
 
   // checks
-  pending_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pending_count <= 3'(PENDING_DEPTH));
-  queue_not_overfilled: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !context_write || context_count < context_pointer_t'(PENDING_DEPTH) || start_now);
-  no_segment_overlap: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !start_now || !(lane1_current || (lane0_current && !head_lane)));
-  no_underrun: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !underrun_next);
-  read_returned: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !flight_valid[2] || read_data_valid);
-  no_write_at_load: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(context_write && drop_pending));
+  // rst_n is the fourth flop of the reset synchronizer, so for the first four edges it can show the
+  // start values of the synchronizer instead of the reset input. The checks begin at the fifth edge.
+  // In Verilator a ! inside a sequence is read as the property operator not and refused, so the
+  // one-bit terms are negated with ~ instead.
+  pending_in_range: assert property (@(posedge clk) ##4 (rst_n !== 1'b1 || pending_count <= 3'(PENDING_DEPTH)));
+  queue_not_overfilled: assert property (@(posedge clk) ##4 (rst_n !== 1'b1 || ~context_write || context_count < context_pointer_t'(PENDING_DEPTH) || start_now));
+  no_segment_overlap: assert property (@(posedge clk) ##4 (rst_n !== 1'b1 || ~start_now || ~(lane1_current || (lane0_current && ~head_lane))));
+  no_underrun: assert property (@(posedge clk) ##4 (rst_n !== 1'b1 || ~underrun_next));
+  read_returned: assert property (@(posedge clk) ##4 (rst_n !== 1'b1 || ~flight_valid[2] || read_data_valid));
+  no_write_at_load: assert property (@(posedge clk) ##4 (rst_n !== 1'b1 || ~(context_write && drop_pending)));
 
 endmodule

@@ -264,8 +264,12 @@ module shiraz_sequencer
   assign busy = head_valid || lead_valid || pop || held_valid || writing || held_dropped || book_valid || interval != '0 || booking[0] != '0 || booking[1] != '0 || late_add != '0 || collision_add || bad_add;
 
   // checks
-  write_into_open_gate: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !write_now || ready_engine[held_engine]);
-  one_write_at_a_time: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) context_write != 2'b11);
-  pop_only_with_head: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !pop || head_valid);
+  // rst_n is the fourth flop of the reset synchronizer, so for the first four edges it can show the
+  // start values of the synchronizer instead of the reset input. The checks begin at the fifth edge.
+  // In Verilator a ! inside a sequence is read as the property operator not and refused, so the
+  // one-bit terms are negated with ~ instead.
+  write_into_open_gate: assert property (@(posedge clk) ##4 (rst_n !== 1'b1 || ~write_now || ready_engine[held_engine]));
+  one_write_at_a_time: assert property (@(posedge clk) ##4 (rst_n !== 1'b1 || context_write != 2'b11));
+  pop_only_with_head: assert property (@(posedge clk) ##4 (rst_n !== 1'b1 || ~pop || head_valid));
 
 endmodule
