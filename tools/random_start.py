@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import re
 import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
@@ -15,14 +16,25 @@ def run_name(plusargs):
     return ",".join(word.lstrip("+") for word in plusargs.split())
 
 
-def judge(log):
+# the simulator reports a failed assertion on two lines:
+#   ERROR: FILE:LINE: [ProcAssertFail] concurrent assertion failed
+#          Time: TICKS  Scope: PATH
+ASSERTION = re.compile(r"^ERROR: (\S+): \[ProcAssertFail\]")
+WHERE = re.compile(r"^\s+Time: (\d+)\s+Scope: (\S+)")
+
+
+def judge(log, precision):
     lines = log.read_text(errors="replace").splitlines()
     last = lines[-1].strip() if lines else ""
     errors = []
     for index, line in enumerate(lines):
-        if line.startswith("ERROR") or "BENCH FAIL" in line:
-            scope = lines[index + 1].strip() if index + 1 < len(lines) and lines[index + 1].startswith(" ") else ""
-            errors.append(" ".join(part for part in (line.strip(), scope) if part))
+        assertion = ASSERTION.match(line)
+        where = WHERE.match(lines[index + 1]) if index + 1 < len(lines) else None
+        if assertion and where:
+            time = f"{where.group(1)} ps" if precision == "1ps" else f"{where.group(1)} x {precision}"
+            errors.append(f"assertion {where.group(2)} failed at {time}, {assertion.group(1)}")
+        elif line.startswith("ERROR") or "BENCH FAIL" in line:
+            errors.append(line.strip())
     return last, errors
 
 
@@ -32,8 +44,9 @@ def simulate(simulator, files, design, seed, plusargs, out):
     log = out / f"seed{seed}" / f"{name}.log"
     log.parent.mkdir(parents=True, exist_ok=True)
     period = design["clocks"][0]["period_ns"]
+    timescale = bench.get("timescale") or "1ns/1ps"
     command = [word.replace("{seed}", seed) for word in simulator]
-    command += ["-f", str(files), "--top", bench["top"], "--timescale", bench.get("timescale") or "1ns/1ps"]
+    command += ["-f", str(files), "--top", bench["top"], "--timescale", timescale]
     command += plusargs.split() + [f"+period_ns={period}"]
     (log.parent / f"{name}.cmd").write_text(" ".join(command) + "\n")
     try:
@@ -44,7 +57,7 @@ def simulate(simulator, files, design, seed, plusargs, out):
     except OSError as error:
         return False, f"seed {seed} {name}: FAIL (did not start: {error})"
 
-    last, errors = judge(log)
+    last, errors = judge(log, timescale.split("/")[-1].strip())
     if status == 0 and last == "BENCH PASS" and not errors:
         return True, f"seed {seed} {name}: pass"
     reason = errors[0] if errors else f"last line '{last}'"
