@@ -311,10 +311,10 @@ Underrun
 
 A slot whose sample is not in the prefetch buffer when it is needed outputs a zero sample and sets
 the sticky underrun status bit. Under the stated workloads this must never happen, and the
-testbench asserts that it does not. The prefetch buffer of each engine holds 8 words (32 samples,
-16 cycles of play at two samples per cycle). Its fetcher can request a word in every cycle, and a
-request waits at most one cycle for a conflict, so it stays ahead of the two samples per cycle
-that the engine consumes.
+engine's assertion ``no_underrun`` fails any bench run in which it does. The prefetch buffer of
+each engine holds 8 words (32 samples, 16 cycles of play at two samples per cycle). Its fetcher
+can request a word in every cycle, and a request waits at most one cycle for a conflict, so it
+stays ahead of the two samples per cycle that the engine consumes.
 
 Arithmetic
 ==========
@@ -477,6 +477,61 @@ registers carry no reset because a reset valid bit qualifies them. The coefficie
 the memories keep their contents through any reset. What a reset of one domain alone does at the
 ports is given in the interface reference.
 
+Assertions
+==========
+
+The engine and the sequencer carry concurrent assertions on the clock of their own region.
+Synthesis and the sign-off's mutants read the RTL without them, so they add no logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 54
+
+   * - module
+     - assertion
+     - holds that
+   * - ``shiraz_engine``
+     - ``pending_in_range``
+     - at most ``PENDING_DEPTH`` contexts are pending
+   * -
+     - ``queue_not_overfilled``
+     - a context is written only while fewer than ``PENDING_DEPTH`` are held, or while one of
+       them starts
+   * -
+     - ``no_segment_overlap``
+     - a segment starts only on slots that the playing segment no longer owns
+   * -
+     - ``no_underrun``
+     - every sample that a slot takes is in the prefetch buffer
+   * -
+     - ``read_returned``
+     - the data of a bank read granted in cycle g is valid in cycle g + 3
+       (``SHAPE_READ_LATENCY``)
+   * -
+     - ``no_write_at_load``
+     - no context is written in a cycle in which a timebase load drops the pending contexts
+   * - ``shiraz_sequencer``
+     - ``write_into_open_gate``
+     - a context is written only into an engine whose region is ready
+   * -
+     - ``one_write_at_a_time``
+     - at most one engine takes a context in a cycle
+   * -
+     - ``pop_only_with_head``
+     - the queue is popped only while it presents a head
+
+Each assertion is judged at every edge of its clock at which it samples the core reset ``rst_n``
+(the output of ``u_rst_core``) as 1, from the fifth edge of that clock on. Edges in reset are
+excused, as are the first four, because ``rst_n`` is the last of the four flip-flops of the
+synchronizer and shows their start values until the reset input has passed through all of them.
+The rule relies on ``rst_core_n`` being asserted from power-up, as the integration notes require
+(Resets). The engines and the sequencer run on gated clocks, so their fifth edge comes no earlier
+than the fifth edge of clk_core.
+
+The bench runs on the RTL in four states and from random starts, in which every flip-flop, latch
+and memory of the block begins with a drawn value (``make bench-random``, seeds 1, 2 and 3 by
+default). Every run must pass in both with the assertions live. The results are in run 007.
+
 Modes and scan
 ==============
 
@@ -545,7 +600,9 @@ clk_core by 19 ps at the slow corner with ideal clocks.
 
 The RTL is frozen, and the outline joins the sign-off limits: a die of 181.062 x 129.33 um
 (23,417 um2, 1.4:1) with a core of 176.742 x 125.01 um, from 54% starting utilization. A later
-RTL change needs a reason from a report, a review or a failing test.
+RTL change needs a reason from a report, a review or a failing test. The one change since the
+freeze is to the assertions of the engine and the sequencer, made because assertions fired from a
+random start before reset (run 007). It leaves the synthesized netlist as it was.
 
 Power grid
 ==========

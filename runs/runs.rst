@@ -72,3 +72,12 @@ die's.
      - 0
      - 0
      - 23,417
+   * - `007 <007-assertions-from-random-start.rst>`_
+     - 843297f
+     - synthesis and its equivalence, bench from random starts
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
