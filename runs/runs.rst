@@ -72,6 +72,15 @@ die's.
      - 0
      - 0
      - 23,417
+   * - `007 <007-assertions-from-random-start.rst>`_
+     - 843297f
+     - synthesis and its equivalence, bench from random starts
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
    * - `008 <008-unit-placement.rst>`_
      - 8bd2a52
      - unit map of run 005's final layout, fence trials to the clock tree (not kept)
