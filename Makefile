@@ -182,9 +182,18 @@ $(HANDOFF)/$(TOP).gds: $(BUILD)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/$(TOP)_%.spef: $(BUILD)/6_final.odb
-	@mkdir -p $(@D)
-	cp $(BUILD)/6_final_$*.spef $@
+# The hand-off parasitics are extracted again by OpenROAD from the final DEF, with the kit's
+# via resistances. The final stage's own SPEF timed func setup at SS 6.5 ps worse than this
+# extraction. ASAP7 has one set of rules, so the fast file is a copy.
+HANDOFF_THREADS := 4
+
+$(HANDOFF)/$(TOP)_slow.spef: $(BUILD)/6_final.odb flow/parasitics.tcl
+	@mkdir -p $(@D) $(LOGS)
+	PARASITICS_DEF=$(BUILD)/6_final.def PARASITICS_OUTPUT=$@ \
+	  openroad -no_splash -no_init -threads $(HANDOFF_THREADS) -exit flow/parasitics.tcl > $(LOGS)/handoff_parasitics.log 2>&1
+
+$(HANDOFF)/$(TOP)_fast.spef: $(HANDOFF)/$(TOP)_slow.spef
+	cp $< $@
 
 # each mode's constraints with the files they source
 $(HANDOFF)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc $(SDC_FILES)
