@@ -195,10 +195,20 @@ $(HANDOFF)/$(TOP)_slow.spef: $(BUILD)/6_final.odb flow/parasitics.tcl
 $(HANDOFF)/$(TOP)_fast.spef: $(HANDOFF)/$(TOP)_slow.spef
 	cp $< $@
 
-# each mode's constraints with the files they source
-$(HANDOFF)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc $(SDC_FILES)
-	@mkdir -p $(@D)
-	cp $(SDC_FILES) $(@D)/
+# Each mode's constraints go out as one file with every value resolved. The clock arrivals
+# that the port delays count from are measured on the hand-off views, one corner a session.
+HANDOFF_STA = sta -no_splash -no_init -threads 1 -exit
+
+$(BUILD)/handoff_arrivals_%.tcl: $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_%.spef $(SDC_FILES) flow/handoff_sdc.tcl
+	@mkdir -p $(LOGS)
+	STEP=measure CORNER=$* NETLIST=$(HANDOFF)/$(TOP).v SPEF=$(HANDOFF)/$(TOP)_$*.spef SDC=constraints/$(TOP)_func.sdc \
+	  ARRIVALS=$@ $(HANDOFF_STA) flow/handoff_sdc.tcl > $(LOGS)/handoff_arrivals_$*.log 2>&1
+
+$(HANDOFF)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc $(SDC_FILES) flow/handoff_sdc.tcl \
+  $(BUILD)/handoff_arrivals_slow.tcl $(BUILD)/handoff_arrivals_fast.tcl
+	STEP=write MODE=$* CORNER=slow NETLIST=$(HANDOFF)/$(TOP).v SDC=$< OUTPUT=$@ \
+	  ARRIVALS_SLOW=$(BUILD)/handoff_arrivals_slow.tcl ARRIVALS_FAST=$(BUILD)/handoff_arrivals_fast.tcl \
+	  $(HANDOFF_STA) flow/handoff_sdc.tcl > $(LOGS)/handoff_sdc_$*.log 2>&1
 
 $(HANDOFF)/$(TOP).lef: $(BUILD)/6_final.odb flow/setup.tcl flow/handoff.tcl FORCE
 	@mkdir -p $(@D)
