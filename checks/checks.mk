@@ -155,11 +155,49 @@ check-idle-power-fail:
 	@$(call expect_failure,python3 checks/idle_power.py tests/cases/power_free_clock_idle.rpt \
 	  tests/cases/power_free_clock_workload.rpt,$(CHECKS_BUILD)/idle_power_free_clock.log)
 
-checks: check-floorplan check-four-state check-scan-shift check-clocks check-slvt check-idle-power
+# Stand-alone timing of the hand-off views (netlist, kit Liberty, SPEF and the written SDC) in
+# each mode at the slow and fast corner, against the figures of the sign-off report. The four
+# sessions run side by side, one thread each.
+HANDOFF_VIEWS ?= $(FLOW_BUILD)/handoff
+SIGNOFF_REPORT ?= build/signoff/shiraz_awg/report.json
+HANDOFF_CASES := func:slow func:fast shift:slow shift:fast
+HANDOFF_TIMING := $(CHECKS_BUILD)/handoff_timing
+
+# $(1) mode, $(2) corner, $(3) SDC, $(4) folder
+define handoff_timing
+python3 checks/handoff_timing.py endpoints $(SIGNOFF_REPORT) $(1) $(2) $(4)/$(1)_$(2).endpoints && \
+case $(2) in slow) liberty="$(SLOW_LIBERTY)";; fast) liberty="$(FAST_LIBERTY)";; *) exit 1;; esac && \
+CORNER=$(2) CORNER_LIBERTY="$$liberty" NETLIST=$(HANDOFF_VIEWS)/$(TOP).v \
+  SPEF=$(HANDOFF_VIEWS)/$(TOP)_$(2).spef HANDOFF_SDC=$(3) ENDPOINTS=$(4)/$(1)_$(2).endpoints \
+  RESULTS=$(4)/$(1)_$(2).results sta -no_splash -no_init -threads 1 -exit checks/handoff_timing.tcl \
+  > $(4)/$(1)_$(2).log 2>&1 && \
+python3 checks/handoff_timing.py judge $(SIGNOFF_REPORT) $(1) $(2) $(4)/$(1)_$(2).results $(4)/$(1)_$(2).log
+endef
+
+check-handoff-timing:
+	@mkdir -p $(HANDOFF_TIMING)
+	@for case in $(HANDOFF_CASES); do \
+	  mode=$${case%:*}; corner=$${case#*:}; \
+	  { $(call handoff_timing,$${mode},$${corner},$(HANDOFF_VIEWS)/$(TOP)_$${mode}.sdc,$(HANDOFF_TIMING)) \
+	    || echo "$$mode $$corner: FAIL (the session or its report)"; } > $(HANDOFF_TIMING)/$${mode}_$$corner.txt & \
+	done; wait
+	@status=0; for case in $(HANDOFF_CASES); do \
+	  cat $(HANDOFF_TIMING)/$${case%:*}_$${case#*:}.txt; \
+	  grep -q ': PASS$$' $(HANDOFF_TIMING)/$${case%:*}_$${case#*:}.txt || status=1; \
+	done; exit $$status
+
+# the func SDC without the input delay of timebase_sync, timed at the fast corner
+check-handoff-timing-fail:
+	@mkdir -p $(HANDOFF_TIMING)/damaged
+	@grep -v 'get_ports timebase_sync' $(HANDOFF_VIEWS)/$(TOP)_func.sdc > $(HANDOFF_TIMING)/damaged/$(TOP)_func.sdc
+	@$(call expect_failure,$(call handoff_timing,func,fast,$(HANDOFF_TIMING)/damaged/$(TOP)_func.sdc,$(HANDOFF_TIMING)/damaged),$(HANDOFF_TIMING)/damaged/judge.log)
+
+checks: check-floorplan check-four-state check-scan-shift check-clocks check-slvt check-idle-power check-handoff-timing
 
 checks-fail: check-floorplan-fail check-four-state-fail check-scan-shift-fail check-clocks-fail check-slvt-fail \
-  check-idle-power-fail
+  check-idle-power-fail check-handoff-timing-fail
 
 .PHONY: checks checks-fail check-floorplan check-floorplan-fail check-four-state check-four-state-rtl \
   check-four-state-netlist check-four-state-fail check-scan-shift check-scan-shift-fail check-clocks \
-  check-clocks-fail check-slvt check-slvt-fail check-idle-power check-idle-power-fail
+  check-clocks-fail check-slvt check-slvt-fail check-idle-power check-idle-power-fail check-handoff-timing \
+  check-handoff-timing-fail
