@@ -261,7 +261,7 @@ ci: ci-function place flow-gate equivalence ci-early check-floorplan
 SIGNOFF_OUT := build/signoff/shiraz_awg
 IDLE_OUT := build/signoff/shiraz_awg-idle
 SIGNOFF_FLAGS ?=
-FINAL_CHECKS := check-floorplan check-four-state check-scan-shift check-slvt clock-report
+FINAL_CHECKS := check-floorplan check-four-state check-scan-shift check-slvt clock-report check-handoff-timing
 
 signoff-run: final handoff
 	signoff run signoff/shiraz_awg.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

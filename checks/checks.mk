@@ -186,6 +186,11 @@ check-handoff-timing:
 	  grep -q ': PASS$$' $(HANDOFF_TIMING)/$${case%:*}_$${case#*:}.txt || status=1; \
 	done; exit $$status
 
+# excerpt for the run records
+handoff-timing-record: check-handoff-timing
+	@{ echo "# written by make handoff-timing-record (checks/handoff_timing.py) at commit $$(git rev-parse --short HEAD)"; \
+	  for case in $(HANDOFF_CASES); do cat $(HANDOFF_TIMING)/$${case%:*}_$${case#*:}.txt; done; } > runs/handoff-timing.txt
+
 # the func SDC without the input delay of timebase_sync, timed at the fast corner
 check-handoff-timing-fail:
 	@mkdir -p $(HANDOFF_TIMING)/damaged
@@ -200,4 +205,4 @@ checks-fail: check-floorplan-fail check-four-state-fail check-scan-shift-fail ch
 .PHONY: checks checks-fail check-floorplan check-floorplan-fail check-four-state check-four-state-rtl \
   check-four-state-netlist check-four-state-fail check-scan-shift check-scan-shift-fail check-clocks \
   check-clocks-fail check-slvt check-slvt-fail check-idle-power check-idle-power-fail check-handoff-timing \
-  check-handoff-timing-fail
+  check-handoff-timing-fail handoff-timing-record
