@@ -191,3 +191,60 @@ The block is signed off: the sign-off command passed on the routed layout in bot
 and fast corners, with power, static IR drop, DRC, LVS, the gate-level simulations and the
 equivalence of the final netlist, and the project's own checks passed too. The RTL is frozen, and
 the views of ``make handoff`` describe that layout. Its die is 181.062 x 129.33 um.
+
+Hand-off constraints
+====================
+
+``shiraz_awg_func.sdc`` and ``shiraz_awg_shift.sdc`` each hold one mode in a single file that
+reads on the hand-off views alone. Every value is resolved, and object lists name the
+netlist's ports, pins and cells. A file contains, in this order:
+
+- the three clocks with their uncertainties, propagated because the trees are built
+- on-chip variation with 5% early and late derates on cells and nets, and 10% on the cell
+  delays of the SRAM macros
+- the ``BUFx4_ASAP7_75t_R`` driver on every input and the output loads (4 fF on the DAC
+  pins, 10 fF elsewhere)
+- the case analysis on ``scan_en``
+- the port delays as numbers
+- the crossing and reset exceptions, each with its written reason as a comment
+
+The port budgets count from the clock arrival at the register nearest the mean arrival of the
+clock on the final layout. An input delay is the budget plus that arrival, and an output delay
+is the budget less the arrival, because the outside register is clocked at it. The early
+arrival goes into ``-min`` and the late one into ``-max``. These numbers differ between the
+corners, so each file holds both sets, and the reading session must set the Tcl variable
+``timing_corner`` to ``slow`` or ``fast`` before ``read_sdc``. Without it the file stops with
+an error. The mean arrivals, measured on the hand-off views of the run 005 layout (commit
+883cead), are:
+
+=========  ========  ========
+clock      slow      fast
+=========  ========  ========
+clk_core   249.7 ps  147.9 ps
+clk_axi    261.0 ps  158.2 ps
+clk_cmd    266.2 ps  155.7 ps
+=========  ========  ========
+
+Recovery and removal checks are not part of an SDC. A session that should see the reset paths
+must turn them on (``sta_recovery_removal_checks_enabled`` in OpenSTA).
+
+The files were checked by timing the hand-off views without the sign-off command, in ``sta``
+with the hand-off netlist, the kit's Liberty of the corner (cells and the three macros), the
+hand-off SPEF and the written SDC, one mode and corner a session (``make
+check-handoff-timing`` on commit f030b75, against the sign-off report of run 005). The worst slacks of the sign-off report were met within 2 ps except
+where noted, and no constraint matched nothing.
+
+=====  ======  ===============  ==================  ===============  ==================
+mode   corner  setup sign-off   setup stand-alone   hold sign-off    hold stand-alone
+=====  ======  ===============  ==================  ===============  ==================
+func   SS      41.5 ps          41.5 ps             41.3 ps          41.3 ps
+func   FF      356.9 ps         356.9 ps            16.8 ps          16.8 ps
+shift  SS      551.8 ps         551.8 ps            41.3 ps          51.7 ps (note)
+shift  FF      630.7 ps         630.7 ps            16.8 ps          18.4 ps (note)
+=====  ======  ===============  ==================  ===============  ==================
+
+In ``shift`` OpenSTA passes no rising edge through an ICG whose SE input is held at 1, so the
+registers behind the five regional clock gates (8,705 endpoints) and the 132 endpoints fed only
+from them are untimed in a plain session. The sign-off times them, and the worst hold endpoint
+of both shift corners lies among them, so the stand-alone hold figure in shift covers the
+ungated registers only. Every other endpoint was constrained in both modes.
