@@ -1,13 +1,10 @@
 #!/usr/bin/env python3
-"""Compare a stand-alone timing session on the hand-off views with the sign-off's figures.
-
-endpoints REPORT MODE CORNER OUTPUT   list the worst endpoint of each check that the sign-off names
-judge REPORT MODE CORNER RESULTS LOG  compare, print the result lines, exit 1 on any miss
-"""
-
 import json
 import re
 import sys
+
+USAGE = """usage: handoff_timing.py endpoints REPORT MODE CORNER OUTPUT
+       handoff_timing.py judge REPORT MODE CORNER RESULTS LOG"""
 
 TOLERANCE_PS = 2.0
 SIGNOFF_CORNER = {"slow": "SS", "fast": "FF"}
@@ -164,4 +161,4 @@ if __name__ == "__main__":
     elif len(sys.argv) == 7 and sys.argv[1] == "judge":
         sys.exit(judge(*sys.argv[2:]))
     else:
-        raise SystemExit(__doc__)
+        raise SystemExit(USAGE)
