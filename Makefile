@@ -182,14 +182,33 @@ $(HANDOFF)/$(TOP).gds: $(BUILD)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/$(TOP)_%.spef: $(BUILD)/6_final.odb
-	@mkdir -p $(@D)
-	cp $(BUILD)/6_final_$*.spef $@
+# The hand-off parasitics are extracted again by OpenROAD from the final DEF, with the kit's
+# via resistances. The final stage's own SPEF timed func setup at SS 6.5 ps worse than this
+# extraction. ASAP7 has one set of rules, so the fast file is a copy.
+HANDOFF_THREADS := 4
 
-# each mode's constraints with the files they source
-$(HANDOFF)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc $(SDC_FILES)
-	@mkdir -p $(@D)
-	cp $(SDC_FILES) $(@D)/
+$(HANDOFF)/$(TOP)_slow.spef: $(BUILD)/6_final.odb flow/parasitics.tcl
+	@mkdir -p $(@D) $(LOGS)
+	PARASITICS_DEF=$(BUILD)/6_final.def PARASITICS_OUTPUT=$@ \
+	  openroad -no_splash -no_init -threads $(HANDOFF_THREADS) -exit flow/parasitics.tcl > $(LOGS)/handoff_parasitics.log 2>&1
+
+$(HANDOFF)/$(TOP)_fast.spef: $(HANDOFF)/$(TOP)_slow.spef
+	cp $< $@
+
+# Each mode's constraints go out as one file with every value resolved. The clock arrivals
+# that the port delays count from are measured on the hand-off views, one corner a session.
+HANDOFF_STA = sta -no_splash -no_init -threads 1 -exit
+
+$(BUILD)/handoff_arrivals_%.tcl: $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_%.spef $(SDC_FILES) flow/handoff_sdc.tcl
+	@mkdir -p $(LOGS)
+	STEP=measure CORNER=$* NETLIST=$(HANDOFF)/$(TOP).v SPEF=$(HANDOFF)/$(TOP)_$*.spef SDC=constraints/$(TOP)_func.sdc \
+	  ARRIVALS=$@ $(HANDOFF_STA) flow/handoff_sdc.tcl > $(LOGS)/handoff_arrivals_$*.log 2>&1
+
+$(HANDOFF)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc $(SDC_FILES) flow/handoff_sdc.tcl \
+  $(BUILD)/handoff_arrivals_slow.tcl $(BUILD)/handoff_arrivals_fast.tcl
+	STEP=write MODE=$* CORNER=slow NETLIST=$(HANDOFF)/$(TOP).v SDC=$< OUTPUT=$@ \
+	  ARRIVALS_SLOW=$(BUILD)/handoff_arrivals_slow.tcl ARRIVALS_FAST=$(BUILD)/handoff_arrivals_fast.tcl \
+	  $(HANDOFF_STA) flow/handoff_sdc.tcl > $(LOGS)/handoff_sdc_$*.log 2>&1
 
 $(HANDOFF)/$(TOP).lef: $(BUILD)/6_final.odb flow/setup.tcl flow/handoff.tcl FORCE
 	@mkdir -p $(@D)
@@ -201,10 +220,10 @@ $(HANDOFF)/$(TOP).v: $(HANDOFF)/$(TOP).lef
 # The timing views are written from constraints without the driving cells of the
 # inputs, which the model would count into every arc, and one corner a session, so
 # that the fast view keeps its own clock-to-output.
-$(HANDOFF)/$(TOP)_%.lib: $(BUILD)/6_final.odb $(SDC_FILES) flow/setup.tcl flow/handoff.tcl FORCE
+$(HANDOFF)/$(TOP)_%.lib: $(BUILD)/6_final.odb $(HANDOFF)/$(TOP)_%.spef $(SDC_FILES) flow/setup.tcl flow/handoff.tcl FORCE
 	@mkdir -p $(HANDOFF)/model_sdc
 	for file in $(SDC_FILES); do grep -v 'set_driving_cell' $$file > $(HANDOFF)/model_sdc/$$(basename $$file); done
-	$(call stage,VIEWS=$(HANDOFF) SPEF=$(BUILD)/6_final_$*.spef CORNERS=$* CLOCK_TREE_BUILT=1 \
+	$(call stage,VIEWS=$(HANDOFF) SPEF=$(HANDOFF)/$(TOP)_$*.spef CORNERS=$* CLOCK_TREE_BUILT=1 \
 	  SDC=$(HANDOFF)/model_sdc/$(notdir $(SDC)) STAGE_INPUT=$< STEP=model REPORTS=$(REPORTS) \
 	  $(call run_pnr,flow/handoff.tcl,$(LOGS)/handoff_$*.log))
 
@@ -258,7 +277,8 @@ ci: ci-function model-test place flow-gate equivalence ci-early check-floorplan
 SIGNOFF_OUT := build/signoff/shiraz_awg
 IDLE_OUT := build/signoff/shiraz_awg-idle
 SIGNOFF_FLAGS ?=
-FINAL_CHECKS := check-floorplan check-four-state check-scan-shift check-slvt check-units clock-report
+FINAL_CHECKS := check-floorplan check-four-state check-scan-shift check-slvt check-units clock-report \
+  check-views check-handoff-timing
 
 signoff-run: final handoff macro-views
 	signoff run signoff/shiraz_awg.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

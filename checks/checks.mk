@@ -170,6 +170,49 @@ insertion_check = INSERTION_CORNER=$(1) INSERTION_NETLIST=$(INTEGRATION_VIEWS)/$
   INSERTION_SDC=$(CLOCK_CONSTRAINTS) LIBERTY="$(2)" MACRO_LIBERTY="$(CHECK_MACRO_LIBERTY)" \
   $(OPENROAD_CHECK) checks/clock_insertion.tcl
 
+# Stand-alone timing of the hand-off views (netlist, kit Liberty, SPEF and the written SDC) in
+# each mode at the slow and fast corner, against the figures of the sign-off report. The four
+# sessions run side by side, one thread each.
+HANDOFF_VIEWS ?= $(FLOW_BUILD)/handoff
+SIGNOFF_REPORT ?= build/signoff/shiraz_awg/report.json
+HANDOFF_CASES := func:slow func:fast shift:slow shift:fast
+HANDOFF_TIMING := $(CHECKS_BUILD)/handoff_timing
+
+# $(1) mode, $(2) corner, $(3) SDC, $(4) folder
+define handoff_timing
+python3 checks/handoff_timing.py endpoints $(SIGNOFF_REPORT) $(1) $(2) $(4)/$(1)_$(2).endpoints && \
+case $(2) in slow) liberty="$(SLOW_LIBERTY)";; fast) liberty="$(FAST_LIBERTY)";; *) exit 1;; esac && \
+CORNER=$(2) CORNER_LIBERTY="$$liberty" NETLIST=$(HANDOFF_VIEWS)/$(TOP).v \
+  SPEF=$(HANDOFF_VIEWS)/$(TOP)_$(2).spef HANDOFF_SDC=$(3) ENDPOINTS=$(4)/$(1)_$(2).endpoints \
+  RESULTS=$(4)/$(1)_$(2).results sta -no_splash -no_init -threads 1 -exit checks/handoff_timing.tcl \
+  > $(4)/$(1)_$(2).log 2>&1 && \
+python3 checks/handoff_timing.py judge $(SIGNOFF_REPORT) $(1) $(2) $(4)/$(1)_$(2).results $(4)/$(1)_$(2).log
+endef
+
+check-handoff-timing:
+	@mkdir -p $(HANDOFF_TIMING)
+	@for case in $(HANDOFF_CASES); do \
+	  mode=$${case%:*}; corner=$${case#*:}; \
+	  { $(call handoff_timing,$${mode},$${corner},$(HANDOFF_VIEWS)/$(TOP)_$${mode}.sdc,$(HANDOFF_TIMING)) \
+	    || echo "$$mode $$corner: FAIL (the session or its report)"; } > $(HANDOFF_TIMING)/$${mode}_$$corner.txt & \
+	done; wait
+	@status=0; for case in $(HANDOFF_CASES); do \
+	  cat $(HANDOFF_TIMING)/$${case%:*}_$${case#*:}.txt; \
+	  grep -q ': PASS$$' $(HANDOFF_TIMING)/$${case%:*}_$${case#*:}.txt || status=1; \
+	done; exit $$status
+
+# excerpt for the run records
+handoff-timing-record: check-handoff-timing
+	@{ echo "# written by make handoff-timing-record (checks/handoff_timing.py) at commit $$(git rev-parse --short HEAD)"; \
+	  for case in $(HANDOFF_CASES); do cat $(HANDOFF_TIMING)/$${case%:*}_$${case#*:}.txt; done; } > runs/handoff-timing.txt
+
+# the func SDC without the input delay of timebase_sync, timed at the fast corner
+check-handoff-timing-fail:
+	@mkdir -p $(HANDOFF_TIMING)/damaged
+	@grep -v 'get_ports timebase_sync' $(HANDOFF_VIEWS)/$(TOP)_func.sdc > $(HANDOFF_TIMING)/damaged/$(TOP)_func.sdc
+	@$(call expect_failure,$(call handoff_timing,func,fast,$(HANDOFF_TIMING)/damaged/$(TOP)_func.sdc,$(HANDOFF_TIMING)/damaged),$(HANDOFF_TIMING)/damaged/judge.log)
+
+
 integration_report = python3 checks/integration_figures.py --clock-report $(1) --signoff $(INTEGRATION_SIGNOFF) \
   --idle $(INTEGRATION_IDLE) --limits signoff/shiraz_awg.limits.toml --configuration signoff/shiraz_awg.toml \
   --netlist $(INTEGRATION_VIEWS)/$(TOP).v --scan-chains $(FLOW_BUILD)/reports/scan_chains.txt
@@ -224,12 +267,13 @@ check-units-fail:
 	@$(call expect_failure,$(call unit_map,$(UNITS_OUT)/damaged/unit.def,$(UNITS_OUT)/damaged/unit),$(UNITS_OUT)/damaged/unit.log)
 	@$(call expect_failure,$(call unit_map,$(UNITS_OUT)/damaged/missing.def,$(UNITS_OUT)/damaged/missing),$(UNITS_OUT)/damaged/missing.log)
 
-checks: check-units check-floorplan check-four-state check-scan-shift check-clocks check-slvt check-idle-power
+checks: check-units check-floorplan check-four-state check-scan-shift check-clocks check-slvt check-idle-power \
+  check-handoff-timing check-views
 
 checks-fail: check-units-fail check-floorplan-fail check-four-state-fail check-scan-shift-fail check-clocks-fail \
-  check-slvt-fail check-idle-power-fail integration-figures-fail
+  check-slvt-fail check-idle-power-fail integration-figures-fail check-handoff-timing-fail check-views-fail
 
 .PHONY: checks checks-fail check-units check-units-fail check-floorplan check-floorplan-fail check-four-state check-four-state-rtl \
   check-four-state-netlist check-four-state-fail check-scan-shift check-scan-shift-fail check-clocks \
   check-clocks-fail check-slvt check-slvt-fail check-idle-power check-idle-power-fail integration-figures \
-  integration-figures-fail
+  integration-figures-fail check-handoff-timing check-handoff-timing-fail handoff-timing-record
