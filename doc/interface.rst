@@ -568,7 +568,8 @@ ready rises and is performed once.
 stay 1 until then, for about two clk_cmd cycles. A command taken in that time is lost with the rest
 of the queue. After the later of the two inputs rises, the write side leaves reset, the read side leaves reset and
 reports it one clk_core edge later, and the report crosses into clk_cmd in two or three clk_cmd
-edges. ``cmd_ready`` rises at the clk_cmd edge after that, at most 12 ns after the rise.
+edges. ``cmd_ready`` rises at the clk_cmd edge after that, at most 12 ns after the rise. It cannot
+rise before the third clk_cmd edge after the fifth clk_core edge that follows the rise.
 
 The AXI port keeps ``axi_awready``, ``axi_wready`` and ``axi_arready`` at 0 while either its own
 logic or the core is in reset. The core reset reaches them at the first clk_axi edge after the core

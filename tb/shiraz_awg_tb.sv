@@ -319,6 +319,31 @@ module shiraz_awg_tb;
     end
   end
 
+  // After the later queue reset rises, the read side is out of reset at the fourth clk_core edge
+  // at the earliest and reports it at the fifth. The report takes two clk_cmd edges to cross and
+  // cmd_ready rises at the next one, so it must read 0 at the first three clk_cmd edges after that.
+  int release_core_edges = 0;
+  int release_cmd_edges = 0;
+
+  always @(posedge clk_core) begin
+    if (!rst_cmd_n || !rst_core_n) begin
+      release_core_edges = 0;
+    end else if (release_core_edges < 5) begin
+      release_core_edges++;
+    end
+  end
+
+  always @(posedge clk_cmd) begin
+    if (!rst_cmd_n || !rst_core_n || release_core_edges < 5) begin
+      release_cmd_edges = 0;
+    end else if (release_cmd_edges < 4) begin
+      release_cmd_edges++;
+    end
+    if (rst_cmd_n && rst_core_n && queue_reset_edges == 0 && release_cmd_edges < 4 && cmd_ready !== 1'b0) begin
+      fail("cmd_ready rose before the read side of the queue was out of reset");
+    end
+  end
+
   always @(posedge clk_axi) begin
     if (!rst_axi_n) begin
       if (write_busy && !write_access.flags[FLAG_ABANDON]) begin
