@@ -112,6 +112,7 @@ class Case:
         self.image = {}
         self.loads = []
         self.verify = None
+        self.latency = None
 
     def add(self, op):
         self.ops.append(op)
@@ -120,12 +121,16 @@ class Case:
     # register port
 
     def write(self, address, value, time=ASAP, strobe=0xF, flags=0, response=None, **delays):
+        if self.latency and not flags & FLAG_CONCURRENT:
+            flags |= self.latency(address, True, strobe) << 8
         op = Op(WRITE, time, flags, a=address, b=axi_control(strobe, 0, **delays), c=value)
         op.response = response
         return self.add(op)
 
     def read(self, address, time=ASAP, mask=FULL, flags=0, expect=None, response=None,
              address_delay=0, response_delay=0):
+        if self.latency and not flags & FLAG_CONCURRENT:
+            flags |= self.latency(address, False, 0xF) << 8
         op = Op(READ, time, flags, a=address,
                 b=axi_control(0xF, 0, address_delay=address_delay, response_delay=response_delay),
                 d=mask)
@@ -608,6 +613,11 @@ def generate(case):
     for op in case.ops:
         if op.code == SYNC and not op.flags & FLAG_REFERENCE and not op.timed:
             raise GenerationError('%s: a timebase load needs a time' % case.name)
+    for position, op in enumerate(case.ops):
+        if op.flags & FLAG_CONCURRENT:
+            op.flags &= ~0xFF00
+            if position > 0:
+                case.ops[position - 1].flags &= ~0xFF00
     runs = [simulate(case, Variant(index, 1000 + index)) for index in range(5)]
     for index, other in enumerate(runs[1:], 1):
         compare_runs(case, runs[0], other, index)
@@ -707,10 +717,27 @@ def common_setup(case, table=None, readback=False):
 
 # tests
 
+# Response latency in clk_axi cycles with the port idle, no segment playing and the bank and
+# datapath regions gated off, as the interface reference gives it.
+def idle_latency(address, write, strobe):
+    channel = m.Channel()
+    if write and strobe != 0xF:
+        return 4
+    if channel.desc_index(address) is not None:
+        return 5 if not write or channel.desc_index(address)[1] else 4
+    if channel.coef_index(address) is not None:
+        return 6 if write else 4
+    if channel.shape_index(address) is not None:
+        return 7 if not write or channel.shape_index(address)[1] else 4
+    return 4
+
+
 def case_regs():
     case = Case('regs', 11)
     rng = case.rng
     case.read(m.ID, expect=ID_RESET)
+    # the first read waits for the port to leave reset, so the latency is checked from the next on
+    case.latency = idle_latency
     case.read(m.CTRL, expect=0)
     case.read(m.STATUS, expect=0)
     case.read(m.LATE_COUNT, expect=0)

@@ -268,6 +268,10 @@ module shiraz_awg_tb;
   int read_response_wait;
   int write_timer;
   int read_timer;
+  int write_latency;
+  int read_latency;
+  bit write_answered;
+  bit read_answered;
   bit response_pending = 1'b0;
   logic [1:0] response_seen;
   bit read_pending = 1'b0;
@@ -278,6 +282,14 @@ module shiraz_awg_tb;
   int axi_reset_edges = -1;
   int core_reset_axi_edges = -1;
   int queue_reset_edges = -1;
+
+  // flags[15:8] give the response latency from the interface reference, where it is fixed
+  function automatic void check_latency(access_t access, int cycles, string kind);
+    if (access.flags[15:8] != 8'd0 && cycles != int'(access.flags[15:8])) begin
+      fail($sformatf("%s %04h answered after %0d clk_axi cycles, expected %0d", kind, access.address, cycles,
+                     access.flags[15:8]));
+    end
+  endfunction
 
   function automatic bit axi_idle();
     return write_queue.size() == 0 && read_queue.size() == 0 && !write_busy && !read_busy;
@@ -376,6 +388,8 @@ module shiraz_awg_tb;
           data_wait = int'(write_access.control[23:16]);
           response_wait = int'(write_access.control[31:24]);
           write_timer = 0;
+          write_latency = 0;
+          write_answered = 1'b0;
           axi_awaddr <= write_access.address;
           axi_wdata <= write_access.data;
           axi_wstrb <= write_access.control[3:0];
@@ -384,6 +398,12 @@ module shiraz_awg_tb;
         end
       end else begin
         write_timer++;
+        if (!write_answered && axi_bvalid === 1'b1) begin
+          write_answered = 1'b1;
+          check_latency(write_access, write_latency, "write");
+        end else if (!write_answered && (address_done || axi_awvalid) && (data_done || axi_wvalid)) begin
+          write_latency++;
+        end
         if (axi_awvalid) begin
           if (axi_awready === 1'b1) begin
             address_done = 1'b1;
@@ -467,11 +487,19 @@ module shiraz_awg_tb;
           read_address_wait = int'(read_access.control[15:8]);
           read_response_wait = int'(read_access.control[31:24]);
           read_timer = 0;
+          read_latency = 0;
+          read_answered = 1'b0;
           axi_araddr <= read_access.address;
           axi_arvalid <= read_address_wait == 0;
         end
       end else begin
         read_timer++;
+        if (!read_answered && axi_rvalid === 1'b1) begin
+          read_answered = 1'b1;
+          check_latency(read_access, read_latency, "read");
+        end else if (!read_answered && (read_address_done || axi_arvalid)) begin
+          read_latency++;
+        end
         if (axi_arvalid) begin
           if (axi_arready === 1'b1) begin
             read_address_done = 1'b1;
