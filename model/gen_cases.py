@@ -1142,6 +1142,13 @@ def case_errors():
     case.send(2620, 1, lane=0)
     case.send(2700, 41, lane=0)
 
+    # a segment that starts in the last or the second last slot booked on its engine collides
+    case.send(2830, 10, lane=0, gain=0x1000)
+    case.send(2850, 0, lane=0, phase=5)
+    case.send(2854, 1, lane=0, phase=6)
+    case.send(2870, 2, lane=0, phase=7)
+    case.send(2873, 3, lane=1, phase=8)
+
     # full queue: 70 commands with far starts
     fill = 3000
     case.add(Op(CMD_MARK, fill))
