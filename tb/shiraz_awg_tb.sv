@@ -643,6 +643,11 @@ module shiraz_awg_tb;
       end
     end
 
+    // outside the checked windows too, the port shows no sample while dac_valid is low
+    if (dac_valid !== 1'b1 && (dac_valid !== 1'b0 || dac_data !== 32'h0)) begin
+      fail_sample($sformatf("DAC shows valid %b data %08h", dac_valid, dac_data));
+    end
+
     // sustained window for the throughput figures
     if (reference_known && window_starts.size() > 0 && epoch_cycle() == window_starts[0]) begin
       if (window_kinds[0] == 0) begin
