@@ -72,3 +72,12 @@ die's.
      - 0
      - 0
      - 23,417
+   * - `006 <006-mutant-survivors.rst>`_
+     - 7cabe99
+     - mutant draws (default, seeds 1 to 3), bench and coverage
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

@@ -1,0 +1,254 @@
+=========================
+Run 006: mutant survivors
+=========================
+
+The sign-off command's mutant check was run on four draws (the default and ``--seed`` 1, 2 and
+3) on commit 03f2cb1, and again on commit 7cabe99 with the sharper testbench. The RTL and the
+draws are unchanged, so both runs drew the same mutants. Each draw has two bars: 26 of 30 over all
+modules and 14 of 20 in control logic.
+
+Cause and fix
+-------------
+
+The testbench compared the DAC port with the model only inside its checked windows, and it
+judged the register port by its data and response alone. It never looked at when a response
+came, nor at ``cmd_ready`` after a reset had been released. Four of the survivors changed only
+these. Three checks were added:
+
+- ``cmd_ready`` must not rise before the third clk_cmd edge after the fifth clk_core edge that
+  follows the release of the queue resets. This is the earliest rise that the
+  interface reference allows, and the reference now states it (Resets).
+- Every access of the ``regs`` run, with the port idle and nothing playing, is answered after
+  exactly the latency of the interface reference (Register port, Transfers). The first access,
+  which waits for the port to leave reset, and any access offered together with another are not
+  timed.
+- In every cycle, ``dac_data`` must be 0 while ``dac_valid`` is low.
+
+The ``errors`` run also drops two commands that start in the last and in the second last slot
+that their engine has booked, while the other engine plays a long segment. That run killed no
+survivor of these draws.
+
+Each new check was seen to fail on a copy of the RTL with the mutant put in by hand, built
+outside the repository: the ``cmd_ready`` check on both queue mutants of seed 1, the latency check
+on mutant 13 of seed 3 (``write 2000 answered after 5 clk_axi cycles, expected 6``) and the DAC
+check on a mixer that ignores ``CTRL.enable`` (``DAC shows valid 0 data 048303be``). The model's
+own tests pass (8 tests) and the vectors were regenerated from ``model/gen_cases.py``.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all modules, before
+     - all modules, after
+     - control, before
+     - control, after
+     - verdict after
+   * - default
+     - 29 / 30
+     - 29 / 30
+     - 17 / 20
+     - 17 / 20
+     - pass
+   * - ``--seed 1``
+     - 22 / 30
+     - 24 / 30
+     - 18 / 20
+     - 18 / 20
+     - fail, below 26 of 30
+   * - ``--seed 2``
+     - 29 / 30
+     - 29 / 30
+     - 19 / 20
+     - 19 / 20
+     - pass
+   * - ``--seed 3``
+     - 26 / 30
+     - 28 / 30
+     - 18 / 20
+     - 18 / 20
+     - pass
+
+The draw of ``--seed 1`` stays below its bar, and at least one of its survivors (mutant 0) can
+change an output. This is a miss. Its summary line after the change::
+
+    FAIL  mutants      1 of 2 items passed, 220 s
+            fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+
+Survivors
+---------
+
+Place and change are as ``mutants/mutants.csv`` gives them. An argument says why no output can
+differ in any cycle. It was read from the RTL and is not a proof.
+
+Default draw:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - mutant
+     - change
+     - outcome
+   * - 13 (all)
+     - ``rtl/shiraz_clock_gate.sv:8``, ``u_cg_datapath.enable`` stuck at 1 at pin ENA
+     - Argument. ``ready_datapath`` is unchanged, so coefficient writes land at the same edge. The
+       gate closes only when every valid bit of ``u_interp*`` and ``u_gain*`` is 0 and the engines'
+       ``lane_valid`` is 0, and by then the interpolator window has shifted in zeros. The extra
+       edges load only zeros and invalid slots, and every data register is overwritten before a
+       valid slot reaches it.
+   * - 91 (control)
+     - ``rtl/shiraz_sequencer.sv:239``, reset value of ``prefer_one`` stuck at 1
+     - Argument. ``prefer_one`` reaches only ``chosen_engine``, which is used only with ``take``.
+       ``lead_valid`` resets to 0, so there is no take in the first cycle after reset, and the
+       first sequencer edge after reset loads ``prefer_one`` with 0 from the empty bookings.
+   * - 97 (control)
+     - ``rtl/shiraz_shape_store.sv:56``, reset value of ``engine1_priority`` stuck at 1
+     - Not killed. Engine 1 wins the first conflict after reset. The loser still waits one cycle and
+       no sample moves, but the cycles in which each bank is requested change, and with them the
+       response time of a register access to a shape bank that meets engine reads. The interface
+       reference leaves that time open, and fixing it would need the engines' fetch schedule in
+       the reference and the model.
+   * - 103 (control)
+     - ``rtl/shiraz_sequencer.sv:264``, all terms of ``busy`` but ``bad_add`` stuck at 1
+     - Not killed. The sequencer gate never closes, so a head that reaches an idle sequencer is
+       examined one cycle earlier than the interface reference gives (3 cycles after
+       ``STATUS.queue_not_empty`` rises). A command that arrives at a lead near 10 can then be
+       taken where it should be late. The synchronizer of the queue moves the arrival by a cycle
+       too, and the vector generator requires results that do not depend on it, so no test was
+       written.
+
+Draw ``--seed 1``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - mutant
+     - change
+     - outcome
+   * - 0 (all)
+     - ``rtl/shiraz_regs.sv:221``, ``!axi_rst_n`` stuck at 0 in ``access_active && !axi_rst_n``
+     - Not killed, a miss. An access that is still active in the core when ``axi_rst_n`` rises
+       again toggles the acknowledge, and the first transfer after the AXI reset then gets a stale
+       answer. ``axi_rst_n`` is low for at least six clk_axi cycles, so the access must wait more
+       than 12 core cycles, which only a shape access to a bank that both engines keep busy with
+       short segments can do. No such stimulus was written.
+   * - 2 (all)
+     - ``rtl/shiraz_engine.sv:394``, ``first_ready`` of engine 0 stuck at 1
+     - Argument. ``first_ready`` is 0 in a cycle that takes samples only at an underrun, and the
+       minimum lead (specification, Minimum lead) keeps every word in the buffer in time. Every run
+       asserts that no underrun occurs.
+   * - 8 (all)
+     - ``rtl/shiraz_clock_gate.sv:8``, ``u_cg_engine0.enable`` stuck at 1 at pin ENA
+     - Argument. The gate closes only when ``active`` of engine 0 is 0, and the edge that closes it
+       has already set the settled state, which is a fixed point of the next-state logic. The only
+       register that still moves, ``timebase_ahead``, is loaded again before a context is written,
+       because ``context_write`` needs ``ready_engine``.
+   * - 12 (all)
+     - ``rtl/shiraz_desc_table.sv:43``, ``register_busy`` inverted
+     - Not killed. While idle the flop toggles every cycle, so a descriptor access can be issued a
+       core cycle late and repeats until it is done. The regs run found every descriptor access at
+       its latency of 5. A difference could appear only when a sequencer read meets the access,
+       where the reference allows one cycle more.
+   * - 13 (all)
+     - ``rtl/shiraz_sync.sv:15``, ``u_sync_read_ready.stage1`` stuck at 1
+     - Killed by test=idle, and by every other run (``cmd_ready`` rose before the read side of the
+       queue was out of reset).
+   * - 16 (all)
+     - ``rtl/shiraz_reset_sync.sv:13``, ``u_rst_queue.stage1`` never reset
+     - Killed by test=idle, as mutant 13.
+   * - 21 (all)
+     - ``rtl/shiraz_engine.sv:246``, ``grant_pointer[0]`` stuck at 1 in ``allocated`` of engine 0
+     - Not killed. Engine 0 stops requesting one word early on even grant pointers. The words still
+       arrive in time, so only the cycles of its bank requests change, which shows only in the
+       response time of a shape access during play, as for mutant 97 of the default draw.
+   * - 26 (all)
+     - ``rtl/shiraz_engine.sv:226``, ``flight_valid == '0`` stuck at 0 in ``settled`` of engine 1
+     - Argument. When ``settled`` would be 1, every context has been fetched and played, so the
+       fetch pointer equals the write pointer, the grant and arrive pointers equal the word pointer
+       and no read is in flight. The flush and the fetch update that ``settled`` selects then change
+       no register.
+   * - 92 (control)
+     - ``rtl/shiraz_sequencer.sv:264``, ``head_valid || lead_valid || pop || held_valid`` stuck at
+       0 in ``busy``
+     - Not killed. ``queue_not_empty`` and ``interval`` cover these terms, except a ``lead_valid``
+       left at 1 when a queue reset clears the head. The gate then closes one edge early, and the
+       next head after a wake is examined one cycle early, as for mutant 103 of the default draw.
+   * - 93 (control)
+     - ``rtl/shiraz_sequencer.sv:168``, ``take`` inverted as the load condition of ``held_start``
+     - Argument. ``held_start`` is used only as ``context_start`` two cycles after the take. The
+       mutant loads it at that edge from ``head_data``, which still holds the popped command,
+       because the next head is loaded no earlier than 3 cycles after a pop.
+
+Draw ``--seed 2``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - mutant
+     - change
+     - outcome
+   * - 28 (all)
+     - ``rtl/shiraz_shape_store.sv:234``, bit 14 of the held ``reg_shape_rdata`` inverted
+     - Argument. ``reg_shape_rdata`` is read only in the cycle of ``reg_shape_done``, which follows
+       the edge that loads it. A change of the held value in any other cycle reaches no output.
+   * - 97 (control)
+     - ``rtl/shiraz_engine.sv:227``, ``settled`` stuck at 0 in ``flush`` of engine 1
+     - Argument, as mutant 26 of seed 1.
+
+Draw ``--seed 3``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - mutant
+     - change
+     - outcome
+   * - 13 (all)
+     - ``rtl/shiraz_clock_enables.sv:66``, ``datapath_previous`` stuck at 1
+     - Killed by test=regs (a coefficient write with the datapath region gated off is answered
+       after 5 clk_axi cycles, not 6).
+   * - 15 (all)
+     - ``rtl/shiraz_sync.sv:15``, ``u_sync_read_ready.stage1`` stuck at 1
+     - Killed by test=idle, as mutant 13 of seed 1.
+   * - 19 (all)
+     - ``rtl/shiraz_rf_64x64.sv:13``, ``input_data[0]`` inverted at the queue macro's write data
+     - Argument. Command bit 0 is reserved, and no logic reads ``head_data[2:0]``.
+   * - 21 (all)
+     - ``rtl/shiraz_engine.sv:167``, bit 1 of ``id - reference`` stuck at 0 in ``kill_flight`` of
+       engine 0
+     - Argument. The change turns only distances 6 and 7 (a context one or two before the playing
+       one) into later ones. No read of such a context is in flight, because a segment starts only
+       after the tail of the one before it, whose words have all arrived by then.
+   * - 90 (control)
+     - ``rtl/shiraz_shape_store.sv:219``, reset of ``register_pending`` lost
+     - Argument. The bank gate is open during a core reset and ``reg_shape_request`` is reset, so
+       ``register_pending`` is 0 from the second reset edge on. Its load ``reg_shape_done`` is held
+       in reset meanwhile.
+   * - 105 (control)
+     - ``rtl/shiraz_sequencer.sv:264``, ``head_valid || lead_valid || pop || held_valid`` inverted
+       in ``busy``
+     - Not killed. The gate stays open while the sequencer is idle, with the same effect as mutant
+       103 of the default draw.
+
+What was not run
+----------------
+
+Only the mutant check (four draws before and after) and the design, bench and coverage checks
+were run. The last passed on commit 7cabe99 with all 12 runs at ``BENCH PASS`` in 3.4 s of RTL
+simulation and 100% of lines and branches covered::
+
+    PASS  design       14 of 14 items passed, 6 s
+    PASS  coverage     3 of 3 items passed, 31 s
+    PASS  bench        17 of 17 items passed, 31 s
+
+Gate-level simulation and the rest of the sign-off were not run, so
+the new checks have not been seen on a netlist. The arguments above are not proofs, and no formal
+tool was run on them. The survivors that can still change an output (0 and 12 of seed 1, 97 and
+103 of the default draw, 21 and 92 of seed 1, 105 of seed 3) are open, and the bar of seed 1 is
+missed.
