@@ -72,6 +72,15 @@ die's.
      - 0
      - 0
      - 23,417
+   * - `006 <006-mutant-survivors.rst>`_
+     - 7cabe99
+     - mutant draws (default, seeds 1 to 3), bench and coverage
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
    * - `007 <007-assertions-from-random-start.rst>`_
      - 843297f
      - synthesis and its equivalence, bench from random starts

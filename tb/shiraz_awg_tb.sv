@@ -268,6 +268,10 @@ module shiraz_awg_tb;
   int read_response_wait;
   int write_timer;
   int read_timer;
+  int write_latency;
+  int read_latency;
+  bit write_answered;
+  bit read_answered;
   bit response_pending = 1'b0;
   logic [1:0] response_seen;
   bit read_pending = 1'b0;
@@ -278,6 +282,14 @@ module shiraz_awg_tb;
   int axi_reset_edges = -1;
   int core_reset_axi_edges = -1;
   int queue_reset_edges = -1;
+
+  // flags[15:8] give the response latency from the interface reference, where it is fixed
+  function automatic void check_latency(access_t access, int cycles, string kind);
+    if (access.flags[15:8] != 8'd0 && cycles != int'(access.flags[15:8])) begin
+      fail($sformatf("%s %04h answered after %0d clk_axi cycles, expected %0d", kind, access.address, cycles,
+                     access.flags[15:8]));
+    end
+  endfunction
 
   function automatic bit axi_idle();
     return write_queue.size() == 0 && read_queue.size() == 0 && !write_busy && !read_busy;
@@ -319,6 +331,31 @@ module shiraz_awg_tb;
     end
   end
 
+  // After the later queue reset rises, the read side is out of reset at the fourth clk_core edge
+  // at the earliest and reports it at the fifth. The report takes two clk_cmd edges to cross and
+  // cmd_ready rises at the next one, so it must read 0 at the first three clk_cmd edges after that.
+  int release_core_edges = 0;
+  int release_cmd_edges = 0;
+
+  always @(posedge clk_core) begin
+    if (!rst_cmd_n || !rst_core_n) begin
+      release_core_edges = 0;
+    end else if (release_core_edges < 5) begin
+      release_core_edges++;
+    end
+  end
+
+  always @(posedge clk_cmd) begin
+    if (!rst_cmd_n || !rst_core_n || release_core_edges < 5) begin
+      release_cmd_edges = 0;
+    end else if (release_cmd_edges < 4) begin
+      release_cmd_edges++;
+    end
+    if (rst_cmd_n && rst_core_n && queue_reset_edges == 0 && release_cmd_edges < 4 && cmd_ready !== 1'b0) begin
+      fail("cmd_ready rose before the read side of the queue was out of reset");
+    end
+  end
+
   always @(posedge clk_axi) begin
     if (!rst_axi_n) begin
       if (write_busy && !write_access.flags[FLAG_ABANDON]) begin
@@ -351,6 +388,8 @@ module shiraz_awg_tb;
           data_wait = int'(write_access.control[23:16]);
           response_wait = int'(write_access.control[31:24]);
           write_timer = 0;
+          write_latency = 0;
+          write_answered = 1'b0;
           axi_awaddr <= write_access.address;
           axi_wdata <= write_access.data;
           axi_wstrb <= write_access.control[3:0];
@@ -359,6 +398,12 @@ module shiraz_awg_tb;
         end
       end else begin
         write_timer++;
+        if (!write_answered && axi_bvalid === 1'b1) begin
+          write_answered = 1'b1;
+          check_latency(write_access, write_latency, "write");
+        end else if (!write_answered && (address_done || axi_awvalid) && (data_done || axi_wvalid)) begin
+          write_latency++;
+        end
         if (axi_awvalid) begin
           if (axi_awready === 1'b1) begin
             address_done = 1'b1;
@@ -442,11 +487,19 @@ module shiraz_awg_tb;
           read_address_wait = int'(read_access.control[15:8]);
           read_response_wait = int'(read_access.control[31:24]);
           read_timer = 0;
+          read_latency = 0;
+          read_answered = 1'b0;
           axi_araddr <= read_access.address;
           axi_arvalid <= read_address_wait == 0;
         end
       end else begin
         read_timer++;
+        if (!read_answered && axi_rvalid === 1'b1) begin
+          read_answered = 1'b1;
+          check_latency(read_access, read_latency, "read");
+        end else if (!read_answered && (read_address_done || axi_arvalid)) begin
+          read_latency++;
+        end
         if (axi_arvalid) begin
           if (axi_arready === 1'b1) begin
             read_address_done = 1'b1;
@@ -588,6 +641,11 @@ module shiraz_awg_tb;
         void'(quiet_count.pop_front());
         void'(quiet_valid.pop_front());
       end
+    end
+
+    // outside the checked windows too, the port shows no sample while dac_valid is low
+    if (dac_valid !== 1'b1 && (dac_valid !== 1'b0 || dac_data !== 32'h0)) begin
+      fail_sample($sformatf("DAC shows valid %b data %08h", dac_valid, dac_data));
     end
 
     // sustained window for the throughput figures
