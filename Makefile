@@ -169,11 +169,11 @@ $(BUILD)/6_final.odb: $(BUILD)/5_3_eco.odb $(SDC_FILES) flow/setup.tcl flow/fina
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/gds.py FORCE
 	$(call stage,GDS_DEF=$(<:.odb=.def) GDS_OUTPUT=$@ $(KLAYOUT) -zz -r flow/gds.py > $(LOGS)/6_final_gds.log 2>&1)
 
-# the project's own clock report on the final layout, with the slow corner's parasitics
+# the project's own clock report on the final layout, with the hand-off parasitics
 clock-report: $(REPORTS)/6_final_clock_report.txt
 
-$(REPORTS)/6_final_clock_report.txt: $(BUILD)/6_final.odb checks/clock_report.tcl FORCE
-	$(call stage,CLOCK_DEF=$(BUILD)/6_final.def CLOCK_SDC=$(SDC) SPEF=$(BUILD)/6_final_slow.spef \
+$(REPORTS)/6_final_clock_report.txt: $(BUILD)/6_final.odb $(HANDOFF)/$(TOP)_slow.spef checks/clock_report.tcl FORCE
+	$(call stage,CLOCK_DEF=$(BUILD)/6_final.def CLOCK_SDC=$(SDC) SPEF=$(HANDOFF)/$(TOP)_slow.spef \
 	  openroad -no_splash -exit checks/clock_report.tcl > $@.log 2>&1; status=$$?; \
 	  grep -v '^\[\|^read ' $@.log > $@; cat $@; exit $$status)
 

@@ -6,6 +6,7 @@ import sys
 USAGE = """usage: handoff_timing.py endpoints REPORT MODE CORNER OUTPUT
        handoff_timing.py judge REPORT MODE CORNER RESULTS LOG"""
 
+RESET_PORTS = ("rst_core_n", "rst_axi_n", "rst_cmd_n")
 TOLERANCE_PS = 2.0
 SIGNOFF_CORNER = {"slow": "SS", "fast": "FF"}
 SIDES = {"setup": "max", "recovery": "max", "output_setup": "max",
@@ -35,6 +36,7 @@ def read_results(path):
     worst = {}
     endpoints = {}
     untimed = []
+    no_delay = []
     counts = {}
     ended = False
     for line in open(path):
@@ -51,15 +53,19 @@ def read_results(path):
             untimed.append(words[1:])
         elif words[0] == "untimed" and words[1] == "other" and len(words) == 3:
             untimed.append(words[1:])
-        elif words[0] in ("unconstrained", "listed", "held_gates") and len(words) == 2:
+        elif words[0] == "no_delay" and len(words) == 2:
+            no_delay.append(words[1])
+        elif words[0] in ("unconstrained", "listed", "held_gates", "missing") and len(words) == 2:
             counts[words[0]] = int(words[1])
         elif words == ["end"]:
             ended = True
         else:
             raise SystemExit(f"{path}: cannot read '{line.strip()}'")
-    if not ended or "setup" not in worst or "hold" not in worst or "listed" not in counts:
+    if not ended or "setup" not in worst or "hold" not in worst or "listed" not in counts or "missing" not in counts:
         raise SystemExit(f"{path}: the session ended early")
-    return worst, endpoints, untimed, counts
+    if counts["missing"] != len(no_delay):
+        raise SystemExit(f"{path}: {counts['missing']} ports without a delay counted, {len(no_delay)} read")
+    return worst, endpoints, untimed, counts, no_delay
 
 
 def warnings_of(log):
@@ -83,7 +89,7 @@ def judge(report_path, mode, side, results, log):
     corner = SIGNOFF_CORNER[side]
     figures = report["figures"]
     items = signoff_items(report, mode, corner)
-    worst, ends, untimed, counts = read_results(results)
+    worst, ends, untimed, counts, no_delay = read_results(results)
     gated = [words for words in untimed if words[0] in ("clock", "launch")]
     failures = []
 
@@ -140,6 +146,13 @@ def judge(report_path, mode, side, results, log):
     print(f"  unconstrained endpoints outside the explained class: {len(other)}")
     print(f"  untimed behind the {counts.get('held_gates', 0)} clock gates held open by scan_en: "
           f"{clocked} clocked behind a gate, {len(gated) - clocked} launched only from behind one")
+
+    # The reset inputs carry a bounded delay to their synchronizers in place of a port delay.
+    unbounded = [port for port in no_delay if port not in RESET_PORTS]
+    if unbounded:
+        failures.append(f"{len(unbounded)} ports without a port delay: {' '.join(unbounded[:10])}")
+    print(f"  ports without a port delay: {len(no_delay)} ({' '.join(no_delay)}), "
+          f"outside the bounded reset inputs: {len(unbounded)}")
 
     warnings = warnings_of(log)
     for line in warnings[:20]:

@@ -104,5 +104,20 @@ foreach line [split $text \n] {
     incr listed
 }
 puts $out "listed $listed"
+
+# ports without a delay
+with_output_to_variable text { check_setup -verbose -no_input_delay -no_output_delay }
+set missing 0
+foreach line [split $text \n] {
+    set line [string trim $line]
+    if {$line eq "" || [regexp {^Warning: There (?:is|are) \d+ (?:input|output) ports? missing} $line]} continue
+    if {[get_ports -quiet $line] eq ""} {
+        puts $out "unread $line"
+    } else {
+        puts $out "no_delay $line"
+    }
+    incr missing
+}
+puts $out "missing $missing"
 puts $out "end"
 close $out
