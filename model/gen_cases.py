@@ -1423,6 +1423,13 @@ def case_resets():
     case.send(400, 2, lane=0, phase=4)
     case.send(440, 6, lane=1, phase=5)
     case.check(4, 600)
+
+    # The core leaves these two resets on opposite clk_axi phases. The descriptor read after
+    # each is the first table access since the reset and must keep its idle latency.
+    for time in (700, 801):
+        case.reset(RESET_CORE, time, 16, exact=True)
+        address = m.desc_address(3)
+        case.read(address, time=time + 60, flags=idle_latency(address, False, 0xF) << 8)
     case.final_status()
     return case
 
