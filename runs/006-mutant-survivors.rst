@@ -3,8 +3,9 @@ Run 006: mutant survivors
 =========================
 
 The sign-off command's mutant check was run on four draws (the default and ``--seed`` 1, 2 and
-3) on commit 03f2cb1, and again on commit 7cabe99 with the sharper testbench. The RTL and the
-draws are unchanged, so both runs drew the same mutants. Each draw has two bars: 26 of 30 over all
+3) on commit 03f2cb1, again on commit 7cabe99 with the sharper testbench, and a third time on
+commit f681d2e, which times the first descriptor read after a core reset. The RTL and the draws
+are unchanged, so every run drew the same mutants. Each draw has two bars: 26 of 30 over all
 modules and 14 of 20 in control logic.
 
 Cause and fix
@@ -34,6 +35,52 @@ on mutant 13 of seed 3 (``write 2000 answered after 5 clk_axi cycles, expected 6
 check on a mixer that ignores ``CTRL.enable`` (``DAC shows valid 0 data 048303be``). The model's
 own tests pass (8 tests) and the vectors were regenerated from ``model/gen_cases.py``.
 
+Descriptor table after a core reset
+-----------------------------------
+
+Survivor 12 of seed 1 inverts ``register_busy`` of the descriptor table. The flop then toggles in
+every idle cycle, and a waiting register access is issued only on alternate core cycles. The
+release of the core reset sets the phase of the toggle. The port hands requests to the core on one
+clk_axi phase, so after a reset released on the other phase the first descriptor access waits one
+core cycle more, and its response comes one clk_axi cycle late. A sequencer read that meets the
+access delays it by two core cycles, which keeps the phase and stays within the one clk_axi cycle
+more that the interface reference allows.
+
+The ``resets`` run now ends with two core resets of 16 cycles at epoch cycles 700 and 801, so the
+core leaves them on opposite clk_axi phases. The descriptor read after each is the first table
+access since its reset and must be answered after the idle latency of the interface reference (5
+clk_axi cycles). The check was seen to fail on a copy of the RTL built outside the repository,
+with the inversion put in by hand once at the flop's output and once at its input::
+
+    BENCH FAIL resets: read 1018 answered after 6 clk_axi cycles, expected 5 (cycle 12706, 12726500)
+
+The vectors were regenerated from ``model/gen_cases.py`` (only ``resets.ops.hex`` changed) and the
+model's own tests pass (13 tests).
+
+Register access across an AXI reset
+-----------------------------------
+
+Survivor 0 of seed 1 was not killed, and no test was added for it. It changes an output only when
+a register access is still active in the core when ``axi_rst_n`` rises again. A reset input held
+for the minimum of four clk_axi cycles keeps ``axi_rst_n`` low from the second clk_axi edge after
+the fall to the fourth after the rise, which is six clk_axi cycles. The core takes no request while
+it is low, so the access must start before the fall reaches the core and end after the rise, which
+takes at least 14 core cycles. A shape access with its bank region running takes 5, which leaves 9
+cycles in a row in which engines must read its bank.
+
+Engine reads do not do that. An engine moves to the next word, and so to the next bank, with every
+grant. A request that loses a conflict is granted in the next cycle, and a new context can begin
+in the bank where the last one ended, but contexts are written at most one every 4 cycles. A probe
+in a copy of the RTL found no bank read by engines in more than 2 cycles in a row in any of the
+twelve runs. The same copy, with the mutant and with the bank arbiter made to hold register
+accesses for a set number of extra cycles, caught the mutant with the AXI reset that the
+``resets`` run already applies at 871 once the shape write waited 9 extra cycles, and not with 8::
+
+    BENCH FAIL resets: read 8144: 00 00000000, expected 00 2ded2085 under mask ffffffff (cycle 13094, 13114500)
+
+The survivor is therefore now argued. This rests on the reading above and on the probe, not on a
+proof.
+
 Results
 -------
 
@@ -41,41 +88,57 @@ Results
    :header-rows: 1
 
    * - draw
-     - all modules, before
-     - all modules, after
-     - control, before
-     - control, after
-     - verdict after
+     - all modules, 03f2cb1
+     - all modules, 7cabe99
+     - all modules, f681d2e
+     - control, 03f2cb1
+     - control, 7cabe99
+     - control, f681d2e
+     - verdict on f681d2e
    * - default
      - 29 / 30
      - 29 / 30
+     - 29 / 30
+     - 17 / 20
      - 17 / 20
      - 17 / 20
      - pass
    * - ``--seed 1``
      - 22 / 30
      - 24 / 30
+     - 25 / 30
+     - 18 / 20
      - 18 / 20
      - 18 / 20
      - fail, below 26 of 30
    * - ``--seed 2``
      - 29 / 30
      - 29 / 30
+     - 29 / 30
+     - 19 / 20
      - 19 / 20
      - 19 / 20
      - pass
    * - ``--seed 3``
      - 26 / 30
      - 28 / 30
+     - 28 / 30
+     - 18 / 20
      - 18 / 20
      - 18 / 20
      - pass
 
-The draw of ``--seed 1`` stays below its bar, and at least one of its survivors (mutant 0) can
-change an output. This is a miss. Its summary line after the change::
+The draw of ``--seed 1`` stays below its bar, one mutant short. Its summary lines on 7cabe99 and
+on f681d2e::
 
     FAIL  mutants      1 of 2 items passed, 220 s
             fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+
+    FAIL  mutants      1 of 2 items passed, 218 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+
+Of its five survivors, 21 and 92 can still change an output. Neither shows at the ports except
+in timing that the interface reference leaves open, so the miss stands.
 
 Survivors
 ---------
@@ -131,11 +194,11 @@ Draw ``--seed 1``:
      - outcome
    * - 0 (all)
      - ``rtl/shiraz_regs.sv:221``, ``!axi_rst_n`` stuck at 0 in ``access_active && !axi_rst_n``
-     - Not killed, a miss. An access that is still active in the core when ``axi_rst_n`` rises
-       again toggles the acknowledge, and the first transfer after the AXI reset then gets a stale
-       answer. ``axi_rst_n`` is low for at least six clk_axi cycles, so the access must wait more
-       than 12 core cycles, which only a shape access to a bank that both engines keep busy with
-       short segments can do. No such stimulus was written.
+     - Argument now, a miss before. An access that is still active in the core when
+       ``axi_rst_n`` rises again toggles the acknowledge, and the first transfer after the AXI reset
+       then gets a stale answer. This needs a shape access whose bank engines read in 9 cycles in
+       a row, and engine reads hold a bank for at most a few (see Register access across an AXI
+       reset).
    * - 2 (all)
      - ``rtl/shiraz_engine.sv:394``, ``first_ready`` of engine 0 stuck at 1
      - Argument. ``first_ready`` is 0 in a cycle that takes samples only at an underrun, and the
@@ -149,10 +212,9 @@ Draw ``--seed 1``:
        because ``context_write`` needs ``ready_engine``.
    * - 12 (all)
      - ``rtl/shiraz_desc_table.sv:43``, ``register_busy`` inverted
-     - Not killed. While idle the flop toggles every cycle, so a descriptor access can be issued a
-       core cycle late and repeats until it is done. The regs run found every descriptor access at
-       its latency of 5. A difference could appear only when a sequencer read meets the access,
-       where the reference allows one cycle more.
+     - Killed by test=resets after f681d2e (the first descriptor read after a core reset released
+       on the other clk_axi phase is answered after 6 clk_axi cycles, not 5). Before, not killed,
+       because every timed descriptor access came on the phase set by the first reset.
    * - 13 (all)
      - ``rtl/shiraz_sync.sv:15``, ``u_sync_read_ready.stage1`` stuck at 1
      - Killed by test=idle, and by every other run (``cmd_ready`` rose before the read side of the
@@ -239,16 +301,16 @@ Draw ``--seed 3``:
 What was not run
 ----------------
 
-Only the mutant check (four draws before and after) and the design, bench and coverage checks
-were run. The last passed on commit 7cabe99 with all 12 runs at ``BENCH PASS`` in 3.4 s of RTL
-simulation and 100% of lines and branches covered::
+Only the mutant check and the design, bench and coverage checks were run, and ``make
+bench-random``. On commit f681d2e the bench passed with all 12 runs at ``BENCH PASS`` in 2.6 s of
+RTL simulation, with 100% of lines (749) and branches (314) covered, and the bench from random
+starts passed all 36 runs (seeds 1, 2 and 3)::
 
-    PASS  design       14 of 14 items passed, 6 s
-    PASS  coverage     3 of 3 items passed, 31 s
-    PASS  bench        17 of 17 items passed, 31 s
+    PASS  design       14 of 14 items passed, 5 s
+    PASS  bench        17 of 17 items passed, 26 s
+    PASS  coverage     3 of 3 items passed, 27 s
 
-Gate-level simulation and the rest of the sign-off were not run, so
-the new checks have not been seen on a netlist. The arguments above are not proofs, and no formal
-tool was run on them. The survivors that can still change an output (0 and 12 of seed 1, 97 and
-103 of the default draw, 21 and 92 of seed 1, 105 of seed 3) are open, and the bar of seed 1 is
-missed.
+Gate-level simulation and the rest of the sign-off were not run, so the new checks have not been
+seen on a netlist. The arguments above are not proofs, and no formal tool was run on them. The
+survivors that can still change an output (97 and 103 of the default draw, 21 and 92 of seed 1,
+105 of seed 3) are open, and the bar of seed 1 is missed.

@@ -73,7 +73,7 @@ die's.
      - 0
      - 23,417
    * - `006 <006-mutant-survivors.rst>`_
-     - 7cabe99
+     - f681d2e
      - mutant draws (default, seeds 1 to 3), bench and coverage
      - not run
      - not run
