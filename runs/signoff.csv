@@ -13,7 +13,7 @@ shiraz_awg,hold_slack_ns,0.016759
 shiraz_awg,match_latency_spread_cycles,0
 shiraz_awg,max_delays_ns,0.7
 shiraz_awg,period_ns,1
-shiraz_awg,power_mw,84.6533
+shiraz_awg,power_mw,54.4107
 shiraz_awg,setup_slack_ns,0.041462
 shiraz_awg,synth_cells,39359
 shiraz_awg,timed_endpoints,30074
