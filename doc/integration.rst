@@ -14,7 +14,7 @@ the registers are given in the specification and the interface reference.
 The chip receives the layout (GDS), the LEF abstract, the gate-level netlist, and the timing views
 and constraints, which are described under Timing views and Hand-off constraints.
 
-Every figure in these notes was measured on the layout of commit 883cead, which run 005 signed off.
+Every figure in these notes was measured in run 010, the sign-off of release 1.0.
 ``make integration-figures`` prints all of them again from the hand-off views, the clock report
 and the sign-off reports of the current build, and stops with an error if an input is missing or
 a report cannot be read. The tables below are copied from its output.
@@ -69,7 +69,7 @@ because the chip draws nothing else inside it. Adjacent pins stand at least 96 n
 buses of the AXI port share the range 58.86 to 82.38 um and are interleaved, so a row of the table
 gives the span of a bus, not a band of its own.
 
-The table lists the pins of the hand-off abstract of run 005 (commit 883cead) by edge. Positions
+The table lists the pins of the hand-off abstract of run 010 by edge. Positions
 are the pin centres along the edge, in y on the west and east edges and in x on the south edge.
 The table is printed by ``checks/pin_table.py``, which ``make integration-figures`` runs.
 
@@ -120,7 +120,7 @@ Supply pins
 -----------
 
 The block's only supply pins are the VDD and VSS straps of its M9 mesh, as the hand-off abstract
-of run 005 (commit 883cead) gives them.
+of run 010 gives them.
 
 ===  =====  ========  =====  ==========  ==========  ==========  =========  ================
 net  layer  straps    count  width (um)  pitch (um)  first (um)  last (um)  span (um)
@@ -148,21 +148,23 @@ over its whole length, so any drop in the chip grid, including the drop along a 
 point where the chip feeds it, is the chip's. The chip grid must deliver the supply to the M9 pins
 of every copy within its own budget, outside the block's 3%.
 
-The drop of run 005 (commit 883cead), from the ``ir`` check of its sign-off report:
+The drop of run 010, from the ``ir`` check of its sign-off report:
 
 ====  ========  =========  ========  =========  ========================
 rail  drop (%)  drop (mV)  left (%)  left (mV)  worst at
 ====  ========  =========  ========  =========  ========================
-VDD   2.25      14.2       0.75      4.7        u_cmd_queue.u_rf.u_macro
-VSS   2.15      13.5       0.85      5.4        u_cmd_queue.u_rf.u_macro
+VDD   0.81      5.13       2.19      13.8       clock buffer at (112.3, 63.5)
+VSS   0.89      5.58       2.11      13.3       clock buffer at (112.3, 96.7)
 ====  ========  =========  ========  =========  ========================
 
-The share of the block's 3% that its layout leaves unused is 0.75% (4.7 mV) on VDD. This is left to
-the chip only as long as the macro powers below hold, because the worst drop lies at a macro and
-those powers are planned figures.
+The share of the block's 3% that its layout leaves unused is 2.11% (13.3 mV) on the worse rail.
+This is left to the chip only as long as the macro powers below hold, because they are planned
+figures. The worst drop lies at the clock tree in the middle of the die, between the bank
+channels. With the kit's own SRAM power counted on top of these powers, as in run 005, the drop
+was 2.25% (14.2 mV) at the command queue macro (runs/009-power-accounting.rst).
 
-The analysis adds planned powers to what the typical Liberty of each macro gives, as listed in the
-sign-off configuration:
+Each macro draws exactly its planned power in the analysis, because the sign-off reads the kit's
+SRAM views with their power groups taken out (``make macro-views``):
 
 =================  =====  =========  ==========
 macro              count  each (mW)  total (mW)
@@ -177,21 +179,23 @@ The planned powers are 36.0 mW a copy (57.1 mA at 0.63 V), the shape banks at fu
 Power of one copy
 -----------------
 
-The sign-off power check of run 005 (commit 883cead) gives these totals at the slow corner, from
+The sign-off power check of run 010 gives these totals at the slow corner, from
 the bench's sustained workload and from its idle run, in which no segment plays and the ports are
 idle:
 
 =============  ==========  ===========  ===================
 run            total (mW)  macros (mW)  standard cells (mW)
 =============  ==========  ===========  ===================
-test=workload  84.65       66.32        18.33
-test=idle      46.27       44.69        1.58
+test=workload  54.41       36.08        18.33
+test=idle      37.58       36.00        1.58
 =============  ==========  ===========  ===================
 
-The idle check (``make check-idle-power``) compares the standard-cell power of the two runs. Idle
-takes 8.61% of the workload figure, against the specification's limit of 15%. The macro figures of
-both runs rest on the typical Liberty and the planned powers, so they are estimates. At the
-workload, 64 copies draw about 5.4 W at the slow corner on these figures.
+The idle check (``make check-idle-power``) divides the standard-cell power of the idle run by the
+whole power of the workload (2.90%) and by the workload's standard-cell power (8.61%), against the
+specification's limit of 15%. The macro figures are the planned powers, so they are estimates.
+The kit's views give the descriptor table and the command queue about 2.8 and 4.8 mW in idle,
+because their clocks keep running. At the workload, 64 copies draw about 3.5 W at the slow corner
+on these figures.
 
 Clocks
 ======
@@ -215,16 +219,16 @@ acknowledge of the register port) are timed as ordinary synchronous paths, with 
 defined at the pins with no offset, and the block balances its two trees against each other.
 Either set of alternate clk_core edges can carry the clk_axi edges. An offset between the two pins
 is not covered by the block's timing and comes straight off the slack of those paths. The worst
-slacks of run 005 (commit 883cead), in ps:
+slacks of run 010, in ps:
 
 =====================  ==========  ==========  ==========  ==========
 path                   setup, SS   hold, SS    setup, FF   hold, FF
 =====================  ==========  ==========  ==========  ==========
-clk_axi to clk_core    160.2       98.5        575.6       36.0
-clk_core to clk_axi    389.3       73.3        667.7       30.0
+clk_axi to clk_core    171.9       97.7        580.2       36.3
+clk_core to clk_axi    393.7       71.4        670.1       28.6
 =====================  ==========  ==========  ==========  ==========
 
-clk_axi may therefore reach its pin at most 30 ps after clk_core, or at most 36 ps before it. Both
+clk_axi may therefore reach its pin at most 28 ps after clk_core, or at most 36 ps before it. Both
 limits are set by hold at the fast corner. clk_cmd meets the other two only in the command queue,
 through synchronizers, and needs no alignment.
 
@@ -232,49 +236,47 @@ Insertion delay
 ---------------
 
 The chip balances its clock tree against the insertion delay of the block. It was measured on the
-hand-off netlist and parasitics of run 005 (commit 883cead) with the ``func`` constraints, in one
+hand-off netlist and parasitics of run 010 with the ``func`` constraints, in one
 OpenROAD run for each corner (``checks/clock_insertion.tcl``). Insertion is the late arrival
 of the rising edge at each register and macro clock pin, with the 5% derate of the constraints,
 as the project's clock report takes it. The clk_core sinks include the ten macro clock pins, and
 the clk_cmd sinks the write clock of the command queue.
 
-=========  =====  ===================  ==========  ===================  ==========
-clock      sinks  insertion, SS (ps)   mean, SS    insertion, FF (ps)   mean, FF
-=========  =====  ===================  ==========  ===================  ==========
-clk_core   6934   252.1 to 276.6       248.5       143.8 to 169.4       146.8
-clk_axi    99     274.0 to 275.4       258.6       164.7 to 166.2       156.0
-clk_cmd    101    272.2 to 279.9       263.2       160.8 to 163.4       153.7
-=========  =====  ===================  ==========  ===================  ==========
+=========  =====  ===================  ===================
+clock      sinks  insertion, SS (ps)   insertion, FF (ps)
+=========  =====  ===================  ===================
+clk_core   6934   254.4 to 278.6       145.7 to 171.0
+clk_axi    99     276.5 to 277.7       167.1 to 168.5
+clk_cmd    101    276.9 to 283.0       163.8 to 165.6
+=========  =====  ===================  ===================
 
 The port budgets in the interface reference count from the mean clock arrival at the block's
-registers, not from the clock pins. The mean column is the value that the sign-off procedure
-sourced by the constraints (``mean_clock_arrival``, behind ``at_mean_arrival``) gives in the same
-run, and the port delays take the register nearest that mean as their reference pin. The
-procedure averages over the registers alone, macros left out, and takes each arrival midway
-between early and late, so its mean lies below the late insertion. The sign-off extracts its
-parasitics afresh, and the clock arrival figures of its report lie within 3 ps of these means.
-The block's target is an insertion delay of at most 350 ps at the slow corner.
+registers, not from the clock pins. The mean averages over the registers alone, macros left out,
+and takes each arrival midway between early and late, so it lies below the late insertion. Its
+values per clock and corner, which equal the sign-off's clock arrival figures, are given under
+Hand-off constraints. The block's target is an insertion delay of at most 350 ps at the slow
+corner.
 
 Regional gates
 --------------
 
 clk_core passes a root buffer at its pin and then five regional clock gates or the free-running
 branch. The project's clock report (``make clock-report``, ``checks/clock_report.tcl``) measures
-each branch on the final layout of run 005 (commit 883cead) with the slow corner's parasitics. The
+each branch on the final layout of run 010 with the hand-off parasitics of the slow corner. The
 gate column is the arrival at the gate's clock pin.
 
 ======================  =========  =====  ==============  =========
 branch                  gate (ps)  sinks  insertion (ps)  skew (ps)
 ======================  =========  =====  ==============  =========
-u_cg_engine0            35.9       1121   256.7 to 270.7  48.8
-u_cg_engine1            36.0       1121   254.1 to 263.2  43.6
-u_cg_banks              35.6       488    252.1 to 273.1  55.2
-u_cg_datapath           35.8       3480   267.0 to 273.0  43.7
-u_cg_sequencer          36.0       189    269.9 to 271.7  37.7
-free-running branch                535    263.9 to 276.6  47.4
-clk_core, all branches             6934   252.1 to 276.6  58.6
-clk_axi                            99     274.0 to 275.4  33.6
-clk_cmd                            101    272.2 to 279.9  37.2
+u_cg_engine0            35.8       1121   255.6 to 271.0  50.0
+u_cg_engine1            35.9       1121   257.9 to 265.9  42.9
+u_cg_banks              35.5       488    254.4 to 275.1  55.2
+u_cg_datapath           35.7       3480   267.3 to 274.0  44.3
+u_cg_sequencer          35.9       189    270.5 to 272.6  38.1
+free-running branch                535    266.4 to 278.6  47.1
+clk_core, all branches             6934   254.4 to 278.6  58.7
+clk_axi                            99     276.5 to 277.7  33.5
+clk_cmd                            101    276.9 to 283.0  35.9
 ======================  =========  =====  ==============  =========
 
 The targets are an arrival of at most 120 ps at each gate and a skew of at most 80 ps within each
@@ -362,7 +364,7 @@ capture at speed is not timed.
 The kit's scan flip-flop has only an inverted output, which feeds the next scan input, so every
 stage inverts and a chain of odd length delivers each bit inverted at ``scan_out``. Each
 ``scan_out`` is the AND of its chain's last flip-flop with ``scan_en``, so it reads 0 whenever
-``scan_en`` is 0. The chains of run 005 (commit 883cead), from the chain report of the scan step:
+``scan_en`` is 0. The chains of run 010, from the chain report of the scan step:
 
 =====  ========  =====  ========
 chain  clock     flops  scan_out
@@ -390,7 +392,7 @@ chain  clock     flops  scan_out
 =====  ========  =====  ========
 
 The scan check (``make check-scan-shift``) shifted a pattern through all 20 chains of the final
-layout of run 005 and reset every domain after the shift, and it passed. The order of the
+layout of run 010 and reset every domain after the shift, and it passed. The order of the
 flip-flops in each chain stands in the chain report of the build (``scan_chains.txt``), and the
 chains are in the hand-off netlist.
 
@@ -402,8 +404,8 @@ These parts of the figures rest on estimates or on checks that cover less than t
 - The kit has a typical Liberty view for the three SRAM macros and no layout. The block uses that
   one view at both corners, with the macros' own delays derated by 10% either way. Timing through
   the macros and the arrival at the macro clock pins are therefore estimates.
-- The power and IR drop figures take the planned macro powers on top of the typical Liberty, so
-  they are estimates. The activity comes from a simulation without cell delays, so glitch power is
+- The power and IR drop figures take the planned macro powers in place of the macros' Liberty
+  power, so they are estimates. The activity comes from a simulation without cell delays, so glitch power is
   left out.
 - DRC ran the flow's deck on 50 of the die's 247 windows. Its 20,498 markers in 14 rules that stock
   blocks also break were not judged. No DRC has been run with chip cells or another copy against
@@ -454,21 +456,21 @@ Timing views
 
 ``make check-views`` reads each timing view alone in OpenSTA, linked into a wrapper that has the
 ports of the hand-off netlist. The clocks are propagated from their pins, every input and clock is
-driven by ``BUFx4_ASAP7_75t_R``, and the outputs carry the loads given under Ports. The budget of a
+driven by ``BUFx4_ASAP7_75t_R``, and the outputs carry the loads of the constraints (4 fF on the DAC pins, 10 fF elsewhere). The budget of a
 port group is its clock period less the external delay and less a setup uncertainty of 3% of the
 period, counted from the clock pin with the far side clocked at 0. The arc in the table is the
 budget less the worst slack of the group, so it includes the driver. The figures come from the
-views that ``make handoff`` wrote from the layout of commit 883cead (run 005).
+views that ``make handoff`` wrote from the layout of run 010.
 
 ===========  ===============================  =========  ========  ========  =========  =========
 group        ports                            clock      delay     budget    SS         FF
 ===========  ===============================  =========  ========  ========  =========  =========
-DAC          ``dac_data``, ``dac_valid``      clk_core   400 ps    570 ps    434.1 ps   240.8 ps
-timebase     ``timebase_sync``                clk_core   500 ps    470 ps    -30.8 ps   -45.7 ps
-command in   ``cmd_valid``, ``cmd_data``      clk_cmd    600 ps    693 ps    -59.2 ps   -55.4 ps
-command out  ``cmd_ready``                    clk_cmd    600 ps    693 ps    524.6 ps   271.5 ps
-AXI in       AXI inputs                       clk_axi    800 ps    1140 ps   227.6 ps   88.9 ps
-AXI out      AXI outputs                      clk_axi    800 ps    1140 ps   451.8 ps   244.5 ps
+DAC          ``dac_data``, ``dac_valid``      clk_core   400 ps    570 ps    434.6 ps   242.2 ps
+timebase     ``timebase_sync``                clk_core   500 ps    470 ps    -29.5 ps   -45.6 ps
+command in   ``cmd_valid``, ``cmd_data``      clk_cmd    600 ps    693 ps    -63.3 ps   -58.1 ps
+command out  ``cmd_ready``                    clk_cmd    600 ps    693 ps    523.7 ps   272.1 ps
+AXI in       AXI inputs                       clk_axi    800 ps    1140 ps   220.7 ps   84.7 ps
+AXI out      AXI outputs                      clk_axi    800 ps    1140 ps   451.1 ps   245.7 ps
 ===========  ===============================  =========  ========  ========  =========  =========
 
 The arcs of the outputs are clock to output, and those of the inputs are setup. The setup arcs are
@@ -480,9 +482,9 @@ arc and applies the same budget to the sum.
 ===========  =========  ==============  ==============  ==============  ==============
 group        budget     insertion SS    sum SS          insertion FF    sum FF
 ===========  =========  ==============  ==============  ==============  ==============
-timebase     470 ps     338.7 ps        307.9 ps        211.2 ps        165.4 ps
-command in   693 ps     317.6 ps        258.4 ps        189.8 ps        134.4 ps
-AXI in       1140 ps    337.0 ps        564.6 ps        200.8 ps        289.7 ps
+timebase     470 ps     339.6 ps        310.2 ps        213.4 ps        167.8 ps
+command in   693 ps     318.5 ps        255.1 ps        191.1 ps        133.0 ps
+AXI in       1140 ps    339.7 ps        560.4 ps        203.4 ps        288.1 ps
 ===========  =========  ==============  ==============  ==============  ==============
 
 Each clock-to-output arc of the fast view is 52 to 57% of the slow one, so each view keeps its own
@@ -515,8 +517,7 @@ is the budget less the arrival, because the outside register is clocked at it. T
 arrival goes into ``-min`` and the late one into ``-max``. These numbers differ between the
 corners, so each file holds both sets, and the reading session must set the Tcl variable
 ``timing_corner`` to ``slow`` or ``fast`` before ``read_sdc``. Without it the file stops with
-an error. The mean arrivals, measured on the hand-off views of the run 005 layout (commit
-883cead), are:
+an error. The mean arrivals, measured on the hand-off views of run 010, are:
 
 =========  ========  ========
 clock      slow      fast
@@ -532,7 +533,7 @@ must turn them on (``sta_recovery_removal_checks_enabled`` in OpenSTA).
 The files were checked by timing the hand-off views without the sign-off command, in ``sta``
 with the hand-off netlist, the kit's Liberty of the corner (cells and the three macros), the
 hand-off SPEF and the written SDC, one mode and corner a session (``make
-check-handoff-timing`` on commit f030b75, against the sign-off report of run 005). The worst slacks of the sign-off report were met within 2 ps except
+check-handoff-timing`` in run 010, against the sign-off report of that run). The worst slacks of the sign-off report were met within 2 ps except
 where noted, and no constraint matched nothing.
 
 =====  ======  ===============  ==================  ===============  ==================
