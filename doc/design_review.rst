@@ -5,11 +5,11 @@ Shiraz-AWG design review
 The plan was reviewed before design work by reviewers who had no part in it and had only the
 requirements and the plan. They worked concrete cases through it and recomputed its budgets, and
 each fault below is shown by its failing case. The plan was then fixed. A second reading of the
-fixed plan found S1 to S3.
+fixed plan found S1 to S3. A review of the signed-off layout of run 005 found C1 to C7.
 
 Bench runs are named by their test (for example ``test=long``), checks of the sign-off command by
 their name (for example ``signoff slack``), and the project's own checks by their script. A run or
-check marked (passed in run 004) passed in the whole sign-off of that run, on the routed layout.
+check marked (passed in run 010) passed in the whole sign-off of that run, on the routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +29,7 @@ check marked (passed in run 004) passed in the whole sign-off of that run, on th
        carries its own tag, coefficient set and gain, so one segment can end on lane 0 and the next
        start on lane 1 of the same cycle.
      - ``test=workload``, mixed start lanes, with the goals of one segment every 4 cycles and two
-       samples per cycle in ``signoff goals`` (passed in run 004). ``test=back_to_back``, back-to-back
+       samples per cycle in ``signoff goals`` (passed in run 010). ``test=back_to_back``, back-to-back
        segments on one engine for every pair of lanes.
    * - R2
      - An idle engine's enable is set in the cycle its context is loaded. The gate has latched the
@@ -38,8 +38,8 @@ check marked (passed in run 004) passed in the whole sign-off of that run, on th
      - Enables are raised with the descriptor read. Nothing is written into a gated region before
        its enable has been high for a full cycle, and the wake-up counts in the minimum lead.
      - ``test=wake``, the first segment after a long idle and heads placed at leads of exactly 9,
-       10, 16 and 17 by a timebase load, with the latency spread goal in ``signoff goals`` (not yet
-       run). The assertion ``write_into_open_gate`` of the sequencer in every bench run.
+       10, 16 and 17 by a timebase load, with the latency spread goal in ``signoff goals`` (passed in
+       run 010). The assertion ``write_into_open_gate`` of the sequencer in every bench run.
    * - R3
      - The sequencer's gate is opened only by its own assignments, so after reset or after the
        queue drains no command is examined again.
@@ -61,7 +61,7 @@ check marked (passed in run 004) passed in the whole sign-off of that run, on th
      - serious
      - The enable registers reset to 1 and clear only after release, once their region is idle.
        Each reset is held for at least four cycles of its clock.
-     - ``signoff gatesim`` from three random starts and from all ones (passed in run 004).
+     - ``signoff gatesim`` from three random starts and from all ones (passed in run 010).
        ``tests/four_state_reset_tb.sv`` (``make check-four-state``) on the RTL and the synthesized
        netlist. ``tests/scan_shift_tb.sv`` (``make check-scan-shift``) shifts every chain and
        then resets every domain, after which the control outputs must show their reset values
@@ -111,8 +111,8 @@ check marked (passed in run 004) passed in the whole sign-off of that run, on th
      - serious
      - Both are judged at the slow corner, where the requirements state every target. The sign-off
        limits set the power corner to SS.
-     - ``signoff power`` and ``signoff ir`` at SS (passed in run 004). ``checks/idle_power.py`` from
-       ``test=idle`` and ``test=workload`` on the final netlist at SS (passed in run 004).
+     - ``signoff power`` and ``signoff ir`` at SS (passed in run 010). ``checks/idle_power.py`` from
+       ``test=idle`` and ``test=workload`` on the final netlist at SS (passed in run 010).
    * - R11
      - 32-bit AXI writes into 64-bit macros without a write mask wipe the other half of each
        descriptor or shape word.
@@ -128,27 +128,28 @@ check marked (passed in run 004) passed in the whole sign-off of that run, on th
      - The bound is 0.7 ns (``max_delay_ns`` in the sign-off limits), which keeps the bits within
        0.78 ns.
      - ``signoff sdc``, ``signoff constrained`` and ``signoff exceptions`` in ``signoff run
-       --early`` on the placed layout. ``signoff slack`` and ``signoff crossings`` (passed in run 004).
+       --early`` on the placed layout. ``signoff slack`` and ``signoff crossings`` (passed in run 010).
    * - R13
      - A size limit of 100,000 cells lets 150,000 synthesized cells pass.
      - minor
-     - None. The requirements give 50,000 as an estimate, and synthesis settings alone move the
-       count by half, so the limit is twice the estimate. ``TAPS`` is set from the first synthesis
-       to the value nearest 50,000.
-     - Cell count against 50,000 in runs/001-first-synthesis.rst. ``signoff size`` (passed in run 004).
-       README table (not yet written).
+     - The requirements give 50,000 as an estimate, and synthesis settings alone move the count by
+       half. ``TAPS`` was set from the first synthesis to the value nearest 50,000, which gave about
+       40,000 cells, so the plan was corrected to that estimate and the specification's ceiling to
+       80,000.
+     - Cell count in runs/001-first-synthesis.rst. ``signoff size`` (passed in run 010). README
+       targets table.
    * - R14
      - No sign-off limit holds the clock insertion and skew, so a 420 ps tree could pass.
      - minor
      - None in the limits. The sign-off clock figures count registers only, not macro clock pins
        or the regional gates, so the project's clock report measures insertion, skew and gate
        arrival against 350, 80 and 120 ps and lists a miss as pending.
-     - ``checks/clock_report.tcl`` (``make check-clocks``) on the routed layout (passed in run 004).
+     - ``checks/clock_report.tcl`` (``make check-clocks``) on the routed layout (passed in run 010).
    * - R15
      - The block takes the whole 3% IR budget, though the drops of the chip levels add.
      - minor
      - None. The block has one level, so 3% is its own target, measured from its M9 pins.
-     - ``signoff ir`` (passed in run 004). The integration notes give the chip that share.
+     - ``signoff ir`` (passed in run 010). The integration notes give the chip that share.
    * - S1
      - After a timebase load, stored absolute end cycles lie in the old time. Idle engines look
        busy and commands are dropped as collisions for a long time, or playing engines look free and
@@ -174,4 +175,56 @@ check marked (passed in run 004) passed in the whole sign-off of that run, on th
      - Each asynchronous-clear synchronizer pair is followed by two plain flip-flops on the same
        clock, and only their output is used, in its own domain and by the other.
      - ``test=resets``. Bounds of the reset inputs in ``signoff constrained`` (``signoff run
-       --early``). ``signoff crossings`` and the reset paths in ``signoff slack`` (passed in run 004).
+       --early``). ``signoff crossings`` and the reset paths in ``signoff slack`` (passed in run 010).
+   * - C1
+     - Of the mutants drawn with ``--seed 1``, 8 of 30 survived, below the bar of 26, and the
+       default draw left 1 of 30 and 3 of 20. The survivors had been argued unreachable, not
+       tested.
+     - serious
+     - Bench checks sharpened and stimulus added from the specification, where an output can
+       differ in any cycle. The argument is written for each that changes no output.
+     - runs/006-mutant-survivors.rst, four draws. ``signoff mutants`` (passed in run 010).
+   * - C2
+     - In a simulation from a random start, the engine's assertions fired at the first edges,
+       before reset had passed the synchronizer.
+     - minor
+     - Each assertion is judged from the fifth edge of its clock, and only while its domain's
+       reset is released. The conditions are unchanged and the netlist is identical.
+     - ``make bench-random``, seeds 1 to 20 (runs/007-assertions-from-random-start.rst).
+   * - C3
+     - Without logic regions, nothing showed that each unit is placed where the floorplan intends.
+     - minor
+     - ``make check-units`` maps every cell to its unit and judges the place of each unit's main
+       cluster. Fences around the coefficient store were tried and added 12 to 15% of wire length,
+       so none is used.
+     - runs/008-unit-placement.rst. ``make check-units`` on the final layout (passed in run 010).
+   * - C4
+     - The sign-off counted 66.3 mW of macro power at the workload where the specification plans
+       36 mW, because the planned powers were added on top of the power in the kit's SRAM views.
+       The idle check divided by the standard-cell power of the workload, not the whole power that
+       the target names.
+     - minor
+     - The sign-off reads the SRAM views without their power groups, so each macro draws its
+       planned power. The idle check judges both ratios.
+     - runs/009-power-accounting.rst. ``signoff power``, ``signoff ir`` and
+       ``checks/idle_power.py`` (passed in run 010).
+   * - C5
+     - The specification did not say where the net-zero property of a pulse comes from, nor what
+       rounding and saturation do to it.
+     - minor
+     - The loaded shape carries it. The specification gives the bound that the two rounding steps
+       leave on a segment's sum and says that saturation breaks it.
+     - ``make model-test`` (``model/test_net_zero.py``).
+   * - C6
+     - The hand-off constraints sourced a procedure of the sign-off installation, which chip
+       integration does not have.
+     - serious
+     - Each mode's hand-off SDC is one file with every value resolved and every exception's reason
+       kept.
+     - ``make handoff-timing``, the stand-alone timing run against the sign-off's slacks.
+   * - C7
+     - The hand-off views had not been read as integration reads them.
+     - minor
+     - ``make check-views`` reads the LEF, both Liberty views, both SPEF files and the GDS, and
+       fails on damaged copies.
+     - ``make check-views`` and ``make check-views-fail`` on the final layout.

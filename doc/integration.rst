@@ -14,7 +14,7 @@ the registers are given in the specification and the interface reference.
 The chip receives the layout (GDS), the LEF abstract, the gate-level netlist, and the timing views
 and constraints, which are described under Timing views and Hand-off constraints.
 
-Every figure in these notes was measured in run 010, the sign-off of release 1.0.
+Every figure in these notes was measured in run 010 (commit b35fe48), on the layout of release 1.0.
 ``make integration-figures`` prints all of them again from the hand-off views, the clock report
 and the sign-off reports of the current build, and stops with an error if an input is missing or
 a report cannot be read. The tables below are copied from its output.

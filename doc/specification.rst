@@ -631,7 +631,7 @@ channels by design and a select tree counts to the unit it feeds while it is pla
 registers it selects from.
 
 On the signed-off layout every unit is placed where the floorplan intends (run 008, on the final
-layout of run 005, commit 883cead). Each engine reaches from its start comparisons beside the
+layout of run 005, commit 883cead, which run 010 rebuilt unchanged). Each engine reaches from its start comparisons beside the
 timebase in the west region to its prefetch buffer in the east column, and the coefficient stage
 of interpolator 0 sits beside the coefficient store in the south-west corner, about 85 um from its
 multipliers. A fence that held the coefficient registers between the interpolators raised the wire

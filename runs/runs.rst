@@ -99,3 +99,21 @@ die's.
      - not run
      - not run
      - 23,417
+   * - `009 <009-power-accounting.rst>`_
+     - 14e3eb5
+     - power and IR drop on run 005's layout with the planned macro powers
+     - +41.5 (run 005)
+     - 0
+     - +41.3 / +16.8 (run 005)
+     - 0 (run 005)
+     - 0 (run 005)
+     - 23,417
+   * - `010 <010-closure-signoff.rst>`_
+     - b35fe48
+     - whole sign-off on the new limits, SIGNOFF PASS
+     - +41.5
+     - 0
+     - +41.3 / +16.8
+     - 0
+     - 0
+     - 23,417
