@@ -182,8 +182,11 @@ check marked (passed in run 010) passed in the whole sign-off of that run, on th
        tested.
      - serious
      - Bench checks sharpened and stimulus added from the specification, where an output can
-       differ in any cycle. The argument is written for each that changes no output.
-     - runs/006-mutant-survivors.rst, four draws. ``signoff mutants`` (passed in run 010).
+       differ in any cycle. The argument is written for each that changes no output. The draw of
+       ``--seed 1`` still catches only 25 of 30, because five survivors change only timing that
+       the interface reference leaves open, and it stays listed as a miss.
+     - runs/006-mutant-survivors.rst, four draws. ``signoff mutants``, default draw (passed in
+       run 010).
    * - C2
      - In a simulation from a random start, the engine's assertions fired at the first edges,
        before reset had passed the synchronizer.
