@@ -117,3 +117,12 @@ die's.
      - 0
      - 0
      - 23,417
+   * - `011 <011-release-1.0.rst>`_
+     - 6e0def5
+     - release 1.0: whole sign-off and ``--release``, both PASS
+     - +41.5
+     - 0
+     - +41.3 / +16.8
+     - 0
+     - 0
+     - 23,417
