@@ -1,6 +1,6 @@
-=========================================
+==========================================
 Run 005: whole sign-off after a supply fix
-=========================================
+==========================================
 
 CI's landing gate found 40 supply pins on no net in the placed database of commit 0973e24: the
 scan_out gates and the port buffers that the stitch and repair steps add had not been connected
