@@ -248,6 +248,9 @@ FORCE:
 .PHONY: synth floorplan place cts route eco final gds handoff clock-report equivalence equivalence-final macro-views \
   clean FORCE
 
+# release 1.1, an ECO on the release 1.0 layout
+include eco/eco.mk
+
 # own checks and the landing gate
 include checks/checks.mk
 include checks/views.mk
