@@ -61,3 +61,150 @@ eco-start-check-fail: $(ECO_BUILD)/versions.txt
 	  $(subst def=$(BUILD)/6_final.def,def=$(ECO_BUILD)/damaged/6_final.def,$(START_FILES)),$(ECO_BUILD)/damaged/start.log)
 
 .PHONY: eco-start-record eco-start-check eco-start-check-fail
+
+# ECO stages on the release 1.0 database; each stage's reports and logs stay in the ECO's folder
+ECO_SDC := $(ECO_SOURCE)/constraints/shiraz_awg_func.sdc
+ECO_SDC_FILES = $(wildcard $(ECO_SOURCE)/constraints/*.sdc)
+ECO_STAGES := $(ECO_FLOW)/start_nets.txt $(ECO_FLOW)/7_1_patch.odb $(ECO_FLOW)/7_2_place.odb \
+  $(ECO_FLOW)/7_3_route.odb $(ECO_FLOW)/7_4_repair.odb $(ECO_FLOW)/7_final.odb $(ECO_FLOW)/7_final.gds
+
+$(ECO_STAGES): REPORTS := $(ECO_FLOW)/reports
+$(ECO_STAGES): LOGS := $(ECO_FLOW)/logs
+$(ECO_STAGES): SDC := $(ECO_SDC)
+
+$(ECO_FLOW)/start_nets.txt: $(BUILD)/6_final.odb eco/nets.tcl eco/start_nets.tcl $(ECO_BUILD)/start.checked
+	@mkdir -p $(@D) $(LOGS)
+	STAGE_INPUT=$< NETS_OUTPUT=$@ $(call run_pnr,eco/start_nets.tcl,$(LOGS)/start_nets.log)
+
+$(ECO_FLOW)/7_3_route.odb: $(ECO_FLOW)/7_2_place.odb $(ECO_FLOW)/start_nets.txt $(ECO_SOURCE)/.patched \
+  flow/setup.tcl flow/timing_report.tcl eco/nets.tcl eco/route.tcl FORCE
+	$(call stage,START_NETS=$(ECO_FLOW)/start_nets.txt NEW_CELLS=$(ECO_FLOW)/7_2_place.new \
+	  $(call timed_stage,eco/route.tcl,$<,route,1))
+
+# Repair rounds like those of release 1.0, on the new cells and the nets routed again only.
+eco_repair_rounds = input=$<; cells=$(ECO_FLOW)/7_2_place.new; nets=$(REPORTS)/eco_routed_nets.txt; \
+  for round in 1 2 3; do \
+    ROUND=$$round ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) HOLD_BUFFER=$(HOLD_BUFFER) \
+    CORNERS="$(CORNERS)" CLOCK_TREE_BUILT=1 FILL_CELLS="$(FILL_CELLS)" STAGE_INPUT=$$input \
+    STAGE_OUTPUT=$(@:.odb=) STEP=repair REPORTS=$(REPORTS) NEW_CELLS=$$cells TOUCHED_NETS=$$nets \
+    $(call run_pnr,eco/repair.tcl,$(LOGS)/7_4_repair_$$round.log) || exit 1; \
+    [ "$$(cat $(@:.odb=.left))" = 0 ] && break; \
+    input=$@; cells=$(@:.odb=.new); nets=$(@:.odb=.nets); \
+  done
+
+$(ECO_FLOW)/7_4_repair.odb: $(ECO_FLOW)/7_3_route.odb $(ECO_SOURCE)/.patched flow/setup.tcl flow/timing_report.tcl \
+  eco/nets.tcl eco/repair.tcl FORCE
+	$(call stage,$(eco_repair_rounds))
+
+$(ECO_FLOW)/7_final.odb: $(ECO_FLOW)/7_4_repair.odb $(ECO_SOURCE)/.patched flow/setup.tcl flow/final.tcl \
+  flow/timing_report.tcl flow/clock_branches.tcl FORCE
+	$(call stage,$(call timed_stage,flow/final.tcl,$<,final,1))
+
+$(ECO_FLOW)/7_final.gds: $(ECO_FLOW)/7_final.odb flow/gds.py FORCE
+	$(call stage,GDS_DEF=$(<:.odb=.def) GDS_OUTPUT=$@ $(KLAYOUT) -zz -r flow/gds.py > $(LOGS)/7_final_gds.log 2>&1)
+
+eco-route: $(ECO_FLOW)/7_3_route.odb
+eco-repair: $(ECO_FLOW)/7_4_repair.odb
+eco-final: $(ECO_FLOW)/7_final.odb $(ECO_FLOW)/7_final.gds
+
+.PHONY: eco-route eco-repair eco-final
+
+# hand-off views of release 1.1, written as for release 1.0
+ECO_HANDOFF := $(ECO_FLOW)/handoff
+ECO_VIEWS := $(addprefix $(ECO_HANDOFF)/$(TOP),.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef _func.sdc _shift.sdc)
+
+$(ECO_HANDOFF)/$(TOP).gds: $(ECO_FLOW)/7_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_HANDOFF)/$(TOP)_slow.spef: $(ECO_FLOW)/7_final.odb flow/parasitics.tcl
+	@mkdir -p $(@D) $(ECO_FLOW)/logs
+	PARASITICS_DEF=$(ECO_FLOW)/7_final.def PARASITICS_OUTPUT=$@ \
+	  openroad -no_splash -no_init -threads $(HANDOFF_THREADS) -exit flow/parasitics.tcl \
+	  > $(ECO_FLOW)/logs/handoff_parasitics.log 2>&1
+
+$(ECO_HANDOFF)/$(TOP)_fast.spef: $(ECO_HANDOFF)/$(TOP)_slow.spef
+	cp $< $@
+
+$(ECO_HANDOFF)/$(TOP).lef: REPORTS := $(ECO_FLOW)/reports
+$(ECO_HANDOFF)/$(TOP).lef: SDC := $(ECO_SDC)
+$(ECO_HANDOFF)/$(TOP).lef: $(ECO_FLOW)/7_final.odb flow/setup.tcl flow/handoff.tcl FORCE
+	@mkdir -p $(@D)
+	$(call stage,VIEWS=$(ECO_HANDOFF) PHYSICAL_CELLS="$(PHYSICAL_CELLS)" CORNERS="$(CORNERS)" CLOCK_TREE_BUILT=1 \
+	  STAGE_INPUT=$< STEP=abstract REPORTS=$(REPORTS) $(call run_pnr,flow/handoff.tcl,$(ECO_FLOW)/logs/handoff_abstract.log))
+
+$(ECO_HANDOFF)/$(TOP).v: $(ECO_HANDOFF)/$(TOP).lef
+
+$(ECO_HANDOFF)/$(TOP)_%.lib: REPORTS := $(ECO_FLOW)/reports
+$(ECO_HANDOFF)/$(TOP)_%.lib: $(ECO_FLOW)/7_final.odb $(ECO_HANDOFF)/$(TOP)_%.spef $(ECO_SOURCE)/.patched flow/setup.tcl \
+  flow/handoff.tcl FORCE
+	@mkdir -p $(ECO_HANDOFF)/model_sdc
+	for file in $(ECO_SDC_FILES); do grep -v 'set_driving_cell' $$file > $(ECO_HANDOFF)/model_sdc/$$(basename $$file); done
+	$(call stage,VIEWS=$(ECO_HANDOFF) SPEF=$(ECO_HANDOFF)/$(TOP)_$*.spef CORNERS=$* CLOCK_TREE_BUILT=1 \
+	  SDC=$(ECO_HANDOFF)/model_sdc/$(notdir $(ECO_SDC)) STAGE_INPUT=$< STEP=model REPORTS=$(REPORTS) \
+	  $(call run_pnr,flow/handoff.tcl,$(ECO_FLOW)/logs/handoff_$*.log))
+
+$(ECO_FLOW)/handoff_arrivals_%.tcl: $(ECO_HANDOFF)/$(TOP).v $(ECO_HANDOFF)/$(TOP)_%.spef $(ECO_SOURCE)/.patched flow/handoff_sdc.tcl
+	STEP=measure CORNER=$* NETLIST=$(ECO_HANDOFF)/$(TOP).v SPEF=$(ECO_HANDOFF)/$(TOP)_$*.spef SDC=$(ECO_SDC) \
+	  ARRIVALS=$@ $(HANDOFF_STA) flow/handoff_sdc.tcl > $(ECO_FLOW)/logs/handoff_arrivals_$*.log 2>&1
+
+$(ECO_HANDOFF)/$(TOP)_%.sdc: $(ECO_SOURCE)/.patched flow/handoff_sdc.tcl \
+  $(ECO_FLOW)/handoff_arrivals_slow.tcl $(ECO_FLOW)/handoff_arrivals_fast.tcl
+	STEP=write MODE=$* CORNER=slow NETLIST=$(ECO_HANDOFF)/$(TOP).v SDC=$(ECO_SOURCE)/constraints/$(TOP)_$*.sdc OUTPUT=$@ \
+	  ARRIVALS_SLOW=$(ECO_FLOW)/handoff_arrivals_slow.tcl ARRIVALS_FAST=$(ECO_FLOW)/handoff_arrivals_fast.tcl \
+	  $(HANDOFF_STA) flow/handoff_sdc.tcl > $(ECO_FLOW)/logs/handoff_sdc_$*.log 2>&1
+
+eco-handoff: $(ECO_VIEWS)
+
+# the abstract of release 1.1 must be release 1.0's, byte for byte
+eco-check-lef: $(ECO_HANDOFF)/$(TOP).lef
+	@expected=$$(awk '$$1 == "lef" { print $$2 }' $(START_RECORD)); \
+	found=$$(sha256sum $< | cut -c1-64); \
+	if [ -n "$$expected" ] && [ "$$found" = "$$expected" ]; then echo "LEF of release 1.1 equals release 1.0's: PASS"; \
+	else echo "LEF of release 1.1 $$found, release 1.0 $$expected: FAIL"; exit 1; fi
+
+.PHONY: eco-handoff eco-check-lef
+
+# the whole sign-off of release 1.1: the sign-off command, the idle power run and the project's
+# own checks, on the ECO's layout and views
+ECO_SIGNOFF_OUT := build/signoff/shiraz_awg_eco1
+ECO_IDLE_OUT := build/signoff/shiraz_awg_eco1-idle
+ECO_CHECKS := build/eco/checks
+ECO_CHECK_VARIABLES = FLOW_BUILD=$(ECO_FLOW) CHECKS_BUILD=$(ECO_CHECKS) PLACED_DEF=$(ECO_FLOW)/7_final.def \
+  FOUR_STATE_NETLIST=$(ECO_HANDOFF)/$(TOP).v CHECK_RTL_FILES="$(ECO_RTL_SOURCES)" HIERARCHY_SOURCES="$(ECO_RTL_SOURCES)" \
+  SCAN_DEF=$(ECO_FLOW)/7_final.def SLVT_DESIGN=$(ECO_FLOW)/7_final.def UNITS_DEF=$(ECO_FLOW)/7_final.def \
+  VIEW_DIR=$(ECO_HANDOFF) VIEW_DEF=$(ECO_FLOW)/7_final.def HANDOFF_VIEWS=$(ECO_HANDOFF) \
+  SIGNOFF_REPORT=$(ECO_SIGNOFF_OUT)/report.json CLOCK_CONSTRAINTS=$(ECO_SDC)
+ECO_FINAL_CHECKS := check-floorplan check-four-state check-scan-shift check-slvt check-units eco-clock-report \
+  check-views check-handoff-timing
+
+# the clock report on the ECO's layout, with its hand-off parasitics
+$(ECO_FLOW)/reports/7_final_clock_report.txt: $(ECO_FLOW)/7_final.odb $(ECO_HANDOFF)/$(TOP)_slow.spef \
+  checks/clock_report.tcl FORCE
+	$(call stage,CLOCK_DEF=$(ECO_FLOW)/7_final.def CLOCK_SDC=$(ECO_SDC) SPEF=$(ECO_HANDOFF)/$(TOP)_slow.spef \
+	  openroad -no_splash -exit checks/clock_report.tcl > $@.log 2>&1; status=$$?; \
+	  grep -v '^\[\|^read ' $@.log > $@; cat $@; exit $$status)
+
+eco-clock-report: $(ECO_FLOW)/reports/7_final_clock_report.txt
+
+signoff-run-eco: eco-final eco-handoff macro-views
+	signoff run signoff/shiraz_awg_eco1.toml --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-idle-eco: eco-final macro-views
+	signoff run signoff/shiraz_awg_eco1.toml --only power -D power_run=idle --out $(ECO_IDLE_OUT) -j $(SIGNOFF_JOBS)
+
+signoff-checks-eco: eco-final eco-handoff
+	@status=0; \
+	$(MAKE) --no-print-directory eco-start-check || status=1; \
+	$(MAKE) --no-print-directory eco-check-lef || status=1; \
+	for target in $(ECO_FINAL_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target $(ECO_CHECK_VARIABLES) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory check-idle-power IDLE_POWER=$(ECO_IDLE_OUT)/report.json \
+	  WORKLOAD_POWER=$(ECO_SIGNOFF_OUT)/report.json || status=1; \
+	exit $$status
+
+eco-clean:
+	rm -rf $(ECO_BUILD)
+
+.PHONY: eco-clock-report signoff-run-eco signoff-idle-eco signoff-checks-eco eco-clean
