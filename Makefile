@@ -299,13 +299,18 @@ signoff-checks: final handoff
 	  WORKLOAD_POWER=$(SIGNOFF_OUT)/report.json || status=1; \
 	exit $$status
 
+# Both released configurations: release 1.0 (shiraz_awg) and its ECO, release 1.1 (shiraz_awg_eco1).
 signoff:
-	$(MAKE) clean
+	$(MAKE) clean eco-clean
 	$(MAKE) final handoff
 	@status=0; \
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) signoff-idle || status=1; \
 	$(MAKE) signoff-checks || status=1; \
+	$(MAKE) eco || status=1; \
+	$(MAKE) signoff-run-eco || status=1; \
+	$(MAKE) signoff-idle-eco || status=1; \
+	$(MAKE) signoff-checks-eco || status=1; \
 	exit $$status
 
 .PHONY: signoff signoff-run signoff-idle signoff-checks

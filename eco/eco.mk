@@ -208,3 +208,7 @@ eco-clean:
 	rm -rf $(ECO_BUILD)
 
 .PHONY: eco-clock-report signoff-run-eco signoff-idle-eco signoff-checks-eco eco-clean
+
+eco: eco-final eco-handoff
+
+.PHONY: eco
