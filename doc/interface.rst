@@ -6,7 +6,7 @@ Shiraz-AWG interface
 in the clk_cmd domain. Registers, interpolator coefficients and shape memory are reached through an
 AXI4-Lite port on clk_axi. Samples leave on the DAC bus on clk_core, and ``timebase_sync`` loads the
 timebase. Cycles, the timebase and the rules by which a command becomes a segment are defined in the
-specification.
+specification. Additions of release 1.1 are marked (new in 1.1).
 
 Ports
 =====
@@ -261,11 +261,31 @@ Each load drops the pending segments as described under Requests that meet.
 DAC output
 ==========
 
-The DAC port register samples ``CTRL.enable``, so ``dac_valid`` and ``dac_data`` follow the enable
-one cycle later. In every cycle after one in which the enable is 1 and the core is out of reset,
-``dac_valid`` is 1 and ``dac_data`` carries the mixer sum of lane 1 in ``[31:16]`` and of lane 0 in
-``[15:0]``, with zero samples where no segment plays. Otherwise both are 0. The first sample of a
-segment with start S and lane l is on lane l in the cycle in which the timebase reads S + 10.
+The DAC port register samples ``CTRL.enable`` and ``CTRL.offset_binary`` (new in 1.1) straight from
+the register file, so ``dac_valid`` and ``dac_data`` follow both bits one cycle later, and a CTRL
+write that changes both changes the output in one cycle. In every cycle after one in which the
+enable is 1 and the core is out of reset, ``dac_valid`` is 1 and ``dac_data`` carries the mixer sum
+of lane 1 in ``[31:16]`` and of lane 0 in ``[15:0]``, with zero samples where no segment plays.
+Otherwise ``dac_valid`` is 0 and both lanes carry zero amplitude. The first sample of a segment with
+start S and lane l is on lane l in the cycle in which the timebase reads S + 10.
+
+``CTRL.offset_binary`` selects the format of both lanes. The port register inverts bit 15 of each
+lane after it has selected zero for reset and disable, so in offset binary zero amplitude reads
+0x8000 on each lane in every cycle, whether the samples are valid or not and during a core reset.
+``dac_data`` is then 0x8000_8000 while ``dac_valid`` is 0. With the bit at 0, ``dac_data`` and
+``dac_valid`` are exactly as in release 1.0.
+
+=================  ==========================  ==============  ========  ========
+``offset_binary``  format                      zero amplitude  -32768    +32767
+=================  ==========================  ==============  ========  ========
+0                  two's complement            0x0000          0x8000    0x7FFF
+1                  offset binary (new in 1.1)  0x8000          0x0000    0xFFFF
+=================  ==========================  ==============  ========  ========
+
+A lane clips when the mixer's sum of the two engines lies outside the 16-bit range and saturates. A
+clipped sample that ``dac_data`` carries in cycle n, or would carry with the output enabled, is
+counted in ``CLIP_COUNT`` (new in 1.1) and shown in ``STATUS.clipped`` from cycle n + 1, one
+clk_core cycle after the sample.
 
 Register port
 =============
@@ -322,7 +342,8 @@ Responses
    * - write to ``ID``, ``TIMEBASE``, ``PARAMS`` or the read-only bits of ``STATUS``
      - OKAY
      - ignored
-   * - write to ``LATE_COUNT``, ``COLLISION_COUNT`` or ``BAD_COUNT``
+   * - write to ``LATE_COUNT``, ``COLLISION_COUNT``, ``BAD_COUNT`` or ``CLIP_COUNT`` (new in
+       1.1)
      - OKAY
      - the counter is cleared, whatever the data
    * - transfer in progress when the core reset is asserted
@@ -352,11 +373,12 @@ read 0 and ignore writes.
    * - 0x0004
      - ``CTRL``
      - RW
-     - 0
-     - [0] enable of the DAC output
+     - 0, bit 1 see Resets
+     - [0] enable of the DAC output, [1] ``offset_binary``, 1 for offset binary on ``dac_data``
+       (new in 1.1)
    * - 0x0008
      - ``STATUS``
-     - RW1C [3:0], RO above
+     - RW1C [4:0], RO above
      - 0
      - see the field table below
    * - 0x000C
@@ -389,6 +411,11 @@ read 0 and ignore writes.
      - RO
      - 0x100A_0A00 + ``TAPS``
      - [7:0] ``TAPS``, [15:8] ``MATCH_LATENCY``, [23:16] ``MIN_LEAD``, [31:24] ``LOOKAHEAD``
+   * - 0x0024
+     - ``CLIP_COUNT``
+     - RO, write clears
+     - 0
+     - [15:0] lane samples clipped by the mixer (new in 1.1)
    * - 0x1000 + 8i
      - ``DESC[i]`` low
      - RW
@@ -415,7 +442,13 @@ read 0 and ignore writes.
      - none
      - bits [63:32] of shape word w
 
-With ``TAPS`` = 5, ``ID`` reads 0x5341_5705 and ``PARAMS`` 0x100A_0A05.
+With ``TAPS`` = 5, ``ID`` reads 0x5341_5705 and ``PARAMS`` 0x100A_0A05. Both read the same in
+release 1.0 and 1.1. Software tells the two apart by reading ``CLIP_COUNT`` (new in 1.1), which
+release 1.0 answers with SLVERR.
+
+Software changes ``CTRL`` by read-modify-write, so that the reserved bits are written as the 0 they
+read and ``offset_binary`` (new in 1.1) keeps its value. A driver of release 1.0 that writes 1 to
+bit 1 selects offset binary.
 
 ====  ==================  ======  ============================================================
 bit   STATUS field        access  meaning
@@ -424,6 +457,7 @@ bit   STATUS field        access  meaning
 1     collision           RW1C    sticky, a command was dropped as a collision
 2     bad_descriptor      RW1C    sticky, a command was dropped for a bad descriptor
 3     underrun            RW1C    sticky, a slot gave a zero sample because its word was missing
+4     clipped             RW1C    sticky, the mixer clipped a sample on either lane (new in 1.1)
 8     engine0_active      RO      engine 0 holds a context, or a read or slot is in its stages
 9     engine1_active      RO      engine 1 holds a context, or a read or slot is in its stages
 10    queue_not_empty     RO      the command queue holds at least one command
@@ -431,6 +465,11 @@ bit   STATUS field        access  meaning
 
 Writing 1 to a sticky bit clears it, and writing 0 leaves it. Each counter adds all drops of its
 kind, including several in one cycle after a timebase load, and saturates at 65535.
+
+``CLIP_COUNT`` (new in 1.1) adds one for each lane that the mixer's saturation clips, so 0, 1 or 2
+a cycle, whether or not the DAC output is enabled. It saturates at 65535 like the other counters.
+Saturation in the interpolator and in the gain stage is not counted. The cycle in which a clip
+shows is given under DAC output.
 
 Descriptors
 -----------
@@ -543,13 +582,17 @@ Requests that meet
    * - ``TIMEBASE_LOAD`` write and a load in one cycle
      - The load uses the old or the new value. The order is free.
    * - ``CTRL.enable`` cleared during a segment
-     - From the next cycle ``dac_valid`` and ``dac_data`` are 0. Segments keep playing and commands
-       are still taken, counted and dropped as usual. When the enable is set again the port shows
-       whatever is playing, which can be the middle of a segment.
-   * - sticky status bit cleared and a new event in one cycle
+     - From the next cycle ``dac_valid`` is 0 and ``dac_data`` carries zero amplitude in its format
+       (new in 1.1). Segments keep playing and commands are still taken, counted and dropped as
+       usual. When the enable is set again the port shows whatever is playing, which can be the
+       middle of a segment.
+   * - sticky status bit cleared and a new event in one cycle, ``clipped`` and a clip included
+       (new in 1.1)
      - The event wins and the bit stays 1.
-   * - counter write and a drop in one cycle
-     - The write clears the counter first, so it ends at the number of drops of that cycle.
+   * - counter write and a drop in one cycle, or ``CLIP_COUNT`` written and a clip counted in one
+       cycle (new in 1.1)
+     - The write clears the counter first, so it ends at the number of drops or clips counted in
+       that cycle.
    * - ``TIMEBASE`` read
      - The value is the timebase in the cycle in which the core serves the read, which lies between
        the address handshake and the response.
@@ -576,8 +619,14 @@ logic or the core is in reset. The core reset reaches them at the first clk_axi 
 domain enters reset. A ready can rise at the first clk_axi edge after both domains are out of
 reset, which after ``rst_axi_n`` alone is the fifth or sixth clk_axi edge after it rises.
 
-A core reset clears ``dac_data`` and ``dac_valid`` at the third clk_core edge after ``rst_core_n``
-falls.
+A core reset sets ``dac_valid`` to 0 and ``dac_data`` to zero amplitude in its format (new in 1.1)
+at the third clk_core edge after ``rst_core_n`` falls.
+
+``CTRL.offset_binary`` (new in 1.1) is cleared only at a clk_core edge at which the core and the AXI
+port are both in reset, as they are in the power-up reset (integration notes, Resets). A reset of
+one domain keeps it, so a core reset never switches the DAC from offset binary to two's complement.
+From power-up until the first CTRL write the port shows two's complement zero. A CTRL write lands
+only while the core is out of reset, as every register write does.
 
 .. list-table::
    :header-rows: 1
@@ -590,9 +639,10 @@ falls.
    * - ``rst_core_n``
      - timebase to 0, registers to their reset values, sequencer and engines (all segments
        stop), the queue on both sides
-     - descriptor table, shape banks, coefficients
-     - ``dac_data`` and ``dac_valid`` 0, ``timebase_sync`` ignored, ``cmd_ready`` 0. An AXI
-       transfer in progress completes with SLVERR and read data 0, and no new one is taken.
+     - descriptor table, shape banks, coefficients, ``CTRL.offset_binary`` (new in 1.1)
+     - ``dac_valid`` 0 and ``dac_data`` zero amplitude in the kept format, ``timebase_sync``
+       ignored, ``cmd_ready`` 0. An AXI transfer in progress completes with SLVERR and read data
+       0, and no new one is taken.
    * - ``rst_axi_n``
      - the AXI channel registers
      - everything in the core, segments play on
