@@ -22,7 +22,7 @@ interpolator coefficients and shape memory are reached through a 32-bit AXI4-Lit
 
 The ports, the register map, the command and descriptor fields and the outcome of requests that
 meet on one resource are given in the interface reference. Chip-level use of the block is covered
-by the integration notes.
+by the integration notes. Additions of release 1.1 are marked (new in 1.1).
 
 Units
 -----
@@ -43,7 +43,7 @@ Units
      - ``shiraz_regs``
      - clk_core
      - control, status, error counters, timebase load value, staging registers of the descriptor
-       and shape windows
+       and shape windows, clip counter (new in 1.1)
    * - ``u_cmd_queue``
      - ``shiraz_cmd_queue``
      - clk_cmd and clk_core
@@ -86,7 +86,7 @@ Units
    * - ``u_mix``
      - ``shiraz_mix``
      - clk_core
-     - sum of both engines per lane, saturation, DAC output register
+     - sum of both engines per lane, saturation, DAC output register, clip flags (new in 1.1)
    * - ``u_clock_enables``
      - ``shiraz_clock_enables``
      - clk_core
@@ -189,6 +189,25 @@ The shape memory holds 8192 samples. Sample address a has 13 bits, and word inde
 selects bank w[2:0] and row w[10:3]. Consecutive words therefore fall in consecutive banks, and a
 segment's reads rotate through all eight. Sample i of a segment that starts at address a0 is at
 address (a0 + i) mod 8192.
+
+Releases
+--------
+
+Release 1.0 is commit 6e0def5 and is signed off. The RTL of release 1.0 was frozen at commit 436741d
+with ``TAPS`` = 5, and a later RTL change needs a reason from a report, a review or a failing test.
+The one change in release 1.0 after the freeze is to the assertions of the engine and the sequencer,
+made because they fired from a random start before reset (run 007). It leaves the synthesized
+netlist as it was.
+
+The freeze of release 1.0 stands, and rtl/ stays at release 1.0. Release 1.1 changes the RTL only by
+the ECO patch ``eco/patches/01-rtl.patch`` (new in 1.1), which is applied to a copy of the sources.
+It is made because the chip's DAC takes its samples in offset binary, and because software needs to
+see when the mixer saturates. The patch adds ``CTRL.offset_binary``, ``CLIP_COUNT`` and
+``STATUS.clipped`` and changes nothing else. Any other change of release 1.1 to the frozen sources,
+such as the testbench or the constraints, is a patch of its own in the same folder.
+
+The layout of release 1.1 is an ECO on the routed layout of release 1.0, as described under
+Floorplan. The layout figures in this specification are those of release 1.0.
 
 Timing of a segment
 ===================
@@ -339,9 +358,6 @@ tail zero, or the zero of an idle slot, and not stale data. The ``TAPS - 1`` tai
 segments on one engine apart in the window. In the mixer, z_e is 0 for a slot that engine e does
 not own.
 
-The mixer output register drives ``dac_data`` with the lane 1 sum above the lane 0 sum. How
-``CTRL.enable`` and the core reset qualify it is given in the interface reference.
-
 =====================================  ==============
 inputs                                 result
 =====================================  ==============
@@ -352,6 +368,29 @@ y = 32767, g = 32767                   z = 32766
 y = -32768, g = -32768                 z = 32767
 z0 = z1 = 20000                        d = 32767
 =====================================  ==============
+
+DAC port register
+-----------------
+
+The mixer output register is the DAC port register. It drives ``dac_data`` with the lane 1 sum above
+the lane 0 sum, and it selects zero for both lanes while the core is in reset or the DAC output is
+disabled. With ``CTRL.offset_binary`` (new in 1.1) set, bit 15 of each lane is inverted after that
+selection, so that the zero of reset and disable is zero amplitude in offset binary as well (0x8000
+on each lane). The port register reads ``CTRL.enable`` and ``offset_binary`` straight from their
+flip-flops in ``u_regs``, so a CTRL write changes both at the port in the same cycle. The formats
+and the port timing are given in the interface reference.
+
+The mixer also registers a clip flag for each lane (``u_mix.clip``, new in 1.1) on clk_core, reset
+by the core reset. The flag is the saturation term of the lane's 17-bit sum (bits 16 and 15 differ),
+the same term that selects the lane's limit, and it is registered at the edge that loads the
+saturated sample into the port register. The register file adds the flags into ``CLIP_COUNT`` and
+sets ``STATUS.clipped`` at the next edge, so a clipped sample that the port carries in cycle n is
+counted from cycle n + 1. Saturation in the interpolators and the gain stages is not counted.
+
+The flags are registered beside the mixer because the mixer lies at the east edge and the register
+file in the west region, about 140 um away. Without that register the path would run from the gain
+output registers through the mixer adder, across the die and through the counter's adder in one
+cycle.
 
 Net-zero shapes
 ---------------
@@ -368,8 +407,10 @@ moves every output sample by less than half an LSB at its own scale. The sum of 
 samples at the DAC port is therefore within (n + ``TAPS`` - 1)(1 + \|g\| / 2^15) / 2 of zero, and it
 is exactly zero where both roundings are exact (for example the unity set of phase 0 with
 g = -32768). Saturation in the interpolator, the gain or the mixer clips samples, and the sum then
-moves by the clipped amount. A shape that stays net-zero at the port must therefore keep every
-stage inside the 16-bit range, also where two segments overlap in the mixer. The model's tests in
+moves by the clipped amount. Only the mixer's clips are counted (``CLIP_COUNT``, new in 1.1), so a
+count of 0 does not show that the interpolator and the gain stayed in range. A shape that stays
+net-zero at the port must therefore keep every stage inside the 16-bit range, also where two
+segments overlap in the mixer. The model's tests in
 model/test_net_zero.py play a net-zero shape through a fractional set, a set off unity and a
 saturating case, and hold the sum to this bound.
 
@@ -496,6 +537,14 @@ uses asynchronous-clear flip-flops. All other control registers reset synchronou
 registers carry no reset because a reset valid bit qualifies them. The coefficient registers and
 the memories keep their contents through any reset. What a reset of one domain alone does at the
 ports is given in the interface reference.
+
+``CTRL.offset_binary`` (new in 1.1) is the one control register that a core reset keeps. Its
+flip-flop in ``u_regs`` is cleared at a clk_core edge at which the core reset and the AXI reset are
+both asserted, each taken from the output of its synchronizer, the AXI reset over the timed path on
+which the register file already samples it. Both are asserted in the power-up reset. If a core reset
+cleared the bit, the port would drive 0x0000, full negative scale in offset binary, through the
+reset and after it until software wrote CTRL again, which is a full-scale step on the flux line. A
+CTRL write lands only while the core reset is released.
 
 Assertions
 ==========
@@ -716,11 +765,13 @@ length by 12 to 15% and moved other units off their places, so it is not used.
      - 137
      - 99.3%
 
-The RTL is frozen, and the outline joins the sign-off limits: a die of 181.062 x 129.33 um
-(23,417 um2, 1.4:1) with a core of 176.742 x 125.01 um, from 54% starting utilization. A later
-RTL change needs a reason from a report, a review or a failing test. The one change since the
-freeze is to the assertions of the engine and the sequencer, made because assertions fired from a
-random start before reset (run 007). It leaves the synthesized netlist as it was.
+The outline joins the sign-off limits: a die of 181.062 x 129.33 um (23,417 um2, 1.4:1) with a
+core of 176.742 x 125.01 um, from 54% starting utilization.
+
+Release 1.1 is placed and routed as an ECO on the routed layout of release 1.0 (new in 1.1). Every
+cell of release 1.0 keeps its place and its size, except the filler cells, which are removed and
+placed again around the new cells. The pins and the outline stay, and the cells of the patch are
+placed in the free space.
 
 Power grid
 ==========
