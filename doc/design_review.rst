@@ -5,11 +5,16 @@ Shiraz-AWG design review
 The plan was reviewed before design work by reviewers who had no part in it and had only the
 requirements and the plan. They worked concrete cases through it and recomputed its budgets, and
 each fault below is shown by its failing case. The plan was then fixed. A second reading of the
-fixed plan found S1 to S3. A review of the signed-off layout of run 005 found C1 to C7.
+fixed plan found S1 to S3. A review of the signed-off layout of run 005 found C1 to C7, and a
+review of release 1.0 found C8 to C10. The plan of release 1.1, an ECO on the routed layout of
+release 1.0, was reviewed before the ECO work and gave E1 to E10.
 
 Bench runs are named by their test (for example ``test=long``), checks of the sign-off command by
 their name (for example ``signoff slack``), and the project's own checks by their script. A run or
 check marked (passed in run 010) passed in the whole sign-off of that run, on the routed layout.
+Runs 012 to 014 are planned: run 012 is the bench, coverage and mutants on the patched RTL, run 013
+the ECO layout and its sign-off, and run 014 release 1.1. A row covered by one of them stays open
+until that run passes.
 
 .. list-table::
    :header-rows: 1
@@ -231,3 +236,98 @@ check marked (passed in run 010) passed in the whole sign-off of that run, on th
      - ``make check-views`` reads the LEF, both Liberty views, both SPEF files and the GDS, and
        fails on damaged copies.
      - ``make check-views`` and ``make check-views-fail`` on the final layout.
+   * - C8
+     - The shift constraints hold ``scan_en`` at 1 by case analysis at the port, and in a plain
+       OpenSTA session that constant lets no clock edge through the five regional gates. In the
+       hand-off views of release 1.0 the 8,705 registers behind the gates and 132 more endpoints fed
+       only from them were untimed in shift, the worst shift hold endpoint among them.
+     - serious
+     - The shift constraints of release 1.1, a patch in eco/, let a plain session time every
+       endpoint. The sign-off timed these endpoints in release 1.0 as well.
+     - ``make check-handoff-timing`` on the hand-off views of release 1.1, with no untimed endpoint
+       allowed (run 013).
+   * - C9
+     - The README named release 1.0 by a tag ``v1.0`` that the repository does not carry, so a
+       checkout by that name fails.
+     - minor
+     - Releases are named by commit in a release table of the README.
+     - The README.
+   * - C10
+     - The findings of the release 1.0 review had no rows in this table.
+     - minor
+     - They stand as C8 to C10.
+     - These rows. No test is needed.
+   * - E1
+     - Spare flip-flops left unclocked and off the chains break the rule that every flip-flop except
+       the synchronizer stages is on a chain. A later metal-only change would then wire in a flop
+       with no clock and no scan.
+     - serious
+     - Each spare flip-flop is a scan flip-flop with D tied, clocked from the nearest free-running
+       clk_core leaf and stitched into the nearest clk_core chain. No chain passes 600 flip-flops.
+     - ``checks/floorplan_targets.tcl``, ``checks/scan_chains.py`` and ``make check-scan-shift`` on
+       the ECO layout (run 013).
+   * - E2
+     - With ``CTRL.offset_binary`` set, a core reset that cleared the bit would drive 0x0000, full
+       negative scale in offset binary, through the reset and after it until software writes CTRL
+       again. The flux line sees a full-scale step.
+     - serious
+     - The bit is cleared only while the core and AXI resets are both asserted, and a reset of one
+       domain keeps it. The sign bits are inverted after the port register selects zero for reset
+       and disable, so zero amplitude is 0x8000 on each lane in every cycle.
+     - Bench runs with the bit set through a core reset alone and an AXI reset alone, judging
+       ``dac_data`` in every cycle, and the four-state reset run (``make check-four-state``), both
+       on the patched RTL (run 012).
+   * - E3
+     - A repair round like the ECO stage of release 1.0 locks only the cells whose master it did not
+       change. A start cell that repair upsizes is then moved by detailed placement, and the frozen
+       placement check fails.
+     - serious
+     - No start cell is moved or resized in any ECO round, repair included. Start cells are LOCKED
+       and dont_touch, and repair buffers the nets it touches and sizes new cells only.
+     - ``signoff frozen`` on the ECO layout, with 0 moved start cells as a goal (run 013).
+   * - E4
+     - A start database rebuilt from the history of the release commit cannot be shown in a clean
+       checkout to equal release 1.0, and a start built with changed tools would pass unnoticed.
+     - serious
+     - The frozen RTL and scripts stay in place and every change of the ECO is a patch applied to a
+       copy, so the start is the build of the unchanged tree. Digests of the DEF, GDS and LEF of
+       release 1.0 are recorded with the tool versions and compared before any patch is applied.
+     - The digest comparison, seen to fail once on a changed start. ``signoff frozen`` (run 013).
+   * - E5
+     - Copying the whole fan-in cones of the changed registers brings the AXI read-back tree into
+       the ECO, with the coefficient select and both mixer adders.
+     - minor
+     - The cones are cut at nets that are equal in both netlists.
+     - The cells added and removed in the run record of the ECO, against its goals (run 013).
+   * - E6
+     - Taken straight from the mixer at the east edge, the clip flag would reach the register file
+       in the west through the mixer adder, about 140 um of wire and the counter adder in one cycle.
+     - minor
+     - The clip flags are registered beside the mixer. ``CLIP_COUNT`` and ``STATUS.clipped`` show a
+       clip one cycle after its sample, as the interface reference states.
+     - ``signoff slack``, and the worst paths through the new logic in the run record (run 013).
+   * - E7
+     - A release 1.0 driver that writes CTRL with reserved bits set now changes the DAC format, and
+       no register tells release 1.1 from 1.0.
+     - minor
+     - Software writes the reserved CTRL bits as 0, by read-modify-write. Release 1.0 answers SLVERR
+       at the address of ``CLIP_COUNT``, which tells the releases apart.
+     - The interface reference (Register port, Address map).
+   * - E8
+     - The bench rule of release 1.0 that ``dac_data`` is 0 while ``dac_valid`` is 0 contradicts the
+       zero of offset binary.
+     - minor
+     - In the patched bench the rule is zero amplitude in the selected format.
+     - The patched bench in both formats (run 012).
+   * - E9
+     - Filler cells that the ECO removes and places again count as removed start cells in the frozen
+       placement check.
+     - minor
+     - They are listed as exceptions of the frozen check, with the reason.
+     - ``signoff frozen`` (run 013).
+   * - E10
+     - The sign-off of an ECO configuration needs a locked limits file of its own name, and without
+       one it cannot run on locked limits.
+     - minor
+     - ``shiraz_awg_eco1.limits.toml``, with the limits of ``shiraz_awg``, is in the lock.
+     - ``signoff lock`` (run 013).
