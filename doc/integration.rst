@@ -9,7 +9,8 @@ Block
 times on the chip. Each copy takes its own three clocks and three resets, its own command stream
 and AXI4-Lite port, and drives its own DAC serializer, which abuts the east edge of the block. The
 copies are identical and share no logic, so these notes serve all 64. The function, the ports and
-the registers are given in the specification and the interface reference.
+the registers are given in the specification and the interface reference. Additions of release 1.1
+are marked (new in 1.1).
 
 The chip receives the layout (GDS), the LEF abstract, the gate-level netlist, and the timing views
 and constraints, which are described under Timing views and Hand-off constraints.
@@ -297,6 +298,12 @@ also passes through the synchronizer and the registers behind it reset synchrono
 reaches its domain at the second edge of its clock after the pin falls, the port registers are
 cleared at the third, and the domain is released at the fourth or fifth edge after the pin rises.
 
+At power-up the three resets must be asserted from the start, and ``rst_core_n`` and ``rst_axi_n``
+must be low together for at least 8 ns (four clk_axi cycles) with both clocks running.
+``CTRL.offset_binary`` (new in 1.1) is cleared only at a clk_core edge at which both domains are in
+reset. Without that overlap the bit starts from an arbitrary value, and the DAC can receive offset
+binary samples before software has chosen a format.
+
 Each reset can be asserted alone, and the table gives what each one does.
 
 .. list-table::
@@ -310,10 +317,10 @@ Each reset can be asserted alone, and the table gives what each one does.
    * - ``rst_core_n``
      - timebase to 0, registers to their reset values, sequencer and engines (all segments
        stop), the command queue on both sides
-     - descriptor table, shape banks, coefficients
-     - ``dac_data`` and ``dac_valid`` 0, ``timebase_sync`` ignored, ``cmd_ready`` 0. An AXI
-       transfer in progress completes with SLVERR and read data 0, even if the core had already
-       performed the write, and no new one is taken.
+     - descriptor table, shape banks, coefficients, ``CTRL.offset_binary`` (new in 1.1)
+     - ``dac_valid`` 0 and ``dac_data`` zero amplitude in the kept format, ``timebase_sync``
+       ignored, ``cmd_ready`` 0. An AXI transfer in progress completes with SLVERR and read data
+       0, even if the core had already performed the write, and no new one is taken.
    * - ``rst_axi_n``
      - the AXI channel registers
      - everything in the core, segments play on
@@ -336,8 +343,10 @@ After release the ports behave as follows.
 - ``axi_awready``, ``axi_wready`` and ``axi_arready`` stay 0 while the AXI port or the core is in
   reset. After ``rst_axi_n`` alone a ready can rise at the fifth or sixth clk_axi edge after the
   pin rises.
-- ``dac_valid`` and ``dac_data`` are 0 from the third clk_core edge after ``rst_core_n`` falls,
-  and stay 0 after release until software sets ``CTRL.enable``. The timebase starts from 0.
+- ``dac_valid`` is 0 and ``dac_data`` carries zero amplitude from the third clk_core edge after
+  ``rst_core_n`` falls, and both stay so after release until software sets ``CTRL.enable``. Zero
+  amplitude is 0x0000_0000 in two's complement and 0x8000_8000 in offset binary (new in 1.1). The
+  timebase starts from 0.
 - The shape banks, the descriptor table and the coefficients have no defined content after
   power-up and keep their content through any reset, so software loads them over the register
   port after release.
