@@ -262,12 +262,12 @@ DAC output
 ==========
 
 The DAC port register samples ``CTRL.enable`` and ``CTRL.offset_binary`` (new in 1.1) straight from
-the register file, so ``dac_valid`` and ``dac_data`` follow both bits one cycle later, and a CTRL
-write that changes both changes the output in one cycle. In every cycle after one in which the
-enable is 1 and the core is out of reset, ``dac_valid`` is 1 and ``dac_data`` carries the mixer sum
-of lane 1 in ``[31:16]`` and of lane 0 in ``[15:0]``, with zero samples where no segment plays.
-Otherwise ``dac_valid`` is 0 and both lanes carry zero amplitude. The first sample of a segment with
-start S and lane l is on lane l in the cycle in which the timebase reads S + 10.
+the register file, so the port follows both bits one cycle later, and a CTRL write that changes both
+changes the output in one cycle. In every cycle after one in which the enable is 1 and the core is
+out of reset, ``dac_valid`` is 1 and ``dac_data`` carries the mixer sum of lane 1 in ``[31:16]`` and
+of lane 0 in ``[15:0]``, with zero samples where no segment plays. Otherwise ``dac_valid`` is 0 and
+both lanes carry zero amplitude. The first sample of a segment with start S and lane l is on lane l
+in the cycle in which the timebase reads S + 10.
 
 ``CTRL.offset_binary`` selects the format of both lanes. The port register inverts bit 15 of each
 lane after it has selected zero for reset and disable, so in offset binary zero amplitude reads
