@@ -290,8 +290,9 @@ until that run passes.
        checkout to equal release 1.0, and a start built with changed tools would pass unnoticed.
      - serious
      - The frozen RTL and scripts stay in place and every change of the ECO is a patch applied to a
-       copy, so the start is the build of the unchanged tree. Digests of the DEF, GDS and LEF of
-       release 1.0 are recorded with the tool versions and compared before any patch is applied.
+       copy, so the start is the build of the unchanged tree. Digests of the database, DEF, GDS and
+       LEF of release 1.0 are recorded with the tool versions and compared before any patch is
+       applied.
      - The digest comparison, seen to fail once on a changed start. ``signoff frozen`` (run 013).
    * - E5
      - Copying the whole fan-in cones of the changed registers brings the AXI read-back tree into
