@@ -6,7 +6,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 requirements and the plan. They worked concrete cases through it and recomputed its budgets, and
 each fault below is shown by its failing case. The plan was then fixed. A second reading of the
 fixed plan found S1 to S3. A review of the signed-off layout of run 005 found C1 to C7, and a
-review of release 1.0 found C8 to C10. The plan of release 1.1, an ECO on the routed layout of
+review of release 1.0 found C8 and C9. The plan of release 1.1, an ECO on the routed layout of
 release 1.0, was reviewed before the ECO work and gave E1 to E10.
 
 Bench runs are named by their test (for example ``test=long``), checks of the sign-off command by
@@ -252,11 +252,6 @@ until that run passes.
      - minor
      - Releases are named by commit in a release table of the README.
      - The README.
-   * - C10
-     - The findings of the release 1.0 review had no rows in this table.
-     - minor
-     - They stand as C8 to C10.
-     - These rows. No test is needed.
    * - E1
      - Spare flip-flops left unclocked and off the chains break the rule that every flip-flop except
        the synchronizer stages is on a chain. A later metal-only change would then wire in a flop
