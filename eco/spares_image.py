@@ -133,8 +133,9 @@ def show(layer, colour, fill, line=1):
     view.insert_layer(view.end_layers(), properties)
 
 
-# a layer higher in the list is drawn over those below it, so the old cells come last
-for number, (key, _, colour) in enumerate(KINDS):
+# a layer later in the list is drawn over those before it, so the old cells go first
+for number in reversed(range(len(KINDS))):
+    key, _, colour = KINDS[number]
     show(number + 1, colour, key not in ("cluster", "new"), 2 if key in ("cluster", "new") else 1)
 show(100, 0x404040, False, 2)
 show(101, 0x000000, False, 1)
