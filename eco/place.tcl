@@ -299,7 +299,9 @@ dict for {name entry} $start {
     if {$inst eq "NULL"} {
         lappend changed "$name removed"
     } elseif {[list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] ne [lrange $entry 0 2]} {
-        lappend changed "$name [lrange $entry 0 2] now [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+        lassign $entry master location orient
+        lappend changed "$name $master at [join $location] $orient, now [[$inst getMaster] getName] at\
+            [join [$inst getLocation]] [$inst getOrient]"
     }
 }
 if {[llength $changed] > 0} {
