@@ -344,6 +344,8 @@ dict for {chain flops} $chains {
 }
 puts "eco place: $scan_flops scan flops on $chain_count chains"
 
+check_placement
+
 # placement status back
 dict for {name entry} $start {
     [$block findInst $name] setPlacementStatus [lindex $entry 3]
