@@ -1,8 +1,5 @@
 source flow/setup.tcl
 
-# Stands in for the patch stage on the release 1.0 database: two register bits of u_regs
-# and one gate, wired as the patch wires new cells and left unlegalized at the mean of
-# their neighbours, and the list of their names.
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -40,6 +37,7 @@ lassign $sources first second
 set clock [[$block findBTerm clk_core] getNet]
 set enable [[$block findBTerm scan_en] getNet]
 
+# two u_regs bits and a gate, as the patch stage leaves new cells
 set gate [odb::dbInst_create $block [$db findMaster NAND2x1_ASAP7_75t_R] eco_trial_term]
 set term [odb::dbNet_create $block eco_trial_term]
 [$gate findITerm A] connect [[$first findITerm QN] getNet]
