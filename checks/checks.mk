@@ -178,7 +178,12 @@ SIGNOFF_REPORT ?= build/signoff/shiraz_awg/report.json
 HANDOFF_CASES := func:slow func:fast shift:slow shift:fast
 HANDOFF_TIMING := $(CHECKS_BUILD)/handoff_timing
 
-# $(1) mode, $(2) corner, $(3) SDC, $(4) folder
+# The judge accepts one class of untimed endpoints. With gated it takes those behind a clock
+# gate whose test enable is held at 1 in shift, as in the release 1.0 views, and with none it
+# takes no untimed endpoint at all.
+HANDOFF_UNTIMED ?= gated
+
+# $(1) mode, $(2) corner, $(3) SDC, $(4) folder, $(5) untimed endpoints accepted if not HANDOFF_UNTIMED
 define handoff_timing
 python3 checks/handoff_timing.py endpoints $(SIGNOFF_REPORT) $(1) $(2) $(4)/$(1)_$(2).endpoints && \
 case $(2) in slow) liberty="$(SLOW_LIBERTY)";; fast) liberty="$(FAST_LIBERTY)";; *) exit 1;; esac && \
@@ -186,7 +191,8 @@ CORNER=$(2) CORNER_LIBERTY="$$liberty" NETLIST=$(HANDOFF_VIEWS)/$(TOP).v \
   SPEF=$(HANDOFF_VIEWS)/$(TOP)_$(2).spef HANDOFF_SDC=$(3) ENDPOINTS=$(4)/$(1)_$(2).endpoints \
   RESULTS=$(4)/$(1)_$(2).results sta -no_splash -no_init -threads 1 -exit checks/handoff_timing.tcl \
   > $(4)/$(1)_$(2).log 2>&1 && \
-python3 checks/handoff_timing.py judge $(SIGNOFF_REPORT) $(1) $(2) $(4)/$(1)_$(2).results $(4)/$(1)_$(2).log
+python3 checks/handoff_timing.py judge --untimed $(or $(5),$(HANDOFF_UNTIMED)) $(SIGNOFF_REPORT) $(1) $(2) \
+  $(4)/$(1)_$(2).results $(4)/$(1)_$(2).log
 endef
 
 check-handoff-timing:
@@ -206,11 +212,15 @@ handoff-timing-record: check-handoff-timing
 	@{ echo "# written by make handoff-timing-record (checks/handoff_timing.py) at commit $$(git rev-parse --short HEAD)"; \
 	  for case in $(HANDOFF_CASES); do cat $(HANDOFF_TIMING)/$${case%:*}_$${case#*:}.txt; done; } > runs/handoff-timing.txt
 
-# the func SDC without the input delay of timebase_sync, timed at the fast corner
+# the func SDC without the input delay of timebase_sync, timed at the fast corner, and the shift
+# SDC with scan_en held at its port again, timed at the slow corner with no untimed endpoint
+# accepted
 check-handoff-timing-fail:
 	@mkdir -p $(HANDOFF_TIMING)/damaged
 	@grep -v 'get_ports timebase_sync' $(HANDOFF_VIEWS)/$(TOP)_func.sdc > $(HANDOFF_TIMING)/damaged/$(TOP)_func.sdc
 	@$(call expect_failure,$(call handoff_timing,func,fast,$(HANDOFF_TIMING)/damaged/$(TOP)_func.sdc,$(HANDOFF_TIMING)/damaged),$(HANDOFF_TIMING)/damaged/judge.log)
+	@{ cat $(HANDOFF_VIEWS)/$(TOP)_shift.sdc; echo 'set_case_analysis 1 [get_ports scan_en]'; } > $(HANDOFF_TIMING)/damaged/$(TOP)_shift.sdc
+	@$(call expect_failure,$(call handoff_timing,shift,slow,$(HANDOFF_TIMING)/damaged/$(TOP)_shift.sdc,$(HANDOFF_TIMING)/damaged,none),$(HANDOFF_TIMING)/damaged/judge_shift.log)
 
 
 integration_report = python3 checks/integration_figures.py --clock-report $(1) --signoff $(INTEGRATION_SIGNOFF) \

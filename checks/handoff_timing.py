@@ -4,7 +4,7 @@ import re
 import sys
 
 USAGE = """usage: handoff_timing.py endpoints REPORT MODE CORNER OUTPUT
-       handoff_timing.py judge REPORT MODE CORNER RESULTS LOG"""
+       handoff_timing.py judge [--untimed gated|none] REPORT MODE CORNER RESULTS LOG"""
 
 RESET_PORTS = ("rst_core_n", "rst_axi_n", "rst_cmd_n")
 TOLERANCE_PS = 2.0
@@ -15,6 +15,11 @@ SIDES = {"setup": "max", "recovery": "max", "output_setup": "max",
 # The kit's Liberty has timing groups from output ports, which the timer skips. clk_core and
 # clk_cmd have no common period, and only the bounded crossings join them.
 ACCEPTED_WARNINGS = {"1212", "1010"}
+
+# Release 1.0 holds scan_en at its port in shift, so the endpoints behind the clock gates are
+# untimed there and are accepted as a class of their own (gated). From release 1.1 the shift
+# constants leave the gates passing their clocks, and no untimed endpoint is accepted (none).
+UNTIMED_CLASSES = ("gated", "none")
 
 
 def signoff_items(report, mode, corner):
@@ -84,7 +89,10 @@ def endpoints(report_path, mode, side, output):
             out.write(f"{kind} {SIDES[kind]} {{{name}}}\n")
 
 
-def judge(report_path, mode, side, results, log):
+def judge(report_path, mode, side, results, log, untimed_class="gated"):
+    if untimed_class not in UNTIMED_CLASSES:
+        raise SystemExit(f"unknown class of untimed endpoints '{untimed_class}', not one of {', '.join(UNTIMED_CLASSES)}")
+    gated_allowed = mode == "shift" and untimed_class == "gated"
     report = json.load(open(report_path))
     corner = SIGNOFF_CORNER[side]
     figures = report["figures"]
@@ -106,7 +114,7 @@ def judge(report_path, mode, side, results, log):
         signed_end = items[worst_kind][1]
         if abs(difference) <= TOLERANCE_PS:
             verdict = "within 2 ps"
-        elif mode == "shift" and difference > 0 and ends.get(worst_kind, (0, "", ""))[2] in ("clock", "launch"):
+        elif gated_allowed and difference > 0 and ends.get(worst_kind, (0, "", ""))[2] in ("clock", "launch"):
             verdict = f"explained, the sign-off's worst endpoint {signed_end} is untimed here"
         else:
             verdict = "MISS"
@@ -118,7 +126,7 @@ def judge(report_path, mode, side, results, log):
     for kind, (signed, name) in sorted(items.items()):
         alone, _, reason = ends.get(kind, (None, name, "missing"))
         if alone is None:
-            if mode == "shift" and reason in ("clock", "launch"):
+            if gated_allowed and reason in ("clock", "launch"):
                 why = "its clock" if reason == "clock" else "every register that launches into it"
                 print(f"  {kind:12} sign-off {signed:8.1f} ps  untimed here, {why} is behind a held clock gate  {name}")
                 continue
@@ -136,8 +144,10 @@ def judge(report_path, mode, side, results, log):
     total = counts.get("unconstrained", 0)
     if total != listed or len(untimed) != listed:
         failures.append(f"{total} unconstrained endpoints counted, {listed} listed, {len(untimed)} read")
-    if mode == "func" and gated:
-        failures.append(f"{len(gated)} endpoints behind held clock gates in func")
+    if gated and not gated_allowed:
+        failures.append(f"{len(gated)} endpoints behind held clock gates in {mode}")
+    if counts.get("held_gates", 0) and not gated_allowed:
+        failures.append(f"{counts['held_gates']} clock gates with their test enable held at 1 in {mode}")
     if other:
         failures.append(f"{len(other)} unconstrained endpoints outside the explained class")
         for name in other[:20]:
@@ -173,5 +183,7 @@ if __name__ == "__main__":
         endpoints(*sys.argv[2:])
     elif len(sys.argv) == 7 and sys.argv[1] == "judge":
         sys.exit(judge(*sys.argv[2:]))
+    elif len(sys.argv) == 9 and sys.argv[1] == "judge" and sys.argv[2] == "--untimed":
+        sys.exit(judge(*sys.argv[4:], untimed_class=sys.argv[3]))
     else:
         raise SystemExit(USAGE)
