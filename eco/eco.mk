@@ -68,8 +68,8 @@ ECO_SDC_FILES = $(wildcard $(ECO_SOURCE)/constraints/*.sdc)
 ECO_STAGES := $(ECO_FLOW)/start_nets.txt $(ECO_FLOW)/7_1_patch.odb $(ECO_FLOW)/7_2_place.odb \
   $(ECO_FLOW)/7_3_route.odb $(ECO_FLOW)/7_4_repair.odb $(ECO_FLOW)/7_final.odb $(ECO_FLOW)/7_final.gds
 
-$(ECO_STAGES): REPORTS := $(ECO_FLOW)/reports
-$(ECO_STAGES): LOGS := $(ECO_FLOW)/logs
+$(ECO_STAGES) $(ECO_FLOW)/7_2_place.png: REPORTS := $(ECO_FLOW)/reports
+$(ECO_STAGES) $(ECO_FLOW)/7_2_place.png: LOGS := $(ECO_FLOW)/logs
 $(ECO_STAGES): SDC := $(ECO_SDC)
 
 $(ECO_FLOW)/start_nets.txt: $(BUILD)/6_final.odb eco/nets.tcl eco/start_nets.tcl $(ECO_BUILD)/start.checked
@@ -80,6 +80,16 @@ $(ECO_FLOW)/7_3_route.odb: $(ECO_FLOW)/7_2_place.odb $(ECO_FLOW)/start_nets.txt 
   flow/setup.tcl flow/timing_report.tcl eco/nets.tcl eco/route.tcl FORCE
 	$(call stage,START_NETS=$(ECO_FLOW)/start_nets.txt NEW_CELLS=$(ECO_FLOW)/7_2_place.new \
 	  $(call timed_stage,eco/route.tcl,$<,route,1))
+
+# new cells legalized beside the locked start, spare clusters, clock leaves and chains
+$(ECO_FLOW)/7_2_place.odb: $(ECO_FLOW)/7_1_patch.odb $(BUILD)/1_synth.sync flow/setup.tcl eco/place.tcl \
+  eco/scan_hookup.tcl FORCE
+	$(call stage,NEW_CELLS=$(ECO_FLOW)/7_1_patch.new $(call timed_stage,eco/place.tcl,$<,place,1))
+
+# the spare clusters and the new cells on the layout
+$(ECO_FLOW)/7_2_place.png: $(ECO_FLOW)/7_2_place.odb eco/spares_image.py FORCE
+	$(call stage,SPARES_DEF=$(ECO_FLOW)/7_2_place.def SPARES_NEW=$(ECO_FLOW)/7_2_place.new SPARES_IMAGE=$@ \
+	  QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r eco/spares_image.py > $(LOGS)/7_2_place_image.log 2>&1)
 
 # Repair rounds like those of release 1.0, on the new cells and the nets routed again only.
 eco_repair_rounds = input=$<; cells=$(ECO_FLOW)/7_2_place.new; nets=$(REPORTS)/eco_routed_nets.txt; \
@@ -103,11 +113,12 @@ $(ECO_FLOW)/7_final.odb: $(ECO_FLOW)/7_4_repair.odb $(ECO_SOURCE)/.patched flow/
 $(ECO_FLOW)/7_final.gds: $(ECO_FLOW)/7_final.odb flow/gds.py FORCE
 	$(call stage,GDS_DEF=$(<:.odb=.def) GDS_OUTPUT=$@ $(KLAYOUT) -zz -r flow/gds.py > $(LOGS)/7_final_gds.log 2>&1)
 
+eco-place: $(ECO_FLOW)/7_2_place.odb $(ECO_FLOW)/7_2_place.png
 eco-route: $(ECO_FLOW)/7_3_route.odb
 eco-repair: $(ECO_FLOW)/7_4_repair.odb
 eco-final: $(ECO_FLOW)/7_final.odb $(ECO_FLOW)/7_final.gds
 
-.PHONY: eco-route eco-repair eco-final
+.PHONY: eco-place eco-route eco-repair eco-final
 
 # hand-off views of release 1.1, written as for release 1.0
 ECO_HANDOFF := $(ECO_FLOW)/handoff
@@ -174,7 +185,7 @@ ECO_CHECK_VARIABLES = FLOW_BUILD=$(ECO_FLOW) CHECKS_BUILD=$(ECO_CHECKS) PLACED_D
   FOUR_STATE_NETLIST=$(ECO_HANDOFF)/$(TOP).v CHECK_RTL_FILES="$(ECO_RTL_SOURCES)" HIERARCHY_SOURCES="$(ECO_RTL_SOURCES)" \
   SCAN_DEF=$(ECO_FLOW)/7_final.def SLVT_DESIGN=$(ECO_FLOW)/7_final.def UNITS_DEF=$(ECO_FLOW)/7_final.def \
   VIEW_DIR=$(ECO_HANDOFF) VIEW_DEF=$(ECO_FLOW)/7_final.def HANDOFF_VIEWS=$(ECO_HANDOFF) \
-  SIGNOFF_REPORT=$(ECO_SIGNOFF_OUT)/report.json CLOCK_CONSTRAINTS=$(ECO_SDC)
+  SIGNOFF_REPORT=$(ECO_SIGNOFF_OUT)/report.json CLOCK_CONSTRAINTS=$(ECO_SDC) HANDOFF_UNTIMED=none
 ECO_FINAL_CHECKS := check-floorplan check-four-state check-scan-shift check-slvt check-units eco-clock-report \
   check-views check-handoff-timing
 
