@@ -1,5 +1,5 @@
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index c34f8f9..f7271bf 100755
+index c34f8f9..5ac9a06 100755
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -45,10 +45,20 @@ FLAG_EXACT = 32
@@ -186,8 +186,8 @@ index c34f8f9..f7271bf 100755
 +    case.descriptor(ONE_LANE, 3512, 8, 0x7FFF)
 +    case.place(3520, [32767, 32767, 0, 0])
 +    case.descriptor(TWO_SAMPLES, 3520, 2, 0x7FFF)
-+    case.place(3600, pulse(draw, 600, 'bipolar', amplitude=20000))
-+    case.descriptor(FORMAT_SEGMENT, 3600, 600, 0x6000)
++    case.place(5600, pulse(draw, 600, 'bipolar', amplitude=20000))
++    case.descriptor(FORMAT_SEGMENT, 5600, 600, 0x6000)
 +
 +
 +def format_and_clips(case):
