@@ -1,5 +1,5 @@
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index c34f8f9..5ac9a06 100755
+index c34f8f9..48eeab7 100755
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -45,10 +45,20 @@ FLAG_EXACT = 32
@@ -78,7 +78,33 @@ index c34f8f9..5ac9a06 100755
          elif op.code == RESET and op.a == RESET_CMD:
              delay = RESET_REACH if op.flags & FLAG_EXACT else variant.delay('cmd')
              events.append((time + delay, order, 'reset_cmd', op))
-@@ -366,6 +389,8 @@ def run_block(case, model, block, variant, run, state):
+@@ -343,6 +366,14 @@ def run_block(case, model, block, variant, run, state):
+             raise GenerationError('%s: bulk shape access must not be timed' % case.name)
+     events.sort(key=lambda event: (event[0], event[1]))
+ 
++    # A core reset that falls in cycle k clears the register file at the edge before cycle k + 3.
++    # An exact write that the core performs from that edge on does not land.
++    core_resets = [(base + op.time, op.b) for op in block
++                   if op.code == RESET and op.a in (RESET_CORE, RESET_BOTH) and op.flags & FLAG_EXACT]
++
++    def lost_in_reset(cycle):
++        return any(fall + RESET_REACH + 1 <= cycle < fall + RESET_REACH + 1 + cycles for fall, cycles in core_resets)
++
+     end = base + last + 60
+     if events:
+         end = max(end, events[-1][0] + 60)
+@@ -353,7 +384,9 @@ def run_block(case, model, block, variant, run, state):
+             cycle, _, kind, op = events[index]
+             if cycle < model.cycle:
+                 raise GenerationError('%s: event %s at %d is in the past' % (case.name, kind, cycle - base))
+-            if kind == 'write':
++            if kind == 'write' and op.flags & FLAG_EXACT and lost_in_reset(cycle):
++                run.expect[id(op)] = m.SLVERR
++            elif kind == 'write':
+                 run.expect[id(op)] = model.write(op.a, op.c, op.b & 0xF)
+             elif kind == 'read':
+                 run.expect[id(op)] = model.read(op.a)
+@@ -366,6 +399,8 @@ def run_block(case, model, block, variant, run, state):
                      model.push_command((op.c << 32) | op.d, ready)
              elif kind == 'reset_core':
                  model.reset_core()
@@ -87,7 +113,7 @@ index c34f8f9..5ac9a06 100755
              elif kind == 'reset_cmd':
                  model.reset_cmd()
              index += 1
-@@ -491,11 +516,15 @@ def fill_expectations(case, run):
+@@ -491,11 +526,15 @@ def fill_expectations(case, run):
              op.c = len(dac)
              for cycle in range(op.a, op.a + op.b):
                  word = port_word(run.ports[(op.epoch, cycle)])
@@ -105,7 +131,7 @@ index c34f8f9..5ac9a06 100755
              for cycle in range(op.a, op.a + op.b):
                  if port_word(run.ports[(op.epoch, cycle)]) & (DAC_VALID | FULL) != wanted:
                      raise GenerationError('%s: quiet cycle %d has a sample' % (case.name, cycle))
-@@ -745,13 +774,26 @@ def case_regs():
+@@ -745,13 +784,26 @@ def case_regs():
      case.read(m.BAD_COUNT, expect=0)
      case.read(m.TIMEBASE_LOAD, expect=0)
      case.read(m.PARAMS, expect=PARAMS_RESET)
@@ -133,7 +159,7 @@ index c34f8f9..5ac9a06 100755
      case.read(m.CTRL, expect=1)
      for value in (0xA5A55A5A, 0x5A5AA5A5, 0xFFFFFFFF, 0x00000000, 0x80000001):
          case.write(m.TIMEBASE_LOAD, value)
-@@ -764,7 +806,7 @@ def case_regs():
+@@ -764,7 +816,7 @@ def case_regs():
      case.read(m.PARAMS, expect=PARAMS_RESET)
      case.write(m.STATUS, 0xFFFFFFFF, response=m.OKAY)
      case.read(m.STATUS, expect=0)
@@ -142,7 +168,7 @@ index c34f8f9..5ac9a06 100755
          case.write(address, 0x12345678, response=m.OKAY)
          case.read(address, expect=0)
  
-@@ -790,7 +832,7 @@ def case_regs():
+@@ -790,7 +842,7 @@ def case_regs():
      case.write(coef_zero, 0x0777)
      case.write64(m.desc_address(0), 0x0000_0ABC_0000_0DEF)
      case.write64(m.shape_address(0), 0x0001_0002_0003_0004)
@@ -151,7 +177,7 @@ index c34f8f9..5ac9a06 100755
                 0x4000, 0x7FFC, 0xC000, 0xC004, 0xFFFC, 0x0002, 0x0006, 0x1001, 0x2002, 0x8003]
      outside += [m.coef_address(phase, tap) for phase in (0, 6, 15) for tap in range(m.TAPS, 8)]
      for address in outside:
-@@ -950,6 +992,7 @@ def case_single():
+@@ -950,6 +1002,7 @@ def case_single():
      case.descriptor(40, 0, 3400, 0)
      case.place(7000, pulse(rng, 16, 'alternate'))
      case.descriptor(41, 7000, 16, 0x7FFF)
@@ -159,7 +185,7 @@ index c34f8f9..5ac9a06 100755
      case.load_shapes()
      case.reference(0x40000000)
  
-@@ -975,9 +1018,80 @@ def case_single():
+@@ -975,9 +1028,80 @@ def case_single():
      time += 80
      case.check(4, time + 80)
      case.final_status()
@@ -240,7 +266,7 @@ index c34f8f9..5ac9a06 100755
  def case_back_to_back():
      case = Case('back_to_back', 14)
      rng = case.rng
-@@ -1091,6 +1205,8 @@ def case_errors():
+@@ -1091,6 +1215,8 @@ def case_errors():
      case.descriptor(40, 0, 0, 0x1000)
      case.descriptor(41, 0, 8193, 0x1000)
      case.descriptor(42, 0, 16383, 0x1000)
@@ -249,7 +275,7 @@ index c34f8f9..5ac9a06 100755
      case.load_shapes()
      case.reference(0x20000000)
      timebase = case.timebase_at
-@@ -1163,9 +1279,43 @@ def case_errors():
+@@ -1163,9 +1289,43 @@ def case_errors():
      case.repeat(burst, 0x10004, timebase(burst - 1000), 0)
      case.quiet(burst + 20, burst + 4 * 0x10004, valid=True)
      case.final_status()
@@ -293,7 +319,7 @@ index c34f8f9..5ac9a06 100755
  def case_timebase():
      case = Case('timebase', 18)
      rng = case.rng
-@@ -1431,6 +1581,32 @@ def case_resets():
+@@ -1431,6 +1591,44 @@ def case_resets():
          address = m.desc_address(3)
          case.read(address, time=time + 60, flags=idle_latency(address, False, 0xF) << 8)
      case.final_status()
@@ -322,6 +348,18 @@ index c34f8f9..5ac9a06 100755
 +    case.quiet(300 + 12, 400)
 +    case.nop(400)
 +    case.read(m.CTRL, expect=0)
++
++    # A CTRL write that clears the format meets a core reset. It lands when the core performs it
++    # before the reset reaches the register file, and not in the first cycle of the reset.
++    case.write(m.CTRL, 3)
++    case.reference(0x00500000)
++    for trial in range(5):
++        time = 100 + 200 * trial
++        case.write(m.CTRL, 1, time=time, exact=True, flags=FLAG_RESET_TOLERANT)
++        case.reset(RESET_CORE, time + WRITE_REACH - RESET_REACH - 3 + trial, 16, exact=True)
++        case.check(time - 20, time + 110, disabled=True)
++        case.write(m.CTRL, 3, time=time + 120)
++    case.nop(1100)
 +    case.final_status()
      return case
  
