@@ -1,5 +1,5 @@
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index c34f8f9..48eeab7 100755
+index c34f8f9..1ac6e56 100755
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -45,10 +45,20 @@ FLAG_EXACT = 32
@@ -23,7 +23,15 @@ index c34f8f9..48eeab7 100755
  # expected DAC word: [31:0] data, [32] valid, [33] lane 0 and [34] lane 1 carry two segments
  DAC_VALID = 1 << 32
  DAC_TWO_LANE0 = 1 << 33
-@@ -120,7 +130,11 @@ class Case:
+@@ -84,6 +94,7 @@ class Op:
+         self.c = c
+         self.d = d
+         self.given = None
++        self.disabled = False
+         self.response = None
+         self.epoch = 0
+ 
+@@ -120,7 +131,11 @@ class Case:
  
      # register port
  
@@ -36,18 +44,18 @@ index c34f8f9..48eeab7 100755
          if self.latency and not flags & FLAG_CONCURRENT:
              flags |= self.latency(address, True, strobe) << 8
          op = Op(WRITE, time, flags, a=address, b=axi_control(strobe, 0, **delays), c=value)
-@@ -231,8 +245,9 @@ class Case:
+@@ -231,8 +246,9 @@ class Case:
  
      # checks
  
 -    def check(self, first, last):
 +    def check(self, first, last, disabled=False):
          op = self.add(Op(CHECK, max(0, first - 4), a=first, b=last - first))
-+        op.given = disabled
++        op.disabled = disabled
          return op
  
      def quiet(self, first, last, valid=False):
-@@ -255,6 +270,7 @@ class Case:
+@@ -255,6 +271,7 @@ class Case:
          self.read(m.LATE_COUNT)
          self.read(m.COLLISION_COUNT)
          self.read(m.BAD_COUNT)
@@ -55,7 +63,7 @@ index c34f8f9..48eeab7 100755
  
  
  # model runs
-@@ -322,7 +338,9 @@ def run_block(case, model, block, variant, run, state):
+@@ -322,7 +339,9 @@ def run_block(case, model, block, variant, run, state):
      for order, op in enumerate(block):
          time = base + op.time
          last = max(last, op.time)
@@ -66,7 +74,7 @@ index c34f8f9..48eeab7 100755
              events.append((time + variant.delay('write'), order, 'write', op))
          elif op.code == READ:
              events.append((time + variant.delay('read'), order, 'read', op))
-@@ -334,6 +352,11 @@ def run_block(case, model, block, variant, run, state):
+@@ -334,6 +353,11 @@ def run_block(case, model, block, variant, run, state):
          elif op.code == RESET and op.a == RESET_CORE:
              delay = RESET_REACH if op.flags & FLAG_EXACT else variant.delay('core')
              events.append((time + delay, order, 'reset_core', op))
@@ -78,7 +86,7 @@ index c34f8f9..48eeab7 100755
          elif op.code == RESET and op.a == RESET_CMD:
              delay = RESET_REACH if op.flags & FLAG_EXACT else variant.delay('cmd')
              events.append((time + delay, order, 'reset_cmd', op))
-@@ -343,6 +366,14 @@ def run_block(case, model, block, variant, run, state):
+@@ -343,6 +367,14 @@ def run_block(case, model, block, variant, run, state):
              raise GenerationError('%s: bulk shape access must not be timed' % case.name)
      events.sort(key=lambda event: (event[0], event[1]))
  
@@ -93,7 +101,7 @@ index c34f8f9..48eeab7 100755
      end = base + last + 60
      if events:
          end = max(end, events[-1][0] + 60)
-@@ -353,7 +384,9 @@ def run_block(case, model, block, variant, run, state):
+@@ -353,7 +385,9 @@ def run_block(case, model, block, variant, run, state):
              cycle, _, kind, op = events[index]
              if cycle < model.cycle:
                  raise GenerationError('%s: event %s at %d is in the past' % (case.name, kind, cycle - base))
@@ -104,7 +112,7 @@ index c34f8f9..48eeab7 100755
                  run.expect[id(op)] = model.write(op.a, op.c, op.b & 0xF)
              elif kind == 'read':
                  run.expect[id(op)] = model.read(op.a)
-@@ -366,6 +399,8 @@ def run_block(case, model, block, variant, run, state):
+@@ -366,6 +400,8 @@ def run_block(case, model, block, variant, run, state):
                      model.push_command((op.c << 32) | op.d, ready)
              elif kind == 'reset_core':
                  model.reset_core()
@@ -113,12 +121,12 @@ index c34f8f9..48eeab7 100755
              elif kind == 'reset_cmd':
                  model.reset_cmd()
              index += 1
-@@ -491,11 +526,15 @@ def fill_expectations(case, run):
+@@ -491,11 +527,15 @@ def fill_expectations(case, run):
              op.c = len(dac)
              for cycle in range(op.a, op.a + op.b):
                  word = port_word(run.ports[(op.epoch, cycle)])
 -                if not word & DAC_VALID:
-+                if not word & DAC_VALID and not op.given:
++                if not word & DAC_VALID and not op.disabled:
                      raise GenerationError('%s: checked cycle %d has no valid sample' % (case.name, cycle))
                  dac.append(word)
          elif op.code == QUIET:
@@ -131,7 +139,7 @@ index c34f8f9..48eeab7 100755
              for cycle in range(op.a, op.a + op.b):
                  if port_word(run.ports[(op.epoch, cycle)]) & (DAC_VALID | FULL) != wanted:
                      raise GenerationError('%s: quiet cycle %d has a sample' % (case.name, cycle))
-@@ -745,13 +784,26 @@ def case_regs():
+@@ -745,13 +785,26 @@ def case_regs():
      case.read(m.BAD_COUNT, expect=0)
      case.read(m.TIMEBASE_LOAD, expect=0)
      case.read(m.PARAMS, expect=PARAMS_RESET)
@@ -159,7 +167,7 @@ index c34f8f9..48eeab7 100755
      case.read(m.CTRL, expect=1)
      for value in (0xA5A55A5A, 0x5A5AA5A5, 0xFFFFFFFF, 0x00000000, 0x80000001):
          case.write(m.TIMEBASE_LOAD, value)
-@@ -764,7 +816,7 @@ def case_regs():
+@@ -764,7 +817,7 @@ def case_regs():
      case.read(m.PARAMS, expect=PARAMS_RESET)
      case.write(m.STATUS, 0xFFFFFFFF, response=m.OKAY)
      case.read(m.STATUS, expect=0)
@@ -168,7 +176,7 @@ index c34f8f9..48eeab7 100755
          case.write(address, 0x12345678, response=m.OKAY)
          case.read(address, expect=0)
  
-@@ -790,7 +842,7 @@ def case_regs():
+@@ -790,7 +843,7 @@ def case_regs():
      case.write(coef_zero, 0x0777)
      case.write64(m.desc_address(0), 0x0000_0ABC_0000_0DEF)
      case.write64(m.shape_address(0), 0x0001_0002_0003_0004)
@@ -177,7 +185,7 @@ index c34f8f9..48eeab7 100755
                 0x4000, 0x7FFC, 0xC000, 0xC004, 0xFFFC, 0x0002, 0x0006, 0x1001, 0x2002, 0x8003]
      outside += [m.coef_address(phase, tap) for phase in (0, 6, 15) for tap in range(m.TAPS, 8)]
      for address in outside:
-@@ -950,6 +1002,7 @@ def case_single():
+@@ -950,6 +1003,7 @@ def case_single():
      case.descriptor(40, 0, 3400, 0)
      case.place(7000, pulse(rng, 16, 'alternate'))
      case.descriptor(41, 7000, 16, 0x7FFF)
@@ -185,7 +193,7 @@ index c34f8f9..48eeab7 100755
      case.load_shapes()
      case.reference(0x40000000)
  
-@@ -975,9 +1028,80 @@ def case_single():
+@@ -975,9 +1029,80 @@ def case_single():
      time += 80
      case.check(4, time + 80)
      case.final_status()
@@ -266,7 +274,7 @@ index c34f8f9..48eeab7 100755
  def case_back_to_back():
      case = Case('back_to_back', 14)
      rng = case.rng
-@@ -1091,6 +1215,8 @@ def case_errors():
+@@ -1091,6 +1216,8 @@ def case_errors():
      case.descriptor(40, 0, 0, 0x1000)
      case.descriptor(41, 0, 8193, 0x1000)
      case.descriptor(42, 0, 16383, 0x1000)
@@ -275,7 +283,7 @@ index c34f8f9..48eeab7 100755
      case.load_shapes()
      case.reference(0x20000000)
      timebase = case.timebase_at
-@@ -1163,9 +1289,43 @@ def case_errors():
+@@ -1163,9 +1290,43 @@ def case_errors():
      case.repeat(burst, 0x10004, timebase(burst - 1000), 0)
      case.quiet(burst + 20, burst + 4 * 0x10004, valid=True)
      case.final_status()
@@ -319,7 +327,7 @@ index c34f8f9..48eeab7 100755
  def case_timebase():
      case = Case('timebase', 18)
      rng = case.rng
-@@ -1431,6 +1591,44 @@ def case_resets():
+@@ -1431,6 +1592,44 @@ def case_resets():
          address = m.desc_address(3)
          case.read(address, time=time + 60, flags=idle_latency(address, False, 0xF) << 8)
      case.final_status()
@@ -365,7 +373,7 @@ index c34f8f9..48eeab7 100755
  
  
 diff --git a/model/shiraz_model.py b/model/shiraz_model.py
-index 3686d88..d7554b5 100644
+index 3686d88..fd381c5 100644
 --- a/model/shiraz_model.py
 +++ b/model/shiraz_model.py
 @@ -28,14 +28,20 @@ BAD_COUNT = 0x0014
@@ -439,8 +447,8 @@ index 3686d88..d7554b5 100644
 +            self.clip_count = min(COUNT_MAX, self.clip_count + number)
 +
 +    # The register file counts the clips of a port cycle one edge after the sample, and a write
-+    # applied before step c lands at the edge that counts cycle c - 2. Both cycles already
-+    # stepped are counted again after a clear.
++    # applied before step c lands at the edge that counts cycle c - 2. A clear therefore keeps
++    # the clips of the two port cycles already stepped.
 +    def clips_after_clear(self):
 +        return sum(self.recent_clips)
 +
