@@ -87,7 +87,8 @@ On commit 449921b::
     PASS  coverage     3 of 3 items passed, 21 s
     PASS  bench        17 of 17 items passed, 21 s
 
-The same three checks passed on commits 5fa167b and b0ac390. All twelve runs end with ``BENCH
+The same three checks passed on commits 5fa167b, b0ac390 and 8880893, which changes only the
+generator's code and leaves the vectors as they were. All twelve runs end with ``BENCH
 PASS`` in 2.65 s of RTL simulation (``errors`` 1.28 s, the
 longest). Coverage is 100% of lines (763 of 763) and of branches (318 of 318). The figures equal
 release 1.0's: match latency 10 cycles, segment interval 4 cycles, 2.0 DAC samples per cycle.
