@@ -35,8 +35,8 @@ lib = "build/flow/macro_views/fakeregfile_64x64.lib"
 model = ["$source/rtl/models/fakeregfile_64x64.sv"]
 
 [power]
-# the bench's sustained run and its measured window
-workload = "test=$power_run"
+# the bench run by its name, which carries the vector folder of the patched copy, and its measured window
+workload = "test=$power_run,cases=cases"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 macro_mw.fakeram_256x64 = 4.0
