@@ -271,9 +271,17 @@ ci-early: $(BUILD)/3_4_detail.odb macro-views
 model-test:
 	cd model && python3 -m unittest -q test_shiraz_model test_net_zero
 
-ci: ci-function model-test place flow-gate equivalence ci-early check-floorplan
+model-test-eco: eco-source
+	cd $(ECO_SOURCE)/model && python3 -m unittest -q test_shiraz_model test_net_zero
 
-.PHONY: ci ci-function ci-early model-test
+# the function checks of release 1.1 on the patched copy
+ci-function-eco: eco-source macro-views
+	signoff run signoff/shiraz_awg_eco1.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci-function-eco \
+	  -j $(SIGNOFF_JOBS)
+
+ci: ci-function ci-function-eco model-test model-test-eco place flow-gate equivalence ci-early check-floorplan
+
+.PHONY: ci ci-function ci-function-eco ci-early model-test model-test-eco
 
 # the whole sign-off: a clean rebuild to GDS, the sign-off command, the idle power from a
 # power-only run on the idle bench, and the project's own checks on the final layout
