@@ -773,6 +773,68 @@ cell of release 1.0 keeps its place and its size, except the filler cells, which
 placed again around the new cells. The pins and the outline stay, and the cells of the patch are
 placed in the free space.
 
+Spare cells
+-----------
+
+Release 1.1 adds 462 spare cells (new in 1.1), 1.02% of the 45,078 standard cells of release 1.0,
+in 42 clusters of 11, so that a later change can be made in metal only. Such a change most often
+needs a register bit, a decode term, an inversion, a mux select or a term on a clock enable, so
+every cluster holds the same mix.
+
+=======  ===============  =====  ==============================================================
+kind     cell             count  typical use
+=======  ===============  =====  ==============================================================
+inv      ``INVx2``        2      an inversion, the select of the mux, the true output of a flop
+nand2    ``NAND2x1``      1      a decode term, a term on a clock enable
+nor2     ``NOR2x1``       1      a decode term, a term on a clock enable
+xor2     ``XOR2x1``       1      a controlled inversion, a compare bit
+mux2     ``AO22x1``       1      a two-input mux with one inverter for the select
+aoi22    ``AOI22x1``      1      a two-term decode or an inverting mux
+oai22    ``OAI22x1``      1      a two-term decode
+tiehi    ``TIEHIx1``      1      constants, and the tied inputs of the cluster
+tielo    ``TIELOx1``      1      constants, and the tied inputs of the cluster
+flop     ``SDFHx1``       1      a register bit, already clocked and on a scan chain
+=======  ===============  =====  ==============================================================
+
+The kit has no mux cell, so the mux is an AO22 with one of the
+cluster's inverters on its select. The scan flip-flop has only an inverted output, so a new
+register bit that must drive its true value also takes an inverter, which is why each cluster has
+two. The inputs of each gate are tied so that its output rests at 0, its output is open and the
+gate is dont_touch. The spare flip-flop has D tied low. Its clock comes from the nearest leaf of
+the free-running clk_core branch, so that a register added on it runs whichever region is gated
+off. SE is taken from the nearest ``scan_en`` buffer, and the flip-flop sits in the nearest
+clk_core chain behind the flip-flop nearest to it, so a new register bit keeps scan coverage. The
+spare flip-flops are not dont_touch, because they are live clock sinks and chain links whose nets
+the repair may buffer.
+
+A cluster takes about 5 um of row and is placed within 2 to 4 um of its grid point without moving
+a cell of release 1.0. One cluster covers a change of a few gates and one register, the size of a
+metal-only fix of one register or one control term.
+
+=============  ====================================================  ==========  ==========  ========  ==========
+region         contents                                              x (um)      y (um)      clusters  pitch (um)
+=============  ====================================================  ==========  ==========  ========  ==========
+south band     interpolators, coefficient store, engine 1            15 to 165   14, 32      12        30 x 18
+bank channels  bank address drivers, first read-select stage         67, 119     54 to 120   8         22 in y
+west region    AXI port, register logic, sequencer, queue, table     9, 23, 35   50 to 114   10        14 x 16
+east edge      gains, mixer, DAC output register                     156, 170    50 to 114   10        14 x 16
+clock gates    enable registers beside the five regional gates       84, 97      7           2         beside
+=============  ====================================================  ==========  ==========  ========  ==========
+
+A grid point whose cluster would come within 3 um of a macro halo is dropped, which removes five
+points of the west region beside the command queue and the descriptor table. In the south band
+every cell is within about 24 um of a cluster. The west region holds the register map, the status
+counters and the sequencer's decode, where register-level changes land, and the east edge holds
+the output format and saturation logic. Both have a pitch of 14 x 16 um, which puts every cell
+within about 15 um of a cluster. A change to a region's clock gating needs a new term at the D
+input of that region's enable register, which stays beside its gate with nothing between its
+output and the gate, so two clusters stand beside the enable registers and the gates.
+
+The free-running clk_core branch has few leaves in the south band and the bank channels, where
+most flip-flops are gated, so the spare flip-flops there are up to about 70 um from their leaf
+buffer and their clock arrives later than that of their chain neighbours. Their scan links take
+hold buffers from the ECO's repair.
+
 Power grid
 ==========
 
