@@ -1,0 +1,57 @@
+#!/bin/sh
+# usage: eco_equivalence.sh GOLDEN CANDIDATE FOLDER
+# GOLDEN is the synthesized netlist of the patched RTL, CANDIDATE the netlist written
+# from the patched database. Only the candidate has scan chains, so scan_en is held low
+# and scan_out is taken off both. Exit 0 only on a proof.
+set -e
+golden=$1
+candidate=$2
+folder=$3
+if [ ! -s "$golden" ] || [ ! -s "$candidate" ] || [ -z "$folder" ]; then
+    echo "eco_equivalence: usage: eco_equivalence.sh GOLDEN CANDIDATE FOLDER" >&2
+    exit 2
+fi
+
+# eqcheck refuses paths through links and inputs in its working folder
+mkdir -p "$folder/inputs"
+work=$(realpath "$folder")
+inputs=$work/inputs
+rm -f "$work/report.json" "$work/eqcheck.log"
+
+for design in golden candidate; do
+    eval source=\$$design
+    perl -0pe 's/,\s*scan_out\s*\)/)/; s/\bscan_out\s*,\s*//; s/output\s+\[19:0\]\s+scan_out;/wire [19:0] scan_out;/' \
+        "$source" > "$inputs/$design.v"
+    if grep -q 'output *\[19:0\] *scan_out' "$inputs/$design.v"; then
+        echo "eco_equivalence: scan_out is still a port of the $design netlist" >&2
+        exit 2
+    fi
+done
+
+quoted=$(for lib in $LIBERTY $MACRO_LIBERTY; do printf "'%s', " "$lib"; done)
+{
+    echo "input_paths: ['inputs/golden.v', 'inputs/candidate.v']"
+    echo "verilog_design1_top: '$TOP'"
+    echo "verilog_design2_top: '$TOP'"
+    echo "liberty_files: [${quoted%, }]"
+    echo "registers: paired"
+    echo "control_rule: off"
+    echo "clock: ['clk_core', 'clk_axi', 'clk_cmd']"
+    echo "constants: {scan_en: 0}"
+    echo "ignored_cells: ['TAPCELL_ASAP7_75t_R', 'FILLER_ASAP7_75t_R', 'FILLER_ASAP7_75t_L', 'FILLER_ASAP7_75t_SL', 'FILLERxp5_ASAP7_75t_R', 'FILLERxp5_ASAP7_75t_L', 'FILLERxp5_ASAP7_75t_SL']"
+    echo "report_json: 'report.json'"
+    echo "log_file: 'eqcheck.log'"
+    echo "threads: ${THREADS:-4}"
+    echo "budget_wall_s: ${BUDGET_WALL_S:-1800}"
+} > "$work/job.yaml"
+
+cd "$work"
+status=0
+eqcheck --config job.yaml || status=$?
+case $status in
+    0) echo "eco_equivalence: proved" ;;
+    1) echo "eco_equivalence: not equivalent" ;;
+    2) echo "eco_equivalence: no answer within the budget" ;;
+    *) echo "eco_equivalence: eqcheck could not judge (exit $status)" ;;
+esac
+exit $status
