@@ -3,7 +3,22 @@ source flow/setup.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+proc open_inputs {block} {
+    set count 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+                incr count
+            }
+        }
+    }
+    return $count
+}
+
+# A net destroyed with loads left on it would free their pins without a word.
+set open_before [open_inputs $block]
 source $env(ECO_EDITS)
+set open_after [open_inputs $block]
 
 proc driver_count {net} {
     set count 0
@@ -86,6 +101,10 @@ foreach endpoint $eco_endpoints {
     } elseif {[driver_count $net] != 1} {
         lappend failures "$label is on $net_name, which has [driver_count $net] drivers"
     }
+}
+
+if {$open_after != $open_before} {
+    lappend failures "the edits leave $open_after cell inputs open, $open_before before"
 }
 
 if {[llength $failures] > 0} {
