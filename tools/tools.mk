@@ -56,3 +56,8 @@ $(BUILD)/6_final.equivalence: $(HANDOFF)/$(TOP).v $(BUILD)/1_synth.v $(RTL_SOURC
 	  > $(LOGS)/6_final_equivalence.log 2>&1 && tail -1 $(LOGS)/6_final_equivalence.log > $@)
 
 include tools/random_start.mk
+
+# proof of the ECO's patched netlist against the synthesized netlist of the patched RTL:
+# $(1) golden, $(2) candidate, $(3) folder, $(4) log
+eco_proof = ( THREADS=$(SYNTH_THREADS) tools/eco_equivalence.sh $(1) $(2) $(3) > $(4) 2>&1; status=$$?; \
+  tail -1 $(4); exit $$status )
