@@ -81,6 +81,25 @@ $(ECO_FLOW)/7_3_route.odb: $(ECO_FLOW)/7_2_place.odb $(ECO_FLOW)/start_nets.txt 
 	$(call stage,START_NETS=$(ECO_FLOW)/start_nets.txt NEW_CELLS=$(ECO_FLOW)/7_2_place.new \
 	  $(call timed_stage,eco/route.tcl,$<,route,1))
 
+# The patch: the logic of the patched RTL that differs from the start, found by simulating both
+# netlists and cut at nets equal in both, then applied to the start database and proved equal
+# to the synthesized netlist of the patched RTL before anything is placed.
+$(ECO_FLOW)/7_1_patch.edits.tcl: $(ECO_FLOW)/1_synth.v $(BUILD)/6_final.v eco/find_patch.py $(ECO_BUILD)/start.checked
+	@mkdir -p $(@D) $(ECO_FLOW)/reports $(ECO_FLOW)/logs
+	python3 eco/find_patch.py --start $(BUILD)/6_final.v --new $(ECO_FLOW)/1_synth.v \
+	  $(foreach lib,$(LIBERTY) $(MACRO_LIBERTY),--lib $(lib)) --sync $(ECO_FLOW)/1_synth.sync \
+	  --tcl $@.tmp --report $(ECO_FLOW)/reports/7_1_patch.txt > $(ECO_FLOW)/logs/7_1_find_patch.log 2>&1 \
+	  || { tail -5 $(ECO_FLOW)/logs/7_1_find_patch.log; exit 1; }
+	tail -1 $(ECO_FLOW)/logs/7_1_find_patch.log
+	mv $@.tmp $@
+
+$(ECO_FLOW)/7_1_patch.odb: $(BUILD)/6_final.odb $(ECO_FLOW)/7_1_patch.edits.tcl $(ECO_FLOW)/1_synth.v flow/setup.tcl \
+  eco/patch.tcl tools/eco_equivalence.sh FORCE
+	$(call stage,ECO_EDITS=$(ECO_FLOW)/7_1_patch.edits.tcl $(call timed_stage,eco/patch.tcl,$<,patch,1) && \
+	  $(call eco_proof,$(ECO_FLOW)/1_synth.v,$(ECO_FLOW)/7_1_patch.v,$(ECO_FLOW)/equivalence/patch,$(LOGS)/7_1_patch_proof.log))
+
+eco-patch: $(ECO_FLOW)/7_1_patch.odb
+
 # new cells legalized beside the locked start, spare clusters, clock leaves and chains
 $(ECO_FLOW)/7_2_place.odb: $(ECO_FLOW)/7_1_patch.odb $(BUILD)/1_synth.sync flow/setup.tcl eco/place.tcl \
   eco/scan_hookup.tcl FORCE
@@ -118,7 +137,7 @@ eco-route: $(ECO_FLOW)/7_3_route.odb
 eco-repair: $(ECO_FLOW)/7_4_repair.odb
 eco-final: $(ECO_FLOW)/7_final.odb $(ECO_FLOW)/7_final.gds
 
-.PHONY: eco-place eco-route eco-repair eco-final
+.PHONY: eco-patch eco-place eco-route eco-repair eco-final
 
 # hand-off views of release 1.1, written as for release 1.0
 ECO_HANDOFF := $(ECO_FLOW)/handoff

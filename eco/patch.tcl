@@ -168,4 +168,9 @@ global_connect
 
 save_stage
 write_verilog $env(STAGE_OUTPUT).v
+set out [open $env(STAGE_OUTPUT).new w]
+foreach name $eco_cells {
+    puts $out $name
+}
+close $out
 puts "patch: [llength $cells] cells placed, [llength $eco_endpoints] endpoints connected"
