@@ -84,14 +84,12 @@ $(ECO_FLOW)/7_3_route.odb: $(ECO_FLOW)/7_2_place.odb $(ECO_FLOW)/start_nets.txt 
 # The patch: the logic of the patched RTL that differs from the start, found by simulating both
 # netlists and cut at nets equal in both, then applied to the start database and proved equal
 # to the synthesized netlist of the patched RTL before anything is placed.
-$(ECO_FLOW)/7_1_patch.edits.tcl: $(ECO_FLOW)/1_synth.v $(BUILD)/6_final.v eco/find_patch.py $(ECO_BUILD)/start.checked
+$(ECO_FLOW)/7_1_patch.edits.tcl: $(ECO_FLOW)/1_synth.v $(BUILD)/6_final.v eco/find_patch.py $(ECO_BUILD)/start.checked FORCE
 	@mkdir -p $(@D) $(ECO_FLOW)/reports $(ECO_FLOW)/logs
-	python3 eco/find_patch.py --start $(BUILD)/6_final.v --new $(ECO_FLOW)/1_synth.v \
+	$(call stage,python3 eco/find_patch.py --start $(BUILD)/6_final.v --new $(ECO_FLOW)/1_synth.v \
 	  $(foreach lib,$(LIBERTY) $(MACRO_LIBERTY),--lib $(lib)) --sync $(ECO_FLOW)/1_synth.sync \
-	  --tcl $@.tmp --report $(ECO_FLOW)/reports/7_1_patch.txt > $(ECO_FLOW)/logs/7_1_find_patch.log 2>&1 \
-	  || { tail -5 $(ECO_FLOW)/logs/7_1_find_patch.log; exit 1; }
-	tail -1 $(ECO_FLOW)/logs/7_1_find_patch.log
-	mv $@.tmp $@
+	  --tcl $@ --report $(ECO_FLOW)/reports/7_1_patch.txt > $(ECO_FLOW)/logs/7_1_find_patch.log 2>&1 \
+	  && tail -1 $(ECO_FLOW)/logs/7_1_find_patch.log || { tail -5 $(ECO_FLOW)/logs/7_1_find_patch.log; rm -f $@; exit 1; })
 
 $(ECO_FLOW)/7_1_patch.odb: $(BUILD)/6_final.odb $(ECO_FLOW)/7_1_patch.edits.tcl $(ECO_FLOW)/1_synth.v flow/setup.tcl \
   eco/patch.tcl tools/eco_equivalence.sh FORCE
@@ -111,11 +109,12 @@ $(ECO_FLOW)/7_2_place.png: $(ECO_FLOW)/7_2_place.odb eco/spares_image.py FORCE
 	  QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r eco/spares_image.py > $(LOGS)/7_2_place_image.log 2>&1)
 
 # Repair rounds like those of release 1.0, on the new cells and the nets routed again only.
+ISOLATION_BUFFER := BUFx2_ASAP7_75t_SL
 eco_repair_rounds = input=$<; cells=$(ECO_FLOW)/7_2_place.new; nets=$(REPORTS)/eco_routed_nets.txt; \
   for round in 1 2 3; do \
     ROUND=$$round ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) HOLD_BUFFER=$(HOLD_BUFFER) \
-    CORNERS="$(CORNERS)" CLOCK_TREE_BUILT=1 FILL_CELLS="$(FILL_CELLS)" STAGE_INPUT=$$input \
-    STAGE_OUTPUT=$(@:.odb=) STEP=repair REPORTS=$(REPORTS) NEW_CELLS=$$cells TOUCHED_NETS=$$nets \
+    ISOLATION_BUFFER=$(ISOLATION_BUFFER) CORNERS="$(CORNERS)" CLOCK_TREE_BUILT=1 FILL_CELLS="$(FILL_CELLS)" \
+    STAGE_INPUT=$$input STAGE_OUTPUT=$(@:.odb=) STEP=repair REPORTS=$(REPORTS) NEW_CELLS=$$cells TOUCHED_NETS=$$nets \
     $(call run_pnr,eco/repair.tcl,$(LOGS)/7_4_repair_$$round.log) || exit 1; \
     [ "$$(cat $(@:.odb=.left))" = 0 ] && break; \
     input=$@; cells=$(@:.odb=.new); nets=$(@:.odb=.nets); \
@@ -291,7 +290,7 @@ eco-place-trial-fail: eco-place-trial
 	@if $(call eco_stage,eco/place.tcl,$(ECO_TRIAL)/cells/patched.odb,$(ECO_FAIL)/short); then \
 	  echo "$(ECO_FAIL)/short: the damaged run passed"; exit 1; fi
 	@$(call eco_place_stops,$(ECO_FAIL)/short,clk_core drives 2 pins)
-	@if $(call eco_stage,eco/place.tcl,$(ECO_FAIL)/far/patched.odb,$(ECO_FAIL)/far); then \
+	@if DISPLACEMENT_LIMIT=10.0 $(call eco_stage,eco/place.tcl,$(ECO_FAIL)/far/patched.odb,$(ECO_FAIL)/far); then \
 	  echo "$(ECO_FAIL)/far: the damaged run passed"; exit 1; fi
 	@$(call eco_place_stops,$(ECO_FAIL)/far,more than 10.0 um)
 	@if DAMAGE=moved $(call eco_stage,eco/place_fail.tcl,$(ECO_TRIAL)/cells/patched.odb,$(ECO_FAIL)/moved); then \

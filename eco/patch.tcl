@@ -116,7 +116,17 @@ if {[llength $failures] > 0} {
 
 # Each new cell goes to the mean of the cells it connects to, so cells that connect only
 # to other new cells wait for a later pass. Nets of more than 32 pins (scan enable, clock
-# roots) would pull everything to the middle, so they do not count.
+# roots) would pull everything to the middle, so they do not count. A new register counts
+# only the cells on its D input: it stands beside the logic that it samples, and its output
+# crosses to its loads in the next cycle (the clip flags beside the mixer).
+proc placement_iterms {inst} {
+    set d [$inst findITerm D]
+    if {$d ne "NULL" && [$inst findITerm CLK] ne "NULL"} {
+        return [list $d]
+    }
+    return [signal_iterms $inst]
+}
+
 set core [$block getCoreArea]
 set unplaced $cells
 set pass 0
@@ -125,7 +135,7 @@ while {[llength $unplaced] > 0 && $pass < 20} {
     foreach inst $unplaced {
         set xs {}
         set ys {}
-        foreach iterm [signal_iterms $inst] {
+        foreach iterm [placement_iterms $inst] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [llength [$net getITerms]] > 32} {
                 continue

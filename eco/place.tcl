@@ -94,9 +94,15 @@ foreach inst [$block getInsts] {
 puts "eco place: [dict size $start] start cells held, $start_cells of them standard cells, [llength $new_cells] new"
 
 # legalize the new cells
-# A new cell that has to go more than 10 um from where the patch put it has no room beside
-# its neighbours, and the stage stops rather than stretch its nets.
-set displacement_limit 10.0
+# The patch puts each new cell at the mean of its neighbours, so a few hundred of them land on
+# a few points of a region that is about 60% full, and the legalizer spreads them over free
+# sites up to a few rows around. A cell that has to go more than 30 um has no room beside its
+# neighbours, and the stage stops rather than stretch its nets. The damaged run sets a lower
+# bound through DISPLACEMENT_LIMIT.
+set displacement_limit 30.0
+if {[info exists env(DISPLACEMENT_LIMIT)]} {
+    set displacement_limit $env(DISPLACEMENT_LIMIT)
+}
 set moves {}
 foreach inst $new_cells {
     if {[$inst getPlacementStatus] in {NONE UNPLACED}} {

@@ -51,6 +51,64 @@ foreach gate [$block getInsts] {
     }
 }
 
+# The patch is under 2% of the cells, so its area counts for little against the period, and
+# setup repair goes on past the point where the whole block would stop.
+set_opt_config -area_per_period 30
+
+# A start cell on a late path that now also drives new cells gets a buffer in front of those
+# loads, placed at the driver, so that its own nets see one small input in place of the new
+# wire. The start cell cannot be sized up, and repair does not buffer a dont_touch driver.
+proc isolate_new_loads {} {
+    set block [ord::get_db_block]
+    set buffer [[ord::get_db] findMaster $::env(ISOLATION_BUFFER)]
+    set count 0
+    set done [dict create]
+    foreach corner $::env(CORNERS) {
+        foreach path [find_timing_paths -path_delay max -corner $corner -slack_max 0 \
+                -group_path_count 1000 -endpoint_path_count 1] {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                set iterm [$block findITerm [get_full_name $pin]]
+                if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+                    continue
+                }
+                set driver [$iterm getInst]
+                set net [$iterm getNet]
+                if {[dict exists $::new_cells [$driver getName]] || [dict exists $done [$net getName]]} {
+                    continue
+                }
+                set loads {}
+                foreach load [$net getITerms] {
+                    if {[$load isInputSignal] && [dict exists $::new_cells [[$load getInst] getName]]} {
+                        lappend loads $load
+                    }
+                }
+                if {[llength $loads] == 0} {
+                    continue
+                }
+                dict set done [$net getName] 1
+                set name eco_isolate_${::round}_$count
+                set cell [odb::dbInst_create $block $buffer $name]
+                set output [odb::dbNet_create $block ${name}_net]
+                [$cell findITerm A] connect $net
+                [$cell findITerm Y] connect $output
+                foreach load $loads {
+                    $load disconnect
+                    $load connect $output
+                }
+                $cell setLocation {*}[$driver getLocation]
+                $cell setPlacementStatus PLACED
+                dict set ::new_cells $name 1
+                dict set ::touched_nets [$net getName] 1
+                dict set ::touched_nets [$output getName] 1
+                incr count
+            }
+        }
+    }
+    global_connect
+    puts "eco repair: $count new loads of start cells on late paths put behind a buffer"
+}
+
 proc eco_round {} {
     set block [ord::get_db_block]
     set cells [dict create]
@@ -66,6 +124,7 @@ proc eco_round {} {
 
     remove_fillers
     global_route -start_incremental
+    isolate_new_loads
     repair_design
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
