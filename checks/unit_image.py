@@ -27,6 +27,7 @@ KEYS = [
     ("clock", "clock tree", 0x404040),
     ("scan", "scan enable tree", 0x7f7f7f),
     ("ports", "port buffers, scan_out gates", 0x0000ff),
+    ("spare", "spare cells", 0xff00ff),
     ("shared", "shared", 0xc7c7c7),
     ("tap", "taps", 0xe8e8e8),
 ]

@@ -24,7 +24,8 @@ UNITS = [
     ("mixer", ["u_mix"]),
     ("enables", ["u_clock_enables", "u_rst_core"]),
 ]
-CLASSES = ["clock", "scan", "ports", "shared", "tap", "fill"]
+CLASSES = ["clock", "scan", "ports", "spare", "shared", "tap", "fill"]
+SPARE_PREFIX = "spare_"
 
 # Where the floorplan puts a unit, judged by the centre of its main cluster against the
 # bank block: west of it, east of its west edge (channels, south band, east column), or
@@ -127,6 +128,8 @@ def classify(block):
         physical = next((PHYSICAL[prefix] for prefix in PHYSICAL if master.startswith(prefix)), None)
         if physical:
             kind[inst.getId()] = physical
+        elif inst.getName().startswith(SPARE_PREFIX):
+            kind[inst.getId()] = "spare"
         elif inst.getMaster().isBlock() or is_register(inst):
             endpoints.append(inst)
 
