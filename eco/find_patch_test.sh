@@ -106,6 +106,63 @@ module shiraz_awg(clk_core, scan_en, a, b, c, y, s);
 endmodule
 EOF
 
+# a second register whose D becomes c ? flag : a & b, where flag is a new register
+sed -e 's/^ output s;/ output s;\n output z;\n input e;/' \
+    -e 's/(clk_core, scan_en, a, b, c, y, s)/(clk_core, scan_en, a, b, c, d, y, s, z)/' \
+    -e 's/wire carry_n,/wire ab, w_n, carry_n,/' \
+    -e 's/^ TAPCELL/ AND2x2_ASAP7_75t_R u_and (.A(a), .B(b), .Y(ab));\n SDFHx1_ASAP7_75t_R \\u_r.w$_DFF_P_  (.CLK(clk_core), .D(ab), .SE(scan_en), .SI(scan_en), .QN(w_n));\n INVx1_ASAP7_75t_R u_w (.A(w_n), .Y(z));\n TAPCELL/' \
+    "$folder/start.v" > "$folder/start_mux.v"
+cat > "$folder/mux.v" <<'EOF'
+module shiraz_awg(clk_core, scan_en, a, b, c, e, y, s, z);
+  input clk_core;
+  input scan_en;
+  input a;
+  input b;
+  input c;
+  input e;
+  output y;
+  output s;
+  output z;
+  wire _1_, _2_, _3_, _4_, _5_, _6_, _7_, _8_, _9_, _10_;
+  FAx1_ASAP7_75t_R _10_ (
+    .A(a), .B(b), .CI(c), .CON(_1_), .SN(_2_)
+  );
+  INVx1_ASAP7_75t_R _11_ (
+    .A(_1_), .Y(_3_)
+  );
+  DFFHQNx1_ASAP7_75t_R \u_r.q$_SDFF_PP0_  (
+    .CLK(clk_core), .D(_3_), .QN(_4_)
+  );
+  INVx1_ASAP7_75t_R _12_ (
+    .A(_4_), .Y(y)
+  );
+  INVx1_ASAP7_75t_R _13_ (
+    .A(_2_), .Y(s)
+  );
+  DFFHQNx1_ASAP7_75t_R \u_r.flag$_DFF_P_  (
+    .CLK(clk_core), .D(e), .QN(_5_)
+  );
+  AND2x2_ASAP7_75t_R _14_ (
+    .A(a), .B(b), .Y(_6_)
+  );
+  INVx1_ASAP7_75t_R _15_ (
+    .A(c), .Y(_7_)
+  );
+  OAI22x1_ASAP7_75t_R _16_ (
+    .A1(c), .A2(_5_), .B1(_7_), .B2(_6_), .Y(_8_)
+  );
+  INVx1_ASAP7_75t_R _17_ (
+    .A(_8_), .Y(_9_)
+  );
+  DFFHQNx1_ASAP7_75t_R \u_r.w$_DFF_P_  (
+    .CLK(clk_core), .D(_9_), .QN(_10_)
+  );
+  INVx1_ASAP7_75t_R _18_ (
+    .A(_10_), .Y(z)
+  );
+endmodule
+EOF
+
 passed=0
 failed=0
 run() {
@@ -129,6 +186,8 @@ run null pass "0 changed endpoints, 0 new registers, 0 cut nets, 0 cells added, 
     --start "$folder/start.v" --new "$folder/same.v"
 run change pass "2 changed endpoints, 1 new registers, 2 cut nets, 2 cells added, 1 cells removed" \
     --start "$folder/start.v" --new "$folder/changed.v"
+
+run mux pass "Rectified endpoints (1)" --start "$folder/start_mux.v" --new "$folder/mux.v"
 
 # damaged inputs
 sed 's/^  INVx1_ASAP7_75t_R _13_ (/  INVx1_ASAP7_75t_R _13_ (\n    .A(_2_), .Y(y)\n  );\n  INVx1_ASAP7_75t_R _17_ (/' \
