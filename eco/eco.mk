@@ -185,14 +185,20 @@ $(ECO_HANDOFF)/$(TOP)_%.sdc: $(ECO_SOURCE)/.patched flow/handoff_sdc.tcl \
 
 eco-handoff: $(ECO_VIEWS)
 
-# the abstract of release 1.1 must be release 1.0's, byte for byte
+# The abstract of release 1.1 against release 1.0's: the size, the pins and their shapes must be
+# equal line for line. Its obstructions carry the routed wires, so they follow the ECO's routing,
+# and the check counts them by layer.
 eco-check-lef: $(ECO_HANDOFF)/$(TOP).lef
-	@expected=$$(awk '$$1 == "lef" { print $$2 }' $(START_RECORD)); \
-	found=$$(sha256sum $< | cut -c1-64); \
-	if [ -n "$$expected" ] && [ "$$found" = "$$expected" ]; then echo "LEF of release 1.1 equals release 1.0's: PASS"; \
-	else echo "LEF of release 1.1 $$found, release 1.0 $$expected: FAIL"; exit 1; fi
+	@python3 eco/lef_compare.py $(HANDOFF)/$(TOP).lef $<
 
-.PHONY: eco-handoff eco-check-lef
+# an abstract with one pin shape moved by a track
+eco-check-lef-fail: $(ECO_HANDOFF)/$(TOP).lef
+	@mkdir -p $(ECO_BUILD)/damaged
+	@awk '/PIN scan_en/ { pin = 1 } pin && /^ *RECT / && !done { sub(/RECT +[0-9.]+/, "RECT  28.2"); done = 1 } { print }' \
+	  $< > $(ECO_BUILD)/damaged/$(TOP).lef
+	@$(call expect_failure,python3 eco/lef_compare.py $(HANDOFF)/$(TOP).lef $(ECO_BUILD)/damaged/$(TOP).lef,$(ECO_BUILD)/damaged/lef.log)
+
+.PHONY: eco-handoff eco-check-lef eco-check-lef-fail
 
 # the whole sign-off of release 1.1: the sign-off command, the idle power run and the project's
 # own checks, on the ECO's layout and views

@@ -257,8 +257,8 @@ proc chain_clock {chain} {
 }
 
 # Clock, scan enable and chain for one scan flop. CLK moves to the nearest leaf of the
-# branch that its net names, SE to the nearest scan_en buffer with room, and the flop joins
-# the nearest chain of its clock that has room, behind the flop nearest to it.
+# branch that its net names, the flop joins the nearest chain of its clock that has room,
+# behind the flop nearest to it, and SE joins that flop's scan_en net.
 proc hook_up {flop branch_net} {
     set place [center_of $flop]
     set clock [clock_port $branch_net]
@@ -278,14 +278,6 @@ proc hook_up {flop branch_net} {
     }
     reconnect [$flop findITerm CLK] $leaf_net
 
-    lassign [nearest $::enable_buffers $place {apply {{buffer} {
-        expr {[load_count [output_net $buffer]] < $::enable_fanout}
-    }}}] buffer enable_gap
-    if {$buffer eq "NULL"} {
-        error "hookup: no scan_en buffer with room for [$flop getName]"
-    }
-    reconnect [$flop findITerm SE] [output_net $buffer]
-
     set candidates {}
     dict for {chain flops} $::chains {
         if {[chain_clock $chain] eq $clock && [llength $flops] < $::chain_limit} {
@@ -297,6 +289,15 @@ proc hook_up {flop branch_net} {
         error "hookup: no $clock chain with room for [$flop getName]"
     }
     set chain [insert_after $flop $after]
+
+    # SE joins the scan_en leaf of the flop that it follows, which lies beside it. A buffer
+    # of the tree can stand near a flop while its net spans half the die.
+    set enable [[$after findITerm SE] getNet]
+    set buffer [driver_of $enable]
+    if {$buffer eq "NULL" || [load_count $enable] >= $::enable_fanout} {
+        error "hookup: the scan_en net of [$after getName] has no room for [$flop getName]"
+    }
+    reconnect [$flop findITerm SE] $enable
 
     return [list $leaf $gap $buffer $chain $after]
 }
