@@ -122,11 +122,22 @@ proc eco_round {} {
         }
     }
 
+    # Start cells are LOCKED for the whole round, and setup repair moves no cell, since its
+    # moves along late paths would take start cells with them.
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $::new_cells [$inst getName]] && [$inst isPlaced] && \
+                [$inst getPlacementStatus] ne "LOCKED" && ![[$inst getMaster] isFiller]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+
     remove_fillers
     global_route -start_incremental
     isolate_new_loads
     repair_design
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
     # Hold repair can leave a few endpoints, and each of those on a net that may change
@@ -148,14 +159,6 @@ proc eco_round {} {
     }
 
     # only the new cells move
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[dict exists $cells [$inst getName]] && ![dict exists $::new_cells [$inst getName]] && \
-                [$inst getPlacementStatus] ne "LOCKED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus [lindex [dict get $cells [$inst getName]] 2]
@@ -166,7 +169,8 @@ proc eco_round {} {
         set name [$inst getName]
         if {[dict exists $cells $name] && ![dict exists $::new_cells $name] && \
                 [lrange [dict get $cells $name] 0 1] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-            error "eco repair: start cell $name was resized or moved"
+            error "eco repair: start cell $name was resized or moved: [lrange [dict get $cells $name] 0 1] ->\
+                [[$inst getMaster] getName] [$inst getLocation]"
         }
     }
 

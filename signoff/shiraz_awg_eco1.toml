@@ -96,7 +96,49 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in after the first global placement, and the RTL has the scan ports with outputs tied low"
 
-# the release 1.0 layout that the ECO starts from
+# The release 1.0 layout that the ECO starts from. Exceptions:
+# - placement: the 26 start gates that the patch leaves without a load (the old read-back
+#   cones of the rdata bits that the patch drives anew), removed, as the patch report lists them
+# - clock_tree: the 20 new registers of the patch and the 42 spare flip-flops, new sinks on
+#   leaves of the free-running clk_core branch
+# The filler cells are taken out for the new cells and placed again; the placement check does
+# not count filler cells, so they need no entry.
 [frozen]
 start = "build/flow/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  "_45766_", "_45765_", "_45764_", "_45763_", "_45762_", "_45761_",
+  "_45760_", "_45759_", "_45751_", "_45750_", "_45749_", "_45758_",
+  "_45757_", "_45754_", "_45628_", "_45756_", "_45755_", "_45753_",
+  "_45752_", "_45343_", "_45342_", "_45341_", "_45340_", "_45339_",
+  "_45338_", "rebuffer6198",
+  "u_mix.clip*", "u_regs.offset_binary*", "u_regs.clip_count*", "u_regs.status_sticky[4]*",
+  "spare_*",
+]
+reason = "the ECO removes the gates of release 1.0 that its patch leaves without a load, and adds the patch's new registers and the spare flip-flops as sinks of clk_core leaves"
+
+# The ECO's own bounds, set from the patch (eco/find_patch.py report) and the spare plan before
+# the sign-off run. Added: 188 patch cells, 462 spares, at most one buffer for each of the 124
+# cut nets in front of its new loads, and at most four repair buffers for each of the 62 new
+# flip-flops (hold on the new chain links). Removed: the 26 gates of the patch. Rerouted:
+# the 604 nets whose pins the patch and the placement change, two for each repair buffer
+# allowed, and as many again for the router's neighbours.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 1022
+
+[[goal]]
+figure = "cells_removed"
+max = 26
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2696
