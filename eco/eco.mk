@@ -38,9 +38,11 @@ START_RECORD := runs/release-1.0-start.txt
 START_VERSIONS := tools/release-1.0-versions.txt
 START_FILES = odb=$(BUILD)/6_final.odb def=$(BUILD)/6_final.def gds=$(BUILD)/6_final.gds lef=$(HANDOFF)/$(TOP).lef
 
+# written again only when its content changes, so that what depends on it is not redone
 $(ECO_BUILD)/versions.txt: FORCE
 	@mkdir -p $(@D)
-	@$(MAKE) -s --no-print-directory tool-versions > $@
+	@$(MAKE) -s --no-print-directory tool-versions > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 eco-start-record: final $(HANDOFF)/$(TOP).lef $(ECO_BUILD)/versions.txt
 	python3 eco/start_check.py record $(START_RECORD) $(START_VERSIONS) $(ECO_BUILD)/versions.txt $(START_FILES)
@@ -48,7 +50,7 @@ eco-start-record: final $(HANDOFF)/$(TOP).lef $(ECO_BUILD)/versions.txt
 $(ECO_BUILD)/start.checked: $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.gds $(HANDOFF)/$(TOP).lef \
   $(START_RECORD) $(START_VERSIONS) $(ECO_BUILD)/versions.txt eco/start_check.py
 	python3 eco/start_check.py compare $(START_RECORD) $(START_VERSIONS) $(ECO_BUILD)/versions.txt $(START_FILES) > $@.log; \
-	  status=$$?; cat $@.log; [ $$status = 0 ] && cp $@.log $@
+	  status=$$?; cat $@.log; [ $$status = 0 ] && { cmp -s $@.log $@ || cp $@.log $@; }
 
 eco-start-check: $(ECO_BUILD)/start.checked
 
