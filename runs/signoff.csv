@@ -18,3 +18,22 @@ shiraz_awg,setup_slack_ns,0.041462
 shiraz_awg,synth_cells,39359
 shiraz_awg,timed_endpoints,30074
 shiraz_awg,wire_length_um,366158
+shiraz_awg_eco1,bench_dac_samples_per_cycle,2
+shiraz_awg_eco1,bench_match_latency_cycles,10
+shiraz_awg_eco1,bench_segment_interval_cycles,4
+shiraz_awg_eco1,bench_window_end_ns,4658
+shiraz_awg_eco1,bench_window_start_ns,2658
+shiraz_awg_eco1,cell_area_um2,6842.32
+shiraz_awg_eco1,core_area_um2,22094.5
+shiraz_awg_eco1,die_area_um2,23416.7
+shiraz_awg_eco1,excepted_endpoints,108
+shiraz_awg_eco1,exceptions,15
+shiraz_awg_eco1,hold_slack_ns,0.016182
+shiraz_awg_eco1,match_latency_spread_cycles,0
+shiraz_awg_eco1,max_delays_ns,0.7
+shiraz_awg_eco1,period_ns,1
+shiraz_awg_eco1,power_mw,54.5484
+shiraz_awg_eco1,setup_slack_ns,0.01256
+shiraz_awg_eco1,synth_cells,38775
+shiraz_awg_eco1,timed_endpoints,30243
+shiraz_awg_eco1,wire_length_um,372112
