@@ -5,16 +5,15 @@ Shiraz-AWG design review
 The plan was reviewed before design work by reviewers who had no part in it and had only the
 requirements and the plan. They worked concrete cases through it and recomputed its budgets, and
 each fault below is shown by its failing case. The plan was then fixed. A second reading of the
-fixed plan found S1 to S3. A review of the signed-off layout of run 005 found C1 to C7, and a
-review of release 1.0 found C8 and C9. The plan of release 1.1, an ECO on the routed layout of
-release 1.0, was reviewed before the ECO work and gave E1 to E10.
+fixed plan found S1 to S3. A review of the signed-off layout of run 005 found C1 to C7, and a review
+of release 1.0 found C8 and C9, and the ECO of release 1.1 showed C10. The plan of release 1.1, an
+ECO on the routed layout of release 1.0, was reviewed before the ECO work and gave E1 to E10.
 
 Bench runs are named by their test (for example ``test=long``), checks of the sign-off command by
 their name (for example ``signoff slack``), and the project's own checks by their script. A run or
 check marked (passed in run 010) passed in the whole sign-off of that run, on the routed layout.
-Runs 012 to 014 are planned: run 012 is the bench, coverage and mutants on the patched RTL, run 013
-the ECO layout and its sign-off, and run 014 release 1.1. A row covered by one of them stays open
-until that run passes.
+Run 012 is the bench, coverage and mutants on the patched RTL of release 1.1, run 013 the ECO
+layout and its sign-off, and run 014 the whole sign-off of both releases from a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -252,6 +251,14 @@ until that run passes.
      - minor
      - Releases are named by commit in a release table of the README.
      - The README.
+   * - C10
+     - The plan asks that the abstract of release 1.1 equal release 1.0's by its digest. The
+       abstract carries the block's routed wires as obstructions on M2 to M7, so the ECO's routing
+       changes it (run 013).
+     - minor
+     - Open. The size, the pins and their shapes are held equal line for line, and the
+       obstructions that moved are counted by layer. The chip takes the abstract of release 1.1.
+     - ``make eco-check-lef``, ``make eco-check-lef-fail`` (run 013).
    * - E1
      - Spare flip-flops left unclocked and off the chains break the rule that every flip-flop except
        the synchronizer stages is on a chain. A later metal-only change would then wire in a flop
@@ -319,7 +326,9 @@ until that run passes.
      - Filler cells that the ECO removes and places again count as removed start cells in the frozen
        placement check.
      - minor
-     - They are listed as exceptions of the frozen check, with the reason.
+     - None needed: the frozen placement check does not count filler cells (a start with one
+       filler cell moved showed no change), so the filler cells need no exception. The removed
+       gates of the patch and the new clock sinks are the listed exceptions, with their reason.
      - ``signoff frozen`` (run 013).
    * - E10
      - The sign-off of an ECO configuration needs a locked limits file of its own name, and without

@@ -15,10 +15,51 @@ are marked (new in 1.1).
 The chip receives the layout (GDS), the LEF abstract, the gate-level netlist, and the timing views
 and constraints, which are described under Timing views and Hand-off constraints.
 
-Every figure in these notes was measured in run 010 (commit b35fe48), on the layout of release 1.0.
+Every figure in these notes was measured in run 010 (commit b35fe48), on the layout of release 1.0,
+except in the section Release 1.1, which gives what the views of release 1.1 change (run 013).
 ``make integration-figures`` prints all of them again from the hand-off views, the clock report
 and the sign-off reports of the current build, and stops with an error if an input is missing or
 a report cannot be read. The tables below are copied from its output.
+
+Release 1.1
+===========
+
+Release 1.1 is an ECO on the routed layout of release 1.0. Every cell of release 1.0 keeps its
+place and its size, except 26 gates of the register read-back that the change leaves without a
+load, which are removed. The outline, the pins, their order and their shapes are unchanged, and
+so is the clock tree but for 62 new sinks on leaves of the free-running clk_core branch. For chip
+integration the release changes the following.
+
+- Registers: ``CTRL[1]`` ``offset_binary`` selects offset binary on ``dac_data``,
+  ``CLIP_COUNT`` at 0x0024 counts the samples that the mixer saturates, and ``STATUS[4]``
+  ``clipped`` is its sticky flag, as the interface reference gives. ``ID`` and ``PARAMS`` are
+  unchanged, and software tells 1.1 from 1.0 by reading ``CLIP_COUNT``, which 1.0 answers with
+  SLVERR. A driver written for 1.0 must write the reserved ``CTRL`` bits as 0.
+- Power-up format: the DAC port shows two's complement zero after power-up until software writes
+  ``CTRL``. The format bit is cleared only at a clk_core edge at which both the core and the AXI
+  domain are in reset, so ``rst_core_n`` and ``rst_axi_n`` must overlap at power-up (Resets).
+  A reset of one domain keeps the format, and the port then shows zero in that format.
+- Port arcs: the clock-to-output arcs of the 33 DAC outputs are 16.4 to 20.7 ps later at SS and
+  6.9 to 10.1 ps later at FF, because the new clip flag registers and the spare flip-flops at the
+  east edge share the clock leaves of the DAC port registers. The slowest, ``dac_data[0]``, is
+  451.8 ps at SS against the budget of 570 ps. Every other arc is within 1.2 ps of release 1.0's.
+- Spare cells: 462 spare cells in 42 clusters (specification, Spare cells), with gate inputs tied
+  and outputs open. The 42 spare flip-flops are clocked and on the scan chains, so the longest
+  clk_core chain now holds 401 flip-flops.
+- Shift constraints: the shift SDC holds the SE pins of the scan flip-flops and the inputs of the
+  ``scan_out`` gates at 1 in place of the ``scan_en`` port, and ``scan_en`` takes the 2 ns shift
+  budget against clk_core. A plain OpenSTA session on the hand-off views then times every
+  endpoint in both modes, where release 1.0's shift SDC left 8,837 untimed (Hand-off
+  constraints).
+- Views: the LEF keeps the size, the pins and their shapes of release 1.0 line for line, but not
+  its obstructions, which carry the routed wires and follow the ECO's routing, so the chip must
+  read the abstract of release 1.1. The netlist, Liberty, SPEF, SDC and GDS are written again.
+
+Figures of release 1.1 that differ from those below, from run 013 and its clock report: clock
+insertion 255 to 288 ps at SS, skew 67.3 ps (clk_core), 33.5 ps (clk_axi) and 35.7 ps
+(clk_cmd), power 54.55 mW at the workload and 1.70 mW idle (3.11%), static IR drop 0.89%
+(5.59 mV), and worst slack
++12.6 ps setup at SS and +16.2 ps hold at FF.
 
 Outline and keep-out
 ====================

@@ -241,3 +241,13 @@ What failed or went unchecked
   Only overlaps of 16 cycles were run.
 - The patched testbench was not run on the release 1.0 RTL, which it is not meant to pass.
 - No fault was found in the RTL patch.
+
+Later, in run 013
+-----------------
+
+The first whole sign-off of ``shiraz_awg_eco1`` failed the gate-level runs from two of the random
+starts after each had printed ``BENCH PASS``: once the run had ended, the op dispatcher read the
+word past the last op, which is undefined, and a set exact-write flag in it failed the run. The
+bench patch now stops the dispatcher at the end of the run (commit c588d5c), and the gate-level
+runs passed in run 013. The power entry of ``shiraz_awg_eco1`` names the run
+``test=workload,cases=cases``, and the power check passed on it.
