@@ -209,6 +209,17 @@ such as the testbench or the constraints, is a patch of its own in the same fold
 The layout of release 1.1 is an ECO on the routed layout of release 1.0, as described under
 Floorplan. The layout figures in this specification are those of release 1.0.
 
+The patch of release 1.1 is found by ``eco/find_patch.py`` (new in 1.1). Both netlists, the final
+netlist of release 1.0 and the synthesized netlist of the patched RTL, are simulated from the same
+values on every register (by name), input port and macro output, with patterns aimed at the nets
+that rarely take one of their values. A register, output port, macro input or clock gate enable
+whose input differs, or that reads a new register, is a changed endpoint. Its cone is walked back
+through the new netlist and cut at the first net that equals a net of release 1.0, so that only
+the differing logic is copied. Where most of an endpoint's old input still holds, the endpoint is
+driven by a mux on its old net instead, and the finder proves that mux with a solver. The gates of
+release 1.0 that are left without a load are removed. The patched database is then proved equal
+to the synthesized netlist of the patched RTL, register by register, before anything is placed.
+
 Timing of a segment
 ===================
 

@@ -126,3 +126,21 @@ die's.
      - 0
      - 0
      - 23,417
+   * - `012 <012-release-1.1-bench.rst>`_
+     - 449921b
+     - release 1.1 bench, coverage and four mutant draws on the patched copy
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - `013 <013-release-1.1-eco.rst>`_
+     - 8171e40
+     - release 1.1 ECO on the 1.0 layout: whole sign-off of ``shiraz_awg_eco1``, PASS
+     - +12.6
+     - 0
+     - +33.4 / +16.2
+     - 0
+     - 0
+     - 23,417
