@@ -251,3 +251,7 @@ word past the last op, which is undefined, and a set exact-write flag in it fail
 bench patch now stops the dispatcher at the end of the run (commit c588d5c), and the gate-level
 runs passed in run 013. The power entry of ``shiraz_awg_eco1`` names the run
 ``test=workload,cases=cases``, and the power check passed on it.
+
+The four draws were run again on the bench of commit 6924b2f, after that fix, and gave the figures
+above: the default draw 29 of 30 and 17 of 20, ``--seed 1`` 25 of 30 and 18 of 20 (a miss),
+``--seed 2`` 29 of 30 and 19 of 20, and ``--seed 3`` 28 of 30 and 18 of 20.

@@ -222,7 +222,7 @@ Before and after
      - 67.3 / 33.5 / 35.7
    * - SLVT share
      - 6.08% (2,741 of 45,078)
-     - 6.08% (2,785 of 45,782)
+     - 6.20% (2,845 of 45,918)
    * - exceptions, timed endpoints
      - 14, 30,074
      - 15, 30,079

@@ -144,3 +144,12 @@ die's.
      - 0
      - 0
      - 23,417
+   * - `014 <014-release-1.1.rst>`_
+     - 6924b2f
+     - release 1.1: ``make signoff`` of both configurations and ``--release``, all PASS
+     - +12.6
+     - 0
+     - +33.4 / +16.2
+     - 0
+     - 0
+     - 23,417
