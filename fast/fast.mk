@@ -53,7 +53,7 @@ fast_env := export SDC=$(FAST_SDC);
 FAST_FLOORPLAN ?= $(firstword $(wildcard fast/flow/floorplan.tcl) flow/floorplan.tcl)
 FAST_PLACE ?= $(firstword $(wildcard fast/flow/place.tcl) flow/place.tcl)
 FAST_CTS ?= $(firstword $(wildcard fast/flow/cts.tcl) flow/cts.tcl)
-FAST_BRANCHES ?= $(firstword $(wildcard fast/flow/clock_branches.tcl) flow/clock_branches.tcl)
+FAST_BRANCHES := flow/clock_branches.tcl
 
 $(FAST_FLOW)/1_synth.v: $(FAST_SOURCE)/.patched tools/synth.tcl FORCE
 	$(call stage,$(call run_synth,$@,$(LOGS)/1_synth.log))
