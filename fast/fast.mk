@@ -111,13 +111,15 @@ $(FAST_FLOW)/6_final.odb: $(FAST_FLOW)/5_3_eco.odb $(FAST_SDC_FILES) flow/setup.
 $(FAST_FLOW)/6_final.gds: $(FAST_FLOW)/6_final.odb flow/gds.py FORCE
 	$(call stage,GDS_DEF=$(<:.odb=.def) GDS_OUTPUT=$@ $(KLAYOUT) -zz -r flow/gds.py > $(LOGS)/6_final_gds.log 2>&1)
 
-# Failing setup endpoints at the slow corner after placement, before timing repair, legalized, sorted by
-# unit and cause.
-$(FAST_REPORTS)/trial.tsv: $(FAST_FLOW)/3_2_stitch.odb fast/flow/trial.tcl
-	$(fast_env) STAGE_INPUT=$< STEP=legalize TRIAL_OUTPUT=$@ CLOCK_TREE_BUILT=0 $(call run_pnr,fast/flow/trial.tcl,$(LOGS)/trial.log)
+# Failing setup endpoints at the slow corner, legalized, sorted by unit and cause: after
+# placement and scan stitching, and after the timing repair of the placement.
+$(FAST_REPORTS)/trial_%.tsv: $(FAST_FLOW)/%.odb fast/flow/trial.tcl
+	$(fast_env) STAGE_INPUT=$< STEP=legalize TRIAL_OUTPUT=$@ CLOCK_TREE_BUILT=0 \
+	  $(call run_pnr,fast/flow/trial.tcl,$(LOGS)/trial_$*.log)
 
-fast-trial: $(FAST_REPORTS)/trial.tsv fast/trial_classes.py
-	python3 fast/trial_classes.py $<
+fast-trial: $(FAST_REPORTS)/trial_3_2_stitch.tsv $(FAST_REPORTS)/trial_3_3_repair.tsv fast/trial_classes.py
+	python3 fast/trial_classes.py $(FAST_REPORTS)/trial_3_2_stitch.tsv
+	python3 fast/trial_classes.py --allow-none $(FAST_REPORTS)/trial_3_3_repair.tsv
 
 fast-synth: $(FAST_FLOW)/1_synth.v
 fast-floorplan: $(FAST_FLOW)/2_3_scan.odb

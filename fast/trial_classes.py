@@ -25,10 +25,16 @@ def cause_of(row):
     return "logic depth"
 
 
-def main(path):
+def main(path, allow_none):
     with open(path) as handle:
-        rows = list(csv.DictReader(handle, delimiter="\t"))
+        reader = csv.DictReader(handle, delimiter="\t")
+        if reader.fieldnames is None or "slack" not in reader.fieldnames:
+            sys.exit("trial: %s has no endpoint table" % path)
+        rows = list(reader)
     if not rows:
+        if allow_none:
+            print("total 0 failing endpoints")
+            return
         sys.exit("trial: no failing endpoint in %s" % path)
     classes = {}
     for row in rows:
@@ -45,4 +51,9 @@ def main(path):
 
 
 if __name__ == "__main__":
-    main(sys.argv[1])
+    arguments = sys.argv[1:]
+    allow_none = "--allow-none" in arguments
+    paths = [argument for argument in arguments if argument != "--allow-none"]
+    if len(paths) != 1:
+        sys.exit("usage: trial_classes.py [--allow-none] TRIAL.tsv")
+    main(paths[0], allow_none)
