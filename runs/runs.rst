@@ -180,3 +180,13 @@ die's.
      - 0
      - 0
      - 23,417
+   * - `018 <018-release-2.0-function.rst>`_
+     - e7c604b
+     - 1.2 GHz grade: bench, coverage and four mutant draws, placement with equivalence, early
+       checks and the request path into clk_core
+     - +43.0 (placed)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 23,711
