@@ -23,7 +23,7 @@ interpolator coefficients and shape memory are reached through a 32-bit AXI4-Lit
 The ports, the register map, the command and descriptor fields and the outcome of requests that
 meet on one resource are given in the interface reference. Chip-level use of the block is covered
 by the integration notes. Additions of release 1.1 are marked (new in 1.1), and those of release 1.2
-(new in 1.2).
+(new in 1.2). The 1.2 GHz grade of release 2.0 is given in a section of its own at the end.
 
 Units
 -----
@@ -256,6 +256,9 @@ each wire of a non-default rule is kept at that rule's spacing, and their wires 
 the release 1.1 DEF, so that no other net changes. The abstract of release 1.2 covers M1 to M8 over
 the whole outline (integration notes, Release 1.2), so that the abstract no longer follows the
 routed wires.
+
+Release 2.0 is the function of release 1.2 at a clk_core of 1.2 GHz, laid out anew, and is given
+under The 1.2 GHz grade.
 
 Timing of a segment
 ===================
@@ -1011,3 +1014,80 @@ where leakage is 6 to 14 times that at the typical corner and so weighs most in 
 SLVT cells must be at most 28% of all cells, so SLVT is kept for the paths that need it. On the
 signed-off layout the idle standard-cell power is 1.58 mW against 18.33 mW for the workload
 (8.6%), and SLVT cells are 6.1% of all cells.
+
+The 1.2 GHz grade
+=================
+
+Release 2.0 is the function of release 1.2 with clk_core at 1.2 GHz, which gives the DAC
+2.4 GS/s. It is a new layout of the block. Its sources are the copy of
+release 1.2 that ``make fast-source`` builds, with the grade's own constraints from
+fast/constraints, and its sign-off configuration is ``signoff/shiraz_awg_fast.toml`` (design
+``shiraz_awg_fast``).
+
+RTL and pipeline
+----------------
+
+The RTL of the grade is the RTL of release 1.2, unchanged. No unit's pipeline differs from
+release 1.2, because the placed layout met setup at the slow corner without an RTL change (run
+018). The RTL is frozen for the grade at the RTL of release 1.2.
+
+Every port and every register therefore behaves as in release 1.2, cycle for cycle, counted in the
+cycles of its own clock. The match latency is 10 clk_core cycles, every AXI response takes the
+clk_axi cycles that the interface reference gives, and every register reads, resets and answers
+as in release 1.2. In time the match latency is 8.33 ns, against 10 ns in release 1.2. The bench of
+release 1.2 passes on the grade at its clocks with a match latency of 10 cycles for every segment, a
+segment every 4 cycles and two DAC samples per cycle (run 018).
+
+Clocks of the grade
+-------------------
+
+=========  ==========  ======================  ===============================================
+clock      period      setup uncertainty       relation
+=========  ==========  ======================  ===============================================
+clk_core   0.8333 ns   25 ps                   main clock, half the DAC rate
+clk_axi    1.6666 ns   50 ps                   synchronous 2:1 with clk_core, paths between
+                                               them timed
+clk_cmd    1.111 ns    40 ps                   asynchronous to both, timed at 900 MHz
+=========  ==========  ======================  ===============================================
+
+The setup uncertainty of clk_core and clk_axi is 3% of the period, as in release 1.2, and clk_cmd
+keeps its 40 ps. The hold uncertainty is 8 ps on every clock. Timing is checked at the corners of
+release 1.2.
+
+The constraints give clk_axi as exactly twice the clk_core period, both taken from one variable
+of 833.3 ps. A clk_axi rounded on its own to 1666.7 ps has no common period with clk_core, and the
+timer then pairs the nearest edges that it finds. The request toggle from clk_axi into clk_core is
+then timed over 783.3 ps instead of one clk_core period. ``make fast-request-path`` reports the
+worst setup path of that toggle on the placed layout at the slow corner and fails unless its setup
+relation is 833.3 ps and the timer gives no warning about a missing common period. ``make
+fast-request-path-fail`` runs it on a copy of the constraints with clk_axi at 1666.7 ps, where it
+must fail (run 018).
+
+The chip runs clk_cmd at 750 MHz (1.333 ns), 1.6 times the clk_core period of the grade. The
+locked bench of release 1.2 runs clk_cmd at 4/3 of the core period, which is 1.111 ns here, and the
+sign-off's bench check needs every period that the runs apply to lie within 1% of the period of
+the design description. The design description and the constraints therefore give clk_cmd
+1.111 ns (900 MHz), which times the command side tighter than the chip needs. The chip's ratio of
+1.6 between clk_cmd and clk_core is not simulated. The bench runs of run 018 applied 0.834,
+1.668 and 1.111 ns.
+
+Margins of the grade
+--------------------
+
+The crossing bound stays at 0.7 ns, below both destination periods of the grade (0.8333 ns at
+clk_core and 1.111 ns at clk_cmd). The port budgets of release 1.2 are kept in ns and are given in
+the interface reference (The 1.2 GHz grade).
+
+The macros are read at 1.2 times the rate of release 1.2, so the IR drop analysis takes their
+planned power 1.2 times higher.
+
+=================  =====  =========  ==========
+macro              count  each (mW)  total (mW)
+=================  =====  =========  ==========
+fakeram_256x64     8      4.8        38.4
+fakeram7_128x64    1      2.4        2.4
+fakeregfile_64x64  1      2.4        2.4
+=================  =====  =========  ==========
+
+The macros draw 43.2 mW in all (68.6 mA at 0.63 V), against 36 mW in release 1.2. The IR drop
+limit stays at 3% on each rail. Layout figures of the grade are not given yet.
