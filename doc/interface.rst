@@ -7,6 +7,7 @@ in the clk_cmd domain. Registers, interpolator coefficients and shape memory are
 AXI4-Lite port on clk_axi. Samples leave on the DAC bus on clk_core, and ``timebase_sync`` loads the
 timebase. Cycles, the timebase and the rules by which a command becomes a segment are defined in the
 specification. Additions of release 1.1 are marked (new in 1.1), and those of release 1.2 (new in 1.2).
+The 1.2 GHz grade of release 2.0 is given in a section of its own at the end.
 
 Ports
 =====
@@ -730,3 +731,44 @@ After a scan shift each domain must be reset before functional use, and ``rst_co
 ``rst_axi_n`` must be asserted together, as at power-up. The shift leaves scan data in
 ``CTRL.offset_binary`` (releases 1.1 and 1.2) and ``CTRL.sync_active_low`` (new in 1.2), and only
 the two resets together clear them.
+
+The 1.2 GHz grade
+=================
+
+Release 2.0 runs the function of release 1.2 with clk_core at 1.2 GHz. Its RTL is the RTL of
+release 1.2 (specification, The 1.2 GHz grade), so its ports, register map, fields, responses and
+the outcomes of requests that meet are those given above for release 1.2. For software and chip
+integration the grade changes the following.
+
+- Clocks: clk_core runs at 0.8333 ns and clk_axi at 1.6666 ns, still synchronous 2:1 and edge
+  aligned at the pins. The block is timed and simulated with clk_cmd at 1.111 ns (900 MHz). The
+  chip's 1.333 ns is covered in timing, but its ratio of 1.6 to clk_core is not simulated
+  (specification, The 1.2 GHz grade).
+- Cycles: every port and every register behaves as in release 1.2, cycle for cycle, counted in the
+  cycles of its own clock. The first sample of a segment reaches the DAC port in the cycle in which
+  the timebase reads S + 10, every AXI response takes the clk_axi cycles of the table under
+  Transfers, and every register reads, resets and answers as in release 1.2. Times that follow
+  from cycles shrink with the periods. The match latency, for example, is 8.33 ns.
+- Software probe: ``ID`` and ``PARAMS`` read 0x5341_5705 and 0x100A_0A05, as in release 1.2, so
+  software cannot tell release 2.0 from release 1.2 by its registers.
+- Port budgets: the budgets of release 1.2 are kept in ns, so they take a larger share of the
+  shorter periods, as the table below gives.
+
+==================================  =========  ====================  ================
+ports                               clock      budget (ns)           share of period
+==================================  =========  ====================  ================
+``dac_data``, ``dac_valid``         clk_core   output 0.4            48%
+``timebase_sync``                   clk_core   input 0.5             60%
+``cmd_valid``, ``cmd_data``         clk_cmd    input 0.6             54%
+``cmd_ready``                       clk_cmd    output 0.6            54%
+AXI inputs                          clk_axi    input 0.8             48%
+AXI outputs                         clk_axi    output 0.8            48%
+``scan_in``, ``scan_out``           chain      0.1667 to 0.3333      20%
+==================================  =========  ====================  ================
+
+The budgets count from the mean clock arrival at the port registers, with the drivers and loads of
+release 1.2. A scan port takes a fifth of its chain's period in ``func``, which is 0.1667 ns on
+clk_core, 0.3333 ns on clk_axi and 0.2222 ns on clk_cmd. With the chip's clk_cmd of 1.333 ns the
+command budget is 45% of its period. The reset inputs keep their bound of 0.7 ns to their
+synchronizers, and ``shift`` is as in release 1.2. The bench of release 1.2 passes on the grade's
+RTL at the grade's clocks (run 018).
