@@ -96,7 +96,7 @@ constraints and placement parasitics::
                      0.0  833.3  833.3   clock clk_core (rise edge)
                                  273.4   slack (MET)
 
-``make fast-request-path-fail`` runs the same session on a copy of the constraints in which
+``make fast-request-path-fail`` runs the same timing run on a copy of the constraints in which
 clk_axi is 1666.7 ps, rounded on its own::
 
     setup relation       FAIL  783.3 ps from the clk_axi edge at 831683.3 ps, 833.3 ps expected
@@ -109,7 +109,7 @@ clk_axi in the constraints  setup relation      common period       slack (ps)
 1666.7 ps                   783.3 ps            warning STA-1010    223.5
 ==========================  ==================  ==================  ===========
 
-The timer prints its warning wherever the report goes, so the session prints the report to its
+The timer prints its warning wherever the report goes, so the script prints the report to its
 log before it writes it to the report file, and the check reads both. A first version wrote the
 report only to its file and found no warning in the log of the rounded case. A report that is not
 there fails as well.
@@ -118,7 +118,7 @@ CI
 --
 
 The parts that this run adds to ``make ci``, timed one after another from an empty grade folder
-with four sign-off jobs, while other sessions shared the machine:
+with four sign-off jobs, while other jobs shared the machine:
 
 =====================================  ========
 part                                   time (s)
@@ -139,7 +139,7 @@ into an XNOR2 not equivalent, in 54 s.
 
 The whole ``make ci`` with these parts passed in 1052 s (17.5 minutes) from a fresh clone of
 e7c604b and an empty build folder, with four sign-off jobs in place of CI's eight and other
-sessions on the machine. Release 1.2 had taken about 12.5 minutes (run 017). Coverage of the grade
+jobs on the machine. Release 1.2 had taken about 12.5 minutes (run 017). Coverage of the grade
 took 22 s and each of its mutant draws 145 to 184 s, so a draw would take CI past its 20 minutes.
 The grade's coverage and mutants therefore run with the sign-off (``make function-fast``, which a
 whole sign-off run of the grade also covers), and CI runs the grade's lock, design and bench only.
