@@ -1,6 +1,8 @@
 # Release 2.0 is the 1.2 function at clk_core 1.2 GHz, a new layout on the outline and pins of
 # release 1.2. Its sources are the 1.2 copy with the grade's own changes: a patch per unit in
 # fast/patches, whole units in fast/rtl where a unit is restructured, and its own constraints.
+# The copy's marker holds the digest of every file in it, so the stages that read the marker
+# are redone when any source changes.
 FAST_BUILD ?= build/fast
 FAST_SOURCE := $(FAST_BUILD)/src
 FAST_FLOW := $(FAST_BUILD)/flow
@@ -29,7 +31,7 @@ $(FAST_SOURCE)/.patched: $(shell find $(FROZEN_SOURCES) -type f) $(ECO_PATCHES) 
 	  patch -p1 -s -N --no-backup-if-mismatch -d $(FAST_SOURCE) < $$patch || exit 1; \
 	done
 	cp $(FAST_CONSTRAINTS) $(FAST_SOURCE)/constraints/
-	touch $@
+	cd $(FAST_SOURCE) && find . -type f ! -name .patched | sort | xargs sha256sum > .patched
 
 fast-source: $(FAST_SOURCE)/.patched
 
@@ -121,6 +123,18 @@ fast-trial: $(FAST_REPORTS)/trial_3_2_stitch.tsv $(FAST_REPORTS)/trial_3_3_repai
 	python3 fast/trial_classes.py $(FAST_REPORTS)/trial_3_2_stitch.tsv
 	python3 fast/trial_classes.py --allow-none $(FAST_REPORTS)/trial_3_3_repair.tsv
 
+# worst path of each timing class, after placement (legalized, estimated wires) and at the end
+$(FAST_REPORTS)/classes_3_2_stitch.txt: $(FAST_FLOW)/3_2_stitch.odb fast/flow/class_paths.tcl
+	$(fast_env) STAGE_INPUT=$< STEP=legalize CLASS_OUTPUT=$@ CLOCK_TREE_BUILT=0 \
+	  $(call run_pnr,fast/flow/class_paths.tcl,$(LOGS)/classes_3_2_stitch.log)
+
+$(FAST_REPORTS)/classes_6_final.txt: $(FAST_FLOW)/6_final.odb fast/flow/class_paths.tcl
+	$(fast_env) STAGE_INPUT=$< STEP=routed SPEF=$(FAST_FLOW)/6_final_slow.spef CLASS_OUTPUT=$@ CORNERS=slow \
+	  CLOCK_TREE_BUILT=1 $(call run_pnr,fast/flow/class_paths.tcl,$(LOGS)/classes_6_final.log)
+
+fast-classes: $(FAST_REPORTS)/classes_3_2_stitch.txt $(FAST_REPORTS)/classes_6_final.txt
+	cat $^
+
 fast-synth: $(FAST_FLOW)/1_synth.v
 fast-floorplan: $(FAST_FLOW)/2_3_scan.odb
 fast-place: $(FAST_FLOW)/3_4_detail.odb $(FAST_FLOW)/3_4_detail.png
@@ -131,4 +145,4 @@ fast-final: $(FAST_FLOW)/6_final.odb $(FAST_FLOW)/6_final.gds
 fast-clean:
 	rm -rf $(FAST_BUILD)
 
-.PHONY: fast-trial fast-synth fast-floorplan fast-place fast-cts fast-route fast-final fast-clean
+.PHONY: fast-trial fast-classes fast-synth fast-floorplan fast-place fast-cts fast-route fast-final fast-clean
