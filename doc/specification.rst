@@ -1029,7 +1029,9 @@ RTL and pipeline
 
 The RTL of the grade is the RTL of release 1.2, unchanged. No unit's pipeline differs from
 release 1.2, because the placed layout met setup at the slow corner without an RTL change (run
-018). The RTL is frozen for the grade at the RTL of release 1.2.
+019): the timing repair of the placement, by thresholds and sizes, closed every class of failing
+endpoints that the trial found. The RTL is frozen for the grade at the RTL of release 1.2, and a
+later change would be listed here with its reason.
 
 Every port and every register therefore behaves as in release 1.2, cycle for cycle, counted in the
 cycles of its own clock. The match latency is 10 clk_core cycles, every AXI response takes the
@@ -1090,4 +1092,33 @@ fakeregfile_64x64  1      2.4        2.4
 =================  =====  =========  ==========
 
 The macros draw 43.2 mW in all (68.6 mA at 0.63 V), against 36 mW in release 1.2. The IR drop
-limit stays at 3% on each rail. Layout figures of the grade are not given yet.
+limit stays at 3% on each rail.
+
+Layout of the grade
+-------------------
+
+The grade is a drop-in for release 1.2. Its die is the same 181.062 x 129.33 um, and every signal
+pin is placed at the place, layer and size of the release 1.2 abstract from a table that
+``fast/flow/pin_places.py`` writes from that abstract (``fast/flow/pins.tcl``). The power grid is
+the grid script of release 1.x, so the supply pins on M9 are those of release 1.2. Macros stand as
+in release 1.x. The grade's cells and macros fill 54.6% of the core at the start, above the 54% of
+release 1.x, because the outline stays and the netlist of the grade is larger (run 019).
+
+The ``timebase_sync`` port register (``u_timebase.sync_sampled``) stands in the lowest row below its
+pin, since the input budget leaves it 833.3 - 500 - 25 = 308 ps from the pin.
+
+The clock tree differs from release 1.x in three ways, all for the port arcs of the hand-off
+Liberty, which count the insertion delay:
+
+- The tree buffers are SLVT (``BUFx12_ASAP7_75t_SL``), which takes about a fifth off the
+  insertion delay.
+- The mixer and DAC registers (``u_mix``) have a short free-running branch of their own from the
+  root buffer, held at about 220 ps and not balanced to the other branches. The DAC arc must fit
+  833.3 - 400 - 25 = 408 ps, and each cell from a DAC register to its pin is SLVT and kept from
+  repair, with its other loads (the next scan flop) behind a buffer of their own.
+- clk_cmd keeps its own short tree, about 130 ps, since it meets the other clocks only in the
+  bounded crossings. The command output arc must fit 1111 - 600 - 40 = 471 ps.
+
+Every other branch of clk_core and clk_axi is balanced to the latest branch as in release 1.x,
+within about two thirds of a buffer, and clk_core's skew stays under 80 ps with the east branch
+included.
