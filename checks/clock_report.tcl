@@ -3,7 +3,7 @@ set gate_arrival_max 120.0
 set insertion_max 350.0
 set skew_max 80.0
 set regional_gates {u_cg_engine0 u_cg_engine1 u_cg_banks u_cg_datapath u_cg_sequencer}
-set clocks {clk_core 1000 clk_axi 2000 clk_cmd 1333}
+set clock_names {clk_core clk_axi clk_cmd}
 
 set failures 0
 
@@ -44,27 +44,26 @@ if {[catch {
     finish
 }
 
-# The constraints bring the input drivers and the 5% derates of the sign-off corner. Without
-# them the clocks are made here on their ports.
-if {[info exists env(CLOCK_SDC)] && $env(CLOCK_SDC) ne ""} {
-    if {[catch {read_sdc $env(CLOCK_SDC)} message]} {
-        result "read constraints" [file tail $env(CLOCK_SDC)] "readable" 0
-        puts "    $message"
-        finish
-    }
-} else {
-    foreach {name period} $clocks {
-        create_clock -name $name -period $period [get_ports $name]
-    }
-}
-set_propagated_clock [all_clocks]
-
-# every figure here is in ps, the time unit of the kit's Liberty
-set core_period [get_property [get_clocks clk_core] period]
-if {abs($core_period - [dict get $clocks clk_core]) > 0.5} {
-    result "clk_core period" "$core_period" "[dict get $clocks clk_core] ps" 0
+# The clocks and their periods come from the constraints, which also bring the input drivers
+# and the 5% derates of the sign-off corner.
+if {![info exists env(CLOCK_SDC)] || $env(CLOCK_SDC) eq ""} {
+    result "read constraints" "none given" "func SDC" 0
     finish
 }
+if {[catch {read_sdc $env(CLOCK_SDC)} message]} {
+    result "read constraints" [file tail $env(CLOCK_SDC)] "readable" 0
+    puts "    $message"
+    finish
+}
+foreach name $clock_names {
+    if {[get_clocks -quiet $name] eq ""} {
+        result "$name in the constraints" "missing" "defined" 0
+    }
+}
+if {$failures > 0} {
+    finish
+}
+set_propagated_clock [all_clocks]
 
 if {[info exists env(SPEF)] && $env(SPEF) ne ""} {
     if {[catch {read_spef $env(SPEF)} message]} {
@@ -80,7 +79,8 @@ if {[info exists env(SPEF)] && $env(SPEF) ne ""} {
 }
 puts "parasitics: $parasitics"
 
-# arrivals are read by property, which needs a timed graph first
+# Every figure here is in ps, the time unit of the kit's Liberty. The arrivals are read by
+# property, which needs a timed graph first.
 sta::worst_slack -max
 
 set block [ord::get_db_block]

@@ -1,7 +1,8 @@
 # port budgets in func (ps)
 # Each budget is the clock period less the external delay and less a setup uncertainty
-# of 3% of the period, taken from the clock pin with the far side clocked at 0.
-set clock_periods {clk_core 1000 clk_axi 2000 clk_cmd 1333}
+# of 3% of the period, taken from the clock pin with the far side clocked at 0. The
+# periods are those of the func constraints.
+set clock_names {clk_core clk_axi clk_cmd}
 set uncertainty_share 0.03
 set port_budgets {
     {DAC              output clk_core 400 {dac_data* dac_valid}}
@@ -92,11 +93,40 @@ close $channel
 read_verilog $wrapper
 link_design ${top}_wrapper
 
-# clocks and environment of the closure
+# clocks of the func constraints
+# Only their clock definitions are read, since the rest names cells inside the block. The
+# constraints must have every value resolved, as the hand-off SDC has.
+set clock_periods {}
+if {[catch {
+    set channel [open $env(VIEW_SDC)]
+    set text [string map [list "\\\n" " "] [read $channel]]
+    close $channel
+    set clocks_file [file join $env(VIEW_SCRATCH) ${top}_clocks_$corner.sdc]
+    set channel [open $clocks_file w]
+    puts $channel [join [lsearch -all -inline -regexp [split $text \n] {^\s*create_clock\s}] \n]
+    close $channel
+    read_sdc $clocks_file
+} message]} {
+    result "read clocks" [file tail $env(VIEW_SDC)] "func SDC" 0
+    detail [list $message]
+    finish
+}
+foreach clock $clock_names {
+    set found [get_clocks -quiet $clock]
+    if {$found eq ""} {
+        result "$clock period" "missing" [file tail $env(VIEW_SDC)] 0
+        continue
+    }
+    dict set clock_periods $clock [get_property $found period]
+}
+if {$failures > 0} {
+    finish
+}
+
+# environment of the closure
 # Clocks are propagated, because with ideal clocks OpenSTA takes the block's own clock
 # tree path off every arc of the model.
-foreach {clock period} $clock_periods {
-    create_clock -name $clock -period $period [get_ports $clock]
+dict for {clock period} $clock_periods {
     set_clock_uncertainty -setup [expr {$uncertainty_share * $period}] [get_clocks $clock]
 }
 set_propagated_clock [all_clocks]

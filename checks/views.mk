@@ -3,6 +3,7 @@ VIEWS_DAMAGED := $(CHECKS_BUILD)/views_damaged
 VIEW_DIR ?= $(FLOW_BUILD)/handoff
 VIEW_DEF ?= $(FLOW_BUILD)/6_final.def
 VIEW_NETLIST ?= $(VIEW_DIR)/$(TOP).v
+VIEW_SDC ?= $(VIEW_DIR)/$(TOP)_func.sdc
 STA_CHECK := sta -no_splash -threads 2 -exit
 
 VIEW_CELLS_slow := $(SLOW_LIBERTY)
@@ -14,9 +15,10 @@ VIEW_DRIVER_fast := $(foreach lib,$(FAST_LIBERTY),$(if $(findstring _INVBUF_RVT_
 lef_view = VIEW_LEF=$(1) VIEW_NETLIST=$(VIEW_NETLIST) VIEW_DEF=$(VIEW_DEF) TECH_LEF=$(TECH_LEF) \
   $(OPENROAD_CHECK) checks/lef_view.tcl
 
-# $(1) Liberty, $(2) corner, $(3) arcs it writes, $(4) slow arcs that a fast view must beat
+# $(1) Liberty, $(2) corner, $(3) arcs it writes, $(4) slow arcs that a fast view must beat, $(5) func
+# constraints whose clocks set the periods, if not VIEW_SDC
 liberty_view = VIEW_LIBERTY=$(1) VIEW_CORNER=$(2) VIEW_ARCS=$(3) VIEW_SLOWER_ARCS=$(4) VIEW_SCRATCH=$(dir $(3)) \
-  VIEW_CELL_LIBERTY="$(VIEW_DRIVER_$(2))" \
+  VIEW_CELL_LIBERTY="$(VIEW_DRIVER_$(2))" VIEW_SDC=$(or $(5),$(VIEW_SDC)) \
   VIEW_NETLIST=$(VIEW_NETLIST) $(STA_CHECK) checks/liberty_view.tcl
 
 # $(1) SPEF, $(2) corner, $(3) list of the nets explained without parasitics
@@ -98,6 +100,21 @@ check-views-liberty-fail:
 	@$(call expect_failure,$(call liberty_view,$(VIEWS_DAMAGED)/lib_fast.lib,fast,$(VIEWS_DAMAGED)/arcs_lib_fast.txt,$(VIEWS_DAMAGED)/arcs_slow.txt),$(VIEWS_DAMAGED)/lib_fast.log)
 	@$(call expect_failure,$(call liberty_view,$(VIEWS_DAMAGED)/missing.lib,slow,$(VIEWS_DAMAGED)/arcs_missing.txt,),$(VIEWS_DAMAGED)/lib_missing_file.log)
 
+# The slow view judged with func constraints that do not define clk_cmd, with constraints whose
+# periods are not resolved, and with none at all.
+check-views-clocks-fail:
+	@mkdir -p $(VIEWS_DAMAGED)
+	@grep -v 'create_clock -name clk_cmd' $(VIEW_SDC) > $(VIEWS_DAMAGED)/no_clk_cmd.sdc
+	@! cmp -s $(VIEW_SDC) $(VIEWS_DAMAGED)/no_clk_cmd.sdc
+	@$(call expect_failure,$(call liberty_view,$(VIEW_DIR)/$(TOP)_slow.lib,slow,$(VIEWS_DAMAGED)/arcs_clocks.txt,,$(VIEWS_DAMAGED)/no_clk_cmd.sdc),\
+	  $(VIEWS_DAMAGED)/no_clk_cmd.log)
+	@printf 'set period 1000\ncreate_clock -name clk_core -period $$period [get_ports clk_core]\n' \
+	  > $(VIEWS_DAMAGED)/unresolved.sdc
+	@$(call expect_failure,$(call liberty_view,$(VIEW_DIR)/$(TOP)_slow.lib,slow,$(VIEWS_DAMAGED)/arcs_clocks.txt,,$(VIEWS_DAMAGED)/unresolved.sdc),\
+	  $(VIEWS_DAMAGED)/unresolved.log)
+	@$(call expect_failure,$(call liberty_view,$(VIEW_DIR)/$(TOP)_slow.lib,slow,$(VIEWS_DAMAGED)/arcs_clocks.txt,,$(VIEWS_DAMAGED)/missing.sdc),\
+	  $(VIEWS_DAMAGED)/no_sdc.log)
+
 check-views-spef-fail:
 	@mkdir -p $(VIEWS_DAMAGED)
 	@for damage in $(VIEW_SPEF_DAMAGE); do \
@@ -125,4 +142,4 @@ check-views-fail:
 	exit $$status
 
 .PHONY: check-views check-views-lef check-views-liberty check-views-spef check-views-gds check-views-fail \
-  check-views-lef-fail check-views-liberty-fail check-views-spef-fail check-views-gds-fail
+  check-views-lef-fail check-views-liberty-fail check-views-clocks-fail check-views-spef-fail check-views-gds-fail
