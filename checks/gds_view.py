@@ -85,10 +85,11 @@ expected = pya.DBox(*die)
 result("outline on %s (um)" % outline_layer, corners(outline) if shapes else "none", corners(expected),
        shapes > 0 and outline == expected)
 
-# Every shape of the layout must lie inside the die.
+# Every shape of the layout must lie inside the die. The two are compared in database units,
+# since a die edge in microns can differ from the same edge of the layout in the last bit.
 bbox = top.dbbox()
 result("extent of the layout (um)", "%.3f x %.3f" % (bbox.width(), bbox.height()),
-       "inside %.3f x %.3f" % (expected.width(), expected.height()), bbox.inside(expected))
+       "inside %.3f x %.3f" % (expected.width(), expected.height()), top.bbox().inside(expected.to_itype(layout.dbu)))
 
 # cells without layout
 # The kit has no layout for the three SRAM masters, so the chip merge supplies them.
