@@ -95,22 +95,28 @@ if {$settings_text eq ""} {
 }
 
 # utilization
-set utilization_setting ""
-foreach pattern {{\mset\s+utilization\s+([0-9.]+)} {\mCORE_UTILIZATION\)?\s*[?:]?=?\s*([0-9.]+)}} {
-    foreach {match value} [regexp -all -inline $pattern $settings_text] {
-        lappend utilization_setting [expr {$value <= 1.0 ? 100.0 * $value : $value}]
-    }
-}
-if {[llength $utilization_setting] == 0} {
-    result "starting utilization (setting)" "none found" "$utilization_target %" 0
+# With SYNTHESIZED_AREA (cell and macro area of the first synthesis, um2) the outline is fixed,
+# and the starting utilization is measured on its core instead of read from the settings.
+if {[info exists env(SYNTHESIZED_AREA)]} {
+    set synthesized_area $env(SYNTHESIZED_AREA)
 } else {
-    set ok 1
-    foreach value $utilization_setting {
-        if {abs($value - $utilization_target) > 0.05} {
-            set ok 0
+    set utilization_setting ""
+    foreach pattern {{\mset\s+utilization\s+([0-9.]+)} {\mCORE_UTILIZATION\)?\s*[?:]?=?\s*([0-9.]+)}} {
+        foreach {match value} [regexp -all -inline $pattern $settings_text] {
+            lappend utilization_setting [expr {$value <= 1.0 ? 100.0 * $value : $value}]
         }
     }
-    result "starting utilization (setting)" "[join $utilization_setting { }] %" "$utilization_target %" $ok
+    if {[llength $utilization_setting] == 0} {
+        result "starting utilization (setting)" "none found" "$utilization_target %" 0
+    } else {
+        set ok 1
+        foreach value $utilization_setting {
+            if {abs($value - $utilization_target) > 0.05} {
+                set ok 0
+            }
+        }
+        result "starting utilization (setting)" "[join $utilization_setting { }] %" "$utilization_target %" $ok
+    }
 }
 
 set die [box_of [$block getDieArea]]
@@ -131,6 +137,33 @@ if {$core_right < $core_left} {
     finish
 }
 set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
+
+# The core is that of the given outline, with the margins of this layout. A figure above the
+# target is a note, since the outline and not the utilization is set.
+if {[info exists synthesized_area]} {
+    set fixed_core $core_area
+    if {[info exists env(DIE_OUTLINE)] && [llength $env(DIE_OUTLINE)] == 2} {
+        lassign $env(DIE_OUTLINE) outline_width outline_height
+        set fixed_core [expr {($outline_width - ($core_left - $die_left) - ($die_right - $core_right))
+            * ($outline_height - ($core_bottom - $die_bottom) - ($die_top - $core_top))}]
+    }
+    if {[llength $synthesized_area] != 2 || ![string is double -strict [lindex $synthesized_area 0]]
+        || ![string is double -strict [lindex $synthesized_area 1]]} {
+        result "starting utilization (synthesis)" "no area" "$utilization_target %" 0
+    } else {
+        lassign $synthesized_area cell_area macro_area
+        set starting [expr {100.0 * ($cell_area + $macro_area) / $fixed_core}]
+        set value [format "%.1f %%" $starting]
+        if {$starting <= $utilization_target} {
+            result "starting utilization (synthesis)" $value "<= $utilization_target %" 1
+        } else {
+            puts [format "%-40s %-22s %-22s %s" "starting utilization (synthesis)" $value \
+                "<= $utilization_target %" "NOTE, above the target"]
+        }
+        detail [list [format "cells %.1f um2 and macros %.1f um2 of synthesis, core %.1f um2" \
+            $cell_area $macro_area $fixed_core]]
+    }
+}
 
 set macros {}
 set cells {}
@@ -159,6 +192,13 @@ result "standard cells placed" "[llength $cells] of [expr {[llength $cells] + $u
 puts [format "%-40s %-22s %-22s %s" "placed utilization" [format "%.1f %%" [expr {100.0 * $used_area / $core_area}]] "reported only" "INFO"]
 
 # outline
+if {[info exists env(DIE_OUTLINE)] && $env(DIE_OUTLINE) ne ""} {
+    lassign $env(DIE_OUTLINE) outline_width outline_height
+    set width [expr {$die_right - $die_left}]
+    set height [expr {$die_top - $die_bottom}]
+    result "die outline (um)" [format "%.3f x %.3f" $width $height] "$outline_width x $outline_height" \
+        [expr {abs($width - $outline_width) < 0.0005 && abs($height - $outline_height) < 0.0005}]
+}
 set aspect [expr {($die_right - $die_left) / ($die_top - $die_bottom)}]
 result "die aspect ratio" [format "%.4f" $aspect] [format "%.2f +- %.0f %%" $aspect_target [expr {100 * $aspect_tolerance}]] \
     [expr {abs($aspect / $aspect_target - 1.0) <= $aspect_tolerance}]
