@@ -236,6 +236,7 @@ dict for {branch pins} $sinks {
 judge "clk_core, all branches" $all_core
 
 # the other two clocks
+set clock_sinks [dict create clk_core $all_core]
 foreach name {clk_axi clk_cmd} {
     lassign [walk $name] other_sinks other_gates
     set pins {}
@@ -243,6 +244,68 @@ foreach name {clk_axi clk_cmd} {
         lappend pins {*}$branch_pins
     }
     judge $name $pins
+    dict set clock_sinks $name $pins
+}
+
+# The insertion alone, against a limit of its own, at a group of sinks.
+proc judge_insertion {label pins limit} {
+    set late {}
+    set missing 0
+    foreach pin $pins {
+        set max [arrival $pin max]
+        if {$max eq ""} {
+            incr missing
+            continue
+        }
+        lappend late $max
+    }
+    if {[llength $late] == 0} {
+        result "$label insertion" "no timed sink" [format "<= %.1f ps" $limit] 0
+        return
+    }
+    set latest [tcl::mathfunc::max {*}$late]
+    set note [expr {$missing ? ", $missing untimed" : ""}]
+    result "$label insertion, [llength $late] sinks$note" [format "%.1f to %.1f ps" [tcl::mathfunc::min {*}$late] $latest] \
+        [format "<= %.1f ps" $limit] [expr {$latest <= $limit && $missing == 0}]
+}
+
+# instance of a sink pin as the timer names it, without the escapes of the database
+proc instance_of {pin} {
+    return [string map {\\ ""} [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+}
+
+# port registers
+# With PORT_INSERTION_MAX the mixer and DAC registers (u_mix) and the registers behind the
+# command inputs or ahead of cmd_ready are held to a tighter insertion, which the port
+# budgets of a faster clock need.
+if {[info exists env(PORT_INSERTION_MAX)] && $env(PORT_INSERTION_MAX) ne ""} {
+    set limit $env(PORT_INSERTION_MAX)
+    set mixer {}
+    foreach pin [dict get $clock_sinks clk_core] {
+        if {[string first "u_mix." $pin] == 0} {
+            lappend mixer $pin
+        }
+    }
+    judge_insertion "u_mix registers" $mixer $limit
+
+    set port_registers [dict create]
+    set ends [concat [get_fanout -from [get_ports {cmd_valid cmd_data*}] -endpoints_only -flat] \
+        [get_fanin -to [get_ports cmd_ready] -startpoints_only -flat]]
+    foreach pin $ends {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell ne ""} {
+            dict set port_registers [get_full_name $cell] 1
+        }
+    }
+    set command {}
+    dict for {name pins} $clock_sinks {
+        foreach pin $pins {
+            if {[dict exists $port_registers [instance_of $pin]]} {
+                lappend command $pin
+            }
+        }
+    }
+    judge_insertion "clk_cmd port registers" $command $limit
 }
 
 finish
