@@ -342,3 +342,4 @@ include eco/eco2/function.mk
 
 # release 2.0, the 1.2 GHz speed grade of the 1.2 function
 include fast/fast.mk
+include fast/checks.mk
