@@ -64,3 +64,22 @@ fast-check-abstract fast-check-abstract-fail fast-abstract-trial fast-abstract-t
 	@$(MAKE) --no-print-directory eco2-$* $(FAST_ABSTRACT_VARIABLES)
 
 .PHONY: fast-handoff fast-check-abstract fast-check-abstract-fail fast-abstract-trial fast-abstract-trial-fail
+
+# size and every pin against the release 1.2 abstract
+FAST_PIN_REFERENCE := $(ECO2_HANDOFF)/$(TOP).lef
+
+fast-check-pins: $(FAST_HANDOFF)/$(TOP).lef
+	@python3 fast/pin_compare.py $(FAST_PIN_REFERENCE) $<
+
+# The release 1.2 abstract must pass against itself, and a copy with scan_en one M5 track to
+# the east must fail.
+fast-check-pins-fail: $(FAST_PIN_REFERENCE)
+	@mkdir -p $(FAST_CHECKS)/damaged
+	@python3 fast/pin_compare.py $< $< > $(FAST_CHECKS)/damaged/pins_intact.log \
+	  || { cat $(FAST_CHECKS)/damaged/pins_intact.log; exit 1; }
+	@awk '/^ *PIN scan_en$$/ { pin = 1 } pin && /^ *RECT / && !done { $$2 += 0.048; $$4 += 0.048; done = 1 } { print }' \
+	  $< > $(FAST_CHECKS)/damaged/pins.lef
+	@! cmp -s $< $(FAST_CHECKS)/damaged/pins.lef
+	@$(call expect_failure,python3 fast/pin_compare.py $< $(FAST_CHECKS)/damaged/pins.lef,$(FAST_CHECKS)/damaged/pins.log)
+
+.PHONY: fast-check-pins fast-check-pins-fail
