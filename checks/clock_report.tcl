@@ -3,7 +3,7 @@ set gate_arrival_max 120.0
 set insertion_max 350.0
 set skew_max 80.0
 set regional_gates {u_cg_engine0 u_cg_engine1 u_cg_banks u_cg_datapath u_cg_sequencer}
-set clocks {clk_core 1000 clk_axi 2000 clk_cmd 1333}
+set clock_names {clk_core clk_axi clk_cmd}
 
 set failures 0
 
@@ -44,27 +44,26 @@ if {[catch {
     finish
 }
 
-# The constraints bring the input drivers and the 5% derates of the sign-off corner. Without
-# them the clocks are made here on their ports.
-if {[info exists env(CLOCK_SDC)] && $env(CLOCK_SDC) ne ""} {
-    if {[catch {read_sdc $env(CLOCK_SDC)} message]} {
-        result "read constraints" [file tail $env(CLOCK_SDC)] "readable" 0
-        puts "    $message"
-        finish
-    }
-} else {
-    foreach {name period} $clocks {
-        create_clock -name $name -period $period [get_ports $name]
-    }
-}
-set_propagated_clock [all_clocks]
-
-# every figure here is in ps, the time unit of the kit's Liberty
-set core_period [get_property [get_clocks clk_core] period]
-if {abs($core_period - [dict get $clocks clk_core]) > 0.5} {
-    result "clk_core period" "$core_period" "[dict get $clocks clk_core] ps" 0
+# The clocks and their periods come from the constraints, which also bring the input drivers
+# and the 5% derates of the sign-off corner.
+if {![info exists env(CLOCK_SDC)] || $env(CLOCK_SDC) eq ""} {
+    result "read constraints" "none given" "func SDC" 0
     finish
 }
+if {[catch {read_sdc $env(CLOCK_SDC)} message]} {
+    result "read constraints" [file tail $env(CLOCK_SDC)] "readable" 0
+    puts "    $message"
+    finish
+}
+foreach name $clock_names {
+    if {[get_clocks -quiet $name] eq ""} {
+        result "$name in the constraints" "missing" "defined" 0
+    }
+}
+if {$failures > 0} {
+    finish
+}
+set_propagated_clock [all_clocks]
 
 if {[info exists env(SPEF)] && $env(SPEF) ne ""} {
     if {[catch {read_spef $env(SPEF)} message]} {
@@ -80,7 +79,8 @@ if {[info exists env(SPEF)] && $env(SPEF) ne ""} {
 }
 puts "parasitics: $parasitics"
 
-# arrivals are read by property, which needs a timed graph first
+# Every figure here is in ps, the time unit of the kit's Liberty. The arrivals are read by
+# property, which needs a timed graph first.
 sta::worst_slack -max
 
 set block [ord::get_db_block]
@@ -236,6 +236,7 @@ dict for {branch pins} $sinks {
 judge "clk_core, all branches" $all_core
 
 # the other two clocks
+set clock_sinks [dict create clk_core $all_core]
 foreach name {clk_axi clk_cmd} {
     lassign [walk $name] other_sinks other_gates
     set pins {}
@@ -243,6 +244,68 @@ foreach name {clk_axi clk_cmd} {
         lappend pins {*}$branch_pins
     }
     judge $name $pins
+    dict set clock_sinks $name $pins
+}
+
+# The insertion alone, against a limit of its own, at a group of sinks.
+proc judge_insertion {label pins limit} {
+    set late {}
+    set missing 0
+    foreach pin $pins {
+        set max [arrival $pin max]
+        if {$max eq ""} {
+            incr missing
+            continue
+        }
+        lappend late $max
+    }
+    if {[llength $late] == 0} {
+        result "$label insertion" "no timed sink" [format "<= %.1f ps" $limit] 0
+        return
+    }
+    set latest [tcl::mathfunc::max {*}$late]
+    set note [expr {$missing ? ", $missing untimed" : ""}]
+    result "$label insertion, [llength $late] sinks$note" [format "%.1f to %.1f ps" [tcl::mathfunc::min {*}$late] $latest] \
+        [format "<= %.1f ps" $limit] [expr {$latest <= $limit && $missing == 0}]
+}
+
+# instance of a sink pin as the timer names it, without the escapes of the database
+proc instance_of {pin} {
+    return [string map {\\ ""} [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+}
+
+# port registers
+# With PORT_INSERTION_MAX the mixer and DAC registers (u_mix) and the registers behind the
+# command inputs or ahead of cmd_ready are held to a tighter insertion, which the port
+# budgets of a faster clock need.
+if {[info exists env(PORT_INSERTION_MAX)] && $env(PORT_INSERTION_MAX) ne ""} {
+    set limit $env(PORT_INSERTION_MAX)
+    set mixer {}
+    foreach pin [dict get $clock_sinks clk_core] {
+        if {[string first "u_mix." $pin] == 0} {
+            lappend mixer $pin
+        }
+    }
+    judge_insertion "u_mix registers" $mixer $limit
+
+    set port_registers [dict create]
+    set ends [concat [get_fanout -from [get_ports {cmd_valid cmd_data*}] -endpoints_only -flat] \
+        [get_fanin -to [get_ports cmd_ready] -startpoints_only -flat]]
+    foreach pin $ends {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell ne ""} {
+            dict set port_registers [get_full_name $cell] 1
+        }
+    }
+    set command {}
+    dict for {name pins} $clock_sinks {
+        foreach pin $pins {
+            if {[dict exists $port_registers [instance_of $pin]]} {
+                lappend command $pin
+            }
+        }
+    }
+    judge_insertion "clk_cmd port registers" $command $limit
 }
 
 finish
