@@ -327,6 +327,31 @@ switch $env(STEP) {
         }
         puts "cts: $swapped cells on the DAC port paths take SLVT"
 
+        # timebase_sync input path
+        # The input arc of the hand-off view is judged as launched from a far side clocked at the
+        # block's latest insertion, and the port register's leaf is one of the earliest, so the
+        # cells from the pin to the register take the SLVT threshold too.
+        set sync_path [find_timing_paths -from [get_ports timebase_sync] \
+            -to [get_pins {u_timebase.sync_sampled$_SDFF_PP0_/D}] -path_delay max]
+        if {[llength $sync_path] == 0} {
+            error "cts: no timed path from timebase_sync to its port register"
+        }
+        set swapped 0
+        foreach point [get_property $sync_path points] {
+            set iterm [$block findITerm [get_full_name [get_property $point pin]]]
+            if {$iterm eq "NULL"} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            regsub {_75t_[RL]$} $master _75t_SL fast_master
+            if {$fast_master ne $master} {
+                replace_cell [get_cells [$inst getName]] $fast_master
+                incr swapped
+            }
+        }
+        puts "cts: $swapped cells on the timebase_sync input path take SLVT"
+
         repair_design
         repair_timing -setup -setup_margin $env(SETUP_MARGIN)
         repair_timing -hold -hold_margin $env(HOLD_MARGIN)
