@@ -260,8 +260,9 @@ integration-figures-fail:
 # each unit of a layout in its own colour, its main cluster and the longest nets between units
 UNITS_DEF ?= $(FLOW_BUILD)/6_final.def
 UNITS_OUT := $(CHECKS_BUILD)/units
+UNITS_OPTIONS ?=
 unit_map = $(OPENROAD_CHECK) -python checks/unit_map.py $(1) \
-  $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) --cells $(2).cells
+  $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) --cells $(2).cells $(UNITS_OPTIONS)
 unit_image = UNIT_CELLS=$(1).cells UNIT_IMAGE=$(1).png UNIT_TITLE=$(notdir $(2)) QT_QPA_PLATFORM=offscreen \
   $(KLAYOUT) -zz -r checks/unit_image.py
 

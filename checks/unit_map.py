@@ -351,6 +351,8 @@ def main():
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("--lef", action="append", default=[], help="technology, cell and macro LEFs, in order")
     parser.add_argument("--cells", help="file for the placed cells by unit, which the picture reads")
+    parser.add_argument("--unplanned", action="append", default=[], choices=sorted(PLACES),
+                        help="a unit whose place the floorplan leaves to the placer, so it is not judged")
     arguments = parser.parse_args(sys.argv[1:])
 
     failures = 0
@@ -406,6 +408,11 @@ def main():
         entry = placed[unit]
         result("%s registers" % unit, registers.get(unit, 0), ">= 1", registers.get(unit, 0) > 0)
         if unit not in PLACES:
+            continue
+        if unit in arguments.unplanned:
+            if entry["middle"]:
+                print("%-40s %-26s %-20s %s" % ("%s cluster centre x" % unit, "%.1f um" % entry["middle"][0],
+                                                "left to the placer", "NOTE"))
             continue
         if not entry["middle"]:
             result("%s main cluster" % unit, "none", "found", False)

@@ -174,6 +174,11 @@ FAST_CHECK_VARIABLES = FLOW_BUILD=$(FAST_FLOW) CHECKS_BUILD=$(FAST_CHECKS) \
   VIEW_DIR=$(FAST_HANDOFF) VIEW_DEF=$(FAST_FINAL).def HANDOFF_VIEWS=$(FAST_HANDOFF) \
   SIGNOFF_REPORT=$(FAST_SIGNOFF_OUT)/report.json HANDOFF_UNTIMED=none
 FAST_FINAL_CHECKS := check-four-state check-slvt check-units check-views check-handoff-timing
+
+# The grade's floorplan places the mixer and DAC registers at the east edge and the timebase_sync
+# register at its pin, and leaves the engines and interpolators to the placer, which puts one
+# engine and its interpolator in the west column. Their places are printed, not judged.
+FAST_CHECK_VARIABLES += UNITS_OPTIONS="--unplanned engine0 --unplanned engine1 --unplanned interp0 --unplanned interp1"
 FAST_OWN_CHECKS := fast-check-floorplan fast-clock-report fast-check-scan-shift fast-check-abstract \
   fast-abstract-trial fast-check-pins
 
