@@ -316,10 +316,11 @@ signoff-checks: final handoff
 	  WORKLOAD_POWER=$(SIGNOFF_OUT)/report.json || status=1; \
 	exit $$status
 
-# The three released configurations: release 1.0 (shiraz_awg), its ECO release 1.1 (shiraz_awg_eco1)
-# and the metal-only ECO on that, release 1.2 (shiraz_awg_eco2).
+# The four released configurations: release 1.0 (shiraz_awg), its ECO release 1.1 (shiraz_awg_eco1),
+# the metal-only ECO on that, release 1.2 (shiraz_awg_eco2), and the 1.2 GHz grade of the 1.2
+# function, release 2.0 (shiraz_awg_fast).
 signoff:
-	$(MAKE) clean eco-clean eco2-clean
+	$(MAKE) clean eco-clean eco2-clean fast-clean
 	$(MAKE) final handoff
 	@status=0; \
 	$(MAKE) signoff-run || status=1; \
@@ -333,6 +334,9 @@ signoff:
 	$(MAKE) signoff-run-eco2 || status=1; \
 	$(MAKE) signoff-idle-eco2 || status=1; \
 	$(MAKE) signoff-checks-eco2 || status=1; \
+	$(MAKE) signoff-run-fast || status=1; \
+	$(MAKE) signoff-idle-fast || status=1; \
+	$(MAKE) signoff-checks-fast || status=1; \
 	exit $$status
 
 .PHONY: signoff signoff-run signoff-idle signoff-checks

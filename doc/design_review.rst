@@ -9,7 +9,9 @@ fixed plan found S1 to S3. A review of the signed-off layout of run 005 found C1
 of release 1.0 found C8 and C9, and the ECO of release 1.1 showed C10. The plan of release 1.1, an
 ECO on the routed layout of release 1.0, was reviewed before the ECO work and gave E1 to E10. The
 plan of release 1.2, a change in metal only on the layout of release 1.1, was reviewed in the same
-way and gave M1 to M10.
+way and gave M1 to M10. The plan of release 2.0, the 1.2 GHz grade, was reviewed with the sign-off
+command's help as well, and its findings R1 to R5 stand in a table of their own at the end, apart
+from the R rows of the first plan.
 
 Bench runs are named by their test (for example ``test=long``), checks of the sign-off command by
 their name (for example ``signoff slack``), and the project's own checks by their script. A run or
@@ -426,3 +428,73 @@ sign-off, and run 017 the whole sign-off of the three releases.
      - minor
      - Release 1.2 has source and layout folders of its own (build/eco2).
      - ``make signoff`` of all three configurations (run 017).
+
+Release 2.0 plan review
+=======================
+
+Run 018 is the bench, coverage and mutants of the grade, run 019 its trial and run 020 its layout
+and whole sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or the reason for none
+     - covered by
+   * - R1
+     - The sign-off adds the first clock's period to every bench run, and the locked bench runs
+       clk_cmd at 4/3 of the core period, 1.111 ns. With clk_cmd declared at 1.333 ns no run
+       applies it within 1%, so the bench check would fail on every landing.
+     - serious
+     - clk_cmd is declared and timed at 1.111 ns (900 MHz), tighter than the 750 MHz of the chip.
+       The command port keeps 1111 - 600 - 40 = 471 ps and the 0.7 ns bound stays below the
+       period. The bench is as locked, and the chip's own ratio of 1.6 is not simulated, as the
+       README lists.
+     - ``signoff design`` and ``signoff bench`` on ``shiraz_awg_fast``, whose runs applied 0.834,
+       1.668 and 1.111 ns (runs 018 and 020); the grade's constraints and design description give
+       1.111 ns.
+   * - R2
+     - 0.833 and 1.667 ns have no common period, so the timer pairs core edge 2 with axi edge 1
+       and gives core-to-axi paths a window of about 1 ps, and 1.667 ns lies above the limit of
+       1.6667 ns.
+     - serious
+     - The constraints derive clk_axi as twice clk_core from one variable (833.3 and 1666.6 ps),
+       and the request paths from clk_axi into clk_core joined the trial's classes.
+     - ``make fast-request-path``: the request toggle into ``u_regs`` is timed over 833.3 ps with
+       no warning, and ``fast-request-path-fail`` fails with clk_axi at 1666.7 ps (run 018);
+       ``signoff sdc`` and ``signoff slack``, where the requests keep +226.6 ps (runs 019 and 020).
+   * - R3
+     - The view check judges clock-to-output arcs from the clock pin with the far side at 0, so
+       they hold the insertion delay. At 1.2 GHz the DAC arc must fit 408 ps and the command
+       output arc 471 ps, and release 1.1 gave 451.8 and 523.7 ps.
+     - serious
+     - The check keeps its rule. The tree uses SLVT buffers, the mixer and DAC registers have a
+       short free-running branch of their own held at about 220 ps, clk_cmd keeps its own short
+       tree, and the cells from each DAC register and from ``timebase_sync`` to their pins or
+       registers are SLVT. A first tree with 1.x's buffers left the DAC arc at 437 ps, and hold
+       buffers that repair put on the shared scan link kept it at 427 ps until the next scan
+       flop was moved behind a buffer of its own.
+     - ``make check-views`` on the grade's Liberty: DAC 313.3 ps, command output 278.1 ps,
+       ``timebase_sync`` setup at the latest insertion 284.2 ps against 308.3 ps; ``make
+       fast-clock-report``: ``u_mix`` registers at 220.5 to 222.1 ps, clk_cmd port registers at
+       130.0 to 131.7 ps, clk_core skew 72.3 ps (run 020).
+   * - R4
+     - A locked pending row ``*`` has no colon, so it was thought to open no item.
+     - minor
+     - Not a fault. The locked row matches every key of the grade, and the grade closed with no
+       pending row of its own.
+     - ``signoff lock`` on ``shiraz_awg_fast`` (run 020).
+   * - R5
+     - The outline stays, so cells that the grade adds raise the starting utilization above the
+       54% of release 1.x, and the floorplan check read only the flow's setting, which the fixed
+       die overrides.
+     - minor
+     - The floorplan check measures the starting utilization from the grade's first synthesis on
+       the fixed outline and prints a figure above 54% as a note. The trial's classes closed by
+       threshold swaps and sizing at placement (12,653 threshold swaps against 1,357 cells sized
+       up), with no register added.
+     - ``make fast-check-floorplan``: 54.6%, listed (runs 019 and 020).
+

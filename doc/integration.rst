@@ -16,8 +16,8 @@ The chip receives the layout (GDS), the LEF abstract, the gate-level netlist, an
 and constraints, which are described under Timing views and Hand-off constraints.
 
 Every figure in these notes was measured in run 010 (commit b35fe48), on the layout of release 1.0,
-except in the sections Release 1.1 (run 013) and Release 1.2, which give what the views of each
-release change.
+except in the sections Release 1.1 (run 013), Release 1.2 and Release 2.0 (run 020), which give
+what the views of each release change.
 ``make integration-figures`` prints all of them again from the hand-off views, the clock report
 and the sign-off reports of the current build, and stops with an error if an input is missing or
 a report cannot be read. The tables below are copied from its output.
@@ -114,6 +114,48 @@ in release 1.1 (run 016).
   1.1's.
 - Views: the netlist, Liberty, SPEF, SDC and GDS are written again. The constraints are those of
   release 1.1.
+
+Release 2.0
+===========
+
+Release 2.0 is the function of release 1.2 at clk_core 1.2 GHz, for chips whose DACs run at
+2.4 GS/s. It is a new layout of the same RTL, a drop-in for the slots of release 1.2: the outline,
+every signal and supply pin and the abstract are those of release 1.2, and ports and registers
+behave as in release 1.2, cycle for cycle in each clock's own cycles. Every figure of this section
+was measured on the layout of run 020.
+
+- Clocks: clk_core 833.3 ps, clk_axi exactly twice that (1666.6 ps), edge aligned with clk_core at
+  the pins as before, and clk_cmd asynchronous. The views and constraints time clk_cmd at
+  1111 ps (900 MHz), tighter than the 750 MHz at which the chip runs it, because the locked bench
+  runs clk_cmd at 4/3 of the core period. The chip's ratio of 1.6 is not simulated.
+- Pins and abstract: ``make fast-check-pins`` finds the size and all 261 signal pins and both
+  supply pins of the grade's abstract equal to release 1.2's. The abstract is of release 1.2's
+  kind (M1 to M8 covered, cut back one pitch around each signal pin, supply pins on M9), and its
+  chip trial routed all 261 signal pins from outside the outline (``make fast-abstract-trial``).
+- Timing views: the Liberty of the slow and fast corners is written for the grade's clocks, one
+  corner a session, from the grade's constraints without the input drivers. The port arcs at SS,
+  against the budgets of the interface reference (period less the outside delay and 3% of the
+  period):
+
+  ==========================  ==========  ==========
+  arc                         SS (ps)     budget (ps)
+  ==========================  ==========  ==========
+  DAC clock to output         313.3       408.3
+  ``timebase_sync`` setup     -38.0       308.3
+  at the latest insertion     284.2       308.3
+  command input setup         58.4        477.7
+  ``cmd_ready`` clock to out  278.1       477.7
+  AXI input setup             250.0       816.6
+  AXI clock to output         444.6       816.6
+  ==========================  ==========  ==========
+
+- Insertion: the tree is built for less insertion than in release 1.x, so the chip's tree must be
+  balanced against the grade's own figures. clk_core reaches its registers at 220 to 263 ps at SS
+  (skew 72.3 ps), the mixer and DAC registers at 220.5 to 222.1 ps on a branch of their own,
+  clk_axi at about 255 ps and clk_cmd at 116 to 132 ps, which is no longer balanced to the other
+  two clocks. The views give the largest insertion of each clock as 322.1, 314.7 and 170.2 ps at
+  SS and 209.9, 203.5 and 122.0 ps at FF.
+- Bring-up, reset after a scan shift and the software probes are those of release 1.2.
 
 Outline and keep-out
 ====================

@@ -126,78 +126,79 @@ the layout of run 020).
      - worst path after
    * - register read-back
      - -103.6
-     - +41.8
-     - ``u_regs.access_address[3]`` to ``acknowledge_rdata[11]``
+     - +51.7
+     - ``u_regs.access_address[5]`` to ``acknowledge_rdata[6]``
    * - read-back from the engines
      - -71.2
-     - +86.3
+     - +91.0
      - ``u_engine1.write_pointer[0]`` to ``u_regs.acknowledge_rdata[9]``
    * - shape memory read-back
      - +20.9
-     - +151.4
+     - +163.0
      - ``register_read_select[4]`` to ``reg_shape_rdata[20]``
    * - clk_axi to clk_core requests
      - +170.7
-     - +226.6
+     - +223.7
      - ``u_axi_port.request_toggle`` to ``u_regs.access_address[6]``
    * - engine control
      - -73.1
-     - +97.9
-     - ``u_engine0.match_registered`` to ``fetch_state[14]``
+     - +106.4
+     - ``u_engine1.match_registered`` to ``fetch_state[23]``
    * - bank read buses into the alignment muxes
      - +62.9
-     - +81.3
-     - ``u_engine1.word_pointer[1]`` to ``lane_sample[25]``
+     - +87.1
+     - ``u_engine1.word_pointer[1]`` to ``lane_sample[22]``
    * - SRAM access (typical-only view, estimate)
      - +187.4
-     - +277.9
+     - +274.6
      - ``u_bank6`` ``rd_out[22]`` to ``reg_shape_rdata[22]``
    * - coefficient select
      - +13.5
-     - +97.7
-     - ``u_engine0.lane_phase[3]`` to ``u_interp0.stage1_coefficient[0][2][4]``
+     - +97.2
+     - ``u_engine1.lane_phase[0]`` to ``u_interp1.stage1_coefficient[0][1][5]``
    * - interpolator products
      - -64.3
-     - +28.8
-     - ``u_interp1.window[5][2]`` to ``stage2_product_low[0][4][13]``
+     - +22.8
+     - ``u_interp0.window[2][9]`` to ``stage2_product_high[1][2][13]``
    * - interpolator tap sum
      - +5.9
-     - +29.9
-     - ``u_interp0.stage2_product_low[1][3][2]`` to ``stage3_sum[1][19]``
+     - +24.6
+     - ``u_interp1.stage2_product_low[1][3][14]`` to ``stage3_sum[1][22]``
    * - interpolator rounding
      - -41.4
-     - +104.0
-     - ``u_interp0.stage3_sum[1][13]`` to ``out_sample[26]``
+     - +98.7
+     - ``u_interp0.stage3_sum[1][13]`` to ``out_sample[20]``
    * - interpolator to gain
      - -9.7
-     - +24.2
-     - ``u_interp1.out_sample[10]`` to ``u_gain1.stage1_product_low[0][17]``
+     - +32.7
+     - ``u_interp1.out_sample[3]`` to ``u_gain1.stage1_product_high[0][19]``
    * - gain sum
      - +32.3
-     - +36.8
+     - +37.5
      - ``u_gain0.stage1_product_low[0][10]`` to ``stage2_product[0][31]``
    * - mixer into the DAC registers
      - +109.1
-     - +62.7
-     - ``u_gain0.out_valid[0]`` to ``u_mix.dac_data[13]``
+     - +103.6
+     - ``u_gain0.out_valid[0]`` to ``u_mix.dac_data[15]``
    * - regional enables
      - -4.8
-     - +48.5
-     - ``u_sequencer.booking[15]`` to ``u_clock_enables.sleep_banks``
+     - +94.6
+     - ``u_timebase.timebase_loaded`` to ``u_clock_enables.sleep_datapath``
    * - ``timebase_sync`` input
      - +135.7
-     - +68.0
+     - +93.7
      - the pin to ``u_timebase.sync_sampled``
    * - sequencer lead
      - +35.9
-     - +33.1
-     - ``u_regs.load_value[0]`` to ``u_sequencer.lead_loaded[15]``
+     - +40.6
+     - ``u_regs.load_value[0]`` to ``u_sequencer.lead_loaded[31]``
 
-The mixer class loses 46 ps, because the mixer and DAC registers now sit on a clock branch of
-their own about 40 ps ahead of the datapath's (run 020). The ``timebase_sync`` input counts from
-the mean clock arrival, which the built tree sets, so its slack after the tree is not comparable
-with the trial's ideal clock. The SRAM paths rest on the typical-only views with a 10% derate, so
-their margin of +277.9 ps is an estimate.
+The worst class at the end is the interpolator's products, +22.8 ps in the flow's own extraction
+and +29.7 ps in the sign-off's. The mixer class gives up 5.5 ps, because the mixer and DAC
+registers sit on a clock branch of their own about 40 ps ahead of the datapath's (run 020). The
+``timebase_sync`` input counts from the mean clock arrival, which the built tree sets, so its
+slack after the tree is not comparable with the trial's ideal clock. The SRAM paths rest on the
+typical-only views with a 10% derate, so their margin of +274.6 ps is an estimate.
 
 No multicycle path or new exception was needed: the read-back between clk_core and clk_axi is timed
 as it stands, over one clk_core period. The AXI request toggle into clk_core has an 833.3 ps setup

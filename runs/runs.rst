@@ -190,3 +190,23 @@ die's.
      - not run
      - not run
      - 23,711
+   * - `019 <019-release-2.0-trial.rst>`_
+     - dc077ba
+     - 1.2 GHz grade trial: the 1.2 sources with the grade's constraints on the 1.x floorplan,
+       failing endpoints by class before and after placement repair
+     - -103.6 before repair, 0 failing after (placed)
+     - -1,500 before repair
+     - not run
+     - not run
+     - not run
+     - 23,711
+   * - `020 <020-release-2.0-layout.rst>`_
+     - c7fbcfb
+     - 1.2 GHz grade on the 1.2 outline and pins: trees for the port arcs, whole sign-off of
+       ``shiraz_awg_fast`` with ``--record``, PASS, and every project check
+     - +29.7
+     - 0
+     - +42.2 / +16.0
+     - 0
+     - 0
+     - 23,417

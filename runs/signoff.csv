@@ -56,3 +56,22 @@ shiraz_awg_eco2,setup_slack_ns,0.01235
 shiraz_awg_eco2,synth_cells,39246
 shiraz_awg_eco2,timed_endpoints,30245
 shiraz_awg_eco2,wire_length_um,372239
+shiraz_awg_fast,bench_dac_samples_per_cycle,2
+shiraz_awg_fast,bench_match_latency_cycles,10
+shiraz_awg_fast,bench_segment_interval_cycles,4
+shiraz_awg_fast,bench_window_end_ns,3884.8
+shiraz_awg_fast,bench_window_start_ns,2216.8
+shiraz_awg_fast,cell_area_um2,6871.41
+shiraz_awg_fast,core_area_um2,22094.5
+shiraz_awg_fast,die_area_um2,23416.7
+shiraz_awg_fast,excepted_endpoints,108
+shiraz_awg_fast,exceptions,15
+shiraz_awg_fast,hold_slack_ns,0.016023
+shiraz_awg_fast,match_latency_spread_cycles,0
+shiraz_awg_fast,max_delays_ns,0.7
+shiraz_awg_fast,period_ns,0.8333
+shiraz_awg_fast,power_mw,67.1038
+shiraz_awg_fast,setup_slack_ns,0.029713
+shiraz_awg_fast,synth_cells,40162
+shiraz_awg_fast,timed_endpoints,30163
+shiraz_awg_fast,wire_length_um,360350
