@@ -210,3 +210,13 @@ die's.
      - 0
      - 0
      - 23,417
+   * - `021 <021-release-2.0.rst>`_
+     - 305f802
+     - release 2.0: ``make signoff`` of the four configurations and ``--release`` of
+       ``shiraz_awg_fast``, all PASS
+     - +29.7
+     - 0
+     - +42.2 / +16.0
+     - 0
+     - 0
+     - 23,417
