@@ -348,3 +348,6 @@ include eco/eco2/function.mk
 include fast/fast.mk
 include fast/ci.mk
 include fast/checks.mk
+
+# release 3.0, the low-power layout of the 1.2 function at 1.0 GHz
+include lp/lp.mk
