@@ -9,6 +9,11 @@ TRIAL_THREADS := 3
 
 trial_run_folder = $(if $(filter idle,$(1)),$(TRIAL_IDLE),$(TRIAL_WORKLOAD))
 
+# the sign-off's power check on the release 1.2 layout, at the workload and in the idle run
+trial-power: eco2-final macro-views
+	signoff run signoff/shiraz_awg_eco2.toml --only power --out $(TRIAL_WORKLOAD) -j $(SIGNOFF_JOBS)
+	signoff run signoff/shiraz_awg_eco2.toml --only power -D power_run=idle --out $(TRIAL_IDLE) -j $(SIGNOFF_JOBS)
+
 # power by unit and group, which must add up to the report's standard-cell power
 $(TRIAL_OUT)/units_%.txt: lp/trial/power_units.py lp/trial/netlist.py FORCE
 	@mkdir -p $(@D)
@@ -87,4 +92,4 @@ trial-bounds: $(TRIAL_OUT)/bounds.txt
 trial-nets: $(TRIAL_OUT)/nets.txt
 trial: trial-units trial-bounds trial-nets
 
-.PHONY: trial trial-units trial-units-fail trial-census trial-bounds trial-nets
+.PHONY: trial trial-power trial-units trial-units-fail trial-census trial-bounds trial-nets

@@ -3,7 +3,8 @@ Run 022: trial of the low-power layout (3.0)
 =============================================
 
 The trial measured where the standard-cell power of release 1.2 goes and bounded each lever of
-release 3.0 before any RTL change. It read the sign-off's power runs of the 1.2 layout at the
+release 3.0. It rests only on the 1.2 layout and the 1.2 RTL, so no figure in it depends on the
+3.0 RTL, which was written at the same time. It read the sign-off's power runs of the 1.2 layout at the
 workload and in idle (``signoff run signoff/shiraz_awg_eco2.toml --only power``, the second with
 ``-D power_run=idle``), summed their instance power by unit and group, and counted the registers
 of the 1.2 RTL under the locked bench. The scripts are in ``lp/trial`` and run with
@@ -356,10 +357,21 @@ The coefficient stage changes once a segment (0.056 bit changes a cycle), so its
 multipliers costs almost no power. A floorplan change is worth at most the interpolator outputs'
 0.04 mW.
 
+Change of plan
+--------------
+
+The idle bound of lever 1 falls short, so the levers were changed before the layout. Threshold
+recovery (lever 5) is an idle lever with a figure of its own: after timing repair the layout swaps
+SLVT and LVT cells towards RVT where slack allows, and the idle power is judged on that layout.
+The spare flip-flops get their clock pins tied off, as planned. The floorplan stays that of the
+drop-in of release 2.0, because lever 3 is worth at most 0.04 mW and the unit places then need no
+new judgement. Levers 1 and 2 are as planned, with the free-running registers outside ``u_regs``
+gated.
+
 Not run
 -------
 
-No RTL was changed and no layout built. The leaf-gate bound assumes that a gated register's share
+The trial built no layout. The leaf-gate bound assumes that a gated register's share
 of its leaf buffer goes with it, which overstates it, and counts counters and small groups that
 the plan may leave ungated. Lever 4 is an estimate from the tree's split between leaf and upper
 levels, not a trial tree. The 1,891 census bits without a layout match take a scan flip-flop's
