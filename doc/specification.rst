@@ -1122,3 +1122,145 @@ Liberty, which count the insertion delay:
 Every other branch of clk_core and clk_axi is balanced to the latest branch as in release 1.x,
 within about two thirds of a buffer, and clk_core's skew stays under 80 ps with the east branch
 included.
+
+The low-power layout
+====================
+
+Release 3.0 is the function of release 1.2 at 1.0 GHz on a layout that draws less standard-cell
+power, for the chip's 64 channels. It is a drop-in for release 1.2 with the same outline, pins,
+clocks and port behaviour. Its sources are the copy of release 1.2 that ``make lp-source`` builds,
+with one patch per RTL file in lp/patches, and its sign-off configuration is
+``signoff/shiraz_awg_lp.toml`` (design ``shiraz_awg_lp``). Its constraints are those of release 1.2.
+
+Power targets
+-------------
+
+The standard-cell power is the sign-off's ``power_mw - macro_power_mw - pad_power_mw``, at the slow
+corner with the activity of the bench's runs on the final netlist.
+
+==========================  ==============  ===========
+figure                      release 1.2     release 3.0
+==========================  ==============  ===========
+workload (``test=workload``)  18.47 mW        <= 16.6 mW
+idle (``test=idle``)          1.70 mW         <= 1.53 mW
+idle share of the workload  9.18%           <= 15%
+==========================  ==============  ===========
+
+Both limits are 90% of release 1.2. The macros draw 4 mW for each shape bank and 2 mW for each
+other macro, as in release 1.x, and are left out of both figures.
+
+Leaf clock gates
+----------------
+
+Registers that hold their value through most cycles get their clock through a leaf gate below their
+regional gate, or below the free-running branch. A leaf gate is the ``shiraz_clock_gate`` wrapper
+with a ``SIZE`` parameter that picks the kit's ``ICGx1`` to ``ICGx4``, so that a gate's clock pin
+loads its branch no more than its registers need. Its test enable is ``scan_en``, so shift clocks
+every flip-flop. Its enable is the load condition that the register's hold mux used, ORed with
+the registers' synchronous reset where they have one, so that every register still sees its reset
+edges. The hold mux is removed: a gated register takes its data input at every edge that its gate
+passes. An enable stuck at 1 therefore corrupts the register at the next unrelated edge.
+
+Three groups of per-segment values, which release 1.2 copied at every edge, get a load condition
+of their own. They keep the same value in every cycle as in release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 30 28
+
+   * - gate
+     - gates
+     - registers each
+     - enable
+     - reason
+   * - ``u_coef_store`` ``u_leaf_word``
+     - 80 (x1)
+     - 16
+     - register write to that coefficient word
+     - written only from the register port; the store has no reset
+   * - ``u_engineN`` ``u_leaf_entry``
+     - 4 (x4)
+     - 92
+     - context write to that pending entry
+     - loaded once a segment
+   * - ``u_engineN`` ``u_leaf_slot``
+     - 8 (x3)
+     - 64
+     - arrival of a bank word for that prefetch slot
+     - written once per fill
+   * - ``u_engineN`` ``u_leaf_playing``
+     - 1 (x2)
+     - 23
+     - reset, or the start of a segment
+     - phase, gain and tag of the playing context; its count bits change every cycle and stay
+       ungated
+   * - ``u_engineN`` ``u_leaf_lane``
+     - 2 (x2)
+     - 20
+     - reset, a segment start in this or the last cycle, or the lane's valid changing
+     - lane phase and gain, a per-segment value (new load condition)
+   * - ``u_interpN`` ``u_leaf_coefficient``
+     - 10 (x1)
+     - 16
+     - the selected coefficient differs from the held one
+     - coefficient stage; changes with the lane phase and with a write to the phase that a lane
+       holds (new load condition)
+   * - ``u_interpN`` ``u_leaf_gain``
+     - 8 (x1)
+     - 16
+     - stage 1: reset, or the lane gain differs from the held one; later stages: reset, or the
+       registered change flag of the stage before
+     - gain carried down the pipeline (new load condition)
+   * - ``u_regs`` ``u_leaf_desc_staging``, ``u_leaf_shape_staging``
+     - 2 (x3)
+     - 32
+     - reset, or a staging write of that window
+     - free-running, so it also clocks in idle
+   * - ``u_regs`` ``u_leaf_load_value``
+     - 1 (x3)
+     - 32
+     - reset, or a write to ``TIMEBASE_LOAD``
+     - free-running
+   * - ``u_regs`` ``u_leaf_late_count``, ``u_leaf_collision_count``, ``u_leaf_bad_count``,
+       ``u_leaf_clip_count``
+     - 4 (x2)
+     - 16
+     - reset, a clear, or the counted event
+     - free-running counters; no mutant draw left a survivor at them
+   * - ``u_desc_table`` ``u_leaf_desc_data``, ``u_leaf_rdata``
+     - 2 (x4)
+     - 43, 64
+     - the cycle after a descriptor read by the sequencer, or after a register read
+     - free-running read data and read-back
+   * - ``u_cmd_queue`` ``u_leaf_head_data``
+     - 1 (x4)
+     - 61
+     - the cycle after a fetch from the queue macro
+     - free-running head register
+   * - ``u_sequencer`` ``u_leaf_held``, ``u_leaf_book``
+     - 2 (x4, x2)
+     - 62, 21
+     - a take of the head command, a context write
+     - loaded once in four cycles at the workload
+
+The register counts are those of the synthesized netlist, where synthesis removes unused bits. The
+request capture and acknowledge registers of ``u_regs`` stay ungated, because clk_axi and clk_core
+are balanced at them and their hold margin at the fast corner is small. The sample windows,
+products and sums change every cycle and stay ungated, as do counters whose next state holds
+their value, the Gray pointers and the synchronizers. In all, 158 leaf gates drive about 3,900 of
+the 7,158 registers.
+
+Every port and every register therefore behaves as in release 1.2, cycle for cycle. The RTL of
+release 3.0 is frozen with these gates, and a later change would be listed here with its reason.
+
+Enable budget
+-------------
+
+A leaf gate is hung in the tree where its clock arrives one gate delay, about 45 to 50 ps at the
+slow corner, before its registers' clock, so that its registers are balanced with the rest of their
+branch. An enable is launched by a register of the same or a balanced branch, so it has the period
+less that gate delay, the 30 ps setup uncertainty and the gate's own enable setup: about 880 ps
+from the launching edge. The deepest enables are the coefficient stage's comparisons (a 16:1
+select, a compare and a 16-input OR, about 660 ps before layout), so no enable is registered
+ahead of its gate. Each gate's clock gating check is timed at the slow corner with OCV and
+uncertainty like any setup path, and its hold at the fast corner.
