@@ -1138,13 +1138,13 @@ Power targets
 The standard-cell power is the sign-off's ``power_mw - macro_power_mw - pad_power_mw``, at the slow
 corner with the activity of the bench's runs on the final netlist.
 
-==========================  ==============  ===========
-figure                      release 1.2     release 3.0
-==========================  ==============  ===========
-workload (``test=workload``)  18.47 mW        <= 16.6 mW
-idle (``test=idle``)          1.70 mW         <= 1.53 mW
-idle share of the workload  9.18%           <= 15%
-==========================  ==============  ===========
+============================  ===========  ===========
+figure                        release 1.2  release 3.0
+============================  ===========  ===========
+workload (``test=workload``)  18.47 mW     <= 16.6 mW
+idle (``test=idle``)          1.70 mW      <= 1.53 mW
+idle share of the workload    9.18%        <= 15%
+============================  ===========  ===========
 
 Both limits are 90% of release 1.2. The macros draw 4 mW for each shape bank and 2 mW for each
 other macro, as in release 1.x, and are left out of both figures.
