@@ -84,6 +84,8 @@ puts "parasitics: $parasitics"
 sta::worst_slack -max
 
 set block [ord::get_db_block]
+set leaf_gates [dict create]
+set leaf_sinks [dict create]
 
 proc kind_of {inst} {
     set name [[$inst getMaster] getName]
@@ -119,14 +121,15 @@ proc regional_gate {inst} {
 
 # Walk the tree from the port through buffers, inverters and clock gates. A sink belongs to the
 # last regional gate above it, or to the free-running branch. Leaf gates that synthesis added
-# inside a region keep their region.
+# inside a region keep their region. The sinks of each leaf gate are kept as well, for the leaf
+# report below.
 proc walk {port} {
     set sinks [dict create]
     set gates [dict create]
-    set queue [list [list [[$::block findBTerm $port] getNet] free]]
+    set queue [list [list [[$::block findBTerm $port] getNet] free ""]]
     set seen [dict create]
     while {[llength $queue] > 0} {
-        lassign [lindex $queue 0] net branch
+        lassign [lindex $queue 0] net branch leaf
         set queue [lrange $queue 1 end]
         if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
             continue
@@ -140,7 +143,7 @@ proc walk {port} {
             set pin "[$inst getName]/[[$iterm getMTerm] getName]"
             switch [kind_of $inst] {
                 buffer - inverter {
-                    lappend queue [list [output_net $inst] $branch]
+                    lappend queue [list [output_net $inst] $branch $leaf]
                 }
                 gate {
                     if {[[$iterm getMTerm] getName] ne "CLK"} {
@@ -149,13 +152,17 @@ proc walk {port} {
                     set region [regional_gate $inst]
                     if {$region ne ""} {
                         dict set gates $region $pin
-                        lappend queue [list [output_net $inst] $region]
+                        lappend queue [list [output_net $inst] $region ""]
                     } else {
-                        lappend queue [list [output_net $inst] $branch]
+                        dict set ::leaf_gates [$inst getName] [list $port $branch]
+                        lappend queue [list [output_net $inst] $branch [$inst getName]]
                     }
                 }
                 default {
                     dict lappend sinks $branch $pin
+                    if {$leaf ne ""} {
+                        dict lappend ::leaf_sinks $leaf $pin
+                    }
                 }
             }
         }
@@ -306,6 +313,64 @@ if {[info exists env(PORT_INSERTION_MAX)] && $env(PORT_INSERTION_MAX) ne ""} {
         }
     }
     judge_insertion "clk_cmd port registers" $command $limit
+}
+
+# leaf gates
+# With LEAF_GATES every clock gate below a regional gate or the free-running branch is listed
+# with the arrival at its clock pin and at its registers and the setup slack of its enable, which
+# must not be negative. LEAF_GATES gives the least count of leaf gates the layout must have.
+if {[info exists env(LEAF_GATES)] && $env(LEAF_GATES) ne ""} {
+    puts [format "%-64s %-16s %-10s %-24s %-14s %s" "leaf gate" "branch" "arrival" "registers" "enable slack" ""]
+    set leaf_failures 0
+    set leaf_registers 0
+    set worst_slack ""
+    foreach name [lsort [dict keys $leaf_gates]] {
+        lassign [dict get $leaf_gates $name] port branch
+        set branch_name [expr {$branch eq "free" ? "$port free" : $branch}]
+        set gate_arrival [arrival "$name/CLK" max]
+        set late {}
+        set untimed 0
+        set pins [expr {[dict exists $leaf_sinks $name] ? [dict get $leaf_sinks $name] : {}}]
+        foreach pin $pins {
+            set value [arrival $pin max]
+            if {$value eq ""} {
+                incr untimed
+            } else {
+                lappend late $value
+            }
+        }
+        incr leaf_registers [llength $pins]
+        set slack ""
+        set enable [get_pins -quiet [string map {\\ ""} $name]/ENA]
+        if {$enable ne ""} {
+            set paths [find_timing_paths -to $enable -path_delay max]
+            if {[llength $paths] > 0} {
+                set slack [get_property [lindex $paths 0] slack]
+            }
+        }
+        set registers [expr {[llength $late] > 0 ? [format "%d, %.1f to %.1f ps" [llength $late] \
+            [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late]] : "none"}]
+        if {$untimed > 0} {
+            append registers ", $untimed untimed"
+        }
+        set ok [expr {$gate_arrival ne "" && $slack ne "" && $slack >= 0 && [llength $late] > 0 && $untimed == 0}]
+        if {!$ok} {
+            incr leaf_failures
+        }
+        if {$slack ne "" && ($worst_slack eq "" || $slack < $worst_slack)} {
+            set worst_slack $slack
+        }
+        puts [format "%-64s %-16s %-10s %-24s %-14s %s" $name $branch_name \
+            [expr {$gate_arrival eq "" ? "untimed" : [format "%.1f ps" $gate_arrival]}] $registers \
+            [expr {$slack eq "" ? "untimed" : [format "%.1f ps" $slack]}] [expr {$ok ? "PASS" : "FAIL"}]]
+    }
+    set count [dict size $leaf_gates]
+    result "leaf gates, $leaf_registers registers" $count ">= $env(LEAF_GATES)" [expr {$count >= $env(LEAF_GATES)}]
+    result "leaf gates with a timed enable and registers" [expr {$count - $leaf_failures}] "all $count" \
+        [expr {$leaf_failures == 0}]
+    if {$worst_slack ne ""} {
+        result "worst leaf enable setup slack" [format "%.1f ps" $worst_slack] ">= 0 ps" [expr {$worst_slack >= 0}]
+    }
 }
 
 finish
