@@ -83,6 +83,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("idle", help="power of the idle run: report_power text or report.json")
     parser.add_argument("workload", help="power of the sustained workload run, in the same forms")
+    parser.add_argument("--standard-max", type=float, metavar="MW",
+                        help="limit on the idle standard-cell power itself, beside the share")
     arguments = parser.parse_args()
 
     figures = {}
@@ -104,6 +106,11 @@ def main():
         share = 100.0 * idle / workload
         ok = share <= LIMIT_PCT
         line("idle share of %s workload power" % name, "%.2f %%" % share, "<= %.0f %%" % LIMIT_PCT,
+             "PASS" if ok else "FAIL")
+        status = status or (0 if ok else 1)
+    if arguments.standard_max is not None:
+        ok = idle <= arguments.standard_max
+        line("idle standard-cell power", "%.4f mW" % idle, "<= %.2f mW" % arguments.standard_max,
              "PASS" if ok else "FAIL")
         status = status or (0 if ok else 1)
     return status
