@@ -360,7 +360,7 @@ if {[info exists env(LEAF_GATES)] && $env(LEAF_GATES) ne ""} {
         if {$slack ne "" && ($worst_slack eq "" || $slack < $worst_slack)} {
             set worst_slack $slack
         }
-        puts [format "%-64s %-16s %-10s %-24s %-14s %s" $name $branch_name \
+        puts [format "%-64s %-16s %-10s %-24s %-14s %s" [string map {\\ ""} $name] $branch_name \
             [expr {$gate_arrival eq "" ? "untimed" : [format "%.1f ps" $gate_arrival]}] $registers \
             [expr {$slack eq "" ? "untimed" : [format "%.1f ps" $slack]}] [expr {$ok ? "PASS" : "FAIL"}]]
     }
