@@ -352,3 +352,4 @@ include fast/checks.mk
 # release 3.0, the low-power layout of the 1.2 function at 1.0 GHz
 include lp/lp.mk
 include lp/checks.mk
+include lp/ci.mk

@@ -1,0 +1,25 @@
+# continuous integration of release 3.0
+include tools/lp.mk
+
+ci-function-lp: lp-source macro-views
+	signoff run signoff/shiraz_awg_lp.toml --only lock,design,bench,coverage --out $(CI_OUT)/ci-function-lp \
+	  -j $(SIGNOFF_JOBS)
+
+model-test-lp: lp-source
+	cd $(LP_SOURCE)/model && python3 -m unittest -q test_shiraz_model test_net_zero
+
+ci-early-lp: $(LP_FLOW)/3_4_detail.odb macro-views
+	signoff run signoff/shiraz_awg_lp.toml --early $(LP_FLOW)/3_4_detail.def --out $(CI_OUT)/ci-early-lp \
+	  -j $(SIGNOFF_JOBS)
+
+ci: ci-function-lp model-test-lp $(LP_FLOW)/3_4_detail.odb lp-equivalence ci-early-lp
+
+# The mutant draw of the release would take CI past its 20 minutes, so it runs with the sign-off.
+# LP_SEED draws another set, for a review.
+LP_FUNCTION_OUT = $(CI_OUT)/function-lp$(if $(LP_SEED),-seed$(LP_SEED))
+
+function-lp: lp-source macro-views
+	signoff run signoff/shiraz_awg_lp.toml --only mutants $(if $(LP_SEED),--seed $(LP_SEED)) \
+	  --out $(LP_FUNCTION_OUT) -j $(SIGNOFF_JOBS)
+
+.PHONY: ci-function-lp model-test-lp ci-early-lp function-lp
