@@ -49,12 +49,13 @@ LP_SDC_FILES = $(LP_SDC) $(LP_SHIFT_SDC) $(LP_SOURCE)/.patched
 # target's own value of SDC to no recipe, so each stage names them.
 lp_env := export SDC=$(LP_SDC);
 
-# release 3.0's own floorplan, clock tree and placement settings where they differ, else the
-# drop-in scripts of release 2.0 on the same outline and pins, and the shared stage scripts
+# release 3.0's own floorplan, clock tree, placement and final settings where they differ, else
+# the drop-in scripts of release 2.0 on the same outline and pins, and the shared stage scripts
 LP_FLOORPLAN ?= $(firstword $(wildcard lp/flow/floorplan.tcl) fast/flow/floorplan.tcl)
 LP_PLACE ?= $(firstword $(wildcard lp/flow/place.tcl) fast/flow/place.tcl)
 LP_CTS ?= $(firstword $(wildcard lp/flow/cts.tcl) fast/flow/cts.tcl)
-LP_BRANCHES := flow/clock_branches.tcl
+LP_FINAL ?= $(firstword $(wildcard lp/flow/final.tcl) flow/final.tcl)
+LP_BRANCHES := flow/clock_branches.tcl $(wildcard lp/flow/clock_branches.tcl)
 
 $(LP_FLOW)/1_synth.v: $(LP_SOURCE)/.patched tools/synth.tcl FORCE
 	$(call stage,$(call run_synth,$@,$(LOGS)/1_synth.log))
@@ -105,9 +106,9 @@ $(LP_FLOW)/5_2_route.png: $(LP_FLOW)/5_2_route.odb flow/image.tcl FORCE
 $(LP_FLOW)/5_3_eco.odb: $(LP_FLOW)/5_2_route.odb $(LP_SDC_FILES) flow/setup.tcl flow/eco.tcl flow/timing_report.tcl FORCE
 	$(call stage,$(lp_env) $(eco_rounds))
 
-$(LP_FLOW)/6_final.odb: $(LP_FLOW)/5_3_eco.odb $(LP_SDC_FILES) flow/setup.tcl flow/final.tcl \
+$(LP_FLOW)/6_final.odb: $(LP_FLOW)/5_3_eco.odb $(LP_SDC_FILES) flow/setup.tcl $(LP_FINAL) \
   flow/timing_report.tcl $(LP_BRANCHES) FORCE
-	$(call stage,$(lp_env) $(call timed_stage,flow/final.tcl,$<,final,1))
+	$(call stage,$(lp_env) $(call timed_stage,$(LP_FINAL),$<,final,1))
 
 $(LP_FLOW)/6_final.gds: $(LP_FLOW)/6_final.odb flow/gds.py FORCE
 	$(call stage,GDS_DEF=$(<:.odb=.def) GDS_OUTPUT=$@ $(KLAYOUT) -zz -r flow/gds.py > $(LOGS)/6_final_gds.log 2>&1)
