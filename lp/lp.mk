@@ -54,7 +54,10 @@ lp_env := export SDC=$(LP_SDC);
 LP_FLOORPLAN ?= $(firstword $(wildcard lp/flow/floorplan.tcl) fast/flow/floorplan.tcl)
 LP_PLACE ?= $(firstword $(wildcard lp/flow/place.tcl) fast/flow/place.tcl)
 LP_CTS ?= $(firstword $(wildcard lp/flow/cts.tcl) fast/flow/cts.tcl)
+LP_SPARES := $(wildcard lp/flow/spares.tcl)
+LP_ROUTE ?= $(firstword $(wildcard lp/flow/route.tcl) flow/route.tcl)
 LP_FINAL ?= $(firstword $(wildcard lp/flow/final.tcl) flow/final.tcl)
+LP_RECOVER := $(wildcard lp/flow/recover.tcl)
 LP_BRANCHES := flow/clock_branches.tcl $(wildcard lp/flow/clock_branches.tcl)
 
 $(LP_FLOW)/1_synth.v: $(LP_SOURCE)/.patched tools/synth.tcl FORCE
@@ -79,26 +82,27 @@ $(LP_FLOW)/3_2_stitch.odb: $(LP_FLOW)/3_1_global.odb $(LP_FLOW)/1_synth.v $(LP_S
 $(LP_FLOW)/3_3_repair.odb: $(LP_FLOW)/3_2_stitch.odb $(LP_SDC_FILES) flow/setup.tcl $(LP_PLACE) FORCE
 	$(call stage,$(lp_env) $(call pnr_stage,$(LP_PLACE),$<,repair))
 
-$(LP_FLOW)/3_4_detail.odb: $(LP_FLOW)/3_3_repair.odb $(LP_SDC_FILES) flow/setup.tcl $(LP_PLACE) flow/report.tcl FORCE
+$(LP_FLOW)/3_4_detail.odb: $(LP_FLOW)/3_3_repair.odb $(LP_SDC_FILES) flow/setup.tcl $(LP_PLACE) $(LP_SPARES) \
+  flow/report.tcl FORCE
 	$(call stage,$(lp_env) $(call pnr_stage,$(LP_PLACE),$<,detail))
 
 $(LP_FLOW)/3_4_detail.png: $(LP_FLOW)/3_4_detail.odb flow/image.tcl FORCE
 	$(call stage,$(call image_stage,3_4))
 
-$(LP_FLOW)/4_1_cts.odb: $(LP_FLOW)/3_4_detail.odb $(LP_SDC_FILES) flow/setup.tcl $(LP_CTS) $(LP_BRANCHES) FORCE
+$(LP_FLOW)/4_1_cts.odb: $(LP_FLOW)/3_4_detail.odb $(LP_SDC_FILES) flow/setup.tcl $(LP_CTS) $(LP_BRANCHES) $(LP_RECOVER) FORCE
 	$(call stage,$(lp_env) $(call timed_stage,$(LP_CTS),$<,tree,0))
 
 $(LP_FLOW)/4_2_repair.odb: $(LP_FLOW)/4_1_cts.odb $(LP_SDC_FILES) flow/setup.tcl $(LP_CTS) $(LP_BRANCHES) \
-  flow/timing_report.tcl FORCE
+  $(LP_RECOVER) flow/timing_report.tcl FORCE
 	$(call stage,$(lp_env) $(call timed_stage,$(LP_CTS),$<,repair,1))
 
-$(LP_FLOW)/5_1_global.odb: $(LP_FLOW)/4_2_repair.odb $(LP_SDC_FILES) flow/setup.tcl flow/route.tcl \
+$(LP_FLOW)/5_1_global.odb: $(LP_FLOW)/4_2_repair.odb $(LP_SDC_FILES) flow/setup.tcl $(LP_ROUTE) $(LP_RECOVER) \
   flow/timing_report.tcl FORCE
-	$(call stage,$(lp_env) $(call timed_stage,flow/route.tcl,$<,global,1))
+	$(call stage,$(lp_env) $(call timed_stage,$(LP_ROUTE),$<,global,1))
 
-$(LP_FLOW)/5_2_route.odb: $(LP_FLOW)/5_1_global.odb $(LP_SDC_FILES) flow/setup.tcl flow/route.tcl \
+$(LP_FLOW)/5_2_route.odb: $(LP_FLOW)/5_1_global.odb $(LP_SDC_FILES) flow/setup.tcl $(LP_ROUTE) $(LP_RECOVER) \
   flow/timing_report.tcl FORCE
-	$(call stage,$(lp_env) $(call timed_stage,flow/route.tcl,$<,detail,1))
+	$(call stage,$(lp_env) $(call timed_stage,$(LP_ROUTE),$<,detail,1))
 
 $(LP_FLOW)/5_2_route.png: $(LP_FLOW)/5_2_route.odb flow/image.tcl FORCE
 	$(call stage,$(call image_stage,5_2))

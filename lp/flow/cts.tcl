@@ -1,6 +1,7 @@
 source flow/setup.tcl
 source lp/flow/clock_branches.tcl
 source flow/timing_report.tcl
+source lp/flow/recover.tcl
 
 set block [ord::get_db_block]
 set reports $env(REPORTS)
@@ -474,10 +475,20 @@ switch $env(STEP) {
 
         repair_design
         repair_timing -setup -setup_margin $env(SETUP_MARGIN)
+
+        # power recovery before hold repair, whose buffers it would slow
+        # No setup repair follows, because it sizes all cells together and takes the swaps
+        # back.
+        estimate_parasitics -placement
+        report_thresholds $reports/4_2_thresholds_before.txt
+        swap_thresholds $env(SETUP_MARGIN)
+        estimate_parasitics -placement
+
         repair_timing -hold -hold_margin $env(HOLD_MARGIN)
         detailed_placement
         check_placement
         estimate_parasitics -placement
+        report_thresholds $reports/4_2_thresholds.txt
         report_branches $reports/4_2_repair_clocks.txt
         report_stage_timing 4_2_repair
     }
