@@ -25,6 +25,52 @@ proc center_of {inst} {
         [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
+# mean place of a list of pins, in um
+proc middle_of {iterms} {
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set x [expr {$x + $pin_x}]
+        set y [expr {$y + $pin_y}]
+    }
+    set count [llength $iterms]
+    return [list [ord::dbu_to_microns [expr {round($x / $count)}]] [ord::dbu_to_microns [expr {round($y / $count)}]]]
+}
+
+# pins halved across their wider side until no group has more than size of them or
+# spans more than span um, width and height added
+proc split_by_place {iterms size span} {
+    set places [lmap iterm $iterms {concat [list $iterm] [lrange [$iterm getAvgXY] 1 2]}]
+    set xs [lmap place $places {lindex $place 1}]
+    set ys [lmap place $places {lindex $place 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $iterms] == 1 || ([llength $iterms] <= $size && [ord::dbu_to_microns [expr {$width + $height}]] <= $span)} {
+        return [list $iterms]
+    }
+    set index [expr {$width >= $height ? 1 : 2}]
+    set sorted [lmap place [lsort -integer -index $index $places] {lindex $place 0}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+        [split_by_place [lrange $sorted $half end] $size $span]]
+}
+
+# A buffer is taken out by hand, because remove_buffers given a name that it does not
+# match strips every buffer, the tree's too.
+proc drop_buffer {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [output_of $inst]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
 proc add_buffer {args} {
     set sta_inst [insert_buffer -buffer_cell $::clock_buffer {*}$args]
     return [[ord::get_db_block] findInst [get_full_name $sta_inst]]
@@ -103,7 +149,7 @@ proc tune_macros {} {
 # A gate and its buffer take about a stage and a half more than a tree leaf, so a gate
 # hangs one or two levels above the leaves that serve its branch.
 proc tune_leaf_gates {} {
-    set tolerance 15.0
+    set tolerance 10.0
     estimate_parasitics -placement
     set targets [dict create]
     set moved 0
@@ -133,7 +179,19 @@ proc tune_leaf_gates {} {
             set higher [expr {[mean [arrivals [gate_sinks $gate]]] - $target}]
             if {abs($higher) >= abs($offset)} {
                 if {$higher < -$tolerance} {
-                    dict lappend overshot [$net getName] [list $gate $target]
+                    # one level up and a delay buffer in front, as for the macros
+                    set buffer [add_delay -load_pins [get_pins [pin_name $clock_pin]] \
+                        -location [center_of $gate] -buffer_name leaf_delay -net_name leaf_delay]
+                    estimate_parasitics -placement
+                    set both [expr {[mean [arrivals [gate_sinks $gate]]] - $target}]
+                    if {abs($both) < abs($offset)} {
+                        set best [$clock_pin getNet]
+                        set offset $both
+                        incr delayed
+                    } else {
+                        drop_buffer $buffer
+                        estimate_parasitics -placement
+                    }
                 }
                 break
             }
@@ -157,7 +215,7 @@ proc tune_leaf_gates {} {
                 set offset $later
                 incr delayed
             } else {
-                remove_buffers [list [$buffer getName]]
+                drop_buffer $buffer
                 estimate_parasitics -placement
             }
         }
@@ -269,6 +327,7 @@ switch $env(STEP) {
         puts "cts: [llength $macro_clocks] macro clock pins held off the tree"
 
         # root buffer at the clock pin, driving the regional gates and the free-running branch
+        # The leaf gates of the free-running branch go below its buffer with its registers.
         set port [$block findBTerm clk_core]
         set pin_box [$port getBBox]
         set pin_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
@@ -279,7 +338,8 @@ switch $env(STEP) {
 
         set free_pins {}
         foreach iterm [$root_net getITerms] {
-            if {![$iterm isOutputSignal] && ![is_gate [$iterm getInst]]} {
+            set inst [$iterm getInst]
+            if {![$iterm isOutputSignal] && !([is_gate $inst] && ![is_leaf_gate $inst])} {
                 lappend free_pins [pin_name $iterm]
             }
         }
@@ -287,33 +347,38 @@ switch $env(STEP) {
             -buffer_name clk_core_free -net_name clk_core_free]
 
         # leaf gates and their buffers
-        # A coefficient word's registers lie along their read-out bits, some 60 um apart,
-        # which no gate cell drives within the clock slew limit. So each leaf gate keeps the
-        # size and threshold that the RTL gave it, moves to the middle of its registers and
-        # drives one buffer there. Both are kept from the tree builder, which would size the gate up like
-        # one of its own buffers (ICGx8DC SLVT was seen) and hang the pair as a plain sink.
+        # A leaf gate's registers lie along the bits they feed, a coefficient word's over
+        # some 60 um, and an engine gate has up to 92 of them, which no gate cell drives
+        # within the clock slew limit. So each leaf gate keeps the size and threshold that
+        # the RTL gave it, moves to the middle of its registers and drives one buffer in
+        # the middle of each group of at most 20 of them, split by place. Gates and
+        # buffers are kept from the tree builder, which would size a gate up like one of
+        # its own buffers (ICGx8DC SLVT was seen) and hang the pair as a plain sink. A group
+        # also spans at most 70 um, width and height added: an engine's lane registers lie
+        # across 170 um, and one BUFx12 there gave 72 ps of slew at the typical corner.
         set leaf_gates [leaf_gates]
         set leaf_buffers {}
         foreach gate $leaf_gates {
-            set net [output_of $gate]
-            set x 0.0
-            set y 0.0
             set sinks [gate_sinks $gate]
-            foreach sink $sinks {
-                lassign [$sink getAvgXY] found sink_x sink_y
-                set x [expr {$x + $sink_x}]
-                set y [expr {$y + $sink_y}]
+            lassign [middle_of $sinks] x y
+            $gate setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+            set names [list [$gate getName]]
+            set groups [split_by_place $sinks 20 70.0]
+            foreach group $groups {
+                set sta_inst [insert_buffer -buffer_cell [lindex $leaf_sizes 0] \
+                    -load_pins [get_pins [lmap sink $group {pin_name $sink}]] -location [middle_of $group] \
+                    -buffer_name leaf_clock -net_name leaf_clock]
+                lappend leaf_buffers [list [$block findInst [get_full_name $sta_inst]] $gate]
+                lappend names [get_full_name $sta_inst]
             }
-            set count [llength $sinks]
-            set location [list [ord::dbu_to_microns [expr {round($x / $count)}]] \
-                [ord::dbu_to_microns [expr {round($y / $count)}]]]
-            $gate setLocation [expr {round($x / $count)}] [expr {round($y / $count)}]
-            set sta_inst [insert_buffer -buffer_cell [lindex $leaf_sizes 0] -net [get_nets [$net getName]] \
-                -location $location -buffer_name leaf_clock -net_name leaf_clock]
-            lappend leaf_buffers [[ord::get_db_block] findInst [get_full_name $sta_inst]]
-            set_dont_touch [get_cells [list [$gate getName] [get_full_name $sta_inst]]]
+            if {[llength $groups] > 1} {
+                set sta_inst [insert_buffer -buffer_cell $clock_buffer -net [get_nets [[output_of $gate] getName]] \
+                    -location [list $x $y] -buffer_name leaf_trunk -net_name leaf_trunk]
+                lappend names [get_full_name $sta_inst]
+            }
+            set_dont_touch [get_cells $names]
         }
-        puts "cts: [llength $leaf_gates] leaf gates, each with a buffer of its own"
+        puts "cts: [llength $leaf_gates] leaf gates with [llength $leaf_buffers] buffers"
 
         # one tree below each branch root
         set roots [dict create free [output_of $free]]
@@ -338,29 +403,47 @@ switch $env(STEP) {
             }
         }
 
-        # leaf buffers sized by their registers' clock slew
+        # leaf buffers sized by their registers' clock slew and arrival
+        # Of the sizes that keep the slew, each buffer takes the one that brings its registers
+        # nearest the ungated registers of its branch, which evens out the groups of one gate
+        # that lie nearer to it and farther away.
         # The gates and buffers are free again for the tuning below, and for repair after.
         foreach gate $leaf_gates {
             unset_dont_touch [get_cells [$gate getName]]
         }
         estimate_parasitics -placement
+        set targets [dict create]
         set resized 0
-        foreach buffer $leaf_buffers {
+        foreach entry $leaf_buffers {
+            lassign $entry buffer gate
+            set branch [branch_of $gate]
+            if {![dict exists $targets $branch]} {
+                dict set targets $branch [ungated_mean $branch]
+            }
             set name [$buffer getName]
             unset_dont_touch [get_cells $name]
+            set best [lindex $leaf_sizes end]
+            set best_error 1e30
             foreach size $leaf_sizes {
                 replace_cell [get_cells $name] $size
                 estimate_parasitics -placement
-                set slews [lmap sink [lindex [tree_sinks [output_of $buffer]] 0] {
-                    get_property [get_pins [pin_name $sink]] slew_max_rise}]
-                if {[tcl::mathfunc::max {*}$slews] <= $leaf_slew} {
-                    break
+                set sinks [lindex [tree_sinks [output_of $buffer]] 0]
+                set slews [lmap sink $sinks {get_property [get_pins [pin_name $sink]] slew_max_rise}]
+                if {[tcl::mathfunc::max {*}$slews] > $leaf_slew} {
+                    continue
+                }
+                set error [expr {abs([mean [arrivals $sinks]] - [dict get $targets $branch])}]
+                if {$error < $best_error} {
+                    set best $size
+                    set best_error $error
                 }
             }
-            if {$size ne [lindex $leaf_sizes 0]} {
+            replace_cell [get_cells $name] $best
+            if {$best ne [lindex $leaf_sizes 0]} {
                 incr resized
             }
         }
+        estimate_parasitics -placement
         puts "cts: $resized leaf buffers sized up"
 
         for {set pass 0} {$pass < 2} {incr pass} {
@@ -442,13 +525,20 @@ switch $env(STEP) {
                 if {$driver eq "NULL"} {
                     set driver [[lindex [tree_loads $net] 0] getInst]
                 }
-                add_buffer -net [get_nets [$net getName]] -location [center_of $driver] \
-                    -buffer_name ${branch}_delay -net_name ${branch}_delay
+                set buffer [add_buffer -net [get_nets [$net getName]] -location [center_of $driver] \
+                    -buffer_name ${branch}_delay -net_name ${branch}_delay]
                 estimate_parasitics -placement
                 set before [dict get $means $branch]
-                dict set means $branch [branch_mean $branch]
+                set after [branch_mean $branch]
                 puts [format "cts: %s %.1f ps early, one buffer adds %.1f ps" $branch [expr {$target - $before}] \
-                    [expr {[dict get $means $branch] - $before}]]
+                    [expr {$after - $before}]]
+                if {$after - $target > $target - $before} {
+                    drop_buffer $buffer
+                    estimate_parasitics -placement
+                    puts "cts: $branch keeps its mean, one buffer more overshoots"
+                    break
+                }
+                dict set means $branch $after
             }
         }
         tune_macros
@@ -483,6 +573,7 @@ switch $env(STEP) {
         report_thresholds $reports/4_2_thresholds_before.txt
         swap_thresholds $env(SETUP_MARGIN)
         estimate_parasitics -placement
+        repair_design -slew_margin 10
 
         repair_timing -hold -hold_margin $env(HOLD_MARGIN)
         detailed_placement

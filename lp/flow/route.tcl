@@ -35,6 +35,7 @@ switch $env(STEP) {
         repair_timing -setup -setup_margin $env(SETUP_MARGIN) -few_cells
         estimate_parasitics -global_routing
         swap_thresholds $env(SETUP_MARGIN)
+        repair_design -slew_margin 10
         repair_timing -hold -hold_margin $env(HOLD_MARGIN)
         detailed_placement
         check_placement
