@@ -25,6 +25,11 @@ proc swap_thresholds {margin} {
             continue
         }
         set slack [tcl::mathfunc::min {*}$slacks]
+        # Cells on nets that case analysis holds, such as the scan_en tree, have no slack
+        # and keep their threshold: repair sees no slew there, but sign-off does.
+        if {$slack eq "" || abs($slack) > 1e6} {
+            continue
+        }
         if {$slack > $margin + 30.0} {
             set target ${stem}R
         } elseif {$threshold eq "SL" && $slack > $margin + 15.0} {

@@ -36,6 +36,14 @@ switch $env(STEP) {
         estimate_parasitics -global_routing
         swap_thresholds $env(SETUP_MARGIN)
         repair_design -slew_margin 10
+
+        # scan_en tree
+        # The constraints hold scan_en by case analysis, so repair sees no slew on its tree while
+        # sign-off's electrical check does (an INVx1 drove twelve inverters at 359 ps against
+        # 320). The tree is repaired once more with the port free.
+        unset_case_analysis [get_ports scan_en]
+        repair_design -slew_margin 10
+        set_case_analysis 0 [get_ports scan_en]
         repair_timing -hold -hold_margin $env(HOLD_MARGIN)
         detailed_placement
         check_placement
