@@ -155,7 +155,6 @@ proc tune_leaf_gates {} {
     set moved 0
     set delayed 0
     set offsets {}
-    set overshot [dict create]
     foreach gate [leaf_gates] {
         set branch [branch_of $gate]
         if {![dict exists $targets $branch]} {
@@ -221,52 +220,6 @@ proc tune_leaf_gates {} {
         }
         lappend offsets $offset
     }
-    # gates late on one net and early on the net above share a driver of their own there
-    # Its size is the one that brings their registers nearest their branches on average.
-    set drivers_added 0
-    dict for {net_name entries} $overshot {
-        if {[llength $entries] < 2} {
-            continue
-        }
-        set pins {}
-        set x 0.0
-        set y 0.0
-        foreach entry $entries {
-            lassign $entry gate target
-            lappend pins [pin_name [$gate findITerm CLK]]
-            lassign [center_of $gate] gate_x gate_y
-            set x [expr {$x + $gate_x}]
-            set y [expr {$y + $gate_y}]
-        }
-        set count [llength $entries]
-        set sta_inst [insert_buffer -buffer_cell [lindex $::tree_buffers 0] -load_pins [get_pins $pins] \
-            -load_pins_on_diff_nets -location [list [expr {$x / $count}] [expr {$y / $count}]] \
-            -buffer_name leaf_driver -net_name leaf_driver]
-        set name [get_full_name $sta_inst]
-        set driver [[ord::get_db_block] findInst $name]
-        $driver findITerm A
-        [$driver findITerm A] disconnect
-        [$driver findITerm A] connect [[ord::get_db_block] findNet $net_name]
-        set best ""
-        set best_error 1e30
-        foreach size $::tree_buffers {
-            replace_cell [get_cells $name] $size
-            estimate_parasitics -placement
-            set error 0.0
-            foreach entry $entries {
-                lassign $entry gate target
-                set error [expr {$error + [mean [arrivals [gate_sinks $gate]]] - $target}]
-            }
-            set error [expr {abs($error / $count)}]
-            if {$error < $best_error} {
-                set best $size
-                set best_error $error
-            }
-        }
-        replace_cell [get_cells $name] $best
-        estimate_parasitics -placement
-        incr drivers_added
-    }
 
     # tree buffers that took gates on grow with their load
     set grown 0
@@ -297,7 +250,7 @@ proc tune_leaf_gates {} {
     }
 
     if {[llength $offsets] > 0} {
-        puts [format "cts: %d gate drivers added, %d tree buffers sized up for their gates" $drivers_added $grown]
+        puts [format "cts: %d tree buffers sized up for their gates" $grown]
         puts [format "cts: leaf gates %d hung higher, %d delayed, offsets %+.1f to %+.1f ps" $moved $delayed \
             [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
     }
