@@ -56,7 +56,7 @@ LP_PLACE ?= $(firstword $(wildcard lp/flow/place.tcl) fast/flow/place.tcl)
 LP_CTS ?= $(firstword $(wildcard lp/flow/cts.tcl) fast/flow/cts.tcl)
 LP_SPARES := $(wildcard lp/flow/spares.tcl)
 LP_ROUTE ?= $(firstword $(wildcard lp/flow/route.tcl) flow/route.tcl)
-LP_FINAL ?= $(firstword $(wildcard lp/flow/final.tcl) flow/final.tcl)
+LP_FINAL_SCRIPT ?= $(firstword $(wildcard lp/flow/final.tcl) flow/final.tcl)
 LP_RECOVER := $(wildcard lp/flow/recover.tcl)
 LP_BRANCHES := flow/clock_branches.tcl $(wildcard lp/flow/clock_branches.tcl)
 
@@ -110,9 +110,9 @@ $(LP_FLOW)/5_2_route.png: $(LP_FLOW)/5_2_route.odb flow/image.tcl FORCE
 $(LP_FLOW)/5_3_eco.odb: $(LP_FLOW)/5_2_route.odb $(LP_SDC_FILES) flow/setup.tcl flow/eco.tcl flow/timing_report.tcl FORCE
 	$(call stage,$(lp_env) $(eco_rounds))
 
-$(LP_FLOW)/6_final.odb: $(LP_FLOW)/5_3_eco.odb $(LP_SDC_FILES) flow/setup.tcl $(LP_FINAL) \
+$(LP_FLOW)/6_final.odb: $(LP_FLOW)/5_3_eco.odb $(LP_SDC_FILES) flow/setup.tcl $(LP_FINAL_SCRIPT) \
   flow/timing_report.tcl $(LP_BRANCHES) FORCE
-	$(call stage,$(lp_env) $(call timed_stage,$(LP_FINAL),$<,final,1))
+	$(call stage,$(lp_env) $(call timed_stage,$(LP_FINAL_SCRIPT),$<,final,1))
 
 $(LP_FLOW)/6_final.gds: $(LP_FLOW)/6_final.odb flow/gds.py FORCE
 	$(call stage,GDS_DEF=$(<:.odb=.def) GDS_OUTPUT=$@ $(KLAYOUT) -zz -r flow/gds.py > $(LOGS)/6_final_gds.log 2>&1)

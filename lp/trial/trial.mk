@@ -5,7 +5,7 @@ TRIAL_WORKLOAD ?= build/signoff/lp-trial-workload
 TRIAL_IDLE ?= build/signoff/lp-trial-idle
 TRIAL_OUT ?= build/lp-trial
 TRIAL_RUNS := workload idle
-TRIAL_THREADS := 3
+LP_TRIAL_THREADS := 3
 
 trial_run_folder = $(if $(filter idle,$(1)),$(TRIAL_IDLE),$(TRIAL_WORKLOAD))
 
@@ -57,7 +57,7 @@ $(TRIAL_OUT)/census/census.sv: $(TRIAL_OUT)/census/registers.json $(TRIAL_OUT)/c
 $(TRIAL_OUT)/census/obj/bench: $(TRIAL_OUT)/census/census.sv $(TRIAL_MODELS) $(ECO2_SOURCE)/tb/shiraz_awg_tb.sv
 	@mkdir -p $(@D)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-	  -Wno-MULTIDRIVEN --x-initial unique --x-assign unique -O1 -j $(TRIAL_THREADS) --Mdir $(@D) \
+	  -Wno-MULTIDRIVEN --x-initial unique --x-assign unique -O1 -j $(LP_TRIAL_THREADS) --Mdir $(@D) \
 	  --top-module shiraz_awg_tb -o bench -I$(ECO2_SOURCE)/tb $(ECO2_SOURCE)/rtl/shiraz_pkg.sv $< \
 	  $(TRIAL_MODELS) $(ECO2_SOURCE)/tb/shiraz_awg_tb.sv > $(@D)/build.log 2>&1 || { tail $(@D)/build.log; exit 1; }
 
