@@ -87,10 +87,21 @@ Equivalence
 -----------
 
 The equivalence tool proves the synthesized and placed netlists of release 3.0 equal to its RTL
-(31 s each, ``make lp-equivalence``). It refuses the 3.0 RTL itself as the candidate of a
-comparison with the 1.2 RTL, because the wrapper's instances carry parameters. The comparison
-therefore runs through the netlists: the 1.2 synthesized netlist, proved equal to the 1.2 RTL,
-is proved equal to the 3.0 synthesized netlist with every clock gate read as an enable and
-``scan_en`` held low (95 s, ``make function-lp``), and the 3.0 netlist is proved equal to the 3.0
-RTL. The direct comparison of the 1.2 RTL with the 3.0 netlist ended without an answer, at 4
-minutes from power-up and at the 1800 s budget from reset, and is not used.
+(``make lp-equivalence``). It refuses the 3.0 RTL itself as the candidate of a comparison with the
+1.2 RTL, because the wrapper's instances carry parameters, so the comparison runs through the two
+synthesized netlists, each proved equal to its own RTL, with every clock gate read as an enable and
+``scan_en`` held low (``make lp-equivalence-rtl``). On the 3.0 RTL of commit d6443ee it ends
+without an answer::
+
+    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+    diagnosis: 6934 registers have no partner
+
+A second attempt from the three resets held for four cycles (mode ``reset``) also ended
+inconclusive, when the search for a register relation used up its 480 s. The leaf gates of lever 1
+are plain enables, but the registers of lever 2 (the coefficient stage, the carried gain with its
+change flags and the lane phase and gain) hold their value where release 1.2 copied at every edge,
+so their next-state functions differ and agree only on the states that the design reaches. The
+tool finds no register pairing for that. An earlier trial with only the gates of the coefficient
+store and of ``u_regs`` was proved equal in 95 s. The comparison of the two RTLs is therefore not
+proved, the locked bench stands alone for it, and ``make lp-equivalence-rtl`` fails, as the README
+lists.
