@@ -498,3 +498,71 @@ and whole sign-off.
        up), with no register added.
      - ``make fast-check-floorplan``: 54.6%, listed (runs 019 and 020).
 
+
+Release 3.0 plan review
+=======================
+
+Run 022 is the trial of release 3.0 on the release 1.2 layout, run 023 the function of its RTL,
+and run 024 its layout and whole sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or the reason for none
+     - covered by
+   * - P1
+     - The idle target does not close with ``u_regs`` alone: its gateable registers save about
+       0.16 mW against the 0.17 mW needed to bring 1.70 mW to 1.53 mW, and the trial bounded the
+       workload only.
+     - serious
+     - The trial bounds idle too. The free-running registers outside ``u_regs`` are gated (the
+       descriptor table's read data and read-back, the queue's head register), and the spare
+       flip-flops' clock pins are tied off. The trial found lever 1 still short in idle (0.149 mW,
+       0.19 mW with the spares), because leakage is a quarter of the idle power, so threshold
+       recovery became an idle lever before the layout.
+     - the trial's idle bound (run 022); the idle check with its limit of 1.53 mW on the final
+       layout (run 024)
+   * - P2
+     - The bound of lever 1 used the share of cycles in which a register changes, but a gate
+       follows the load condition. The coefficient stage, the carried gain and the lane phase and
+       gain load at every edge and change once a segment, so the bound was about 0.46 mW too high.
+     - serious
+     - Lever 1 is bounded by the share of cycles with the load condition false, and the share of
+       value changes bounds a lever 2 of its own, which gives those registers a load condition
+       that keeps every cycle's value.
+     - the trial's census of 7,328 register bits and its table of bounds by lever and unit
+       (run 022: lever 1 4.89 mW, lever 2 0.54 mW at the workload)
+   * - P3
+     - A leaf gate adds 45 to 52 ps at SS, and a tree that balances branch means and treats its
+       clock pin as a plain sink lets skew grow past 80 ps. Hung high, a gate is clocked early
+       against its enable, and a later clock at the ``u_regs`` interface registers eats the
+       +16.2 ps FF hold of the request paths.
+     - serious
+     - Each leaf gate keeps its size, stands among its registers and drives a buffer of its own
+       for each group of at most 20 registers, hung where their arrival matches their branch. The
+       request capture and acknowledge registers stay ungated. The clock report lists each leaf
+       gate with its clock, its registers' arrival and its enable check.
+     - the clock report with the leaf gates judged and the sign-off's gating, setup and hold
+       checks (run 024)
+   * - P4
+     - About a hundred new enables enter the mutant draws, a mutant that only adds loads is
+       replaced only by a proof decided within about a minute, and the locked bench allows no new
+       test.
+     - serious
+     - Gated registers lose their hold mux, counters are gated only where the draws leave no
+       survivor, and the four draws ran on the 3.0 RTL before the layout. One survivor of seed 2
+       lies in a new enable (the coefficient stage's comparison in bit 12) and is listed, since
+       the bench is locked.
+     - the default draw 30/30 and 17/20, seeds 1 to 3 26, 29 and 27 of 30 (run 023)
+   * - P5
+     - CI took 957 s with release 2.0, and 3.0's coverage and a mutant draw would bring it to
+       about 23 minutes.
+     - moderate
+     - CI runs the lock, design, bench and coverage of ``shiraz_awg_lp``, its flow through
+       placement with the equivalence of both netlists and the early check. Its mutant draw and
+       the comparison with the 1.2 RTL run with ``make function-lp``, as the README says.
+     - CI's time on a fresh clone (run 024)
