@@ -908,10 +908,44 @@ detail $sync_on_chain
 result "chains ending on a synchronizer" [llength $sync_ends] 0 [expr {[llength $sync_ends] == 0}]
 detail $sync_ends
 
+# Spare flip-flops whose every input is tied, clock included, stay off the chains until a
+# change uses them. They are named by SPARE_FLOPS and judged on their own.
+set spare_pattern [expr {[info exists env(SPARE_FLOPS)] ? $env(SPARE_FLOPS) : ""}]
+set spares {}
+set spare_problems {}
+foreach inst [$block getInsts] {
+    if {$spare_pattern eq "" || ![string match $spare_pattern [$inst getName]]} {
+        continue
+    }
+    lappend spares $inst
+    if {[dict exists $on_chain [$inst getName]]} {
+        lappend spare_problems "[$inst getName] on chain [dict get $on_chain [$inst getName]]"
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+            lappend spare_problems "[$inst getName] [[$iterm getMTerm] getName] not tied"
+        }
+    }
+}
+if {$spare_pattern ne ""} {
+    result "spare flops tied, clock included, off the chains" \
+        "[expr {[llength $spares] - [llength [lsort -unique [lmap line $spare_problems {lindex $line 0}]]]}] of [llength $spares]" \
+        "all" [expr {[llength $spares] > 0 && [llength $spare_problems] == 0}]
+    detail $spare_problems
+}
+
 set left_out {}
 set enable_problems {}
 foreach inst [$block getInsts] {
     set kind [kind_of $inst]
+    if {$inst in $spares} {
+        continue
+    }
     if {$kind in {scan flop} && ![dict exists $on_chain [$inst getName]] && ![is_synchronizer [$inst getName]]} {
         lappend left_out [$inst getName]
     }

@@ -98,17 +98,21 @@ $(LP_CHECKS)/synthesized_area.txt: $(LP_SYNTH) checks/synth_area.tcl
 	  || { $(call show_results,$@.log); echo "synthesized area of $<: FAIL"; exit 1; }
 	@grep '^synthesized area ' $@.log > $@
 
-# $(1) layout, $(2) cell and macro area
-lp_floorplan_check = SYNTHESIZED_AREA="$(2)" DIE_OUTLINE="$(LP_OUTLINE)" \
+# The spare flip-flops have every input tied, clock included, and stay off the chains.
+LP_SPARE_FLOPS := spare_*_flop_*
+
+# $(1) layout, $(2) cell and macro area, $(3) spare flip-flops
+lp_floorplan_check = SYNTHESIZED_AREA="$(2)" DIE_OUTLINE="$(LP_OUTLINE)" SPARE_FLOPS="$(3)" \
   $(call floorplan_check,$(1),$(LP_FLOW_SETTINGS))
 
 lp-check-floorplan lp-check-floorplan-fail: private HIERARCHY_SOURCES = $(LP_RTL_SOURCES)
 
 lp-check-floorplan: $(LP_CHECKS)/synthesized_area.txt
-	@$(call lp_floorplan_check,$(LP_FINAL).def,$$(cut -d' ' -f3-4 $<)) > $(LP_CHECKS)/floorplan.log 2>&1; \
+	@$(call lp_floorplan_check,$(LP_FINAL).def,$$(cut -d' ' -f3-4 $<),$(LP_SPARE_FLOPS)) > $(LP_CHECKS)/floorplan.log 2>&1; \
 	status=$$?; $(call show_results,$(LP_CHECKS)/floorplan.log); exit $$status
 
-# the release 1.2 layout one site wider, and the release's layout with no synthesized area
+# the release 1.2 layout one site wider, the release's layout with no synthesized area, and the
+# release's layout judged with the AXI request registers taken for spares, which are on chains and clocked
 lp-check-floorplan-fail: $(LP_CHECKS)/synthesized_area.txt
 	@mkdir -p $(LP_DAMAGED)
 	@sed 's/^DIEAREA ( 0 0 ) ( 181062 129330 ) ;$$/DIEAREA ( 0 0 ) ( 181116 129330 ) ;/' $(ECO2_FLOW)/8_final.def \
@@ -116,7 +120,11 @@ lp-check-floorplan-fail: $(LP_CHECKS)/synthesized_area.txt
 	@! cmp -s $(ECO2_FLOW)/8_final.def $(LP_DAMAGED)/outline.def
 	@$(call expect_failure,$(call lp_floorplan_check,$(LP_DAMAGED)/outline.def,$$(cut -d' ' -f3-4 $<)),\
 	  $(LP_DAMAGED)/outline.log)
-	@$(call expect_failure,$(call lp_floorplan_check,$(LP_FINAL).def,),$(LP_DAMAGED)/no_area.log)
+	@$(call expect_failure,$(call lp_floorplan_check,$(LP_FINAL).def,,$(LP_SPARE_FLOPS)),$(LP_DAMAGED)/no_area.log)
+	@$(call expect_failure,$(call lp_floorplan_check,$(LP_FINAL).def,$$(cut -d' ' -f3-4 $<),u_axi_port.request_address*),\
+	  $(LP_DAMAGED)/spare_flops.log)
+	@grep -q 'spare flops tied.*FAIL' $(LP_DAMAGED)/spare_flops.log || \
+	  { echo "$(LP_DAMAGED)/spare_flops.log: the spare flops were not judged"; exit 1; }
 
 .PHONY: lp-check-floorplan lp-check-floorplan-fail
 
