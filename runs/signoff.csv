@@ -75,3 +75,23 @@ shiraz_awg_fast,setup_slack_ns,0.029713
 shiraz_awg_fast,synth_cells,40162
 shiraz_awg_fast,timed_endpoints,30163
 shiraz_awg_fast,wire_length_um,360350
+shiraz_awg_lp,bench_dac_samples_per_cycle,2
+shiraz_awg_lp,bench_match_latency_cycles,10
+shiraz_awg_lp,bench_segment_interval_cycles,4
+shiraz_awg_lp,bench_window_end_ns,4658
+shiraz_awg_lp,bench_window_start_ns,2658
+shiraz_awg_lp,cell_area_um2,6565.75
+shiraz_awg_lp,core_area_um2,22094.5
+shiraz_awg_lp,die_area_um2,23416.7
+shiraz_awg_lp,excepted_endpoints,108
+shiraz_awg_lp,exceptions,15
+shiraz_awg_lp,hold_slack_ns,0.01496
+shiraz_awg_lp,match_latency_spread_cycles,0
+shiraz_awg_lp,max_delays_ns,0.7
+shiraz_awg_lp,period_ns,1
+shiraz_awg_lp,power_mw,49.0489
+shiraz_awg_lp,setup_slack_ns,0.02146
+shiraz_awg_lp,standard_cell_power_mw,12.9576
+shiraz_awg_lp,synth_cells,34309
+shiraz_awg_lp,timed_endpoints,30693
+shiraz_awg_lp,wire_length_um,354393
