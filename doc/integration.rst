@@ -157,6 +157,56 @@ was measured on the layout of run 020.
   SS and 209.9, 203.5 and 122.0 ps at FF.
 - Bring-up, reset after a scan shift and the software probes are those of release 1.2.
 
+Release 3.0
+===========
+
+Release 3.0 is the function of release 1.2 at 1.0 GHz on a layout that draws 70% of its
+standard-cell power. It is a drop-in for the slots of release 1.2: the outline, every signal and
+supply pin and the abstract are those of release 1.2, the clocks and constraints are those of
+release 1.2, and ports and registers behave as in release 1.2, cycle for cycle. Every figure of
+this section was measured on the layout of run 024.
+
+- Power per channel at SS, from the bench's workload and idle runs on the final netlist, with the
+  macros at the specification's planned power (an estimate):
+
+  ======================  ============  ============  ============  ============
+  figure                  3.0, one      3.0, 64       1.2, one      1.2, 64
+  ======================  ============  ============  ============  ============
+  standard cells, work    12.96 mW      829 mW        18.47 mW      1,182 mW
+  whole block, work       49.05 mW      3,139 mW      54.55 mW      3,491 mW
+  standard cells, idle    1.07 mW       68 mW         1.70 mW       109 mW
+  whole block, idle       37.07 mW      2,372 mW      37.70 mW      2,413 mW
+  ======================  ============  ============  ============  ============
+
+- Leaf clock gates: 158 gates below the regional gates and the free-running branch hold about
+  3,900 registers that keep their value through most cycles. Each gate's test enable is
+  ``scan_en``, so shift clocks every flip-flop exactly as before, and the scan chains, their ports
+  and their order by clock are those of release 1.2 in count and length (20 chains). The chip
+  needs no new test signal.
+- Spares: the layout carries release 1.1's mix of 462 spare cells for later changes in metal. The
+  42 spare flip-flops have their clock, data and scan inputs tied low and sit on no chain, so they
+  draw no clock power until a change uses them.
+- Insertion: the tree is built for power and is later than release 1.2's. clk_core reaches its
+  registers at 283 to 323 ps at SS (skew 79.6 ps) against 255 to 288 ps, clk_axi at 308 to 310 ps
+  and clk_cmd at 144 to 151 ps. The views give the largest insertion of each clock as 388.2, 390.5
+  and 194.2 ps at SS and 237.3, 231.2 and 133.0 ps at FF, and the chip's tree must be balanced
+  against these figures, not those of release 1.2.
+- Timing views: the port arcs at SS against the budgets of the interface reference:
+
+  ==========================  ==========  ==========
+  arc                         SS (ps)     budget (ps)
+  ==========================  ==========  ==========
+  DAC clock to output         456.7       570.0
+  ``timebase_sync`` setup     -20.4       470.0
+  at the latest insertion     367.8       470.0
+  command input setup         66.3        693.0
+  ``cmd_ready`` clock to out  404.8       693.0
+  AXI input setup             273.4       1140.0
+  AXI clock to output         482.0       1140.0
+  ==========================  ==========  ==========
+
+- Bring-up, reset after a scan shift and the software probes are those of release 1.2.
+
 Outline and keep-out
 ====================
 

@@ -220,3 +220,34 @@ die's.
      - 0
      - 0
      - 23,417
+   * - `022 <022-release-3.0-trial.rst>`_
+     - 632eeaf
+     - low-power trial on the release 1.2 layout: power by unit and group at the workload and in
+       idle, register census under the locked bench, bounds by lever
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 23,417
+   * - `023 <023-release-3.0-function.rst>`_
+     - d6443ee
+     - low-power RTL: bench, coverage, four mutant draws, equivalence of its netlists and the
+       comparison with the 1.2 RTL (inconclusive)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 23,417
+   * - `024 <024-release-3.0-layout.rst>`_
+     - 46a0573
+     - low-power layout on the 1.2 outline and pins: tree for power with 158 leaf gates,
+       threshold recovery, spares with tied clocks, whole sign-off of ``shiraz_awg_lp`` with
+       ``--record``, PASS, and every project check
+     - +21.5
+     - 0
+     - +41.3 / +15.0
+     - 0
+     - 0
+     - 23,417
