@@ -7,7 +7,8 @@ in the clk_cmd domain. Registers, interpolator coefficients and shape memory are
 AXI4-Lite port on clk_axi. Samples leave on the DAC bus on clk_core, and ``timebase_sync`` loads the
 timebase. Cycles, the timebase and the rules by which a command becomes a segment are defined in the
 specification. Additions of release 1.1 are marked (new in 1.1), and those of release 1.2 (new in 1.2).
-The 1.2 GHz grade of release 2.0 is given in a section of its own at the end.
+The 1.2 GHz grade of release 2.0 and the low-power layout of release 3.0 are given in sections of
+their own at the end.
 
 Ports
 =====
@@ -772,3 +773,26 @@ clk_core, 0.3333 ns on clk_axi and 0.2222 ns on clk_cmd. With the chip's clk_cmd
 command budget is 45% of its period. The reset inputs keep their bound of 0.7 ns to their
 synchronizers, and ``shift`` is as in release 1.2. The bench of release 1.2 passes on the grade's
 RTL at the grade's clocks (run 018).
+
+The low-power layout
+====================
+
+Release 3.0 runs the function of release 1.2 at the clocks of release 1.2. Its RTL puts leaf
+clock gates in front of registers that hold their value, and gives the coefficient stage, the
+carried gain and the lane phase and gain a load condition of their own (specification, The
+low-power layout). No port, register, field, reset value or response changes, and every port and
+register behaves as in release 1.2, cycle for cycle. The outcomes of requests that meet on one
+address or resource are those given above for release 1.2.
+
+- Clocks and budgets: clk_core 1.0 ns, clk_axi 2.0 ns and clk_cmd 1.333 ns, with the port budgets of
+  the tables above.
+- Software probe: ``ID`` and ``PARAMS`` read 0x5341_5705 and 0x100A_0A05, as in release 1.2, so
+  software cannot tell release 3.0 from release 1.2 by its registers.
+- Test: every leaf gate takes ``scan_en`` as its test enable, so ``shift`` clocks every flip-flop
+  of the chains, whose count, lengths and order by clock are those of release 1.2. The reset after a
+  shift is as in release 1.2.
+- Coefficient writes: a write lands in its word at the clk_core edge at which release 1.2 took
+  it, and an interpolator lane that holds that word's phase uses the new value from the same cycle
+  as in release 1.2.
+
+The bench of release 1.2 passes on the RTL of release 3.0 and on its netlists (runs 023 and 024).

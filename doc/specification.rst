@@ -1264,3 +1264,35 @@ from the launching edge. The deepest enables are the coefficient stage's compari
 select, a compare and a 16-input OR, about 660 ps before layout), so no enable is registered
 ahead of its gate. Each gate's clock gating check is timed at the slow corner with OCV and
 uncertainty like any setup path, and its hold at the fast corner.
+
+Layout of release 3.0
+---------------------
+
+Release 3.0 is a drop-in for release 1.2. It takes the floorplan of release 2.0, whose die is the
+181.062 x 129.33 um of release 1.2 with every signal pin at the place, layer and size of the release
+1.2 abstract, and the power grid of release 1.x. The trial found at most 0.04 mW in shorter busy
+nets (run 022), so no unit is placed anew. The cells and macros fill 52.2% of the core at the
+start, below the 54% of release 1.x, because the hold muxes of the gated registers are gone.
+
+Release 1.1's mix of 462 spare cells is placed after global placement in 42 clusters. Every input
+of a spare is tied, and the 42 spare flip-flops have their clock, data, scan enable and scan input
+tied low and sit on no chain, so they draw no clock power. A change that uses a spare flip-flop
+connects its clock to the nearest leaf of its branch and its scan pins to a chain, in metal. The
+shift constraints leave the spare flip-flops out of the constant on the scan enable pins.
+
+The clock tree is built for power:
+
+- Tree buffers are LVT, each sized by its load from ``BUFx4`` to ``BUFx12``. The 1.0 GHz period
+  leaves room for their delay within the 350 ps insertion target, and no branch is held early.
+- A leaf gate keeps the size that its RTL gives and stands among its registers. It drives one
+  buffer for each group of at most 20 registers within 70 um, behind a ``BUFx12`` trunk where it
+  has several groups, so that the clock slew at its registers stays within about 65 ps at the slow
+  corner.
+- Each gate is hung by arrival: the tree builder balances its groups with the delay behind the
+  gate, and the gate is then moved one level up, or given a delay buffer in front, until its
+  registers' mean arrival meets their branch's. Leaf gates of the free-running branch hang below
+  its buffer, because on the root they would pull the regional gates' arrival past 100 ps.
+
+After the tree's timing repair and again on global routes, cells move towards RVT where their
+slack allows, and timing repair on global routes then touches only the failing paths. Cells that
+are untimed under a mode's constant keep their threshold, because their slew is judged all the same.

@@ -131,6 +131,100 @@ skew is 79.6 ps against 80 ps. The sign-off's own clock skew is 37.8 ps, because
 macro clock pins apart and the leaves by their mean. Synthesis gives fewer cells because the hold
 muxes of 3,900 registers went.
 
+Power by unit
+-------------
+
+The trial's script summed the instance power of the sign-off's runs by unit (``make trial-units``
+with ``TRIAL_WORKLOAD`` and ``TRIAL_IDLE`` set to the two output folders of this run), as in run
+022. Its sums equal the sign-off's standard-cell power and groups to the microwatt. Cells without a
+unit in their name take the unit of the registers that they reach. The clock tree holds the tree
+buffers, and the clock gates are every ``ICG`` cell: the five regional gates in release 1.2, and
+those with the 158 leaf gates in release 3.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit (mW, SS)
+     - 1.2 workload
+     - 3.0 workload
+     - 1.2 idle
+     - 3.0 idle
+   * - clock tree
+     - 4.077
+     - 2.701
+     - 0.606
+     - 0.491
+   * - u_interp0 + u_interp1
+     - 6.922
+     - 6.093
+     - 0.235
+     - 0.121
+   * - u_engine0 + u_engine1
+     - 2.912
+     - 1.241
+     - 0.052
+     - 0.036
+   * - u_coef_store
+     - 1.240
+     - 0.008
+     - 0.013
+     - 0.007
+   * - u_shape_store
+     - 0.807
+     - 0.793
+     - 0.005
+     - 0.006
+   * - u_gain0 + u_gain1
+     - 1.239
+     - 1.222
+     - 0.038
+     - 0.020
+   * - u_sequencer
+     - 0.290
+     - 0.222
+     - 0.012
+     - 0.011
+   * - u_regs
+     - 0.272
+     - 0.111
+     - 0.272
+     - 0.108
+   * - u_cmd_queue
+     - 0.228
+     - 0.171
+     - 0.167
+     - 0.108
+   * - u_desc_table
+     - 0.129
+     - 0.029
+     - 0.107
+     - 0.004
+   * - clock gates
+     - 0.014
+     - 0.071
+     - 0.001
+     - 0.005
+   * - spare cells
+     - 0.041
+     - 0.001
+     - 0.041
+     - 0.001
+   * - all other units
+     - 0.301
+     - 0.295
+     - 0.147
+     - 0.148
+   * - standard cells
+     - 18.472
+     - 12.958
+     - 1.696
+     - 1.066
+
+The coefficient store, never written in the workload, and the engines' entries and prefetch slots
+give most of the saving at the workload, and the clock tree, which drives 3,900 fewer clock pins
+at most edges, the rest. In idle the free-running registers of ``u_regs``, the descriptor table
+and the queue, the spare flip-flops and the lower leakage of the recovered thresholds give it.
+
 Project checks
 --------------
 
