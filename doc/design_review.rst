@@ -565,4 +565,5 @@ and run 024 its layout and whole sign-off.
      - CI runs the lock, design, bench and coverage of ``shiraz_awg_lp``, its flow through
        placement with the equivalence of both netlists and the early check. Its mutant draw and
        the comparison with the 1.2 RTL run with ``make function-lp``, as the README says.
-     - CI's time on a fresh clone (run 024)
+     - CI on a fresh clone with an empty HOME passed in 1,073 s on commit 0a8f418 and in 1,112 s on
+       commit 41e3b97, each with a sign-off run sharing the machine (runs 024 and 025)
