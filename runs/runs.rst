@@ -251,3 +251,13 @@ die's.
      - 0
      - 0
      - 23,417
+   * - `025 <025-release-3.0.rst>`_
+     - 41e3b97
+     - release 3.0: ``make signoff`` of the five configurations and ``--release`` of
+       ``shiraz_awg_lp``, all PASS
+     - +21.5
+     - 0
+     - +41.3 / +15.0
+     - 0
+     - 0
+     - 23,417
