@@ -358,3 +358,6 @@ include lp/lp.mk
 include lp/trial/trial.mk
 include lp/checks.mk
 include lp/ci.mk
+
+# release 4.0, the long-shape derivative of release 3.0
+include long/long.mk
