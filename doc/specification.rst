@@ -23,7 +23,8 @@ interpolator coefficients and shape memory are reached through a 32-bit AXI4-Lit
 The ports, the register map, the command and descriptor fields and the outcome of requests that
 meet on one resource are given in the interface reference. Chip-level use of the block is covered
 by the integration notes. Additions of release 1.1 are marked (new in 1.1), and those of release 1.2
-(new in 1.2). The 1.2 GHz grade of release 2.0 is given in a section of its own at the end.
+(new in 1.2). The 1.2 GHz grade of release 2.0, the low-power layout of release 3.0 and the
+long-shape derivative of release 4.0 are given in sections of their own at the end.
 
 Units
 -----
@@ -1296,3 +1297,285 @@ The clock tree is built for power:
 After the tree's timing repair and again on global routes, cells move towards RVT where their
 slack allows, and timing repair on global routes then touches only the failing paths. Cells that
 are untimed under a mode's constant keep their threshold, because their slew is judged all the same.
+
+The long-shape derivative
+=========================
+
+Release 4.0 is a channel for longer flux pulses. It is the function, the low-power RTL and the
+clock tree of release 3.0 at 1.0 GHz with twice the shape memory, 16,384 samples or 8.2 us of pulse
+at 2 GS/s. The banks are ``fakeram_256x128`` macros, which need an outline of their own, so the
+derivative is a new block for the chip and not a drop-in for release 1.2. Its level and top module
+are ``shiraz_awg_long``, its ports have the names and widths of release 1.2, and it can sit on one
+chip beside channels of release 3.0. Releases 1.0 to 3.0 are still built and signed off from the
+same checkout.
+
+Sources and names
+-----------------
+
+``make long-source`` builds the sources of the derivative in build/long/src. It copies the release
+3.0 sources that ``make lp-source`` builds, applies every patch in long/patches, copies long/rtl
+over rtl/ and long/constraints over constraints/, and then renames every module and package. Each
+patch changes one unit, is named after it (``long/patches/shiraz_engine.patch``) and is made with
+``diff -u`` from the release 3.0 copy, so the patches and the new files use the release 3.0
+names. A patch removes ``shiraz_sram_256x64``, because the derivative has no 256x64 bank.
+
+The renaming turns the top into ``shiraz_awg_long``, the bench into ``shiraz_awg_long_tb`` and every
+other module or package ``shiraz_X`` into ``shiraz_long_X``, file names included. Both kinds of
+channel can therefore be compiled into one chip netlist and one chip simulation. Instance names
+stay, and the units below are named by their release 3.0 modules. The macro models in rtl/models
+keep the kit's names. The design description is long/shiraz_awg_long.json, and the sign-off
+configuration is ``signoff/shiraz_awg_long.toml`` (design ``shiraz_awg_long``) with a build folder
+of its own.
+
+Two files are new. ``shiraz_sram_256x128`` holds a bank as ``u_macro``, like the other wrappers. The
+model of ``fakeram_256x128`` is the project's own, as are those of the other macros, and its ports
+are exactly the pins of the macro's LEF (``clk``, ``ce_in``, ``we_in``, ``addr_in[7:0]``,
+``wd_in[127:0]``, ``rd_out[127:0]``). It writes when ``ce_in`` and ``we_in`` are 1 and reads when
+``ce_in`` is 1 and ``we_in`` is 0, and its read data is registered on the clock edge.
+
+What stays as release 3.0
+-------------------------
+
+Everything that this section does not change is that of release 3.0, cycle for cycle. That covers
+the command format, the match latency of 10 cycles for every segment, a segment every 4 cycles with
+two samples per cycle, the timing constants of the package, the resets, the regional and leaf clock
+gates, the clocks and the port budgets. The descriptor table and the command queue keep their
+macros. The bank arbiter keeps its conflict rule, and register accesses never delay an engine read.
+``ID`` and ``PARAMS`` read 0x5341_5705 and 0x100A_0A05.
+
+Shape memory of the derivative
+------------------------------
+
+The shape memory holds 16,384 samples in eight word-interleaved banks of ``fakeram_256x128``
+(``u_bank0`` to ``u_bank7`` in ``u_shape_store``), each 16.72 x 84 um. A word holds eight samples,
+and consecutive words fall in consecutive banks.
+
+==========  ============  ====================================
+field       address bits  range
+==========  ============  ====================================
+lane        a[2:0]        sample within its word, 0 to 7
+bank        a[5:3]        0 to 7, equal to w[2:0]
+row         a[13:6]       0 to 255, equal to w[10:3]
+word w      a[13:3]       0 to 2047
+==========  ============  ====================================
+
+Word w holds samples 8w to 8w + 7, and sample 8w + k lies in bits [16k + 15:16k]. Sample i of a
+segment that starts at address a0 is at (a0 + i) mod 16,384, so a segment wraps at the end of the
+memory. A descriptor's length is 1 to 16,384, and 0 or more than 16,384 makes it a bad descriptor.
+A segment of 16,384 samples owns 16,388 slots with ``TAPS`` = 5, and the booking counts of the
+sequencer and the sample counts of the engines hold that number.
+
+A word is written over the register port in four 32-bit parts. Parts 0 to 2 go to the shape
+staging register in ``u_regs``, now 96 bits, and part 3 writes the word with them in one macro
+cycle. Each 32-bit part of the staging register has a leaf gate of its own, whose enable is its
+load condition OR the reset, as for every leaf gate of release 3.0. A new read-only register,
+``SHAPE_SIZE``, reads 16384, so that software can tell the derivative from release 3.0. The fields
+and the window are given in the interface reference (The long-shape derivative).
+
+Read path of the derivative
+---------------------------
+
+The banks stand in four channels. Channel c lies between banks 2c and 2c + 1, a mirrored pair whose
+pins face each other across it. A read passes two stages of registers on its way to the engine.
+
+=======  ==================================================================================
+cycle    stage
+=======  ==================================================================================
+g        the arbiter grants the read and drives the bank's inputs, unregistered
+g + 1    the bank reads at edge g + 1 and drives ``rd_out``
+g + 2    per engine and channel, a registered one-hot select picks one of the channel's two
+         banks, and the channel register in the channel takes the 128-bit word
+g + 3    per engine, one of the four channel registers is loaded into the engine's read data
+         register
+=======  ==================================================================================
+
+``SHAPE_READ_LATENCY`` therefore stays 3. The channel register keeps the long haul from the
+channels to the engines out of the macro's cycle (Read bus budget). The placed timing of the trial
+confirms the two stages or overturns them. If a third stage is needed, the latency becomes 4 and
+is paid from the two cycles that ``MIN_LEAD`` keeps in hand, and ``MIN_LEAD`` and ``PARAMS`` stay
+as they are.
+
+Minimum lead of the derivative
+------------------------------
+
+The worst case of release 3.0 carries over with eight samples to a word. A command is taken at a
+lead of exactly 10 in cycle t for an engine that is gated off. Its start address puts the first two
+samples in two words (a0[2:0] = 7, lane 0), and one of those words loses a bank conflict.
+
+========  ==============================================================================
+cycle     event
+========  ==============================================================================
+t         head examined at lead 10 and popped, descriptor read started, engine chosen,
+          enable registers set at edge t + 1
+t + 1     descriptor read in the macro, the gates pass edges from t + 2
+t + 2     descriptor returned, ``ready_engine`` is 1, context written at edge t + 3
+t + 3     first word (lane 7 holds sample 0) requested, loses a conflict with the other
+          engine
+t + 4     first word granted
+t + 5     second word (lane 0 holds sample 1) requested and granted, because the engine lost
+          the last conflict
+t + 8     second word returned, written into the prefetch buffer at edge t + 9
+t + 9     earliest cycle in which the engine can select the first samples
+t + 10    the timebase reads S, the engine matches the start
+t + 11    the engine selects the first samples
+========  ==============================================================================
+
+The words must be in the prefetch buffer by cycle c0 + 1, so a segment could start as early as
+c0 = t + 8, and ``MIN_LEAD`` = 10 keeps two cycles in hand, as in release 3.0. A request still
+loses at most one cycle to a conflict, because the arbiter is unchanged. ``MIN_LEAD``,
+``LOOKAHEAD`` and ``MATCH_LATENCY`` keep their values, so ``PARAMS`` is unchanged. With a third read
+stage the second word would return in cycle t + 9, and one cycle would remain in hand.
+
+Prefetch buffer of the derivative
+---------------------------------
+
+Each engine's prefetch buffer keeps its 8 slots, now of 128-bit words (64 samples, 32 cycles of
+play), with one leaf gate per slot as in release 3.0. At two samples a cycle an engine reads one
+word every 4 cycles, against one every 2 cycles in release 3.0. Its fetcher can still request a
+word in every cycle, so it stays ahead of the engine after a lost conflict, and ``no_underrun``
+holds under the stated workloads. The sample window selects the two samples of a cycle by a 3-bit
+lane offset. A pair whose first sample is lane 7 takes its second from lane 0 of the next word.
+
+Size and outline of the derivative
+----------------------------------
+
+The core is sized as for release 1.x, so that the standard cells and the macros fill 54% of it at
+the start, with a 1.4:1 die and a margin of eight rows (2.16 um). Until the first synthesis the
+standard cells are an estimate of about 37,000 cells, and the cell ceiling is 74,000, twice that
+estimate.
+
+=====================================================  ===========================================
+item                                                   area (um2)
+=====================================================  ===========================================
+eight banks, 16.72 x 84 um                             11,236
+descriptor table, 16.72 x 21.6 um                      361
+command queue, 8.36 x 28 um                            234
+standard cells, about 37,000 cells (estimate)          5,750
+standard cells at the first synthesis                  to be filled from the first synthesis
+total (estimate)                                       17,581
+core at 54% utilization (estimate)                     32,557
+=====================================================  ===========================================
+
+With w x h = 32,557 um2 and (w + 4.32) = 1.4 (h + 4.32), the estimate gives a core of about
+214.4 x 151.9 um and a die of about 218.7 x 156.2 um (34,158 um2). The first synthesis replaces the
+estimate, and the outline is derived again from it. The die's aspect ratio is a sign-off goal from
+the start, and its area joins the limits at the derivative's RTL freeze.
+
+The bank block is 207.2 um wide (Floorplan of the derivative), which leaves 3.6 um at each end of
+the estimated core. A first synthesis below about 29,500 cells would give a core narrower than the
+bank block at 54%.
+
+Floorplan of the derivative
+---------------------------
+
+The eight banks form a block against the north edge in eight columns of one bank. The columns are
+mirrored in pairs, bank 2c placed MY and bank 2c + 1 placed R0, so that each pair turns its pins to
+one of four channels of 18.36 um, the width of the channels of release 1.x. The block is
+8 x 16.72 + 4 x 18.36 = 207.2 um wide and 84 um high, and it is centred on the core.
+
+The band south of the bank block, about 66 um high, holds every other unit in the order of the
+data flow from west to east:
+
+- at the west end, next to the command and AXI pins on the west edge below the bank block, the
+  command queue, the descriptor table, the AXI port with the registers, and the sequencer with the
+  timebase
+- in the middle, the engines, the interpolators and the coefficient store
+- at the east end, next to the DAC pins, the gains and the mixer
+
+The clock pins and the clock root stand at the middle of the south edge, with the five regional
+gates and their enable registers beside the root as in release 1.x.
+
+About 400 signals cross each channel from north to south, and its width follows them. They are
+256 bits of read data for the two engines, the 128-bit write bus, and the addresses and enables of
+the channel's two banks. Across 18.36 um the channel has about 1,180 vertical tracks on M3, M5 and M7 (pitches of
+36, 48 and 64 nm), from which the M5 straps and the pins of the channel's own cells are taken. The
+width therefore stays that of release 1.x, which keeps a tapped row of 14.31 um between the halos.
+
+Clock insertion of the banks
+----------------------------
+
+The clock pin of ``fakeram_256x128`` lies at the north end of its west edge (y 83.57 of 84 um). In
+R0 or MY every bank clock pin is therefore at the top of the bank block, about 151.5 um above the
+core's south edge, and the end banks are far from the root at the middle of that edge. The
+insertion budget is taken from the routed distance between the root (core x 107.2) and every bank
+clock pin before the tree is built. In release 3.0 the longest such distance is 162 um and the
+latest sink arrives at 323 ps at the slow corner. By estimate, each micron beyond 162 um adds about
+0.53 ps on release 3.0's LVT trunk.
+
+==========  ==================  =====================  ======================  ===================
+banks       clock pin x (um)    routed distance (um)   insertion, estimate     distance, MX (um)
+==========  ==================  =====================  ======================  ===================
+0, 7        20.3, 194.1         238                    363 ps                  155
+1, 6        38.7, 175.7         220                    354 ps                  137
+2, 5        72.1, 142.3         187                    336 ps                  103
+3, 4        90.5, 123.9         168                    326 ps                  85
+==========  ==================  =====================  ======================  ===================
+
+Four banks exceed the target of 350 ps at every sink, macro clock pins included. On release 3.0's
+trunk the target allows about 213 um of routed distance. One of two remedies is applied:
+
+- a faster trunk from the root to the bank block, of release 2.0's kind (SLVT ``BUFx12``), under
+  the leaf levels of release 3.0, with its low-threshold cells counted against the 28% SLVT limit
+- banks flipped north to south (MX), which brings every clock pin to the south end of the bank
+  block, at most 155 um from the root, and moves the read outputs 47 um further from the engines
+
+The trial decides between them by the project's clock report (insertion at every sink, skew of at
+most 80 ps per clock, regional gates within 120 ps of their clock port) and by the setup slack of
+the read path, which the flipped banks lengthen.
+
+Read bus budget
+---------------
+
+A bank's ``rd_out`` pins lie at y 0.05 to 36.6 um of the bank, its write data at 39 to 76 um, and
+its address, enables and clock at 78 to 83.6 um, all on M4 at the bank's west edge. The kit's
+typical view gives the macro a clock to output of 218 ps, and the budget takes 240 ps, 10% more.
+
+In the macro's cycle the word only crosses its channel, from ``rd_out`` through the two-way select
+into the channel register. Of the 1.0 ns period, less the 30 ps setup uncertainty and 240 ps of
+clock to output, 730 ps remain for that select, the short wire and the register's setup. A bank
+clock that arrives later than the channel register's clock comes off this figure as well. The long
+haul from the end channels to the engines in the middle of the band, 120 to 185 um routed, takes
+the next cycle, from the channel register through the engine's four-way select into its read data
+register. Flipped banks add 47 um to every read bus.
+
+The read buses carry as many bits per cycle as those of release 3.0 (2 x 128 bits every 4 cycles
+against 2 x 64 bits every 2), but over longer wires. The power of the nets that the banks drive
+counts in the macros' group. The channel registers, the buses from them to the engines' selects
+and their repeaters are standard cells, and their switching power is judged with the rest against
+16.6 mW.
+
+Power of the derivative
+-----------------------
+
+The derivative keeps the standard-cell targets of release 3.0. The figures are taken as for
+release 3.0, at the slow corner with the activity of the bench's runs on the final netlist.
+
+=============================================  ====================
+figure                                         limit
+=============================================  ====================
+standard cells, workload (``test=workload``)   16.6 mW
+standard cells, idle (``test=idle``)           1.53 mW
+idle share of the workload                     15%
+SLVT cells                                     28% of all cells
+static IR drop on each rail at SS              3% (18.9 mV)
+=============================================  ====================
+
+A 256x128 bank is planned at 8 mW at full read rate, twice the 4 mW of a 256x64 bank, because a
+read delivers twice the bits.
+
+=================  =====  =========  ==========
+macro              count  each (mW)  total (mW)
+=================  =====  =========  ==========
+fakeram_256x128    8      8.0        64.0
+fakeram7_128x64    1      2.0        2.0
+fakeregfile_64x64  1      2.0        2.0
+=================  =====  =========  ==========
+
+The macros draw 68 mW in all (107.9 mA at 0.63 V), against 36 mW in release 3.0, and the IR drop
+analysis takes these powers. The kit's SRAM views are typical only, so the macro powers, the timing
+through the macros and the arrival at their clock pins are estimates.
+
+The derivative's timing targets are those of release 1.2 on its own outline. Setup is checked at
+SS with 5% OCV and hold at SS and FF, with the uncertainties given under Clock tree budget, the
+clock tree targets under Clock tree and the port budgets of the interface reference. ``shift`` runs
+at 10 ns.
