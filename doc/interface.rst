@@ -7,8 +7,8 @@ in the clk_cmd domain. Registers, interpolator coefficients and shape memory are
 AXI4-Lite port on clk_axi. Samples leave on the DAC bus on clk_core, and ``timebase_sync`` loads the
 timebase. Cycles, the timebase and the rules by which a command becomes a segment are defined in the
 specification. Additions of release 1.1 are marked (new in 1.1), and those of release 1.2 (new in 1.2).
-The 1.2 GHz grade of release 2.0 and the low-power layout of release 3.0 are given in sections of
-their own at the end.
+The 1.2 GHz grade of release 2.0, the low-power layout of release 3.0 and the long-shape derivative
+of release 4.0 are given in sections of their own at the end.
 
 Ports
 =====
@@ -796,3 +796,156 @@ address or resource are those given above for release 1.2.
   as in release 1.2.
 
 The bench of release 1.2 passes on the RTL of release 3.0 and on its netlists (runs 023 and 024).
+
+The long-shape derivative
+=========================
+
+Release 4.0 (``shiraz_awg_long``) runs the function of release 3.0 with twice the shape memory,
+16,384 samples (specification, The long-shape derivative). Its ports have the names and widths of
+release 1.2 and the clocks and budgets given under Ports. The command stream, the timebase, the DAC
+output, the resets and every register outside the shape window behave as in release 3.0, cycle for
+cycle. The descriptor's address and length, the shape window and the new register ``SHAPE_SIZE``
+differ, as the tables below give.
+
+Descriptors of the derivative
+-----------------------------
+
+=========  ==============  ==================================================================
+bits       field           meaning
+=========  ==============  ==================================================================
+[13:0]     address         first sample address
+[28:14]    length          1 to 16,384 samples, 0 or more than 16,384 is a bad descriptor
+[31:29]    reserved        stored and read back, ignored by the sequencer
+[47:32]    default gain    signed Q1.15
+[63:48]    reserved        stored and read back, ignored by the sequencer
+=========  ==============  ==================================================================
+
+A bad descriptor drops its command as bad, as in release 1.2. The descriptor window and its two
+halves are unchanged.
+
+Registers of the derivative
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 19 17 15 14 35
+
+   * - offset
+     - name
+     - access
+     - reset
+     - content
+   * - 0x0028
+     - ``SHAPE_SIZE``
+     - RO
+     - 0x0000_4000
+     - [31:0] number of shape samples, 16384
+   * - 0x8000 + 16w + 4k
+     - ``SHAPE[w]`` part k
+     - RW
+     - none
+     - bits [32k + 31:32k] of shape word w, w = 0 to 2047, k = 0 to 3
+
+The shape window decodes address bit 15 alone and covers 0x8000 to 0xFFFC, where release 3.0 maps
+0x8000 to 0xBFFC. A write to ``SHAPE_SIZE`` is answered OKAY and ignored, as a write to ``ID`` or
+``PARAMS`` is. ``ID`` and ``PARAMS`` read 0x5341_5705 and 0x100A_0A05, as in release 3.0. Every
+other register is that of release 1.2.
+
+Software tells the two kinds apart by reading ``SHAPE_SIZE``. The derivative answers OKAY with
+16384, and releases 1.0 to 3.0 answer SLVERR with read data 0, because 0x0028 lies outside their
+map. A driver reads it before it loads shapes, since the two windows differ. The halves of word w
+that a release 3.0 driver writes at 0x8000 + 8w land in parts of word w / 2 (rounded down) of the
+derivative, and the high half of an odd word w commits word (w - 1) / 2.
+
+Shape words of the derivative
+-----------------------------
+
+Shape word w holds samples 8w to 8w + 7 and lies in bank w[2:0], row w[10:3]. Each part holds two
+samples, the earlier in [15:0].
+
+==============  ================  =======  ==============
+bits of word w  samples           part     address
+==============  ================  =======  ==============
+[31:0]          8w, 8w + 1        0        0x8000 + 16w
+[63:32]         8w + 2, 8w + 3    1        0x8004 + 16w
+[95:64]         8w + 4, 8w + 5    2        0x8008 + 16w
+[127:96]        8w + 6, 8w + 7    3        0x800C + 16w
+==============  ================  =======  ==============
+
+The macros have no write mask, so a word is written as four parts. A write of part 0, 1 or 2
+stores the data in the shape staging register (96 bits, part k in [32k + 31:32k]) and changes no
+memory. A write of part 3 writes {data, staging register} into the word that it addresses in one
+macro cycle, whatever word the earlier part writes named, so software writes part 3 last. A reader
+between the parts (AXI or an engine) sees the old word. A read of any part returns that part of
+the current memory word, never the staging register.
+
+A core reset clears the staging register to 0, and an AXI reset leaves it. A transfer offered in
+the first cycle after ``rst_core_n`` or ``rst_axi_n`` rises is taken when the ready rises and is
+performed once, as under Resets. A part written then goes into the staging register as it stands
+after that reset, and a read returns the memory word, which no reset changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - reset
+     - staging register
+     - word and what software does
+   * - core reset between the parts, or during the write of part 0, 1 or 2
+     - cleared to 0
+     - The word is unchanged. A part 3 written next would commit zeros in bits [95:0], so software
+       writes all four parts again.
+   * - core reset during the write of part 3
+     - cleared to 0
+     - The write completes with SLVERR, and the word holds either the old or the new data.
+       Software writes all four parts again.
+   * - AXI reset between the parts, with no write outstanding
+     - kept
+     - The word is unchanged, and software goes on with the next part.
+   * - AXI reset during the write of a part
+     - kept, with or without that part
+     - The write is abandoned with no response and may or may not have landed, part 3 included.
+       Software writes all four parts again.
+
+Access latencies of the derivative
+----------------------------------
+
+The latencies are counted as under Transfers, and a shape access takes longer while engine reads
+keep its bank busy.
+
+=====================================================================================  ========
+access                                                                                 cycles
+=====================================================================================  ========
+``SHAPE_SIZE`` read, shape write of part 0, 1 or 2                                     4
+shape read or write of part 3, bank region running                                     6
+shape read or write of part 3, bank region gated off                                   7
+=====================================================================================  ========
+
+Every other access takes the cycles of release 1.2.
+
+Requests that meet in the derivative
+------------------------------------
+
+The rows below replace those of release 1.2 with the same requests, and every other row stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - requests
+     - outcome
+   * - four parts of a shape word
+     - As given under Shape words of the derivative. A reader between the parts (AXI or an engine)
+       sees the old word, and part 3 commits to the word that it addresses.
+   * - engine read and register access on one bank
+     - As in release 1.2 for a shape read or a write of part 3. A write of part 0, 1 or 2 reaches
+       no bank and never waits for an engine read.
+   * - register access into a gated region
+     - A shape read, a write of part 3 or a coefficient write wakes its region and is performed
+       once the region is ready. A write of part 0, 1 or 2 wakes no region.
+   * - two 32-bit halves of a 64-bit word
+     - Descriptors only, as in release 1.2. A sequencer read between the halves sees the old
+       descriptor.
+   * - late and bad commands
+     - As in release 1.2, except that a descriptor length of 0 or more than 16,384 drops the
+       command as bad.
