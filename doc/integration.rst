@@ -207,6 +207,62 @@ this section was measured on the layout of run 024.
 
 - Bring-up, reset after a scan shift and the software probes are those of release 1.2.
 
+Release 4.0
+===========
+
+Release 4.0 (``shiraz_awg_long``) is a channel with twice the shape memory of release 3.0, 16,384
+samples, for longer flux pulses. Its function, RTL and clock tree are those of release 3.0 at
+1.0 GHz with eight ``fakeram_256x128`` banks in place of the 256x64 banks. It is a new block for
+the chip and not a drop-in for the slots of release 1.2, because those banks need an outline of
+their own, and it can sit on one chip beside channels of release 3.0. The figures of this section
+are the specification's estimates and targets, and the measured ones follow from the first full
+pass of the derivative.
+
+- Outline: by estimate the core is about 214.4 x 151.9 um and the die about 218.7 x 156.2 um
+  (34,158 um2, 1.4:1), against 181.062 x 129.33 um for release 1.2. The outline is derived again
+  from the first synthesis and is fixed at the derivative's RTL freeze. Its pin places, abstract,
+  supply straps and keep-out are its own, so the sections Outline and keep-out, Pins and Power
+  below, which give release 1.x, do not apply to it.
+- Ports: the names and widths of release 1.2, with the clocks, constraints and port budgets of
+  release 3.0. The command and AXI pins stand on the west edge below the bank block, the DAC pins
+  on the east edge and the clock pins at the middle of the south edge.
+- Names: the top is ``shiraz_awg_long`` and every other module and package is
+  ``shiraz_long_X``, so both kinds of channel go into one chip netlist and one chip simulation
+  without a clash. The macro models keep the kit's names, and a chip simulation compiles each model
+  once and from one place. ``fakeram_256x64`` comes from the sources of release 3.0 and
+  ``fakeram_256x128`` from those of the derivative. ``fakeram7_128x64`` and ``fakeregfile_64x64``
+  are the same in both and are taken from one of them. A smoke test runs one channel of each kind
+  in one simulation.
+- IR drop: each 256x128 bank is planned at 8 mW at full read rate, twice a 256x64 bank, because a
+  read delivers twice the bits. With 2 mW each for the descriptor table and the command queue the
+  macros draw 68 mW (107.9 mA at 0.63 V) against 36 mW. The block's budget stays 3% on each rail,
+  counted from its M9 pins, and the chip grid must deliver the larger current to those pins within
+  its own budget (Power, IR drop). The standard-cell limits are those of release 3.0, 16.6 mW at
+  the workload and 1.53 mW idle.
+
+  =================  =====  =========  ==========
+  macro              count  each (mW)  total (mW)
+  =================  =====  =========  ==========
+  fakeram_256x128    8      8.0        64.0
+  fakeram7_128x64    1      2.0        2.0
+  fakeregfile_64x64  1      2.0        2.0
+  =================  =====  =========  ==========
+
+- Insertion: the clock pins of the banks lie at the north end of the bank block, up to about
+  238 um of routed distance from the clock root, against 162 um in release 3.0. With release 3.0's
+  tree they would arrive at about 363 ps at SS, past the target of 350 ps at every sink, and the
+  specification's remedy (a faster trunk or flipped banks) brings them within it. The chip's tree
+  must be balanced against the derivative's own figures, which its views give after the first
+  full pass, and not against those of release 3.0. A chip with channels of both kinds balances
+  each kind against its own views.
+- Software probe: ``SHAPE_SIZE`` at 0x0028 reads 16384 in the derivative, and releases 1.0 to 3.0
+  answer SLVERR there. A driver reads it before it loads shapes, because the shape windows differ
+  (interface reference, The long-shape derivative). ``ID`` and ``PARAMS`` read as in release 3.0.
+- Views: the chip receives the same kinds of view as for release 1.x. The SRAM masters,
+  ``fakeram_256x128`` among them, stay empty cells in the GDS, and the chip's GDS merge must
+  supply their layouts.
+- Bring-up, reset after a scan shift and the other software probes are those of release 1.2.
+
 Outline and keep-out
 ====================
 
