@@ -27,4 +27,34 @@ long-cases-fail: long-source
 	@$(call expect_failure,$(MAKE) --no-print-directory long-cases LONG_CASES_REFERENCE=$(LONG_DAMAGED_CASES),\
 	  $(LONG_CHECKS)/damaged/cases.log)
 
-.PHONY: long-model-test long-cases long-cases-fail
+# One channel of each kind in one simulation, the release 3.0 copy with its top shiraz_awg and the
+# release 4.0 copy with its top shiraz_awg_long. The macro models are compiled once, from the 4.0
+# copy, and a model that only the 3.0 copy has comes from there.
+LONG_TWO_KINDS := $(LONG_CHECKS)/two_kinds
+long_models = $(sort $(wildcard $(LONG_SOURCE)/rtl/models/*.sv))
+lp_only_models = $(filter-out $(addprefix $(LP_SOURCE)/rtl/models/,$(notdir $(long_models))), \
+  $(sort $(wildcard $(LP_SOURCE)/rtl/models/*.sv)))
+two_kinds_sources = $(long_models) $(lp_only_models) $(LP_RTL_SOURCES) $(LONG_RTL_SOURCES) $(TWO_KINDS_MORE) \
+  long/tb/two_kinds_tb.sv
+
+# The simulator takes a second module of one name with a warning, so a module or package
+# declared twice in the sources fails here first.
+long-two-kinds: long-source
+	@mkdir -p $(LONG_TWO_KINDS)
+	@sed -n 's/^\(module\|package\)[[:space:]]\+\([A-Za-z0-9_]\+\).*/\2/p' $(two_kinds_sources) | sort | uniq -d \
+	  > $(LONG_TWO_KINDS)/twice.txt
+	@if [ -s $(LONG_TWO_KINDS)/twice.txt ]; then \
+	  echo "TWO KINDS FAIL: compiled twice: $$(tr '\n' ' ' < $(LONG_TWO_KINDS)/twice.txt)"; exit 1; fi
+	@$(call check_sim_files,$(LONG_TWO_KINDS)/sources.f,$(two_kinds_sources),$(CELL_MODELS))
+	@$(call check_sim_run,$(LONG_TWO_KINDS)/sources.f,two_kinds_tb,$(LONG_TWO_KINDS)/run.log); status=$$?; \
+	grep -E 'TWO KINDS|rror' $(LONG_TWO_KINDS)/run.log; \
+	[ $$status = 0 ] && grep -q '^TWO KINDS PASS' $(LONG_TWO_KINDS)/run.log
+
+# the same with the 3.0 copy's macro models compiled a second time
+long-two-kinds-fail: long-source
+	@$(call expect_failure,$(MAKE) --no-print-directory long-two-kinds TWO_KINDS_MORE="$(wildcard $(LP_SOURCE)/rtl/models/*.sv)" \
+	  LONG_CHECKS=$(LONG_CHECKS)/damaged,$(LONG_CHECKS)/two_kinds_damaged.log)
+	@grep -q 'compiled twice: fakeram' $(LONG_CHECKS)/two_kinds_damaged.log || \
+	  { echo "$(LONG_CHECKS)/two_kinds_damaged.log: not failed for the models compiled twice"; exit 1; }
+
+.PHONY: long-model-test long-cases long-cases-fail long-two-kinds long-two-kinds-fail
