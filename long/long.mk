@@ -46,3 +46,6 @@ $(LONG_SOURCE)/.patched: $(LP_SOURCE)/.patched $(LONG_PATCHES) $(LONG_FILES) lon
 long-source: $(LONG_SOURCE)/.patched
 
 .PHONY: long-source
+
+# layout stages
+include long/flow.mk
