@@ -89,6 +89,14 @@ $(LONG_FLOW)/6_final.gds: $(LONG_FLOW)/6_final.odb flow/gds.py FORCE
 	$(call stage,$(long_env) GDS_DEF=$(<:.odb=.def) GDS_OUTPUT=$@ $(KLAYOUT) -zz -r flow/gds.py \
 	  > $(LOGS)/6_final_gds.log 2>&1)
 
+# the trial of the placed layout: worst setup path by class at the slow corner, the clock
+# distance to every bank, and congestion from global routing
+$(LONG_REPORTS)/trial_classes.txt: $(LONG_FLOW)/3_4_detail.odb $(LONG_SDC_FILES) flow/setup.tcl long/flow/trial.tcl
+	$(long_env) STAGE_INPUT=$< REPORTS=$(LONG_REPORTS) $(call run_pnr,long/flow/trial.tcl,$(LOGS)/trial.log)
+
+long-trial: $(LONG_REPORTS)/trial_classes.txt
+	cat $(LONG_REPORTS)/trial_classes.txt $(LONG_REPORTS)/trial_bank_clocks.txt
+
 long-synth: $(LONG_FLOW)/1_synth.v
 long-floorplan: $(LONG_FLOW)/2_3_scan.odb
 long-place: $(LONG_FLOW)/3_4_detail.odb $(LONG_FLOW)/3_4_detail.png
@@ -99,6 +107,6 @@ long-final: $(LONG_FLOW)/6_final.odb $(LONG_FLOW)/6_final.gds
 long-clean:
 	rm -rf $(LONG_FLOW)
 
-.PHONY: long-synth long-floorplan long-place long-cts long-route long-final long-clean
+.PHONY: long-trial long-synth long-floorplan long-place long-cts long-route long-final long-clean
 
 include tools/long.mk
