@@ -155,8 +155,8 @@ foreach layer_name {M3 M5 M7} {
 }
 
 # bank block against the north edge
-# Eight columns of one bank. Banks 2c (MY) and 2c + 1 (R0) turn their pins to channel c
-# between them, and the pairs stand back to back.
+# Eight columns of one bank. Banks 2c and 2c + 1 turn their pins to channel c between them,
+# and the pairs stand back to back.
 set channels {}
 for {set pair 0} {$pair < 4} {incr pair} {
     set pair_banks [list [lindex $banks [expr {2 * $pair}]] [lindex $banks [expr {2 * $pair + 1}]]]
@@ -205,9 +205,12 @@ proc place_inside {name x y orientation} {
     }
 }
 
+# The banks are flipped in y (R180 and MX for MY and R0), which brings their clock, address
+# and enable pins to the south end, toward the clock root and the engines, and takes the read
+# data 47 um north, where the channel registers follow it.
 foreach name $banks {
     regexp {u_bank([0-7])} $name -> index
-    set orientation [expr {$index % 2 == 0 ? "MY" : "R0"}]
+    set orientation [expr {$index % 2 == 0 ? "R180" : "MX"}]
     place_inside $name [lindex $column_left $index] [expr {$core_top - $bank_height}] $orientation
 }
 set block_bottom [tcl::mathfunc::min {*}[lmap name $banks {lindex [box_of [$block findInst $name]] 1}]]
