@@ -94,7 +94,12 @@ $(LONG_FLOW)/6_final.gds: $(LONG_FLOW)/6_final.odb flow/gds.py FORCE
 $(LONG_REPORTS)/trial_classes.txt: $(LONG_FLOW)/3_4_detail.odb $(LONG_SDC_FILES) flow/setup.tcl long/flow/trial.tcl
 	$(long_env) STAGE_INPUT=$< REPORTS=$(LONG_REPORTS) $(call run_pnr,long/flow/trial.tcl,$(LOGS)/trial.log)
 
-long-trial: $(LONG_REPORTS)/trial_classes.txt
+# congestion picture, from global routing by the open tools
+$(LONG_FLOW)/3_4_congestion.png: $(LONG_FLOW)/3_4_detail.odb long/flow/congestion_image.tcl FORCE
+	$(call stage,$(long_env) QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(<:.odb=.def) IMAGE_OUTPUT=$(@:.png=) \
+	  openroad -no_splash -threads 4 -exit long/flow/congestion_image.tcl > $(LOGS)/3_4_congestion.log 2>&1)
+
+long-trial: $(LONG_REPORTS)/trial_classes.txt $(LONG_FLOW)/3_4_congestion.png
 	cat $(LONG_REPORTS)/trial_classes.txt $(LONG_REPORTS)/trial_bank_clocks.txt
 
 long-synth: $(LONG_FLOW)/1_synth.v
