@@ -567,3 +567,70 @@ and run 024 its layout and whole sign-off.
        the comparison with the 1.2 RTL run with ``make function-lp``, as the README says.
      - CI on a fresh clone with an empty HOME passed in 1,073 s on commit 0a8f418 and in 1,112 s on
        commit 41e3b97, each with a sign-off run sharing the machine (runs 024 and 025)
+
+
+Release 4.0 plan review
+=======================
+
+Run 026 is the function of the long-shape derivative (bench, coverage, mutants, the two-kind smoke
+test and equivalence), run 027 its trial on the first synthesis and run 028 its first full pass to
+GDS and the whole sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or the reason for none
+     - covered by
+   * - L1
+     - The insertion hazard counted straight-line distance. The clock pin of ``fakeram_256x128``
+       is at its north end (y 83.57 of 84 um), so with the banks in R0 or MY the end banks' clock
+       pins are about 238 um from the root by routed distance, against 162 um in release 3.0.
+       That adds about 40 ps to release 3.0's latest sink at 323 ps and passes 350 ps.
+     - serious
+     - The specification derives the insertion budget from routed distance to every bank clock
+       pin before the tree is built and names two remedies, a faster trunk to the bank block or
+       the banks flipped in y. The trial measured both placements and flipped the banks (MX),
+       which brings their clock pins from y 152 to 69 um, because the time went on the wire north
+       of the trunk and not on the trunk itself. The read buses grow by 47 um on a path with
+       471 ps of slack.
+     - the trial's clock distance to every bank and first tree (run 027); the clock report with
+       insertion 350 ps and skew 80 ps on the first full pass (run 028)
+   * - L2
+     - A prefix on module names does not let both channel kinds compile together. Both source
+       sets declare the package ``shiraz_pkg`` with the widths that change, and both ship the
+       project's models of ``fakeram7_128x64`` and ``fakeregfile_64x64``, which must keep the
+       kit names. A chip simulation stops on the duplicates or runs one kind with the other's
+       widths.
+     - serious
+     - make renames every module and package of the derivative (``shiraz_long_*``, top
+       ``shiraz_awg_long``), the macro models keep the kit names and are compiled once from one
+       place, and a smoke test elaborates and runs one channel of each kind together.
+     - ``make long-two-kinds`` and its failing case ``make long-two-kinds-fail`` (run 026)
+   * - L3
+     - The read path was given as about 100 um after 218 ps. From the end channels' ``rd_out``
+       pins to engines in the middle of the band it is 120 to 185 um routed, and the SRAM's
+       typical-only 218 ps is 240 ps with the specification's 10% margin.
+     - lesser
+     - The trial timed the read path with that margin and the routed distances. The channel
+       register stage takes the word at the channel, so the long haul to the engines has a
+       cycle of its own and the read latency stays 3.
+     - the trial's placed timing by class (run 027)
+   * - L4
+     - The toggle hazard was overstated. Bits read per cycle are unchanged (2 x 128 bits every 4
+       cycles against 2 x 64 every 2), and SRAM-driven nets count in the macro group. What grows
+       is the length of the buses from the channels to the engines.
+     - lesser
+     - The hazard names the bus length and the drivers of the first select stage. The channel
+       and read data registers of the derivative load through leaf gates.
+     - the power by unit of the first full pass against release 3.0 (run 028)
+   * - L5
+     - The derivative's CI list left out its mutant draw, which the requirements ask for from its
+       first passing landing, and at release 3.0's increment CI reaches about 1,270 s before it.
+     - lesser
+     - The derivative's default mutant draw joins CI, and the flows of the frozen releases
+       through placement move to ``make signoff``, as the README says.
+     - CI's time on a fresh clone, recorded in run 028
