@@ -22,7 +22,7 @@ $(LONG_FLOW)/%: private MACRO_LEFS := $(LONG_MACRO_LEFS)
 long_env := export TOP=$(LONG_TOP) SDC=$(LONG_SDC) MACRO_LIBERTY="$(LONG_MACRO_LIBERTY)" \
   MACRO_LEFS="$(LONG_MACRO_LEFS)";
 
-# the derivative's own floorplan, pins and placement, else release 3.0's and the shared scripts
+# the derivative's own floorplan, pins, stitch and placement, else release 3.0's and the shared scripts
 LONG_FLOORPLAN := long/flow/floorplan.tcl long/flow/pins.tcl
 LONG_PDN ?= $(firstword $(wildcard long/flow/pdn.tcl) flow/pdn.tcl)
 LONG_PLACE := long/flow/place.tcl lp/flow/spares.tcl long/flow/report.tcl
@@ -46,8 +46,8 @@ $(LONG_FLOW)/3_1_global.odb: $(LONG_FLOW)/2_3_scan.odb $(LONG_SDC_FILES) flow/se
 	$(call stage,$(long_env) $(call pnr_stage,$(firstword $(LONG_PLACE)),$<,global))
 
 $(LONG_FLOW)/3_2_stitch.odb: $(LONG_FLOW)/3_1_global.odb $(LONG_FLOW)/1_synth.v $(LONG_SDC_FILES) flow/setup.tcl \
-  flow/scan.tcl FORCE
-	$(call stage,$(long_env) $(call pnr_stage,flow/scan.tcl,$<,stitch))
+  long/flow/stitch.tcl FORCE
+	$(call stage,$(long_env) $(call pnr_stage,long/flow/stitch.tcl,$<))
 
 $(LONG_FLOW)/3_3_repair.odb: $(LONG_FLOW)/3_2_stitch.odb $(LONG_SDC_FILES) flow/setup.tcl $(LONG_PLACE) FORCE
 	$(call stage,$(long_env) $(call pnr_stage,$(firstword $(LONG_PLACE)),$<,repair))
