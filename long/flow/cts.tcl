@@ -5,10 +5,13 @@ source lp/flow/recover.tcl
 
 set block [ord::get_db_block]
 set reports $env(REPORTS)
-# The tree picks each buffer's size by its load from these. The 1.0 GHz insertion target
-# leaves room for LVT, whose buffers draw less than the SLVT ones of 1.2 GHz.
-set tree_buffers [lmap size {4 6f 8 12} {format BUFx%s_ASAP7_75t_L $size}]
-set clock_buffer BUFx12_ASAP7_75t_L
+# The tree picks each buffer's size by its load from these. The bank channel gates lie 100
+# to 200 um from the root, and on LVT their registers arrived at up to 360 ps against the
+# 350 ps target. So the tree builder's buffers and every BUFx12 added here (root, leaf
+# trunks, branch delays, macro feeds) are SLVT, a trunk of release 2.0's kind, and the
+# leaf buffers and leaf delays below the gates stay LVT.
+set tree_buffers [lmap size {4 6f 8 12} {format BUFx%s_ASAP7_75t_SL $size}]
+set clock_buffer BUFx12_ASAP7_75t_SL
 set delay_buffer BUFx4_ASAP7_75t_L
 
 # A leaf buffer takes the smallest size whose register clock slew at SS stays within 65 ps,
