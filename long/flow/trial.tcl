@@ -3,15 +3,11 @@ source flow/setup.tcl
 set block [ord::get_db_block]
 set reports $env(REPORTS)
 
-# bank margin
-# The derivative's constraints still name the 256x64 bank in their macro derate, so the
-# 256x128 banks take the same 10% here.
+# banks, with the 10% margin of their constraints
 set banks [get_cells -filter "ref_name == fakeram_256x128" *]
 if {[llength $banks] != 8} {
     error "trial: [llength $banks] fakeram_256x128 banks"
 }
-set_timing_derate -early -cell_delay 0.90 $banks
-set_timing_derate -late -cell_delay 1.10 $banks
 estimate_parasitics -placement
 
 # worst setup path of each class: name, from, to
@@ -24,7 +20,7 @@ set classes [list \
     [list bank_read               $banks                                  {}] \
     [list bank_address_enable     {}                                      $bank_address] \
     [list bank_write_data         {}                                      $bank_data] \
-    [list channel_to_engine       [get_cells u_shape_store.stage1_data*]   {}] \
+    [list channel_to_engine       [get_cells u_shape_store.g_engine*.g_channel*.word*]   {}] \
     [list bank_arbiter            [get_cells u_shape_store.*]             [get_cells u_shape_store.*]] \
     [list engines                 {}                                      [get_cells u_engine*.*]] \
     [list interpolators           {}                                      [get_cells u_interp*.*]] \
@@ -63,7 +59,7 @@ set out [open $reports/trial_bank_paths.txt w]
 close $out
 report_checks -from $banks -path_delay max -fields {slew cap fanout} -digits 1 >> $reports/trial_bank_paths.txt
 report_checks -to $bank_address -path_delay max -fields {slew cap fanout} -digits 1 >> $reports/trial_bank_paths.txt
-report_checks -from [get_cells u_shape_store.stage1_data*] -path_delay max -fields {slew cap fanout} -digits 1 \
+report_checks -from [get_cells u_shape_store.g_engine*.g_channel*.word*] -path_delay max -fields {slew cap fanout} -digits 1 \
     >> $reports/trial_bank_paths.txt
 
 # clock distance to the banks
