@@ -13,6 +13,7 @@ CLOCK_CONSTRAINTS ?= constraints/shiraz_awg_func.sdc
 CHECK_LIBERTY ?= $(LIBERTY)
 CHECK_MACRO_LIBERTY ?= $(MACRO_LIBERTY)
 FOUR_STATE_NETLIST ?= $(FLOW_BUILD)/1_synth.v
+FOUR_STATE_BENCH ?= tests/four_state_reset_tb.sv
 SCAN_DEF ?= $(PLACED_DEF)
 SCAN_NETLIST ?=
 SCAN_BENCH ?= tests/scan_shift_tb.sv
@@ -71,8 +72,8 @@ check-floorplan-fail:
 	  echo "$(ROUTED_DEF) is not there, so signal wires above M7 were not tried")
 
 # no control output unknown after reset, on the RTL and on a netlist
-four_state_rtl = tests/four_state_reset_tb.sv $(CHECK_RTL_FILES) $(MACRO_MODELS)
-four_state_netlist = tests/four_state_reset_tb.sv $(FOUR_STATE_NETLIST) $(MACRO_MODELS)
+four_state_rtl = $(FOUR_STATE_BENCH) $(CHECK_RTL_FILES) $(MACRO_MODELS)
+four_state_netlist = $(FOUR_STATE_BENCH) $(FOUR_STATE_NETLIST) $(MACRO_MODELS)
 
 check-four-state: check-four-state-rtl check-four-state-netlist
 

@@ -31,7 +31,8 @@ if {[catch {
     foreach flavor {R L SL} {
         read_lef [file join $platform lef asap7sc7p5t_28_${flavor}_1x_220121a.lef]
     }
-    foreach macro {fakeram_256x64 fakeram7_128x64 fakeregfile_64x64} {
+    foreach macro [expr {[info exists env(CHECK_MACROS)] ? $env(CHECK_MACROS)
+            : {fakeram_256x64 fakeram7_128x64 fakeregfile_64x64}}] {
         read_lef [file join $platform lef $macro.lef]
     }
     foreach lib [concat $env(LIBERTY) $env(MACRO_LIBERTY)] {

@@ -2,9 +2,11 @@
 """Write a damaged copy of a DEF, so that the layout checks can be seen to fail."""
 
 import argparse
+import os
 import re
 import sys
 
+BANK_MASTER = os.environ.get("BANK_MASTER", "fakeram_256x64")
 COMPONENT = re.compile(r"^(\s*-\s+(\S+)\s+(\S+)\s+.*\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*)(-?\d+)\s+(-?\d+)(\s*\)\s*)(\S+)(.*)$")
 
 
@@ -24,7 +26,7 @@ def components(lines):
 
 def rotate_bank(lines):
     for index, match in components(lines):
-        if match.group(3) == "fakeram_256x64":
+        if match.group(3) == BANK_MASTER:
             lines[index] = match.group(1) + match.group(4) + " " + match.group(5) + match.group(6) + "S" + match.group(8)
             return "bank %s turned to R180" % match.group(2)
     sys.exit("no bank macro found")
@@ -32,7 +34,7 @@ def rotate_bank(lines):
 
 def cell_in_halo(lines):
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", "".join(lines)).group(1))
-    bank = next(match for index, match in components(lines) if match.group(3) == "fakeram_256x64")
+    bank = next(match for index, match in components(lines) if match.group(3) == BANK_MASTER)
     x = int(bank.group(4)) - units
     y = int(bank.group(5)) + 10 * units
     for index, match in components(lines):

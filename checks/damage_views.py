@@ -2,8 +2,11 @@
 """Write a damaged copy of a hand-off view, so that the view checks can be seen to fail."""
 
 import argparse
+import os
 import re
 import sys
+
+TOP = os.environ.get("TOP", "shiraz_awg")
 
 
 def read(path):
@@ -81,9 +84,9 @@ def lib_missing(text):
 
 
 def lib_fast(text):
-    text, count = re.subn(r"library \(shiraz_awg_slow\)", "library (shiraz_awg_fast)", text, count=1)
+    text, count = re.subn(r"library \(%s_slow\)" % TOP, "library (%s_fast)" % TOP, text, count=1)
     if not count:
-        sys.exit("no library shiraz_awg_slow")
+        sys.exit("no library %s_slow" % TOP)
     return text, "slow view renamed as the fast one"
 
 
@@ -109,9 +112,9 @@ def gds_top(source, target):
     import klayout.db as db
     layout = db.Layout()
     layout.read(source)
-    layout.top_cell().name = "shiraz_awg_copy"
+    layout.top_cell().name = TOP + "_copy"
     layout.write(target)
-    return "top cell renamed shiraz_awg_copy"
+    return "top cell renamed %s_copy" % TOP
 
 
 def gds_outline(source, target):

@@ -5,6 +5,7 @@ set aspect_tolerance 0.01
 set bank_master fakeram_256x64
 set bank_count 8
 set bank_columns 4
+set macro_masters {fakeram_256x64 fakeram7_128x64 fakeregfile_64x64}
 set channel_min 18.0
 set least_row 14.0
 # a channel keeps one tapped row between the halos of the macros on either side
@@ -16,6 +17,14 @@ set signal_layers {M2 M7}
 set supply_layers {M8 M9}
 set sync_modules {shiraz_sync shiraz_reset_sync}
 set top shiraz_awg
+
+# a level of its own names its top, macros, bank block and synchronizers
+foreach {name variable} {TOP top CHECK_MACROS macro_masters BANK_MASTER bank_master BANK_COLUMNS bank_columns
+        SYNC_MODULES sync_modules} {
+    if {[info exists env($name)] && $env($name) ne ""} {
+        set $variable $env($name)
+    }
+}
 
 set failures 0
 
@@ -61,7 +70,7 @@ set lefs [list [file join $platform asap7_tech_1x_201209.lef]]
 foreach flavor {R L SL} {
     lappend lefs [file join $platform asap7sc7p5t_28_${flavor}_1x_220121a.lef]
 }
-foreach macro {fakeram_256x64 fakeram7_128x64 fakeregfile_64x64} {
+foreach macro $macro_masters {
     lappend lefs [file join $platform $macro.lef]
 }
 set def_file $env(PLACED_DEF)
@@ -154,7 +163,12 @@ if {[info exists synthesized_area]} {
         lassign $synthesized_area cell_area macro_area
         set starting [expr {100.0 * ($cell_area + $macro_area) / $fixed_core}]
         set value [format "%.1f %%" $starting]
-        if {$starting <= $utilization_target} {
+        if {[info exists env(UTILIZATION_TOLERANCE)] && $env(UTILIZATION_TOLERANCE) ne ""} {
+            # an outline sized from the synthesis must meet the target within the tolerance
+            set tolerance $env(UTILIZATION_TOLERANCE)
+            result "starting utilization (synthesis)" $value "$utilization_target +- $tolerance %" \
+                [expr {abs($starting - $utilization_target) <= $tolerance}]
+        } elseif {$starting <= $utilization_target} {
             result "starting utilization (synthesis)" $value "<= $utilization_target %" 1
         } else {
             puts [format "%-40s %-22s %-22s %s" "starting utilization (synthesis)" $value \
@@ -318,11 +332,14 @@ dict for {x members} $columns {
     }
     set lower_top [tcl::mathfunc::min {*}$tops]
     set upper_bottom [tcl::mathfunc::max {*}$bottoms]
-    if {$upper_bottom < $lower_top - 1e-6} {
+    if {[llength $members] > 1 && $upper_bottom < $lower_top - 1e-6} {
         lappend shape_problems "column at $x um has overlapping banks"
     }
 }
-result "banks north, four columns of two" "[llength $banks] banks, [dict size $columns] columns" \
+set words {1 one 2 two 4 four 8 eight}
+set per_column [expr {$bank_count / $bank_columns}]
+result "banks north, [dict get $words $bank_columns] columns of [dict get $words $per_column]" \
+    "[llength $banks] banks, [dict size $columns] columns" \
     "$bank_count banks, $bank_columns columns" [expr {[llength $shape_problems] == 0}]
 detail $shape_problems
 

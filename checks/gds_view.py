@@ -4,9 +4,9 @@ import sys
 
 import pya
 
-top_name = "shiraz_awg"
+top_name = os.environ.get("TOP", "shiraz_awg")
 outline_layer = pya.LayerInfo(235, 0)
-macros = ["fakeram_256x64", "fakeram7_128x64", "fakeregfile_64x64"]
+macros = os.environ.get("CHECK_MACROS", "fakeram_256x64 fakeram7_128x64 fakeregfile_64x64").split()
 
 failures = 0
 

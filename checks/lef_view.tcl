@@ -13,7 +13,7 @@ set port_groups {
 set supply_pins {VDD VSS}
 set supply_layer M9
 set clock_window 2.0
-set top shiraz_awg
+set top [expr {[info exists env(TOP)] ? $env(TOP) : "shiraz_awg"}]
 
 set failures 0
 

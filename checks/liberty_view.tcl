@@ -15,7 +15,7 @@ set port_budgets {
 set driver BUFx4_ASAP7_75t_R
 set loads {dac_* 4}
 set default_load 10
-set top shiraz_awg
+set top [expr {[info exists env(TOP)] ? $env(TOP) : "shiraz_awg"}]
 set corner $env(VIEW_CORNER)
 
 set failures 0

@@ -1,4 +1,4 @@
-set top shiraz_awg
+set top [expr {[info exists env(TOP)] ? $env(TOP) : "shiraz_awg"}]
 set tie_cells {TIEHIx1_ASAP7_75t_* TIELOx1_ASAP7_75t_*}
 set corner $env(VIEW_CORNER)
 

@@ -351,6 +351,7 @@ def main():
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("--lef", action="append", default=[], help="technology, cell and macro LEFs, in order")
     parser.add_argument("--cells", help="file for the placed cells by unit, which the picture reads")
+    parser.add_argument("--bank-master", default=BANK_MASTER, help="macro of the shape memory banks")
     parser.add_argument("--unplanned", action="append", default=[], choices=sorted(PLACES),
                         help="a unit whose place the floorplan leaves to the placer, so it is not judged")
     arguments = parser.parse_args(sys.argv[1:])
@@ -398,7 +399,7 @@ def main():
         print("%-13s %-32s %7d" % (name, "", counts.get(name, 0)))
     print()
 
-    banks = [inst.getBBox() for inst in insts if inst.getMaster().getName() == BANK_MASTER]
+    banks = [inst.getBBox() for inst in insts if inst.getMaster().getName() == arguments.bank_master]
     if not banks:
         result("bank macros", 0, ">= 1", False)
         return 1
