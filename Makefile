@@ -361,3 +361,5 @@ include lp/ci.mk
 
 # release 4.0, the long-shape derivative of release 3.0
 include long/long.mk
+include long/checks.mk
+include long/ci.mk

@@ -1,0 +1,7 @@
+# The shared script leaves the macros of releases 1.0 to 3.0 out of the clock arrivals and must
+# stay as it is, so the level's own macros take the place of that list whenever it is set.
+trace add variable ::macros write [list apply {{args} {
+    set ::macros {fakeram_256x128 fakeram7_128x64 fakeregfile_64x64}
+}}]
+
+source flow/handoff_sdc.tcl
