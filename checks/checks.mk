@@ -18,6 +18,7 @@ SCAN_DEF ?= $(PLACED_DEF)
 SCAN_NETLIST ?=
 SCAN_BENCH ?= tests/scan_shift_tb.sv
 SCAN_FLOPS ?=
+SCAN_CUT_SKIP ?=
 SLVT_DESIGN ?= $(FLOW_BUILD)/1_synth.v
 IDLE_POWER ?= $(FLOW_BUILD)/reports/power_idle.rpt
 WORKLOAD_POWER ?= $(FLOW_BUILD)/reports/power_workload.rpt
@@ -121,7 +122,8 @@ check-scan-shift: $(CELL_FLAVORS)
 check-scan-shift-fail: $(CELL_FLAVORS)
 	$(write_scan_netlist)
 	@mkdir -p $(CHECKS_BUILD)/scan_shift_cut
-	@python3 checks/damage_netlist.py $(scan_netlist) $(CHECKS_BUILD)/scan_shift_cut/netlist.v
+	@python3 checks/damage_netlist.py $(if $(SCAN_CUT_SKIP),--skip '$(SCAN_CUT_SKIP)' )$(scan_netlist) \
+	  $(CHECKS_BUILD)/scan_shift_cut/netlist.v
 	@$(call scan_chains,$(CHECKS_BUILD)/scan_shift_cut/netlist.v,$(CHECKS_BUILD)/scan_shift_cut)
 	@$(call scan_files,$(CHECKS_BUILD)/scan_shift_cut/netlist.v,$(CHECKS_BUILD)/scan_shift_cut)
 	@$(call expect_failure,$(call check_sim_run,$(CHECKS_BUILD)/scan_shift_cut/shift.f,scan_shift_tb,$(CHECKS_BUILD)/scan_shift_cut/shift.log),$(CHECKS_BUILD)/scan_shift_cut/shift.log)
