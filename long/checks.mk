@@ -249,12 +249,14 @@ long-check-idle-power-fail:
 # power-up clears named as in release 3.0.
 LONG_SCAN_FLOPS ?= u_regs.offset_binary$$$$_DFFE_PP_ u_regs.sync_active_low$$$$_DFFE_PP_
 LONG_SCAN_VARIABLES = $(LONG_LEVEL_VARIABLES) FLOW_BUILD=$(LONG_FLOW) CHECKS_BUILD=$(LONG_CHECKS) \
-  SCAN_DEF=$(LONG_FINAL).def SCAN_BENCH=$(LONG_SOURCE)/tests/scan_shift_tb.sv 'SCAN_FLOPS=$(LONG_SCAN_FLOPS)'
+  SCAN_DEF=$(LONG_FINAL).def SCAN_BENCH=$(LONG_SOURCE)/tests/scan_shift_tb.sv 'SCAN_FLOPS=$(LONG_SCAN_FLOPS)' \
+  SCAN_CUT_SKIP=^spare_
 
 long-check-scan-shift: $(LONG_SOURCE)/.patched $(LONG_FINAL).odb
 	@$(MAKE) --no-print-directory check-scan-shift $(LONG_SCAN_VARIABLES)
 
-# a chain cut, no reset after the shift, and a reset of one domain only
+# A chain cut, no reset after the shift, and a reset of one domain only. The SI pins of the
+# spare flip-flops are tied and stand first in the netlist, so the cut passes them over.
 long-check-scan-shift-fail: $(LONG_SOURCE)/.patched $(LONG_FINAL).odb
 	@$(MAKE) --no-print-directory check-scan-shift-fail $(LONG_SCAN_VARIABLES)
 	@$(MAKE) --no-print-directory scan-shift-procedures-fail $(LONG_SCAN_VARIABLES)
