@@ -13,10 +13,12 @@ CLOCK_CONSTRAINTS ?= constraints/shiraz_awg_func.sdc
 CHECK_LIBERTY ?= $(LIBERTY)
 CHECK_MACRO_LIBERTY ?= $(MACRO_LIBERTY)
 FOUR_STATE_NETLIST ?= $(FLOW_BUILD)/1_synth.v
+FOUR_STATE_BENCH ?= tests/four_state_reset_tb.sv
 SCAN_DEF ?= $(PLACED_DEF)
 SCAN_NETLIST ?=
 SCAN_BENCH ?= tests/scan_shift_tb.sv
 SCAN_FLOPS ?=
+SCAN_CUT_SKIP ?=
 SLVT_DESIGN ?= $(FLOW_BUILD)/1_synth.v
 IDLE_POWER ?= $(FLOW_BUILD)/reports/power_idle.rpt
 WORKLOAD_POWER ?= $(FLOW_BUILD)/reports/power_workload.rpt
@@ -71,8 +73,8 @@ check-floorplan-fail:
 	  echo "$(ROUTED_DEF) is not there, so signal wires above M7 were not tried")
 
 # no control output unknown after reset, on the RTL and on a netlist
-four_state_rtl = tests/four_state_reset_tb.sv $(CHECK_RTL_FILES) $(MACRO_MODELS)
-four_state_netlist = tests/four_state_reset_tb.sv $(FOUR_STATE_NETLIST) $(MACRO_MODELS)
+four_state_rtl = $(FOUR_STATE_BENCH) $(CHECK_RTL_FILES) $(MACRO_MODELS)
+four_state_netlist = $(FOUR_STATE_BENCH) $(FOUR_STATE_NETLIST) $(MACRO_MODELS)
 
 check-four-state: check-four-state-rtl check-four-state-netlist
 
@@ -120,7 +122,8 @@ check-scan-shift: $(CELL_FLAVORS)
 check-scan-shift-fail: $(CELL_FLAVORS)
 	$(write_scan_netlist)
 	@mkdir -p $(CHECKS_BUILD)/scan_shift_cut
-	@python3 checks/damage_netlist.py $(scan_netlist) $(CHECKS_BUILD)/scan_shift_cut/netlist.v
+	@python3 checks/damage_netlist.py $(if $(SCAN_CUT_SKIP),--skip '$(SCAN_CUT_SKIP)' )$(scan_netlist) \
+	  $(CHECKS_BUILD)/scan_shift_cut/netlist.v
 	@$(call scan_chains,$(CHECKS_BUILD)/scan_shift_cut/netlist.v,$(CHECKS_BUILD)/scan_shift_cut)
 	@$(call scan_files,$(CHECKS_BUILD)/scan_shift_cut/netlist.v,$(CHECKS_BUILD)/scan_shift_cut)
 	@$(call expect_failure,$(call check_sim_run,$(CHECKS_BUILD)/scan_shift_cut/shift.f,scan_shift_tb,$(CHECKS_BUILD)/scan_shift_cut/shift.log),$(CHECKS_BUILD)/scan_shift_cut/shift.log)

@@ -351,9 +351,9 @@ def main():
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("--lef", action="append", default=[], help="technology, cell and macro LEFs, in order")
     parser.add_argument("--cells", help="file for the placed cells by unit, which the picture reads")
+    parser.add_argument("--bank-master", default=BANK_MASTER, help="macro of the shape memory banks")
     parser.add_argument("--unplanned", action="append", default=[], choices=sorted(PLACES),
                         help="a unit whose place the floorplan leaves to the placer, so it is not judged")
-    parser.add_argument("--bank-master", default=BANK_MASTER, help="macro of the shape banks")
     arguments = parser.parse_args(sys.argv[1:])
 
     failures = 0
