@@ -316,12 +316,12 @@ signoff-checks: final handoff
 	  WORKLOAD_POWER=$(SIGNOFF_OUT)/report.json || status=1; \
 	exit $$status
 
-# The five released configurations: release 1.0 (shiraz_awg), its ECO release 1.1 (shiraz_awg_eco1),
-# the metal-only ECO on that, release 1.2 (shiraz_awg_eco2), the 1.2 GHz grade of the 1.2
-# function, release 2.0 (shiraz_awg_fast), and its low-power layout at 1.0 GHz, release 3.0
-# (shiraz_awg_lp).
+# The five released configurations and the derivative: release 1.0 (shiraz_awg), its ECO release 1.1
+# (shiraz_awg_eco1), the metal-only ECO on that, release 1.2 (shiraz_awg_eco2), the 1.2 GHz grade of
+# the 1.2 function, release 2.0 (shiraz_awg_fast), its low-power layout at 1.0 GHz, release 3.0
+# (shiraz_awg_lp), and the long-shape derivative of release 3.0, release 4.0 (shiraz_awg_long).
 signoff:
-	$(MAKE) clean eco-clean eco2-clean fast-clean lp-clean
+	$(MAKE) clean eco-clean eco2-clean fast-clean lp-clean long-clean
 	$(MAKE) final handoff
 	@status=0; \
 	$(MAKE) signoff-run || status=1; \
@@ -341,6 +341,9 @@ signoff:
 	$(MAKE) signoff-run-lp || status=1; \
 	$(MAKE) signoff-idle-lp || status=1; \
 	$(MAKE) signoff-checks-lp || status=1; \
+	$(MAKE) signoff-run-long || status=1; \
+	$(MAKE) signoff-idle-long || status=1; \
+	$(MAKE) signoff-checks-long || status=1; \
 	exit $$status
 
 .PHONY: signoff signoff-run signoff-idle signoff-checks
