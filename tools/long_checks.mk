@@ -18,12 +18,14 @@ $(LONG_FLOW)/3_4_detail.equivalence: $(LONG_FLOW)/3_4_detail.odb $(LONG_FLOW)/1_
 
 long-equivalence: $(LONG_FLOW)/1_synth.equivalence $(LONG_FLOW)/3_4_detail.equivalence
 
-# The placed netlist with its first XOR2x2 made an XNOR2x2, which the proof must reject.
+# The placed netlist with the output buffer of dac_valid made an inverter, which the proof must
+# reject. The first XOR2x2 made an XNOR2x2, as for release 3.0, lies in the queue's pointer logic
+# here, and that proof ends without an answer instead of a trace.
 LONG_EQUIVALENCE_DAMAGED := $(LONG_BUILD)/damaged
 
 long-equivalence-fail: $(LONG_FLOW)/3_4_detail.odb $(LONG_FLOW)/1_synth.v
 	@mkdir -p $(LONG_EQUIVALENCE_DAMAGED)
-	@perl -pe '!$$done && s/^(\s*)XOR2x2_ASAP7_75t_R /$${1}XNOR2x2_ASAP7_75t_R / && ($$done = 1)' \
+	@perl -0pe 's/\bBUFx\d+f?_ASAP7_75t_(\w+)(\s+\S+\s*\(\.A\([^)]*\),\s*\.Y\(dac_valid\)\))/INVx2_ASAP7_75t_$$1$$2/' \
 	  $(LONG_FLOW)/3_4_detail.v > $(LONG_EQUIVALENCE_DAMAGED)/3_4_detail.v
 	@! cmp -s $(LONG_FLOW)/3_4_detail.v $(LONG_EQUIVALENCE_DAMAGED)/3_4_detail.v || \
 	  { echo "$(LONG_EQUIVALENCE_DAMAGED)/3_4_detail.v: the netlist was not damaged"; exit 1; }
