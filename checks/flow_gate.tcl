@@ -28,11 +28,16 @@ if {$env(GATE_MODE) eq "func"} {
     sta::redirect_string_begin
     check_setup -verbose
     set setup [sta::redirect_string_end]
+    # A level with spare flip-flops names them, since their clocks are tied on purpose.
+    set spare_flops [expr {[info exists env(GATE_SPARE_FLOPS)] ? $env(GATE_SPARE_FLOPS) : ""}]
     set findings {}
     set section ""
     foreach line [split $setup "\n"] {
         if {[regexp {^Warning: There (is|are) \d+ (.*)\.$} $line -> verb what]} {
             set section $what
+            if {$spare_flops ne "" && [string match "unclocked register/latch pin*" $section]} {
+                continue
+            }
             if {![string match "input port* missing set_input_delay" $section]} {
                 lappend findings $line
             }
@@ -40,6 +45,9 @@ if {$env(GATE_MODE) eq "func"} {
             if {![string match rst_*_n $port]} {
                 lappend findings "input $port has no input delay"
             }
+        } elseif {$spare_flops ne "" && [string match "unclocked register/latch pin*" $section]
+                  && [regexp {^\s+(\S+)$} $line -> pin] && ![string match $spare_flops $pin]} {
+            lappend findings "register pin $pin is unclocked"
         }
 }
     verdict timing_setup [expr {[llength $findings] == 0}] \
@@ -47,6 +55,8 @@ if {$env(GATE_MODE) eq "func"} {
 }
 
 # macros
+# A level whose banks are flipped in y names its orientations.
+set orientations [expr {[info exists env(GATE_ORIENTATIONS)] ? $env(GATE_ORIENTATIONS) : {R0 MY}}]
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set boxes {}
@@ -61,7 +71,7 @@ foreach inst [$block getInsts] {
     if {![$inst isFixed]} {
         lappend bad "$name not fixed"
     }
-    if {[lsearch -exact {R0 MY} [$inst getOrient]] < 0} {
+    if {[lsearch -exact $orientations [$inst getOrient]] < 0} {
         lappend bad "$name in [$inst getOrient]"
     }
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
@@ -76,7 +86,7 @@ foreach inst [$block getInsts] {
     lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 verdict macros [expr {[llength $boxes] == 10 && [llength $bad] == 0}] \
-    "[llength $boxes] macros; [expr {[llength $bad] ? [join $bad {, }] : {all fixed, inside, R0 or MY, apart}}]"
+    "[llength $boxes] macros; [expr {[llength $bad] ? [join $bad {, }] : "all fixed, inside, [join $orientations { or }], apart"}]"
 
 # supplies
 set open_pins 0
