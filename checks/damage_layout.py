@@ -7,6 +7,9 @@ import re
 import sys
 
 BANK_MASTER = os.environ.get("BANK_MASTER", "fakeram_256x64")
+# a level that places its banks in R180 turns one to another orientation
+TURNED_ORIENTATION = os.environ.get("TURNED_ORIENTATION", "S")
+DEF_ORIENTATIONS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270", "FN": "MY", "FS": "MX", "FW": "MX90", "FE": "MY90"}
 COMPONENT = re.compile(r"^(\s*-\s+(\S+)\s+(\S+)\s+.*\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*)(-?\d+)\s+(-?\d+)(\s*\)\s*)(\S+)(.*)$")
 
 
@@ -27,8 +30,9 @@ def components(lines):
 def rotate_bank(lines):
     for index, match in components(lines):
         if match.group(3) == BANK_MASTER:
-            lines[index] = match.group(1) + match.group(4) + " " + match.group(5) + match.group(6) + "S" + match.group(8)
-            return "bank %s turned to R180" % match.group(2)
+            lines[index] = match.group(1) + match.group(4) + " " + match.group(5) + match.group(6) + TURNED_ORIENTATION + \
+                match.group(8)
+            return "bank %s turned to %s" % (match.group(2), DEF_ORIENTATIONS[TURNED_ORIENTATION])
     sys.exit("no bank macro found")
 
 

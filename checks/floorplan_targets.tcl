@@ -17,10 +17,11 @@ set signal_layers {M2 M7}
 set supply_layers {M8 M9}
 set sync_modules {shiraz_sync shiraz_reset_sync}
 set top shiraz_awg
+set macro_orientations {R0 MY}
 
-# a level of its own names its top, macros, bank block and synchronizers
+# a level of its own names its top, macros, bank block, macro orientations and synchronizers
 foreach {name variable} {TOP top CHECK_MACROS macro_masters BANK_MASTER bank_master BANK_COLUMNS bank_columns
-        SYNC_MODULES sync_modules} {
+        SYNC_MODULES sync_modules MACRO_ORIENTATIONS macro_orientations} {
     if {[info exists env($name)] && $env($name) ne ""} {
         set $variable $env($name)
     }
@@ -220,11 +221,11 @@ result "die aspect ratio" [format "%.4f" $aspect] [format "%.2f +- %.0f %%" $asp
 # macros
 set wrong {}
 foreach inst $macros {
-    if {[$inst getOrient] ni {R0 MY}} {
+    if {[$inst getOrient] ni $macro_orientations} {
         lappend wrong "[$inst getName] [$inst getOrient]"
     }
 }
-result "macro orientation R0 or MY" "[expr {[llength $macros] - [llength $wrong]}] of [llength $macros]" "all" \
+result "macro orientation [join $macro_orientations { or }]" "[expr {[llength $macros] - [llength $wrong]}] of [llength $macros]" "all" \
     [expr {[llength $wrong] == 0 && [llength $macros] > 0}]
 detail $wrong
 

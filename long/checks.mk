@@ -103,12 +103,16 @@ $(LONG_CHECKS)/synthesized_area.txt: $(LONG_SYNTH) checks/synth_area.tcl
 	  || { $(call show_results,$@.log); echo "synthesized area of $<: FAIL"; exit 1; }
 	@grep '^synthesized area ' $@.log > $@
 
+# The banks are flipped in y, so that their clock pins face the root.
+LONG_MACRO_ORIENTATIONS := R0 MY R180 MX
+
 # The spare flip-flops of release 3.0 have every input tied, clock included, and stay off the chains.
 LONG_SPARE_FLOPS ?= spare_*_flop_*
 
 # $(1) layout, and where they are not the level's: $(2) cell and macro area, $(3) spare flip-flops,
 # $(4) flow settings
 long_floorplan_check = TOP=$(LONG_TOP) CHECK_MACROS="$(LONG_MACROS)" BANK_MASTER=$(LONG_BANK_MASTER) \
+  MACRO_ORIENTATIONS="$(LONG_MACRO_ORIENTATIONS)" \
   BANK_COLUMNS=$(LONG_BANK_COLUMNS) SYNC_MODULES="$(LONG_SYNC_MODULES)" \
   UTILIZATION_TOLERANCE=$(LONG_UTILIZATION_TOLERANCE) SYNTHESIZED_AREA="$(or $(2),$(long_synthesized_area))" \
   SPARE_FLOPS="$(or $(3),$(LONG_SPARE_FLOPS))" $(call floorplan_check,$(1),$(or $(4),$(LONG_FLOW_SETTINGS)))
@@ -144,7 +148,7 @@ long-check-floorplan-fail: $(LONG_CHECKS)/synthesized_area.txt
 	@for damage in $(LONG_FLOORPLAN_DAMAGE); do \
 	  if [ $$damage = blockages ] && grep -q '^narrow gaps beside macros blocked *0 of 0 ' $(LONG_DAMAGED)/intact.log; then \
 	    echo "blockages: the layout has no narrow gap beside a macro, so there is nothing to unblock"; continue; fi; \
-	  BANK_MASTER=$(LONG_BANK_MASTER) python3 checks/damage_layout.py $$damage $(LONG_FINAL).def \
+	  BANK_MASTER=$(LONG_BANK_MASTER) TURNED_ORIENTATION=W python3 checks/damage_layout.py $$damage $(LONG_FINAL).def \
 	    $(LONG_DAMAGED)/$$damage.def || exit 1; \
 	  $(call long_bad_floorplan,$(LONG_DAMAGED)/$$damage.def,$(LONG_DAMAGED)/$$damage.log) || exit 1; \
 	  row=$$($(call long_damage_row,$$damage)); $(call long_failed_row,$(LONG_DAMAGED)/$$damage.log,$$row); \
