@@ -292,6 +292,15 @@ ci: ci-function ci-function-eco ci-function-eco2 model-test model-test-eco model
 
 .PHONY: ci ci-function ci-function-eco ci-early model-test model-test-eco
 
+# The landing gate that continuous integration runs: the function checks of every release and the
+# derivative's own, and the derivative's flow through placement with its gate, equivalence, early
+# check and floorplan targets. The flows through placement of releases 1.0 to 3.0, whose sources are
+# frozen, run in make signoff, which rebuilds them to GDS, and make ci still runs them all.
+landing: ci-function ci-function-eco ci-function-eco2 ci-function-fast ci-function-lp model-test model-test-eco \
+  model-test-eco2 model-test-fast model-test-lp ci-long
+
+.PHONY: landing
+
 # the whole sign-off: a clean rebuild to GDS, the sign-off command, the idle power from a
 # power-only run on the idle bench, and the project's own checks on the final layout
 SIGNOFF_OUT := build/signoff/shiraz_awg

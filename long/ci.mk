@@ -5,16 +5,14 @@ ci-function-long: long-source $(LONG_MACRO_VIEWS)
 	signoff run signoff/shiraz_awg_long.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci-function-long \
 	  -j $(SIGNOFF_JOBS)
 
-model-test-long: long-source
-	cd $(LONG_SOURCE)/model && python3 -m unittest -q test_shiraz_model test_net_zero
-
 ci-early-long: $(LONG_FLOW)/3_4_detail.odb $(LONG_MACRO_VIEWS)
 	signoff run signoff/shiraz_awg_long.toml --early $(LONG_FLOW)/3_4_detail.def --out $(CI_OUT)/ci-early-long \
 	  -j $(SIGNOFF_JOBS)
 
-ci-long: ci-function-long model-test-long $(LONG_FLOW)/3_4_detail.odb long-equivalence ci-early-long
+ci-long: ci-function-long long-model-test long-cases long-two-kinds $(LONG_FLOW)/3_4_detail.odb long-flow-gate \
+  long-equivalence ci-early-long long-check-floorplan-placed
 
-.PHONY: ci-function-long model-test-long ci-early-long ci-long
+.PHONY: ci-function-long ci-early-long ci-long
 
 # landing gate and floorplan targets on the placed design of the level, whose banks are flipped in
 # y and whose spare flip-flops have their clocks tied
