@@ -261,3 +261,33 @@ die's.
      - 0
      - 0
      - 23,417
+   * - `026 <026-release-4.0-function.rst>`_
+     - 400f033
+     - long-shape derivative RTL: bench, coverage (99.23% / 99.67%), four mutant draws at or above
+       release 3.0's, two kinds in one simulation, equivalence of its netlists
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 35,167
+   * - `027 <027-release-4.0-trial.rst>`_
+     - 1814834
+     - derivative's first synthesis, outline from 54%, placement with the banks flipped in y,
+       placed timing by class, clock distance to every bank, congestion
+     - +17.5
+     - 0
+     - not run
+     - 23 tracks (global route estimate)
+     - not run
+     - 35,167
+   * - `028 <028-release-4.0-first-pass.rst>`_
+     - b7923c7
+     - derivative's first full pass to GDS: scan chains by clock branch, SLVT tree trunks, whole
+       sign-off of ``shiraz_awg_long`` with ``--record``, PASS; clock report skew 94.9 ps, pending
+     - +25.8
+     - 0
+     - +47.9 / +16.9
+     - 0
+     - 0
+     - 35,167
