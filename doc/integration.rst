@@ -215,14 +215,14 @@ samples, for longer flux pulses. Its function, RTL and clock tree are those of r
 1.0 GHz with eight ``fakeram_256x128`` banks in place of the 256x64 banks. It is a new block for
 the chip and not a drop-in for the slots of release 1.2, because those banks need an outline of
 their own, and it can sit on one chip beside channels of release 3.0. The figures of this section
-are the specification's estimates and targets, and the measured ones follow from the first full
-pass of the derivative.
+come from the derivative's first full pass (run 028), which is signed off by the sign-off command
+but not yet released: one of the project's checks, the clock report, is still open.
 
-- Outline: by estimate the core is about 214.4 x 151.9 um and the die about 218.7 x 156.2 um
-  (34,158 um2, 1.4:1), against 181.062 x 129.33 um for release 1.2. The outline is derived again
-  from the first synthesis and is fixed at the derivative's RTL freeze. Its pin places, abstract,
-  supply straps and keep-out are its own, so the sections Outline and keep-out, Pins and Power
-  below, which give release 1.x, do not apply to it.
+- Outline: the die is 221.886 x 158.490 um (35,166.7 um2, 1.4:1) and the core 217.566 x
+  154.170 um, against 181.062 x 129.33 um for release 1.2, derived from the first synthesis at
+  the RTL freeze. Its pin places, abstract, supply straps and keep-out are its own, so the sections
+  Outline and keep-out, Pins and Power below, which give release 1.x, do not apply to it. The
+  abstract is written from the final layout as for release 1.2 (``make long-handoff``).
 - Ports: the names and widths of release 1.2, with the clocks, constraints and port budgets of
   release 3.0. The command and AXI pins stand on the west edge below the bank block, the DAC pins
   on the east edge and the clock pins at the middle of the south edge.
@@ -248,13 +248,15 @@ pass of the derivative.
   fakeregfile_64x64  1      2.0        2.0
   =================  =====  =========  ==========
 
-- Insertion: the clock pins of the banks lie at the north end of the bank block, up to about
-  238 um of routed distance from the clock root, against 162 um in release 3.0. With release 3.0's
-  tree they would arrive at about 363 ps at SS, past the target of 350 ps at every sink, and the
-  specification's remedy (a faster trunk or flipped banks) brings them within it. The chip's tree
-  must be balanced against the derivative's own figures, which its views give after the first
-  full pass, and not against those of release 3.0. A chip with channels of both kinds balances
-  each kind against its own views.
+- Insertion: the banks are flipped in y, so that their clock pins lie at the south end of the bank
+  block, and the tree above the leaf levels is built of SLVT buffers. At SS clk_core arrives
+  between 265.4 and 326.1 ps at every sink, macro clock pins included, clk_axi between 258.2 and
+  262.0 ps and clk_cmd between 91.7 and 100.5 ps, against 283 to 323 ps, 308 to 310 ps and 144 to
+  151 ps in release 3.0. The chip's tree must be balanced against the derivative's own views, and
+  a chip with channels of both kinds balances each kind against its own.
+- Power: 13.08 mW of standard cells at the workload and 1.23 mW in idle at SS, and 81.25 mW in all
+  with the macros (run 028), so 64 channels draw 837 mW of standard cells at the workload and
+  79 mW in idle.
 - Software probe: ``SHAPE_SIZE`` at 0x0028 reads 16384 in the derivative, and releases 1.0 to 3.0
   answer SLVERR there. A driver reads it before it loads shapes, because the shape windows differ
   (interface reference, The long-shape derivative). ``ID`` and ``PARAMS`` read as in release 3.0.

@@ -1436,13 +1436,47 @@ word in every cycle, so it stays ahead of the engine after a lost conflict, and 
 holds under the stated workloads. The sample window selects the two samples of a cycle by a 3-bit
 lane offset. A pair whose first sample is lane 7 takes its second from lane 0 of the next word.
 
+Leaf gates of the derivative
+----------------------------
+
+The derivative has 170 leaf gates, twelve more than release 3.0 (three staging gates in place of
+one, and ten on the read bus), under the rules of release 3.0 (the wrapper ``shiraz_clock_gate``,
+test enable ``scan_en``, enable the load condition OR the reset where the registers have one).
+
+=========================================  =====  ====  =========================================
+registers                                  gates  size  enable
+=========================================  =====  ====  =========================================
+prefetch slot of an engine, 128 bits       16     x4    the slot's arrival (x3 in release 3.0)
+shape staging part, 32 bits                3      x3    the write of its part, or the core reset
+channel register, engine e, channel c      8      x4    a bank of the channel selected for e
+read data register of an engine            2      x4    a channel register selected for it
+=========================================  =====  ====  =========================================
+
+Release 3.0 held the read bus registers with an enable mux. The derivative has four times as many
+of them, so they load through leaf gates. Every other leaf gate is release 3.0's.
+
+Scan chains of the derivative
+-----------------------------
+
+The derivative keeps release 3.0's 20 chains, scan ports and stripes, with the synchronizers off
+the chains, but orders each chain by the cell that drives its flops' clock. The registers of one
+leaf gate stay together in groups of at most 20, and large branches are cut by place into
+clusters of 20, so that few scan links join two clock branches and need hold buffers.
+
+RTL freeze of the derivative
+----------------------------
+
+The RTL of the derivative was frozen at commit 9bba224 after its first full pass (run 028), which
+called for no RTL change. A later change of the derivative's RTL patches names its reason from a
+report, a review or a failing test.
+
 Size and outline of the derivative
 ----------------------------------
 
 The core is sized as for release 1.x, so that the standard cells and the macros fill 54% of it at
-the start, with a 1.4:1 die and a margin of eight rows (2.16 um). Until the first synthesis the
-standard cells are an estimate of about 37,000 cells, and the cell ceiling is 74,000, twice that
-estimate.
+the start, with a 1.4:1 die and a margin of eight rows (2.16 um). The plan estimated about 37,000
+cells, and the cell ceiling is 74,000, twice that estimate. The first synthesis of the derivative's
+RTL (commit 9bba224) gave 39,249 cells, and the outline is derived from it.
 
 =====================================================  ===========================================
 item                                                   area (um2)
@@ -1451,27 +1485,35 @@ eight banks, 16.72 x 84 um                             11,236
 descriptor table, 16.72 x 21.6 um                      361
 command queue, 8.36 x 28 um                            234
 standard cells, about 37,000 cells (estimate)          5,750
-standard cells at the first synthesis                  to be filled from the first synthesis
-total (estimate)                                       17,581
-core at 54% utilization (estimate)                     32,557
+standard cells at the first synthesis, 39,249 cells    6,252
+total (first synthesis)                                18,083
+core at 54% utilization (first synthesis)              33,487
 =====================================================  ===========================================
 
-With w x h = 32,557 um2 and (w + 4.32) = 1.4 (h + 4.32), the estimate gives a core of about
-214.4 x 151.9 um and a die of about 218.7 x 156.2 um (34,158 um2). The first synthesis replaces the
-estimate, and the outline is derived again from it. The die's aspect ratio is a sign-off goal from
+With w x h = 33,487 um2 and (w + 4.32) = 1.4 (h + 4.32), rounded up to the site and row grids, the
+first synthesis gives a core of 217.566 x 154.170 um (33,542.2 um2, a starting utilization of 53.9%)
+and a die of 221.886 x 158.490 um (35,166.7 um2, 1.4000 to 1). The estimate gave a core of about
+214.4 x 151.9 um and a die of about 218.7 x 156.2 um. The die's aspect ratio is a sign-off goal from
 the start, and its area joins the limits at the derivative's RTL freeze.
 
-The bank block is 207.2 um wide (Floorplan of the derivative), which leaves 3.6 um at each end of
-the estimated core. A first synthesis below about 29,500 cells would give a core narrower than the
-bank block at 54%.
+=============  =================  =======================
+outline        width x height     area (um2)
+=============  =================  =======================
+die            221.886 x 158.490  35,166.7
+core           217.566 x 154.170  33,542.2
+bank block     217.352 x 84.000   18,258 (banks 11,236)
+=============  =================  =======================
 
 Floorplan of the derivative
 ---------------------------
 
 The eight banks form a block against the north edge in eight columns of one bank. The columns are
-mirrored in pairs, bank 2c placed MY and bank 2c + 1 placed R0, so that each pair turns its pins to
-one of four channels of 18.36 um, the width of the channels of release 1.x. The block is
-8 x 16.72 + 4 x 18.36 = 207.2 um wide and 84 um high, and it is centred on the core.
+mirrored in pairs so that each pair turns its pins to one of four channels, and every bank is
+flipped in y (bank 2c in R180, bank 2c + 1 in MX), so that its clock, address and enable pins lie
+at its south end (Clock insertion of the banks). Each channel needs at least 18.36 um, and the
+channels share the core's width that the banks leave, 20.898 um each, because a strip of 5 um
+beside the block would be too narrow for tapped rows. The block is 8 x 16.72 + 4 x 20.898 =
+217.352 um wide and 84 um high.
 
 The band south of the bank block, about 66 um high, holds every other unit in the order of the
 data flow from west to east:
@@ -1485,9 +1527,9 @@ data flow from west to east:
 The clock pins and the clock root stand at the middle of the south edge, with the five regional
 gates and their enable registers beside the root as in release 1.x.
 
-About 400 signals cross each channel from north to south, and its width follows them. They are
-256 bits of read data for the two engines, the 128-bit write bus, and the addresses and enables of
-the channel's two banks. Across 18.36 um the channel has about 1,180 vertical tracks on M3, M5 and M7 (pitches of
+About 530 signals cross each channel from north to south, and its width follows them. They are
+the pins of the channel registers (256 bits of read data for the two engines, with their selects
+and outputs), the 128-bit write bus, and the addresses and enables of the channel's two banks. Across 18.36 um the channel has about 1,180 vertical tracks on M3, M5 and M7 (pitches of
 36, 48 and 64 nm), from which the M5 straps and the pins of the channel's own cells are taken. The
 width therefore stays that of release 1.x, which keeps a tapped row of 14.31 um between the halos.
 
@@ -1523,6 +1565,15 @@ The trial decides between them by the project's clock report (insertion at every
 most 80 ps per clock, regional gates within 120 ps of their clock port) and by the setup slack of
 the read path, which the flipped banks lengthen.
 
+The trial flipped the banks. In R0 and MY a first tree put the bank clock pins at 322 to 346 ps
+and the latest registers of their branch at 370 ps, and most of that time was spent on the wire
+north of the banks' regional gate, which a faster trunk does not remove. Flipped, the longest
+distance from the clk_core pin through the gate to a bank clock pin is 168 um, and the read path
+keeps +464 ps after placement. The tree of the first full pass also uses SLVT buffers above the
+leaf levels, and every sink then arrives between 265.4 and 326.1 ps at SS. The bank clock pins are
+now the earliest sinks of their branch, and that branch's skew, 94.9 ps with the macro clock pins
+counted, is still to be closed by delaying the banks' clock feeds.
+
 Read bus budget
 ---------------
 
@@ -1537,6 +1588,9 @@ clock that arrives later than the channel register's clock comes off this figure
 haul from the end channels to the engines in the middle of the band, 120 to 185 um routed, takes
 the next cycle, from the channel register through the engine's four-way select into its read data
 register. Flipped banks add 47 um to every read bus.
+
+The trial met the first cycle with +333 ps and the second with +464 ps after placement, with the
+banks flipped, so the read path keeps two stages and a latency of 3.
 
 The read buses carry as many bits per cycle as those of release 3.0 (2 x 128 bits every 4 cycles
 against 2 x 64 bits every 2), but over longer wires. The power of the nets that the banks drive

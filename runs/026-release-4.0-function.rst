@@ -1,6 +1,6 @@
-=============================================
+==============================================
 Run 026: function of the long-shape derivative
-=============================================
+==============================================
 
 Release 4.0 doubles the shape memory to 16,384 samples in eight ``fakeram_256x128`` banks, with
 128-bit words in the engines, a 64-bit descriptor with a 14-bit address and a 15-bit length, the

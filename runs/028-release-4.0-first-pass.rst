@@ -1,6 +1,6 @@
-============================================
+===============================================
 Run 028: first full pass of the long derivative
-============================================
+===============================================
 
 The first full pass took the derivative from its RTL (commit 9bba224) through the scan stitch,
 the clock tree, routing, the ECO stage and the final stage to GDS, with the scripts of commit
