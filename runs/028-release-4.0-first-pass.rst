@@ -159,5 +159,24 @@ been left out in any release. On this layout the 10 macro clock pins among 9,050
 cells apart, and its wrapper (long/flow/handoff_sdc.tcl) gives the script the derivative's
 macros. Releases 1.0 to 3.0 stay as they are, and the finding is listed.
 
+Continuous integration
+----------------------
+
+CI's landing gate (``make landing``) ran through ``.ci/run`` on a fresh clone of commit 5efd68d
+with an empty HOME and an empty build folder, with no other run on the machine, and passed in
+905 s::
+
+    SIGNOFF PARTIAL shiraz_awg_long (not signed off): 4 passed; not applicable: lock; ...
+    TWO KINDS PASS
+    floorplan targets: all passed
+
+    real	15m5.487s
+
+It ran the function checks of the six configurations, the derivative's default mutant draw among
+them (146 s), and the derivative's flow through placement with its gate, equivalence, early check
+and floorplan targets. The clone had no locked copies beside it, so its lock checks were not
+applicable; they pass in the project's own checkout. With release 3.0 CI took 1,112 s, and the
+flows of releases 1.0, 2.0 and 3.0 through placement now run in ``make signoff`` only.
+
 Not run: ``make long-clock-report-fail`` (it needs the release 1.2 build) and the whole
 ``make signoff`` of all six configurations.
