@@ -118,6 +118,7 @@ usage   23.8%    26.0%   30.9%   10.8%   28.9%   12.4%
 
 23 tracks of overflow remain on 18 edges, none short of tracks, and the tightest area is 119% of
 what detailed routing can fill, at (59.3, 139.1) um in channel 1. The congestion picture
-(build/long/flow/3_4_congestion.png) shows the middle channel, between banks 3 and 4, as the
+(runs/images/027_congestion.png, reduced from build/long/flow/3_4_congestion.png) shows the
+middle channel, between banks 3 and 4, as the
 busiest, where the read data of the far banks crosses to the register read selects. The routing
 stage keeps a fifth of M6 free over the north half of banks 3 and 4 for this reason (run 028).
