@@ -109,12 +109,18 @@ figure = "match_latency_spread_cycles"
 value = "bench_max_match_latency_cycles - bench_min_match_latency_cycles"
 max = 0
 
-# outline: a 1.4:1 rectangle; its area, sized from 54% starting utilization, joins at RTL freeze
+# outline: a 1.4:1 rectangle
 [[goal]]
 figure = "die_aspect_ratio"
 value = "die_width_um / die_height_um"
 min = 1.398
 max = 1.402
+
+# outline at RTL freeze: 221.886 x 158.490 um (1.4:1), sized from 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 35162.0
+max = 35172.0
 
 # standard-cell power at the sustained workload, at most 16.6 mW as for release 3.0 (90% of release 1.2's 18.47 mW, SS)
 [[goal]]
