@@ -77,7 +77,21 @@ $(LONG_FLOW)/5_2_route.odb: $(LONG_FLOW)/5_1_global.odb $(LONG_SDC_FILES) flow/s
 $(LONG_FLOW)/5_2_route.png: $(LONG_FLOW)/5_2_route.odb flow/image.tcl FORCE
 	$(call stage,$(long_env) $(call image_stage,5_2))
 
-$(LONG_FLOW)/5_3_eco.odb: $(LONG_FLOW)/5_2_route.odb $(LONG_SDC_FILES) flow/setup.tcl flow/eco.tcl \
+# clock balance on the extracted wires, in rounds of one session each until no leaf changes
+long_clock_rounds = input=$<; \
+  for round in 1 2 3; do \
+    ROUND=$$round CORNERS="$(CORNERS)" CLOCK_TREE_BUILT=1 FILL_CELLS="$(FILL_CELLS)" STAGE_INPUT=$$input \
+    STAGE_OUTPUT=$(@:.odb=) REPORTS=$(REPORTS) \
+    $(call run_pnr,long/flow/clock_eco.tcl,$(LOGS)/5_3_clock_$$round.log) || exit 1; \
+    [ "$$(cat $(@:.odb=.left))" = 0 ] && break; \
+    input=$@; \
+  done
+
+$(LONG_FLOW)/5_3_clock.odb: $(LONG_FLOW)/5_2_route.odb $(LONG_SDC_FILES) flow/setup.tcl long/flow/clock_eco.tcl \
+  $(LONG_BRANCHES) flow/timing_report.tcl FORCE
+	$(call stage,$(long_env) $(long_clock_rounds))
+
+$(LONG_FLOW)/5_3_eco.odb: $(LONG_FLOW)/5_3_clock.odb $(LONG_SDC_FILES) flow/setup.tcl flow/eco.tcl \
   flow/timing_report.tcl FORCE
 	$(call stage,$(long_env) $(eco_rounds))
 
