@@ -146,8 +146,8 @@ sign-off, and run 017 the whole sign-off of the three releases.
        half. ``TAPS`` was set from the first synthesis to the value nearest 50,000, which gave about
        40,000 cells, so the plan was corrected to that estimate and the specification's ceiling to
        80,000.
-     - Cell count in runs/001-first-synthesis.rst. ``signoff size`` (passed in run 010). README
-       targets table.
+     - Cell count in runs/001-first-synthesis.rst. ``signoff size`` (passed in run 010). Shiraz-AWG
+       releases, Targets and results.
    * - R14
      - No sign-off limit holds the clock insertion and skew, so a 420 ps tree could pass.
      - minor
@@ -451,8 +451,8 @@ and whole sign-off.
      - serious
      - clk_cmd is declared and timed at 1.111 ns (900 MHz), tighter than the 750 MHz of the chip.
        The command port keeps 1111 - 600 - 40 = 471 ps and the 0.7 ns bound stays below the
-       period. The bench is as locked, and the chip's own ratio of 1.6 is not simulated, as the
-       README lists.
+       period. The bench is as locked, and the chip's own ratio of 1.6 is not simulated, as
+       Shiraz-AWG releases lists under Open items.
      - ``signoff design`` and ``signoff bench`` on ``shiraz_awg_fast``, whose runs applied 0.834,
        1.668 and 1.111 ns (runs 018 and 020); the grade's constraints and design description give
        1.111 ns.
