@@ -16,11 +16,13 @@ The chip receives the layout (GDS), the LEF abstract, the gate-level netlist, an
 and constraints, which are described under Timing views and Hand-off constraints.
 
 Every figure in these notes was measured in run 010 (commit b35fe48), on the layout of release 1.0,
-except in the sections Release 1.1 (run 013), Release 1.2 and Release 2.0 (run 020), which give
-what the views of each release change.
+except in the sections Release 1.1 (run 013), Release 1.2 and Release 2.0 (run 020), Release 3.0
+(run 024) and Release 4.0 (run 028), which give what the views of each release change, and in Two
+channel kinds on one chip, whose tables name the run of each figure.
 ``make integration-figures`` prints all of them again from the hand-off views, the clock report
 and the sign-off reports of the current build, and stops with an error if an input is missing or
-a report cannot be read. The tables below are copied from its output.
+a report cannot be read. The tables below are copied from its output, except those of Two channel
+kinds on one chip, which come from the run records.
 
 Release 1.1
 ===========
@@ -216,7 +218,8 @@ samples, for longer flux pulses. Its function, RTL and clock tree are those of r
 the chip and not a drop-in for the slots of release 1.2, because those banks need an outline of
 their own, and it can sit on one chip beside channels of release 3.0. The figures of this section
 come from the derivative's first full pass (run 028), which is signed off by the sign-off command
-but not yet released: one of the project's checks, the clock report, is still open.
+but not yet released: one of the project's checks, the clock report, is still open. A chip that
+carries channels of both kinds is covered under Two channel kinds on one chip.
 
 - Outline: the die is 221.886 x 158.490 um (35,166.7 um2, 1.4:1) and the core 217.566 x
   154.170 um, against 181.062 x 129.33 um for release 1.2, derived from the first synthesis at
@@ -264,6 +267,292 @@ but not yet released: one of the project's checks, the clock report, is still op
   ``fakeram_256x128`` among them, stay empty cells in the GDS, and the chip's GDS merge must
   supply their layouts.
 - Bring-up, reset after a scan shift and the other software probes are those of release 1.2.
+
+Two channel kinds on one chip
+=============================
+
+A chip can carry channels of release 3.0 (``shiraz_awg``, built as the level ``shiraz_awg_lp``)
+and of release 4.0 (``shiraz_awg_long``) side by side. The two kinds have the same port names and
+widths, the same clocks, resets and port budgets, and the same command format, so one chip
+interconnect and one command path serve both. They differ in outline, pin places, bank memory,
+shape window, descriptor fields, macro power and clock insertion, as the tables of this section
+give. The 3.0 figures come from run 024, whose layout run 025 released unchanged. The 4.0 figures
+come from the derivative's first full pass (run 028), its function run (run 026) and its trial
+(run 027). Release 4.0 is still in closure, so every 4.0 column names its run, and the layout
+figures of run 028 can change before the release.
+
+Each kind is handed off as a macro of its own. The abstracts, the Liberty cells and the flat
+netlists are named ``shiraz_awg`` and ``shiraz_awg_long``, so both sets of views can be read into
+one chip database without a clash (``make lp-handoff`` and ``make long-handoff`` write them).
+
+Outlines
+--------
+
+==========================  ==================================  ==================================
+item                        release 3.0 (run 024)               release 4.0 (run 028)
+==========================  ==================================  ==================================
+die                         181.062 x 129.33 um                 221.886 x 158.490 um
+die area                    23,416.7 um2                        35,166.7 um2
+aspect                      1.4000 to 1                         1.4000 to 1
+core                        176.742 x 125.010 um                217.566 x 154.170 um
+margin to the outline       2.16 um (eight rows)                2.16 um (eight rows)
+bank block                  103.6 x 84 um, four columns of two  217.352 x 84 um, eight columns
+                            256x64 banks, against the north     of one 256x128 bank, against the
+                            edge                                north edge
+bank orientation            R0 and MY                           R180 and MX (flipped in y)
+queue and table             stacked at the north of the 35 um   stacked at the south of the
+                            west region                         35 um west region, the table on
+                                                                the core's south edge
+signal pins                 261                                 261
+abstract                    release 1.2's, equal pin for pin    its own, of release 1.2's kind
+==========================  ==================================  ==================================
+
+The release 3.0 outline and pins are those of release 1.2, which the pin check of run 024 found
+equal for all 261 signal pins and both supply pins. The 4.0 outline is sized from its first
+synthesis (run 027) and has no relation to the 3.0 slots.
+
+Both kinds carry the same kind of abstract. M1 to M8 are covered over the whole outline and cut
+back by one routing pitch around each signal pin, and VDD and VSS are pins on M9. The block routes
+its signals on M2 to M7 and its supply mesh on M8 and M9, so it leaves no layer free over its
+outline. The keep-out under Outline and keep-out holds for both kinds, with no chip shape on M1 to
+M8 over the outline and only the chip's supply straps on the block's M9 pins. The abstract
+trial of each kind placed the block in R0 with its origin at the lower left, and passed (run 024
+for 3.0, run 028 for 4.0). No other orientation has been tried, so the positions below are for R0.
+
+Neither kind has signal pins on its north edge. The bank blocks stand against the north edge in
+both, and the macro halos and the blockages of narrow gaps stay inside the core, so the chip sees
+only the abstract's covers.
+
+Pin places
+----------
+
+Signal pins are 24 x 84 nm stubs on the outline in both kinds, on M4 on the west and east edges
+and on M5 on the south edge. The 3.0 positions are the pin centres of the abstract (Pins). The 4.0
+positions are the regions that the derivative's pin script gives each group, computed from its
+outline and macro sizes. The pin centres of the 4.0 abstract are not recorded in run 028, and a
+group's pins lie somewhere inside its region.
+
+=====  ======================================  ======================  ============================
+edge   group                                   3.0 centres (um)        4.0 region (um, run 028)
+=====  ======================================  ======================  ============================
+west   ``cmd_data``, ``cmd_valid``,            y 106.572 to 115.788    y 27.76 to 55.76, beside
+       ``cmd_ready``                                                   the command queue
+west   AXI port, 114 pins                      y 58.860 to 82.380      y 2.16 to 25.76, below the
+                                                                       queue
+east   ``dac_data``, ``dac_valid``             y 51.372 to 69.036      y 2.16 to 70.33, below the
+                                                                       bank block
+south  ``clk_core``, ``clk_axi``, ``clk_cmd``  x 88.620 to 88.812      x 108.943 to 112.943, at
+                                                                       the middle of the edge
+south  resets, ``timebase_sync``,              x 18.252 to 28.140      x 39.16 to 51.16, east of
+       ``scan_en``                                                     the descriptor table
+south  ``scan_in``, ``scan_out``               x 1.932 to 174.252      x 1.91 to 214.43
+=====  ======================================  ======================  ============================
+
+The command and AXI pins of the 4.0 block all lie below y 56 um on the west edge, and its DAC bus
+starts near the south-east corner. A DAC serializer that abuts the east edge of a 3.0 copy at y 51 to
+69 um meets the 4.0 bus over a wider band, from the core's south edge up to the bank block.
+
+In 4.0 chains 0 and 1 have their ports at x 2.66 and 4.66 um, and chains 2 to 19 at the middle of
+18 stripes of 12.087 um. Each ``scan_in`` lies 0.25 to 0.75 um west of its chain's place and each
+``scan_out`` as far east of it, so the two buses alternate along the south edge as in 3.0.
+
+Supply straps
+-------------
+
+Both kinds are built with the same power grid script and the same 2.16 um core margin, so their
+M8 and M9 straps are 1.6 um wide at a pitch of 10.8 um and the first is centred 2.0 um inside the
+core edge. The M9 pins therefore stand at the same offsets from the origin in both kinds, VSS at
+x0 + 4.16 + 10.8k um and VDD at x0 + 6.76 + 10.8k um. The strap count and the span in y of the 4.0
+pins are not recorded in run 028, and the 4.0 offsets follow from the script without a comparison
+against its abstract. The chip must read them from the 4.0 abstract.
+
+One chip mesh meets the straps of every copy of either kind if each copy origin lies on the
+10.8 um grid. A 3.0 copy is 16.77 pitches wide and a 4.0 copy 20.54, so the origins of copies side
+by side stand at least these distances apart:
+
+==========  ==========  ======================  ===========
+west copy   east copy   origin to origin        gap between
+==========  ==========  ======================  ===========
+3.0         3.0 or 4.0  183.6 um (17 x 10.8)    2.538 um
+4.0         3.0 or 4.0  226.8 um (21 x 10.8)    4.914 um
+==========  ==========  ======================  ===========
+
+Registers and descriptors
+-------------------------
+
+The two kinds answer every register outside the shape window and ``SHAPE_SIZE`` alike, with the
+values of release 3.0, and ``ID`` and ``PARAMS`` read the same in both. Software tells them apart by reading
+``SHAPE_SIZE`` at 0x0028 before it loads any shape.
+
+==============================  ==============================  ==============================
+item                            release 3.0                     release 4.0
+==============================  ==============================  ==============================
+``ID`` (0x0000)                 0x5341_5705                     0x5341_5705
+``PARAMS`` (0x0020)             0x100A_0A05                     0x100A_0A05
+``SHAPE_SIZE`` read (0x0028)    SLVERR, read data 0             OKAY, 0x0000_4000 (16384)
+``SHAPE_SIZE`` write            SLVERR, no effect               OKAY, ignored
+shape samples                   8,192                           16,384
+shape word                      64 bits, samples 4w to 4w + 3   128 bits, samples 8w to 8w + 7
+shape window                    0x8000 to 0xBFFC                0x8000 to 0xFFFC
+word w at                       0x8000 + 8w, two halves         0x8000 + 16w + 4k, parts 0 to 3
+write commits on                the high half (0x8004 + 8w)     part 3 (0x800C + 16w)
+shape staging register          32 bits                         96 bits
+descriptor address              [12:0]                          [13:0]
+descriptor length               [26:13], 1 to 8,192             [28:14], 1 to 16,384
+descriptor reserved             [31:27] and [63:48]             [31:29] and [63:48]
+default gain                    [47:32], signed Q1.15           [47:32], signed Q1.15
+descriptor window               0x1000 + 8i, i = 0 to 127       0x1000 + 8i, i = 0 to 127
+==============================  ==============================  ==============================
+
+A length of 0 or above the kind's sample count makes a bad descriptor in both. Accesses take the
+cycles of release 1.2 in both kinds, except the shape window of 4.0, where a ``SHAPE_SIZE`` read
+and a write of part 0, 1 or 2 take 4 cycles, and a read or a write of part 3 takes 6 cycles with
+the bank region running and 7 with it gated off (interface reference, The long-shape derivative).
+
+A driver must choose the window layout by the kind. A 3.0 driver that loads a 4.0 channel puts
+the halves of its word w into parts of word w / 2 (rounded down), and the high half of an odd word
+commits word (w - 1) / 2, so the shapes are corrupted without any error response. The
+``CLIP_COUNT`` read and the ``CTRL.sync_active_low`` write and read back tell release 1.2 and
+later apart as before, and both kinds answer them as release 1.2 does.
+
+Power and IR budget
+-------------------
+
+The figures are at the slow corner from the bench's sustained workload and idle runs on the final
+netlist, with the macros at their planned powers, so the macro figures are estimates. The 64
+columns multiply one channel by 64, for a chip that carries 64 channels of one kind.
+
+==================================  =============  ============  ==============  ============
+figure                              3.0, one       3.0, 64       4.0, one        4.0, 64
+                                    (run 024)      (run 024)     (run 028)       (run 028)
+==================================  =============  ============  ==============  ============
+standard cells, workload            12.96 mW       829 mW        13.08 mW        837 mW
+standard cells, idle                1.07 mW        68 mW         1.23 mW         79 mW
+idle share of the workload          8.23%                        9.40%
+whole block, workload               49.05 mW       3,139 mW      81.25 mW        5,200 mW
+macros in the workload figure       36.09 mW                     68.2 mW
+whole block, idle                   37.07 mW       2,372 mW      not recorded    not recorded
+static IR drop, worse rail          0.99%                        0.79%
+                                    (6.21 mV)                    (4.99 mV, VDD)
+==================================  =============  ============  ==============  ============
+
+The 3.0 macro figure is the whole block less its standard cells. Run 028 gives no whole idle
+figure for 4.0. A chip with n3 channels of 3.0 and n4 of 4.0 draws n3 x 49.05 + n4 x 81.25 mW at
+the workload on these figures.
+
+The chip's IR budget should take the planned macro powers, which the sign-off analysis of each
+kind also takes. Each bank is planned at full read rate, and a 256x128 bank at twice a 256x64
+bank because a read delivers twice the bits.
+
+=================  ===============  ===============  ===============  ===============
+macro              3.0, each        3.0, count       4.0, each        4.0, count
+=================  ===============  ===============  ===============  ===============
+shape bank         4 mW (256x64)    8                8 mW (256x128)   8
+descriptor table   2 mW             1                2 mW             1
+command queue      2 mW             1                2 mW             1
+one channel        36 mW, 57.1 mA                    68 mW, 107.9 mA
+64 channels        2,304 mW                          4,352 mW
+=================  ===============  ===============  ===============  ===============
+
+Each kind takes the whole 3% of its own static IR budget (18.9 mV at 0.63 V) from its M9 pins,
+and the chip grid must deliver each kind's current to those pins within the chip's own budget
+(Power, IR drop). A 4.0 copy needs about 1.9 times the macro current of a 3.0 copy on a die
+1.5 times the area.
+
+Clock insertion and port timing
+-------------------------------
+
+Both kinds take clk_core at 1.000 ns, clk_axi at 2.000 ns edge aligned with it, and clk_cmd at
+1.333 ns, with the port budgets of release 1.2. Their trees differ, so a chip with both kinds
+balances each kind against its own figures, not against one set for all channels.
+
+================  ===================  ==================  ====================  ==================
+clock             3.0, every sink SS   3.0, largest in     4.0, every sink SS    4.0, largest in
+                  (run 024)            views SS / FF       (run 028)             views SS / FF
+                                       (run 024)                                 (run 028)
+================  ===================  ==================  ====================  ==================
+clk_core          283.2 to 322.9 ps,   388.2 / 237.3 ps    265.4 to 326.1 ps,    not recorded
+                  skew 79.6 ps                             skew 94.9 ps
+clk_axi           308 to 310 ps,       390.5 / 231.2 ps    258.2 to 262.0 ps,    not recorded
+                  skew 38.0 ps                             skew 33.8 ps
+clk_cmd           144 to 151 ps,       194.2 / 133.0 ps    91.7 to 100.5 ps,     not recorded
+                  skew 26.4 ps                             skew 19.3 ps
+regional gates    35.2 to 35.6 ps                          30.7 to 31.1 ps
+================  ===================  ==================  ====================  ==================
+
+The every-sink figures are those of the project's clock report, which counts the macro clock pins.
+The 4.0 clk_core skew misses its 80 ps target because the flipped banks' clock pins are the
+earliest sinks of their branch (the sign-off's skew over registers is 46.2 ps). Closure will delay
+the banks' clock feeds, so the early end of the 4.0 clk_core range is expected to move, and the
+chip must take the 4.0 insertion from the views of the release. The clk_axi and clk_cmd trees of
+4.0 arrive about 50 ps earlier than those of 3.0.
+
+The port arcs at SS against the budgets of the interface reference, counted as under Timing views:
+
+==========================  ===========  =================  =================
+arc                         budget (ps)  3.0, SS (run 024)  4.0, SS (run 028)
+==========================  ===========  =================  =================
+DAC clock to output         570.0        456.7              not recorded
+``timebase_sync`` setup     470.0        -20.4              not recorded
+at the latest insertion     470.0        367.8              not recorded
+command input setup         693.0        66.3               not recorded
+``cmd_ready`` clock to out  693.0        404.8              not recorded
+AXI input setup             1140.0       273.4              not recorded
+AXI clock to output         1140.0       482.0              not recorded
+==========================  ===========  =================  =================
+
+Run 028 records only that the 4.0 hand-off views passed their check and that the hand-off timing
+check passed in both modes at both corners, so every 4.0 arc met its budget, but the arcs
+themselves are not given. The stand-alone hand-off timing figures kept with the runs are those of
+release 1.0 (commit 6e0def5) and apply to neither kind. The limits on the offset between clk_axi
+and clk_core under Edge alignment and the mean arrivals under Hand-off constraints were measured
+on release 1.0 and are not recorded for either kind.
+
+Both kinds in one simulation
+----------------------------
+
+``make long-two-kinds`` proves that one channel of each kind compiles and runs in one simulation.
+It compiles the release 3.0 copy (top ``shiraz_awg``, modules ``shiraz_*``), the derivative (top
+``shiraz_awg_long``, modules and packages ``shiraz_long_*``) and a testbench that instantiates one
+of each. The macro models keep the kit's names, so each is compiled once, from the derivative's
+copy, which carries release 3.0's models (``fakeram_256x64`` among them) beside its own
+``fakeram_256x128``. The simulator accepts a second module of one name with only a warning, so the
+target first lists every module and package of its sources and stops if a name is declared twice.
+
+The two channels share their clocks, resets and ``timebase_sync``. Each reads ``ID`` and
+``PARAMS`` and then ``SHAPE_SIZE``, loads a four-sample shape and a descriptor in its own window
+and field layout, and enables its output. One ``timebase_sync`` pulse aligns both, one command
+with start 300 goes to each, and the testbench checks the samples on both DAC ports from the start
+cycle.
+
+============================  ================================================  ======================
+target                        what it compiles                                  result (run 026)
+============================  ================================================  ======================
+``make long-two-kinds``       both copies, each macro model once                ``TWO KINDS PASS``
+``make long-two-kinds-fail``  the same with release 3.0's macro models a        fails as intended with
+                              second time                                       ``compiled twice:
+                                                                                fakeram7_128x64
+                                                                                fakeram_256x64
+                                                                                fakeregfile_64x64``
+============================  ================================================  ======================
+
+The checks of run 026 passed on both channels: ``ID`` 0x5341_5705 and ``PARAMS`` 0x100A_0A05 on
+each, ``SHAPE_SIZE`` OKAY with 16384 on 4.0 and SLVERR on 3.0, and one short segment played on
+each at its start cycle. ``make long-two-kinds`` is part of the derivative's CI gate and passed
+again in the landing run of run 028.
+
+A chip simulation that carries both kinds must do the same, with the RTL of each kind compiled
+from its own sources and each macro model compiled once. A chip netlist of the hand-off views has no
+such clash, because each flat netlist holds only its top module, the kit's cells and the SRAM
+masters.
+
+Layout merge
+------------
+
+The GDS of each kind holds its SRAM masters as empty cells. The 3.0 GDS names ``fakeram_256x64``,
+``fakeram7_128x64`` and ``fakeregfile_64x64``, and the 4.0 GDS names ``fakeram_256x128`` and the
+same two others. The chip's GDS merge must supply one layout for each of the four masters, and
+take the two common names once. A merge of both kinds into one GDS has not been tried.
 
 Outline and keep-out
 ====================
