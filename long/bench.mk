@@ -58,3 +58,46 @@ long-two-kinds-fail: long-source
 	  { echo "$(LONG_CHECKS)/two_kinds_damaged.log: not failed for the models compiled twice"; exit 1; }
 
 .PHONY: long-model-test long-cases long-cases-fail long-two-kinds long-two-kinds-fail
+
+# The derivative's bench with a check bound into both engines that fails a run whose fetcher
+# becomes free with a context already queued, the branch that coverage lists as unreached. It
+# runs apart from the sign-off bench, which may not reach inside the design.
+LONG_FETCH := $(LONG_CHECKS)/fetch
+LONG_FETCH_CASES ?= regs load single back_to_back workload idle errors timebase conflicts resets wake long
+long_fetch_sources = $(long_models) $(LONG_RTL_SOURCES) $(LONG_SOURCE)/tb/$(LONG_TOP)_tb.sv long/tb/fetch_check.sv
+
+# $(1) folder, $(2) sources, $(3) case
+long_fetch_run = $(call check_sim_files,$(1)/$(3).f,$(2),$(CELL_MODELS)) && \
+  printf '%s\n' +test=$(3) +cases=$(LONG_CASES) +period_ns=1 >> $(1)/$(3).f && \
+  $(call check_sim_run,$(1)/$(3).f,$(LONG_TOP)_tb,$(1)/$(3).log)
+
+long-fetch-assertion: long-source
+	@rm -rf $(LONG_FETCH) && mkdir -p $(LONG_FETCH)
+	@for test in $(LONG_FETCH_CASES); do \
+	  $(call long_fetch_run,$(LONG_FETCH),$(long_fetch_sources),$$test); status=$$?; \
+	  if [ $$status = 0 ] && [ "$$(tail -n 1 $(LONG_FETCH)/$$test.log)" = "BENCH PASS" ] && \
+	    ! grep -q 'FAIL' $(LONG_FETCH)/$$test.log; then echo "$$test: BENCH PASS, no fetcher took a queued context"; \
+	  else grep -m 5 'FAIL\|rror' $(LONG_FETCH)/$$test.log; echo "$$test: FAIL"; exit 1; fi; \
+	done
+
+# The same check on a copy of the engine whose fetcher keeps at most two words ahead. It is then
+# still busy when the next context is written and takes the branch, while the workload's samples
+# all match, so only the bound check fails the run.
+LONG_FETCH_DAMAGED := $(LONG_CHECKS)/damaged/fetch
+LONG_FETCH_DAMAGED_CASE ?= workload
+
+long-fetch-assertion-fail: long-source
+	@rm -rf $(LONG_FETCH_DAMAGED) && mkdir -p $(LONG_FETCH_DAMAGED)
+	@sed 's/read_request = fetch_busy && !allocated\[BUFFER_BITS\]/read_request = fetch_busy \&\& allocated < 2/' \
+	  $(LONG_SOURCE)/rtl/shiraz_long_engine.sv > $(LONG_FETCH_DAMAGED)/shiraz_long_engine.sv
+	@! cmp -s $(LONG_SOURCE)/rtl/shiraz_long_engine.sv $(LONG_FETCH_DAMAGED)/shiraz_long_engine.sv || \
+	  { echo "$(LONG_FETCH_DAMAGED)/shiraz_long_engine.sv: the engine was not damaged"; exit 1; }
+	@$(call long_fetch_run,$(LONG_FETCH_DAMAGED),$(subst $(LONG_SOURCE)/rtl/shiraz_long_engine.sv,\
+	  $(LONG_FETCH_DAMAGED)/shiraz_long_engine.sv,$(long_fetch_sources)),$(LONG_FETCH_DAMAGED_CASE)); status=$$?; \
+	log=$(LONG_FETCH_DAMAGED)/$(LONG_FETCH_DAMAGED_CASE).log; grep -m 2 'FETCH CHECK FAIL' $$log; grep 'BENCH' $$log | tail -n 1; \
+	if [ $$status = 0 ]; then echo "$$log: the damaged engine passed"; exit 1; fi; \
+	grep -q 'FETCH CHECK FAIL.*fetcher became free with a context already queued' $$log || \
+	  { echo "$$log: not failed on the fetcher check"; exit 1; }; \
+	echo "failed on the damaged engine, as it should"
+
+.PHONY: long-fetch-assertion long-fetch-assertion-fail

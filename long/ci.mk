@@ -9,7 +9,7 @@ ci-early-long: $(LONG_FLOW)/3_4_detail.odb $(LONG_MACRO_VIEWS)
 	signoff run signoff/shiraz_awg_long.toml --early $(LONG_FLOW)/3_4_detail.def --out $(CI_OUT)/ci-early-long \
 	  -j $(SIGNOFF_JOBS)
 
-ci-long: ci-function-long long-model-test long-cases long-two-kinds $(LONG_FLOW)/3_4_detail.odb long-flow-gate \
+ci-long: ci-function-long long-model-test long-cases long-two-kinds long-fetch-assertion $(LONG_FLOW)/3_4_detail.odb long-flow-gate \
   long-equivalence ci-early-long long-check-floorplan-placed
 
 .PHONY: ci-function-long ci-early-long ci-long
