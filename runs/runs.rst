@@ -291,3 +291,13 @@ die's.
      - 0
      - 0
      - 35,167
+   * - `029 <029-release-4.0-function-follow-ups.rst>`_
+     - RTL 9bba224, cases of the run
+     - derivative's function follow-ups: AXI reset swept across abandoned accesses, seed 1's
+       abandoned-access mutant shown invisible at the ports, fetcher branch failed by a bound check
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 35,167
