@@ -216,8 +216,10 @@ Release 4.0
   ``signoff/pending``).
 - Coverage is 99.23% of lines and 99.67% of branches. The engine's fetcher never starts on a
   context already queued when it becomes free, which 8-sample words leave out of reach of every
-  case (run 026). No exclusion is set. Mutant survivors of the four draws are listed in run 026,
-  one of them (seed 1, the abandoned access ignoring the AXI reset) perhaps catchable.
+  case (run 026). No exclusion is set, and a check bound into the engines fails any run
+  that takes the branch (``make long-fetch-assertion``, run 029). Mutant survivors of the four
+  draws are listed in runs 026 and 029. Seed 1's abandoned access that ignores the AXI reset
+  changes no port, because every access ends inside the shortest legal AXI reset (run 029).
 - The RTL is not compared with release 3.0's, which the equivalence tool cannot take as a
   candidate (run 023). The bench stands alone for the unchanged function.
 - The hand-off script that every release uses leaves macro clock pins out of the reference
@@ -530,8 +532,8 @@ runs the sign-off command's function checks of every configuration, each on its 
 
 It also runs the model's tests of every release. For the derivative of release 4.0
 (``long/ci.mk``, ``make ci-long``) it runs the lock, design, bench, coverage and default mutant
-checks of ``shiraz_awg_long``, its model tests, the regeneration of its cases and the two-kind
-simulation. It then runs the derivative's flow through placement with its landing gate
+checks of ``shiraz_awg_long``, its model tests, the regeneration of its cases, the two-kind
+simulation and its bench with the check bound into the engines' fetchers. It then runs the derivative's flow through placement with its landing gate
 (``checks/flow_gate.tcl``: no unconstrained endpoint, no constraint that matches nothing, no
 illegal macro, no open supply), the equivalence of its synthesized and placed netlists with its
 RTL, the early sign-off checks on its placed DEF, and the floorplan and scan targets on the placed
@@ -633,8 +635,8 @@ when the content of its inputs changes.
        each on its bad inputs
    * - ``make ci-long``
      - the derivative's part of ``make landing`` (above); ``make long-equivalence-fail``,
-       ``make long-flow-gate-fail``, ``make long-cases-fail`` and ``make long-two-kinds-fail`` run
-       each of its checks on a bad input
+       ``make long-flow-gate-fail``, ``make long-cases-fail``, ``make long-two-kinds-fail`` and
+       ``make long-fetch-assertion-fail`` run each of its checks on a bad input
    * - ``make long-trial``
      - the derivative's placed timing by class with the banks' 10% margin, the clock distance from
        the clk_core pin to every bank and the congestion of global routing (run 027)
