@@ -80,22 +80,22 @@ shiraz_awg_long,bench_match_latency_cycles,10
 shiraz_awg_long,bench_segment_interval_cycles,4
 shiraz_awg_long,bench_window_end_ns,4622
 shiraz_awg_long,bench_window_start_ns,2622
-shiraz_awg_long,cell_area_um2,7588.76
+shiraz_awg_long,cell_area_um2,7594.84
 shiraz_awg_long,core_area_um2,33542.2
 shiraz_awg_long,die_area_um2,35166.7
 shiraz_awg_long,die_aspect_ratio,1.4
 shiraz_awg_long,excepted_endpoints,108
 shiraz_awg_long,exceptions,15
-shiraz_awg_long,hold_slack_ns,0.016865
+shiraz_awg_long,hold_slack_ns,0.006888
 shiraz_awg_long,match_latency_spread_cycles,0
 shiraz_awg_long,max_delays_ns,0.7
 shiraz_awg_long,period_ns,1
-shiraz_awg_long,power_mw,81.2528
-shiraz_awg_long,setup_slack_ns,0.025827
-shiraz_awg_long,standard_cell_power_mw,13.0837
+shiraz_awg_long,power_mw,81.3036
+shiraz_awg_long,setup_slack_ns,0.020487
+shiraz_awg_long,standard_cell_power_mw,13.1343
 shiraz_awg_long,synth_cells,39249
 shiraz_awg_long,timed_endpoints,40077
-shiraz_awg_long,wire_length_um,527972
+shiraz_awg_long,wire_length_um,527964
 shiraz_awg_lp,bench_dac_samples_per_cycle,2
 shiraz_awg_lp,bench_match_latency_cycles,10
 shiraz_awg_lp,bench_segment_interval_cycles,4
