@@ -1570,9 +1570,36 @@ and the latest registers of their branch at 370 ps, and most of that time was sp
 north of the banks' regional gate, which a faster trunk does not remove. Flipped, the longest
 distance from the clk_core pin through the gate to a bank clock pin is 168 um, and the read path
 keeps +464 ps after placement. The tree of the first full pass also uses SLVT buffers above the
-leaf levels, and every sink then arrives between 265.4 and 326.1 ps at SS. The bank clock pins are
-now the earliest sinks of their branch, and that branch's skew, 94.9 ps with the macro clock pins
-counted, is still to be closed by delaying the banks' clock feeds.
+leaf levels, and every sink then arrived between 265.4 and 326.1 ps at SS, with the bank clock
+pins the earliest sinks of their branch and a skew of 94.9 ps.
+
+The tree is built on placement estimates, and the routed wires departed from them by up to 38 ps:
+the long feeds of the outer banks came out faster than estimated, and the wires to the channel
+registers between the banks slower. The final tree therefore adds a clock balance stage on the
+routed database, ahead of the timing rounds, which times every leaf of clk_core on the extracted
+wires and brings it towards the mean arrival of all sinks, in up to three rounds:
+
+- a tree buffer whose loads arrive more than 12 ps apart gives the far half a buffer of its own
+  beside it, fed from the same net (the channel gates' trunks reach registers in two channels,
+  50 um apart)
+- a leaf gate or leaf more than 10 ps late hangs one level up where that brings it nearer
+- a leaf gate or leaf more than 10 ps early gets LVT ``BUFx2`` delay buffers in front, about 25 ps
+  each on the extracted wires, the bank clock feeds among them
+
+==========================  ======================  ======================
+figure at SS                first full pass         final tree
+==========================  ======================  ======================
+bank clock pins             263.9 to 302.8 ps       286.5 to 306.7 ps
+every clk_core sink         265.4 to 326.1 ps       278.7 to 317.4 ps
+clk_core skew               94.9 ps                 77.2 ps
+skew of the banks' branch   94.9 ps                 74.4 ps
+==========================  ======================  ======================
+
+The skew meets 80 ps with 2.8 ps to spare, short of the 10 ps margin aimed for. The latest sinks
+are registers behind the channel gates, which can hang no higher, and the balance moves a leaf
+in steps of one buffer, so a leaf may stay up to about 12 ps from the mean. The SLVT trunk above
+the leaf levels stays: with LVT buffers in its place, the banks' branch reached 392.1 ps and a
+skew of 132.8 ps on the same scripts.
 
 Read bus budget
 ---------------
