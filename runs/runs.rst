@@ -301,3 +301,14 @@ die's.
      - not run
      - not run
      - 35,167
+   * - `030 <030-release-4.0-closure.rst>`_
+     - 646d1fa
+     - derivative's closure: clock balance on the routed wires (far loads split, late groups hung
+       higher, early ones delayed), clock report skew 94.9 -> 77.2 ps, LVT trunk trial rejected,
+       whole sign-off with ``--record``, PASS, every project check passing
+     - +20.5
+     - 0
+     - +39.3 / +6.9
+     - 0
+     - 0
+     - 35,167
