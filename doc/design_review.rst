@@ -573,8 +573,8 @@ Release 4.0 plan review
 =======================
 
 Run 026 is the function of the long-shape derivative (bench, coverage, mutants, the two-kind smoke
-test and equivalence), run 027 its trial on the first synthesis and run 028 its first full pass to
-GDS and the whole sign-off run.
+test and equivalence), run 027 its trial on the first synthesis, run 028 its first full pass to
+GDS, run 030 its closure and run 031 its release.
 
 .. list-table::
    :header-rows: 1
@@ -597,8 +597,8 @@ GDS and the whole sign-off run.
        which brings their clock pins from y 152 to 69 um, because the time went on the wire north
        of the trunk and not on the trunk itself. The read buses grow by 47 um on a path with
        471 ps of slack.
-     - the trial's clock distance to every bank and first tree (run 027); the clock report with
-       insertion 350 ps and skew 80 ps on the first full pass (run 028)
+     - the trial's clock distance to every bank and first tree (run 027); the clock report on
+       the closed layout, every sink 278.7 to 317.4 ps and clk_core skew 77.2 ps (run 030)
    * - L2
      - A prefix on module names does not let both channel kinds compile together. Both source
        sets declare the package ``shiraz_pkg`` with the widths that change, and both ship the
@@ -609,7 +609,8 @@ GDS and the whole sign-off run.
      - make renames every module and package of the derivative (``shiraz_long_*``, top
        ``shiraz_awg_long``), the macro models keep the kit names and are compiled once from one
        place, and a smoke test elaborates and runs one channel of each kind together.
-     - ``make long-two-kinds`` and its failing case ``make long-two-kinds-fail`` (run 026)
+     - ``make long-two-kinds`` and its failing case ``make long-two-kinds-fail`` (run 026), in
+       CI on the release commit (run 031)
    * - L3
      - The read path was given as about 100 um after 218 ps. From the end channels' ``rd_out``
        pins to engines in the middle of the band it is 120 to 185 um routed, and the SRAM's
@@ -618,7 +619,8 @@ GDS and the whole sign-off run.
      - The trial timed the read path with that margin and the routed distances. The channel
        register stage takes the word at the channel, so the long haul to the engines has a
        cycle of its own and the read latency stays 3.
-     - the trial's placed timing by class (run 027)
+     - the trial's placed timing by class (run 027); the bank read data's +238.8 ps of setup
+       at SS on the closed layout (run 030)
    * - L4
      - The toggle hazard was overstated. Bits read per cycle are unchanged (2 x 128 bits every 4
        cycles against 2 x 64 every 2), and SRAM-driven nets count in the macro group. What grows
@@ -626,11 +628,12 @@ GDS and the whole sign-off run.
      - lesser
      - The hazard names the bus length and the drivers of the first select stage. The channel
        and read data registers of the derivative load through leaf gates.
-     - the power by unit of the first full pass against release 3.0 (run 028)
+     - the power by unit of the first full pass against release 3.0 (run 028), the shape store
+       unchanged at 0.762 mW on the closed layout (run 030)
    * - L5
      - The derivative's CI list left out its mutant draw, which the requirements ask for from its
        first passing landing, and at release 3.0's increment CI reaches about 1,270 s before it.
      - lesser
      - The derivative's default mutant draw joins CI, and the flows of the frozen releases
        through placement move to ``make signoff``, as the README says.
-     - CI's time on a fresh clone, recorded in run 028
+     - CI's time on a fresh clone of the release commit (run 031)

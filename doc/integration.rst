@@ -17,7 +17,7 @@ and constraints, which are described under Timing views and Hand-off constraints
 
 Every figure in these notes was measured in run 010 (commit b35fe48), on the layout of release 1.0,
 except in the sections Release 1.1 (run 013), Release 1.2 and Release 2.0 (run 020), Release 3.0
-(run 024) and Release 4.0 (run 028), which give what the views of each release change, and in Two
+(run 024) and Release 4.0 (run 030), which give what the views of each release change, and in Two
 channel kinds on one chip, whose tables name the run of each figure.
 ``make integration-figures`` prints all of them again from the hand-off views, the clock report
 and the sign-off reports of the current build, and stops with an error if an input is missing or
@@ -217,9 +217,9 @@ samples, for longer flux pulses. Its function, RTL and clock tree are those of r
 1.0 GHz with eight ``fakeram_256x128`` banks in place of the 256x64 banks. It is a new block for
 the chip and not a drop-in for the slots of release 1.2, because those banks need an outline of
 their own, and it can sit on one chip beside channels of release 3.0. The figures of this section
-come from the derivative's first full pass (run 028), which is signed off by the sign-off command
-but not yet released: one of the project's checks, the clock report, is still open. A chip that
-carries channels of both kinds is covered under Two channel kinds on one chip.
+come from the derivative's closed layout (run 030), which the release (run 031) signed off
+unchanged. A chip that carries channels of both kinds is covered under Two channel kinds on one
+chip.
 
 - Outline: the die is 221.886 x 158.490 um (35,166.7 um2, 1.4:1) and the core 217.566 x
   154.170 um, against 181.062 x 129.33 um for release 1.2, derived from the first synthesis at
@@ -252,14 +252,15 @@ carries channels of both kinds is covered under Two channel kinds on one chip.
   =================  =====  =========  ==========
 
 - Insertion: the banks are flipped in y, so that their clock pins lie at the south end of the bank
-  block, and the tree above the leaf levels is built of SLVT buffers. At SS clk_core arrives
-  between 265.4 and 326.1 ps at every sink, macro clock pins included, clk_axi between 258.2 and
+  block, the tree above the leaf levels is built of SLVT buffers, and a balance stage on the
+  routed wires brings each leaf towards the mean. At SS clk_core arrives between 278.7 and
+  317.4 ps at every sink, the bank clock pins at 286.5 to 306.7 ps, clk_axi between 258.2 and
   262.0 ps and clk_cmd between 91.7 and 100.5 ps, against 283 to 323 ps, 308 to 310 ps and 144 to
   151 ps in release 3.0. The chip's tree must be balanced against the derivative's own views, and
   a chip with channels of both kinds balances each kind against its own.
-- Power: 13.08 mW of standard cells at the workload and 1.23 mW in idle at SS, and 81.25 mW in all
-  with the macros (run 028), so 64 channels draw 837 mW of standard cells at the workload and
-  79 mW in idle.
+- Power: 13.13 mW of standard cells at the workload and 1.25 mW in idle at SS, and 81.30 mW in all
+  with the macros (run 030), so 64 channels draw 841 mW of standard cells at the workload and
+  80 mW in idle.
 - Software probe: ``SHAPE_SIZE`` at 0x0028 reads 16384 in the derivative, and releases 1.0 to 3.0
   answer SLVERR there. A driver reads it before it loads shapes, because the shape windows differ
   (interface reference, The long-shape derivative). ``ID`` and ``PARAMS`` read as in release 3.0.
@@ -277,9 +278,8 @@ widths, the same clocks, resets and port budgets, and the same command format, s
 interconnect and one command path serve both. They differ in outline, pin places, bank memory,
 shape window, descriptor fields, macro power and clock insertion, as the tables of this section
 give. The 3.0 figures come from run 024, whose layout run 025 released unchanged. The 4.0 figures
-come from the derivative's first full pass (run 028), its function run (run 026) and its trial
-(run 027). Release 4.0 is still in closure, so every 4.0 column names its run, and the layout
-figures of run 028 can change before the release.
+come from the derivative's closed layout (run 030), which run 031 released unchanged, its function
+run (run 026) and its trial (run 027).
 
 Each kind is handed off as a macro of its own. The abstracts, the Liberty cells and the flat
 netlists are named ``shiraz_awg`` and ``shiraz_awg_long``, so both sets of views can be read into
@@ -289,7 +289,7 @@ Outlines
 --------
 
 ==========================  ==================================  ==================================
-item                        release 3.0 (run 024)               release 4.0 (run 028)
+item                        release 3.0 (run 024)               release 4.0 (run 030)
 ==========================  ==================================  ==================================
 die                         181.062 x 129.33 um                 221.886 x 158.490 um
 die area                    23,416.7 um2                        35,166.7 um2
@@ -317,7 +317,7 @@ its signals on M2 to M7 and its supply mesh on M8 and M9, so it leaves no layer 
 outline. The keep-out under Outline and keep-out holds for both kinds, with no chip shape on M1 to
 M8 over the outline and only the chip's supply straps on the block's M9 pins. The abstract
 trial of each kind placed the block in R0 with its origin at the lower left, and passed (run 024
-for 3.0, run 028 for 4.0). No other orientation has been tried, so the positions below are for R0.
+for 3.0, run 030 for 4.0). No other orientation has been tried, so the positions below are for R0.
 
 Neither kind has signal pins on its north edge. The bank blocks stand against the north edge in
 both, and the macro halos and the blockages of narrow gaps stay inside the core, so the chip sees
@@ -327,30 +327,25 @@ Pin places
 ----------
 
 Signal pins are 24 x 84 nm stubs on the outline in both kinds, on M4 on the west and east edges
-and on M5 on the south edge. The 3.0 positions are the pin centres of the abstract (Pins). The 4.0
-positions are the regions that the derivative's pin script gives each group, computed from its
-outline and macro sizes. The pin centres of the 4.0 abstract are not recorded in run 028, and a
-group's pins lie somewhere inside its region.
+and on M5 on the south edge. The positions are the pin centres of each kind's abstract (Pins for
+3.0, the pin table of the 4.0 abstract written from the layout of run 030).
 
-=====  ======================================  ======================  ============================
-edge   group                                   3.0 centres (um)        4.0 region (um, run 028)
-=====  ======================================  ======================  ============================
-west   ``cmd_data``, ``cmd_valid``,            y 106.572 to 115.788    y 27.76 to 55.76, beside
-       ``cmd_ready``                                                   the command queue
-west   AXI port, 114 pins                      y 58.860 to 82.380      y 2.16 to 25.76, below the
-                                                                       queue
-east   ``dac_data``, ``dac_valid``             y 51.372 to 69.036      y 2.16 to 70.33, below the
-                                                                       bank block
-south  ``clk_core``, ``clk_axi``, ``clk_cmd``  x 88.620 to 88.812      x 108.943 to 112.943, at
-                                                                       the middle of the edge
-south  resets, ``timebase_sync``,              x 18.252 to 28.140      x 39.16 to 51.16, east of
-       ``scan_en``                                                     the descriptor table
-south  ``scan_in``, ``scan_out``               x 1.932 to 174.252      x 1.91 to 214.43
-=====  ======================================  ======================  ============================
+=====  ======================================  ======================  ======================
+edge   group                                   3.0 centres (um)        4.0 centres (um)
+=====  ======================================  ======================  ======================
+west   ``cmd_data``, ``cmd_valid``,            y 106.572 to 115.788    y 35.148 to 42.828
+       ``cmd_ready``
+west   AXI port, 114 pins                      y 58.860 to 82.380      y 14.892 to 25.740
+east   ``dac_data``, ``dac_valid``             y 51.372 to 69.036      y 15.948 to 25.356
+south  ``clk_core``, ``clk_axi``, ``clk_cmd``  x 88.620 to 88.812      x 108.972 to 109.164
+south  resets, ``timebase_sync``,              x 18.252 to 28.140      x 39.180 to 51.084
+       ``scan_en``
+south  ``scan_in``, ``scan_out``               x 1.932 to 174.252      x 1.932 to 213.996
+=====  ======================================  ======================  ======================
 
-The command and AXI pins of the 4.0 block all lie below y 56 um on the west edge, and its DAC bus
-starts near the south-east corner. A DAC serializer that abuts the east edge of a 3.0 copy at y 51 to
-69 um meets the 4.0 bus over a wider band, from the core's south edge up to the bank block.
+The command and AXI pins of the 4.0 block all lie below y 43 um on the west edge, and its DAC bus
+lies at y 16 to 25 um. A DAC serializer that abuts the east edge of a 3.0 copy at y 51 to 69 um
+meets the 4.0 bus about 35 um lower.
 
 In 4.0 chains 0 and 1 have their ports at x 2.66 and 4.66 um, and chains 2 to 19 at the middle of
 18 stripes of 12.087 um. Each ``scan_in`` lies 0.25 to 0.75 um west of its chain's place and each
@@ -362,9 +357,9 @@ Supply straps
 Both kinds are built with the same power grid script and the same 2.16 um core margin, so their
 M8 and M9 straps are 1.6 um wide at a pitch of 10.8 um and the first is centred 2.0 um inside the
 core edge. The M9 pins therefore stand at the same offsets from the origin in both kinds, VSS at
-x0 + 4.16 + 10.8k um and VDD at x0 + 6.76 + 10.8k um. The strap count and the span in y of the 4.0
-pins are not recorded in run 028, and the 4.0 offsets follow from the script without a comparison
-against its abstract. The chip must read them from the 4.0 abstract.
+x0 + 4.16 + 10.8k um and VDD at x0 + 6.76 + 10.8k um. The 4.0 abstract of run 030 has 20 straps
+of each net, VSS from x 4.16 to 209.36 um and VDD from 6.76 to 211.96 um, each spanning y 2.151 to
+156.339 um.
 
 One chip mesh meets the straps of every copy of either kind if each copy origin lies on the
 10.8 um grid. A 3.0 copy is 16.77 pitches wide and a 4.0 copy 20.54, so the origins of copies side
@@ -424,21 +419,20 @@ columns multiply one channel by 64, for a chip that carries 64 channels of one k
 
 ==================================  =============  ============  ==============  ============
 figure                              3.0, one       3.0, 64       4.0, one        4.0, 64
-                                    (run 024)      (run 024)     (run 028)       (run 028)
+                                    (run 024)      (run 024)     (run 030)       (run 030)
 ==================================  =============  ============  ==============  ============
-standard cells, workload            12.96 mW       829 mW        13.08 mW        837 mW
-standard cells, idle                1.07 mW        68 mW         1.23 mW         79 mW
-idle share of the workload          8.23%                        9.40%
-whole block, workload               49.05 mW       3,139 mW      81.25 mW        5,200 mW
-macros in the workload figure       36.09 mW                     68.2 mW
-whole block, idle                   37.07 mW       2,372 mW      not recorded    not recorded
-static IR drop, worse rail          0.99%                        0.79%
-                                    (6.21 mV)                    (4.99 mV, VDD)
+standard cells, workload            12.96 mW       829 mW        13.13 mW        841 mW
+standard cells, idle                1.07 mW        68 mW         1.25 mW         80 mW
+idle share of the workload          8.23%                        9.51%
+whole block, workload               49.05 mW       3,139 mW      81.30 mW        5,203 mW
+macros in the workload figure       36.09 mW                     68.17 mW
+whole block, idle                   37.07 mW       2,372 mW      69.25 mW        4,432 mW
+static IR drop, worse rail          0.99%                        0.80%
+                                    (6.21 mV)                    (5.01 mV, VDD)
 ==================================  =============  ============  ==============  ============
 
-The 3.0 macro figure is the whole block less its standard cells. Run 028 gives no whole idle
-figure for 4.0. A chip with n3 channels of 3.0 and n4 of 4.0 draws n3 x 49.05 + n4 x 81.25 mW at
-the workload on these figures.
+The macro figures are the whole block less its standard cells. A chip with n3 channels of 3.0 and
+n4 of 4.0 draws n3 x 49.05 + n4 x 81.30 mW at the workload on these figures.
 
 The chip's IR budget should take the planned macro powers, which the sign-off analysis of each
 kind also takes. Each bank is planned at full read rate, and a 256x128 bank at twice a 256x64
@@ -468,11 +462,11 @@ balances each kind against its own figures, not against one set for all channels
 
 ================  ===================  ==================  ====================  ==================
 clock             3.0, every sink SS   3.0, largest in     4.0, every sink SS    4.0, largest in
-                  (run 024)            views SS / FF       (run 028)             views SS / FF
-                                       (run 024)                                 (run 028)
+                  (run 024)            views SS / FF       (run 030)             views SS / FF
+                                       (run 024)                                 (run 030)
 ================  ===================  ==================  ====================  ==================
-clk_core          283.2 to 322.9 ps,   388.2 / 237.3 ps    265.4 to 326.1 ps,    not recorded
-                  skew 79.6 ps                             skew 94.9 ps
+clk_core          283.2 to 322.9 ps,   388.2 / 237.3 ps    278.7 to 317.4 ps,    not recorded
+                  skew 79.6 ps                             skew 77.2 ps
 clk_axi           308 to 310 ps,       390.5 / 231.2 ps    258.2 to 262.0 ps,    not recorded
                   skew 38.0 ps                             skew 33.8 ps
 clk_cmd           144 to 151 ps,       194.2 / 133.0 ps    91.7 to 100.5 ps,     not recorded
@@ -481,16 +475,14 @@ regional gates    35.2 to 35.6 ps                          30.7 to 31.1 ps
 ================  ===================  ==================  ====================  ==================
 
 The every-sink figures are those of the project's clock report, which counts the macro clock pins.
-The 4.0 clk_core skew misses its 80 ps target because the flipped banks' clock pins are the
-earliest sinks of their branch (the sign-off's skew over registers is 46.2 ps). Closure will delay
-the banks' clock feeds, so the early end of the 4.0 clk_core range is expected to move, and the
-chip must take the 4.0 insertion from the views of the release. The clk_axi and clk_cmd trees of
-4.0 arrive about 50 ps earlier than those of 3.0.
+In 4.0 the bank clock pins arrive at 286.5 to 306.7 ps, and the sign-off's skew over registers is
+38.6 ps. The chip must take the 4.0 insertion from the views of the release. The clk_axi and
+clk_cmd trees of 4.0 arrive about 50 ps earlier than those of 3.0.
 
 The port arcs at SS against the budgets of the interface reference, counted as under Timing views:
 
 ==========================  ===========  =================  =================
-arc                         budget (ps)  3.0, SS (run 024)  4.0, SS (run 028)
+arc                         budget (ps)  3.0, SS (run 024)  4.0, SS (run 030)
 ==========================  ===========  =================  =================
 DAC clock to output         570.0        456.7              not recorded
 ``timebase_sync`` setup     470.0        -20.4              not recorded
@@ -501,7 +493,7 @@ AXI input setup             1140.0       273.4              not recorded
 AXI clock to output         1140.0       482.0              not recorded
 ==========================  ===========  =================  =================
 
-Run 028 records only that the 4.0 hand-off views passed their check and that the hand-off timing
+Run 030 records only that the 4.0 hand-off views passed their check and that the hand-off timing
 check passed in both modes at both corners, so every 4.0 arc met its budget, but the arcs
 themselves are not given. The stand-alone hand-off timing figures kept with the runs are those of
 release 1.0 (commit 6e0def5) and apply to neither kind. The limits on the offset between clk_axi
