@@ -312,3 +312,13 @@ die's.
      - 0
      - 0
      - 35,167
+   * - `031 <031-release-4.0.rst>`_
+     - bb0e7e5
+     - release 4.0: ``make signoff`` of the six configurations from a clean clone (8,235 s), every
+       record compared and every project check passing; ``--release`` of ``shiraz_awg_long``, PASS
+     - +20.5
+     - 0
+     - +39.3 / +6.9
+     - 0
+     - 0
+     - 35,167
