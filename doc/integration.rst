@@ -531,7 +531,7 @@ target                        what it compiles                                  
 The checks of run 026 passed on both channels: ``ID`` 0x5341_5705 and ``PARAMS`` 0x100A_0A05 on
 each, ``SHAPE_SIZE`` OKAY with 16384 on 4.0 and SLVERR on 3.0, and one short segment played on
 each at its start cycle. ``make long-two-kinds`` is part of the derivative's CI gate and passed
-again in the landing run of run 028.
+again in the landing runs of runs 028 and 031.
 
 A chip simulation that carries both kinds must do the same, with the RTL of each kind compiled
 from its own sources and each macro model compiled once. A chip netlist of the hand-off views has no

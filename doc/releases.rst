@@ -58,9 +58,9 @@ Release history
        clocks, on the outline and pins of release 1.2; 12.96 mW of standard cells against 18.47 mW
    * - 4.0
      - ``signoff/shiraz_awg_long.toml``
-     - in progress (RTL frozen at 9bba224)
-     - 028
-     - the long-shape derivative of release 3.0, not released: 16,384 samples in eight
+     - bb0e7e5
+     - 031
+     - the long-shape derivative of release 3.0: 16,384 samples in eight
        ``fakeram_256x128`` banks with 128-bit words, a 64-bit descriptor with a 14-bit address and
        lengths to 16,384, a shape window of four parts and the ``SHAPE_SIZE`` probe, on its own
        outline of 221.886 x 158.490 um; a new block with the port names of release 1.2 and every
@@ -76,8 +76,9 @@ of release 1.0 in its own colour. ``runs/images/013_spares.png`` shows the spare
 cells of release 1.1, which keeps every cell of the release 1.0 layout where it is, and
 ``runs/images/016_spares.png`` the seven spares and the new wires of release 1.2, which keeps every
 cell of release 1.1. ``runs/images/024_units.png`` shows the units of release 3.0 on the floorplan
-of release 2.0, with its spare cells, and ``runs/images/028_units.png`` those of the derivative of
-release 4.0, with its eight banks flipped in y along the north edge.
+of release 2.0, with its spare cells, and ``runs/images/028_units.png`` and
+``runs/images/030_units.png`` those of the derivative of release 4.0 on its first full pass and
+on its closed layout, with its eight banks flipped in y along the north edge.
 
 Building the releases
 =====================
@@ -124,25 +125,22 @@ Status
 Release 4.0
 -----------
 
-Release 4.0, the long-shape derivative of release 3.0, is in progress and not signed off. Its RTL
-is frozen as of commit 9bba224 (the specification's RTL freeze of the derivative). Its first full
+Release 4.0, the long-shape derivative of release 3.0, is commit bb0e7e5 (run 031). Its RTL is
+frozen as of commit 9bba224 (the specification's RTL freeze of the derivative). Its first full
 pass (run 028, layout scripts of commit b7923c7) went to GDS on a die of 221.886 x 158.490 um
-(35,166.7 um2, 1.4:1, 53.9% starting utilization from the first synthesis of 39,249 cells). The
-sign-off of ``shiraz_awg_long`` on that layout gave ``SIGNOFF PASS`` with ``--record`` (28
-checks). Every project check passed on it but the clock report, whose clk_core skew is 94.9 ps
-against 80 ps, so the derivative stays open with that row in ``signoff/pending``. Its
-standard-cell power is 13.08 mW at the workload (limit 16.6 mW) and 1.23 mW in idle (limit
-1.53 mW).
+(35,166.7 um2, 1.4:1, 53.9% starting utilization from the first synthesis of 39,249 cells), and
+every project check passed on it but the clock report, whose clk_core skew was 94.9 ps against
+80 ps. Closure (run 030, layout scripts of commit 646d1fa) added a clock balance stage on the
+routed wires, which brought the skew to 77.2 ps. The sign-off of ``shiraz_awg_long`` on the closed
+layout gave ``SIGNOFF PASS`` with ``--record`` (28 checks), with the locked die area among its
+goals, and every project check passed. Its standard-cell power is 13.13 mW at the workload (limit
+16.6 mW) and 1.25 mW in idle (limit 1.53 mW).
 
-``make signoff`` from a clean checkout of commit da8a03c and an empty build folder (9,280 s)
-rebuilt the five releases and the derivative and gave ``SIGNOFF PASS`` for all six configurations,
-with the derivative's record compared against run 028's rows (23 of 23). Every project check passed
-on the six layouts but the derivative's clock report, so the command ended with a failure, as the
-pending row says.
-
-The outline's area, sized at the RTL freeze, was added to the derivative's locked limits in commit
-8a09587. No sign-off against those limits is recorded in ``runs/`` yet. Closure and the release
-follow.
+``make signoff`` from a clean checkout of commit bb0e7e5 and an empty build folder (8,235 s)
+rebuilt the five releases and the derivative and gave ``SIGNOFF PASS`` for all six
+configurations, each with its record compared (the derivative's 23 of 23 against run 030's rows).
+Every project check passed on the six layouts. With ``signoff/pending`` removed, the sign-off of
+``shiraz_awg_long`` with ``--release`` then passed (run 031).
 
 Release 3.0
 -----------
@@ -210,10 +208,10 @@ Open items
 Release 4.0
 -----------
 
-- The clock report gives clk_core a skew of 94.9 ps against 80 ps. With the banks flipped, their
-  clock pins sit near the root and arrive from 265.4 ps, while the registers of their branch arrive
-  up to 326.1 ps. The sign-off's own skew, over registers, is 46.2 ps (run 028,
-  ``signoff/pending``).
+- The clock report's clk_core skew, 77.2 ps on the hand-off SPEF, keeps 2.8 ps of its 80 ps
+  target, short of the 10 ps margin aimed for. The latest sinks are registers behind the channel
+  gates, which can hang no higher, and the balance stage moves a leaf in steps of one buffer of
+  about 25 ps (run 030).
 - Coverage is 99.23% of lines and 99.67% of branches. The engine's fetcher never starts on a
   context already queued when it becomes free, which 8-sample words leave out of reach of every
   case (run 026). No exclusion is set, and a check bound into the engines fails any run
@@ -227,8 +225,11 @@ Release 4.0
   in those releases no macro was left out (about 0.7 ps on the reference arrival, run 028). The
   derivative's constraints name their cells apart, and its wrapper gives the script its own
   macros.
-- The tree uses SLVT buffers above the leaf levels, and the clock tree draws 0.67 mW in idle
-  against 0.49 mW in release 3.0, most of the 0.16 mW by which its idle power exceeds 3.0's.
+- The tree uses SLVT buffers above the leaf levels, and the clock tree draws 0.686 mW in idle
+  against 0.491 mW in release 3.0, most of the 0.18 mW by which its idle power exceeds 3.0's. An
+  LVT trunk was tried and put the banks' branch at 392.1 ps, over the 350 ps target (run 030).
+- The worst hold at FF is +6.9 ps, at the descriptor table's chip enable, whose clock the balance
+  stage delayed by 22 ps (run 030).
 
 Release 3.0
 -----------
@@ -287,8 +288,8 @@ Releases 1.0 to 1.2
 Targets and results
 ===================
 
-Release 4.0 figures are from run 028 (layout scripts of commit b7923c7, RTL of 9bba224) and its
-mutant draws from run 026 (commit 400f033). It is in progress and not signed off. Release 3.0
+Release 4.0 figures are from run 030 (layout scripts of commit 646d1fa, RTL of 9bba224), which run
+031 (commit bb0e7e5) gave again, and its coverage and mutant draws from run 029. Release 3.0
 figures are from run 024 (commits 0a8f418 and 46a0573, one layout) and its mutant draws from run
 023 (commit d6443ee). Release 2.0 figures are from run 020 (commit c7fbcfb), its idle power from
 the power run that followed on the same build, and run 021 (commit 305f802) gave them again.
@@ -311,7 +312,7 @@ extracted parasitics, unless the row says otherwise.
      - judged by
    * - clk_core setup, func
      - 1.0 GHz (release 2.0: 1.2 GHz), slack >= 0
-     - +25.8 ps (FF +352.4 ps)
+     - +20.5 ps (FF +351.7 ps)
      - +21.5 ps (FF +333.5 ps)
      - +29.7 ps at 1.2 GHz (FF +189.5 ps)
      - +12.3 ps (FF +328.0 ps)
@@ -320,7 +321,7 @@ extracted parasitics, unless the row says otherwise.
      - sign-off ``slack``
    * - hold, func
      - slack >= 0 at SS and FF
-     - +47.9 ps SS, +16.9 ps FF
+     - +39.3 ps SS, +6.9 ps FF
      - +41.3 ps SS, +15.0 ps FF
      - +42.2 ps SS, +16.0 ps FF
      - +33.4 ps SS, +16.2 ps FF
@@ -329,7 +330,7 @@ extracted parasitics, unless the row says otherwise.
      - sign-off ``slack``
    * - shift mode, 100 MHz
      - slack >= 0
-     - setup +539.6 ps, hold +16.9 ps FF
+     - setup +539.6 ps, hold +6.9 ps FF
      - setup +523.8 ps, hold +15.0 ps FF
      - setup +542.1 ps, hold +16.0 ps FF
      - setup +551.8 ps, hold +16.2 ps FF
@@ -356,7 +357,7 @@ extracted parasitics, unless the row says otherwise.
      - sign-off ``frozen``, ``goals``
    * - clock insertion, every sink and macro pin
      - <= 350 ps
-     - 265 to 326 ps; clk_axi 258 to 262 ps, clk_cmd 92 to 101 ps
+     - 279 to 317 ps, banks 287 to 307 ps; clk_axi 258 to 262 ps, clk_cmd 92 to 101 ps
      - 283 to 323 ps; clk_axi 308 to 310 ps, clk_cmd 144 to 151 ps
      - 116 to 266 ps; mixer and DAC registers 220.5 to 222.1 ps, clk_cmd port registers 130.0
        to 131.7 ps (<= 230 ps)
@@ -366,7 +367,7 @@ extracted parasitics, unless the row says otherwise.
      - ``checks/clock_report.tcl``
    * - skew within each clock
      - <= 80 ps
-     - clk_core 94.9 ps (missed, pending), clk_axi 33.8, clk_cmd 19.3 ps
+     - clk_core 77.2 ps, clk_axi 33.8, clk_cmd 19.3 ps
      - clk_core 79.6, clk_axi 38.0, clk_cmd 26.4 ps
      - clk_core 72.3, clk_axi 30.6, clk_cmd 28.5 ps
      - clk_core 67.3, clk_axi 33.5, clk_cmd 35.7 ps
@@ -384,7 +385,7 @@ extracted parasitics, unless the row says otherwise.
      - ``checks/clock_report.tcl``
    * - idle power
      - <= 15% of workload; releases 3.0 and 4.0 also <= 1.53 mW of standard cells
-     - 1.51% of 81.25 mW, 9.40% of the standard cells' 13.08 mW (1.23 mW, limit 1.53 mW)
+     - 1.54% of 81.30 mW, 9.51% of the standard cells' 13.13 mW (1.25 mW, limit 1.53 mW)
      - 2.17% of 49.05 mW, 8.23% of the standard cells' 12.96 mW (1.07 mW, limit 1.53 mW)
      - 3.77% of 67.10 mW, 10.63% of the standard cells' 23.78 mW (2.53 mW)
      - 3.11% of 54.55 mW (1.70 mW), 9.18% of the standard cells' 18.47 mW
@@ -393,7 +394,7 @@ extracted parasitics, unless the row says otherwise.
      - ``checks/idle_power.py``
    * - standard-cell power, workload
      - <= 16.6 mW (releases 3.0 and 4.0 only)
-     - 13.08 mW (clock 3.00, sequential 4.31, combinational 5.77)
+     - 13.13 mW (clock tree 2.97 by the sum over units)
      - 12.96 mW (clock 2.77, sequential 4.47, combinational 5.72)
      - 23.78 mW at 1.2 GHz
      - 18.47 mW (clock 4.09, sequential 8.09, combinational 6.29)
@@ -402,7 +403,7 @@ extracted parasitics, unless the row says otherwise.
      - sign-off ``goals`` (release 3.0), ``power``
    * - SLVT cells
      - <= 28%
-     - 2.44% (1,133 of 46,362)
+     - 2.46% (1,140 of 46,430)
      - 2.19% (924 of 42,243)
      - 9.88% (4,516 of 45,701)
      - 6.20% (2,845 of 45,918)
@@ -411,7 +412,7 @@ extracted parasitics, unless the row says otherwise.
      - ``checks/slvt_share.py``
    * - outline
      - 1.4:1, die area 23,410 to 23,420 um2 (release 4.0: its own area, locked at its RTL freeze)
-     - 1.4000 (221.886 x 158.490 um, 35,167 um2), pins of its own
+     - 1.4000 (221.886 x 158.490 um, 35,167 um2, locked 35,162 to 35,172 um2), pins of its own
      - 1.4000 (181.062 x 129.33 um, 23,417 um2), every pin of release 1.2
      - 1.4000 (181.062 x 129.33 um, 23,417 um2), every pin of release 1.2
      - 1.4000 (181.062 x 129.33 um, 23,417 um2)
@@ -420,7 +421,7 @@ extracted parasitics, unless the row says otherwise.
      - ``checks/floorplan_targets.tcl``, sign-off ``goals``
    * - static IR drop per rail
      - <= 3%
-     - 0.79% (4.99 mV), estimate
+     - 0.80% (5.01 mV), estimate
      - 0.99% (6.21 mV), estimate
      - 1.41% (8.90 mV), estimate, macros at 4.8 and 2.4 mW
      - 0.89% (5.59 mV), estimate
@@ -474,7 +475,7 @@ extracted parasitics, unless the row says otherwise.
      - ``checks/handoff_timing.py``
    * - size
      - about 40,000 cells at ``TAPS`` = 5, at most 80,000 (release 4.0: about 37,000, at most 74,000)
-     - 39,249 synthesized, 46,362 placed (at most 74,000)
+     - 39,249 synthesized, 46,430 placed (at most 74,000)
      - 34,309 synthesized, 42,243 placed
      - 40,162 synthesized, 45,701 placed
      - 39,246 synthesized, 45,918 placed
@@ -544,7 +545,8 @@ release 4.0 to keep it near its 20-minute aim. They took with them their landing
 equivalence, early checks, floorplan targets and the 1.2 GHz grade's request path report.
 ``make signoff`` rebuilds those releases to GDS and judges them whole, and ``make ci`` still runs
 the former set of all releases through placement. ``.ci/run`` passed in 905 s on a fresh clone of
-commit 5efd68d with an empty HOME (run 028).
+commit 5efd68d with an empty HOME and an idle machine (run 028), and in 792 s on a fresh clone of
+the release commit bb0e7e5, with ``make signoff`` sharing the machine (run 031).
 
 Make targets
 ------------
