@@ -376,3 +376,6 @@ include long/long.mk
 include long/bench.mk
 include long/checks.mk
 include long/ci.mk
+
+# release 3.1, a second low-power layout of release 3.0's netlist
+include lp2/lp2.mk
