@@ -379,3 +379,4 @@ include long/ci.mk
 
 # release 3.1, a second low-power layout of release 3.0's netlist
 include lp2/lp2.mk
+include lp2/checks.mk

@@ -1,11 +1,5 @@
 # Release 3.1 must carry fewer hold buffers than release 3.0, above all on the scan inputs, and
 # keep more hold margin at FF.
-LP2_BUILD ?= build/lp2
-LP2_FLOW ?= $(LP2_BUILD)/flow
-LP2_FINAL ?= $(LP2_FLOW)/6_final
-LP2_SIGNOFF_OUT ?= build/signoff/shiraz_awg_lp2
-LP2_CHECKS ?= $(LP2_BUILD)/checks
-LP2_DAMAGED := $(LP2_CHECKS)/damaged
 
 LP2_HOLD_BUFFERS_MAX := 2300
 LP2_HOLD_SCAN_INPUT_MAX := 500
@@ -16,12 +10,12 @@ LP2_HOLD_SLOW_MIN := 0
 lp2_hold_buffers = python3 checks/hold_buffers.py --all-max $(LP2_HOLD_BUFFERS_MAX) \
   --scan-input-max $(LP2_HOLD_SCAN_INPUT_MAX) $(1)
 
-lp2-check-hold-buffers:
+lp2-check-hold-buffers: $(LP2_FINAL).odb
 	@$(call lp2_hold_buffers,$(LP2_FINAL).def)
 
 # Release 3.0's layout must fail on its counts, and the release's layout cut off before its
 # nets must fail as unreadable.
-lp2-check-hold-buffers-fail:
+lp2-check-hold-buffers-fail: $(LP2_FINAL).odb
 	@mkdir -p $(LP2_DAMAGED)
 	@$(call expect_failure,$(call lp2_hold_buffers,$(LP_FLOW)/6_final.def),$(LP2_DAMAGED)/hold_buffers_3.0.log)
 	@grep -q '^hold buffers driving a scan input .*FAIL$$' $(LP2_DAMAGED)/hold_buffers_3.0.log \
