@@ -164,3 +164,16 @@ lp2-check-netlist-fail: $(LP2_SYNTH) $(LP_FLOW)/1_synth.v
 	  { echo "$(LP2_DAMAGED)/netlist_short.log: the count was not judged"; exit 1; }
 
 .PHONY: lp2-check-netlist lp2-check-netlist-fail
+
+# The trial before any change of release 3.1's own: release 4.0's balance stage as it stands and
+# release 3.0's timing rounds, in a build folder of its own.
+LP2_TRIAL_SETTINGS := LP2_BUILD=build/lp2-trial LP2_CLOCK_ECO=long/flow/clock_eco.tcl LP2_ECO=flow/eco.tcl \
+  LP2_ECO_HOLD_MARGIN=2
+
+# Its checks report the misses that the release closes, so they do not stop the target.
+lp2-trial:
+	$(MAKE) --no-print-directory lp2-final $(LP2_TRIAL_SETTINGS)
+	-$(MAKE) --no-print-directory lp2-clock-report $(LP2_TRIAL_SETTINGS)
+	-$(MAKE) --no-print-directory lp2-check-hold-buffers $(LP2_TRIAL_SETTINGS)
+
+.PHONY: lp2-trial
