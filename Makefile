@@ -293,11 +293,12 @@ ci: ci-function ci-function-eco ci-function-eco2 model-test model-test-eco model
 .PHONY: ci ci-function ci-function-eco ci-early model-test model-test-eco
 
 # The landing gate that continuous integration runs: the function checks of every release and the
-# derivative's own, and the derivative's flow through placement with its gate, equivalence, early
-# check and floorplan targets. The flows through placement of releases 1.0 to 3.0, whose sources are
-# frozen, run in make signoff, which rebuilds them to GDS, and make ci still runs them all.
+# derivative's own, and release 3.1's flow through placement with its netlist check, equivalence
+# and early check. The flows through placement of releases 1.0 to 4.0, whose sources are frozen,
+# run in make signoff, which rebuilds them to GDS, and make ci still runs them all.
 landing: ci-function ci-function-eco ci-function-eco2 ci-function-fast ci-function-lp model-test model-test-eco \
-  model-test-eco2 model-test-fast model-test-lp ci-long
+  model-test-eco2 model-test-fast model-test-lp ci-function-long long-model-test long-cases long-two-kinds \
+  long-fetch-assertion ci-lp2
 
 .PHONY: landing
 
@@ -325,12 +326,13 @@ signoff-checks: final handoff
 	  WORKLOAD_POWER=$(SIGNOFF_OUT)/report.json || status=1; \
 	exit $$status
 
-# The five released configurations and the derivative: release 1.0 (shiraz_awg), its ECO release 1.1
-# (shiraz_awg_eco1), the metal-only ECO on that, release 1.2 (shiraz_awg_eco2), the 1.2 GHz grade of
-# the 1.2 function, release 2.0 (shiraz_awg_fast), its low-power layout at 1.0 GHz, release 3.0
-# (shiraz_awg_lp), and the long-shape derivative of release 3.0, release 4.0 (shiraz_awg_long).
+# The seven configurations: release 1.0 (shiraz_awg), its ECO release 1.1 (shiraz_awg_eco1), the
+# metal-only ECO on that, release 1.2 (shiraz_awg_eco2), the 1.2 GHz grade of the 1.2 function,
+# release 2.0 (shiraz_awg_fast), its low-power layout at 1.0 GHz, release 3.0 (shiraz_awg_lp), the
+# long-shape derivative of release 3.0, release 4.0 (shiraz_awg_long), with the flow checks that
+# left CI, and the second low-power layout, release 3.1 (shiraz_awg_lp2).
 signoff:
-	$(MAKE) clean eco-clean eco2-clean fast-clean lp-clean long-clean
+	$(MAKE) clean eco-clean eco2-clean fast-clean lp-clean long-clean lp2-clean
 	$(MAKE) final handoff
 	@status=0; \
 	$(MAKE) signoff-run || status=1; \
@@ -353,6 +355,10 @@ signoff:
 	$(MAKE) signoff-run-long || status=1; \
 	$(MAKE) signoff-idle-long || status=1; \
 	$(MAKE) signoff-checks-long || status=1; \
+	$(MAKE) long-flow-gate long-equivalence ci-early-long long-check-floorplan-placed || status=1; \
+	$(MAKE) signoff-run-lp2 || status=1; \
+	$(MAKE) signoff-idle-lp2 || status=1; \
+	$(MAKE) signoff-checks-lp2 || status=1; \
 	exit $$status
 
 .PHONY: signoff signoff-run signoff-idle signoff-checks
@@ -380,3 +386,4 @@ include long/ci.mk
 # release 3.1, a second low-power layout of release 3.0's netlist
 include lp2/lp2.mk
 include lp2/checks.mk
+include lp2/ci.mk
