@@ -22,7 +22,7 @@ channel kinds on one chip, whose tables name the run of each figure.
 ``make integration-figures`` prints all of them again from the hand-off views, the clock report
 and the sign-off reports of the current build, and stops with an error if an input is missing or
 a report cannot be read. The tables below are copied from its output, except those of Two channel
-kinds on one chip, which come from the run records.
+kinds on one chip, which come from the run records and the release views.
 
 Release 1.1
 ===========
@@ -463,13 +463,13 @@ balances each kind against its own figures, not against one set for all channels
 ================  ===================  ==================  ====================  ==================
 clock             3.0, every sink SS   3.0, largest in     4.0, every sink SS    4.0, largest in
                   (run 024)            views SS / FF       (run 030)             views SS / FF
-                                       (run 024)                                 (run 030)
+                                       (run 024)                                 (run 031)
 ================  ===================  ==================  ====================  ==================
-clk_core          283.2 to 322.9 ps,   388.2 / 237.3 ps    278.7 to 317.4 ps,    not recorded
+clk_core          283.2 to 322.9 ps,   388.2 / 237.3 ps    278.7 to 317.4 ps,    371.2 / 251.6 ps
                   skew 79.6 ps                             skew 77.2 ps
-clk_axi           308 to 310 ps,       390.5 / 231.2 ps    258.2 to 262.0 ps,    not recorded
+clk_axi           308 to 310 ps,       390.5 / 231.2 ps    258.2 to 262.0 ps,    323.6 / 206.8 ps
                   skew 38.0 ps                             skew 33.8 ps
-clk_cmd           144 to 151 ps,       194.2 / 133.0 ps    91.7 to 100.5 ps,     not recorded
+clk_cmd           144 to 151 ps,       194.2 / 133.0 ps    91.7 to 100.5 ps,     149.4 / 106.2 ps
                   skew 26.4 ps                             skew 19.3 ps
 regional gates    35.2 to 35.6 ps                          30.7 to 31.1 ps
 ================  ===================  ==================  ====================  ==================
@@ -482,23 +482,36 @@ clk_cmd trees of 4.0 arrive about 50 ps earlier than those of 3.0.
 The port arcs at SS against the budgets of the interface reference, counted as under Timing views:
 
 ==========================  ===========  =================  =================
-arc                         budget (ps)  3.0, SS (run 024)  4.0, SS (run 030)
+arc                         budget (ps)  3.0, SS (run 024)  4.0, SS (run 031)
 ==========================  ===========  =================  =================
-DAC clock to output         570.0        456.7              not recorded
-``timebase_sync`` setup     470.0        -20.4              not recorded
-at the latest insertion     470.0        367.8              not recorded
-command input setup         693.0        66.3               not recorded
-``cmd_ready`` clock to out  693.0        404.8              not recorded
-AXI input setup             1140.0       273.4              not recorded
-AXI clock to output         1140.0       482.0              not recorded
+DAC clock to output         570.0        456.7              468.9
+``timebase_sync`` setup     470.0        -20.4              -44.6
+at the latest insertion     470.0        367.8              326.6
+command input setup         693.0        66.3               98.0
+``cmd_ready`` clock to out  693.0        404.8              334.6
+AXI input setup             1140.0       273.4              320.7
+AXI clock to output         1140.0       482.0              447.2
 ==========================  ===========  =================  =================
 
-Run 030 records only that the 4.0 hand-off views passed their check and that the hand-off timing
-check passed in both modes at both corners, so every 4.0 arc met its budget, but the arcs
-themselves are not given. The stand-alone hand-off timing figures kept with the runs are those of
-release 1.0 (commit 6e0def5) and apply to neither kind. The limits on the offset between clk_axi
-and clk_core under Edge alignment and the mean arrivals under Hand-off constraints were measured
-on release 1.0 and are not recorded for either kind.
+The 4.0 figures of both tables were read from the hand-off views of run 031's release layout
+(commit bb0e7e5), which is the closed layout of run 030, by the Liberty view check under Timing
+views. The check reads ``shiraz_awg_long_slow.lib`` and then ``shiraz_awg_long_fast.lib``, each
+alone, with the clock periods of ``shiraz_awg_long_func.sdc``, and is run with the level's top and
+hand-off folder::
+
+    make check-views-liberty TOP=shiraz_awg_long VIEW_DIR=build/long/flow/handoff
+
+Run with ``TOP=shiraz_awg`` on the views in ``build/lp/flow/handoff``, the same command prints every
+3.0 figure of the views in both tables to the tenth of a picosecond. Every 4.0 arc meets its budget,
+and the DAC clock to output has the least margin (101.1 ps, at ``dac_data[12]``). Each view was
+written in a session of its own corner and from constraints without input drivers. The
+clock-to-output arcs of the fast view are therefore 52 to 57% of the slow ones, and no arc holds a
+driver that the chip's own would add to.
+
+The stand-alone hand-off timing figures kept with the runs are those of release 1.0 (commit 6e0def5)
+and apply to neither kind. The limits on the offset between clk_axi and clk_core under Edge
+alignment and the mean arrivals under Hand-off constraints were measured on release 1.0 and are not
+recorded for either kind.
 
 Both kinds in one simulation
 ----------------------------
