@@ -14,7 +14,7 @@ $(LP2_HOLD_ESTIMATE) lp2-hold-estimate-fail: private PNR_THREADS := 4
 # $(1) constraints, $(2) fast-corner parasitics, $(3) report
 lp2_hold_estimate = HOLD_ESTIMATE_DB=$(LP2_FLOW)/4_2_repair.odb HOLD_ROUTED_DB=$(LP2_FLOW)/5_2_route.odb \
   HOLD_FINAL_DB=$(LP2_FINAL).odb HOLD_SDC=$(1) HOLD_SPEF=$(2) HOLD_REPORT=$(3) HOLD_TABLE=$(3:.txt=.tsv) \
-  CORNERS="$(CORNERS)" $(PNR) lp2/flow/hold_estimate.tcl
+  HOLD_MARGIN=$(LP2_HOLD_MARGIN) CORNERS="$(CORNERS)" $(PNR) lp2/flow/hold_estimate.tcl
 
 $(LP2_HOLD_ESTIMATE): $(LP2_HOLD_ESTIMATE_INPUTS)
 	@mkdir -p $(@D)

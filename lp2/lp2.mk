@@ -175,5 +175,6 @@ lp2-trial:
 	$(MAKE) --no-print-directory lp2-final $(LP2_TRIAL_SETTINGS)
 	-$(MAKE) --no-print-directory lp2-clock-report $(LP2_TRIAL_SETTINGS)
 	-$(MAKE) --no-print-directory lp2-check-hold-buffers $(LP2_TRIAL_SETTINGS)
+	-$(MAKE) --no-print-directory lp2-hold-estimate $(LP2_TRIAL_SETTINGS)
 
 .PHONY: lp2-trial

@@ -6,7 +6,7 @@ proc fail {message} {
 }
 
 # inputs
-foreach name {HOLD_ESTIMATE_DB HOLD_ROUTED_DB HOLD_FINAL_DB HOLD_SPEF HOLD_SDC HOLD_REPORT CORNERS} {
+foreach name {HOLD_ESTIMATE_DB HOLD_ROUTED_DB HOLD_FINAL_DB HOLD_SPEF HOLD_SDC HOLD_REPORT HOLD_MARGIN CORNERS} {
     if {![info exists env($name)] || $env($name) eq ""} {
         fail "$name not given"
     }
@@ -323,6 +323,25 @@ foreach kind {scan func} {
     puts $out [distribution $kind $values]
 }
 puts $out [distribution all $all]
+
+# Links that repair leaves near its margin set the margin: each lands at its estimate less its
+# optimism, so the aim needs the margin above the aim by the worst optimism among them.
+set margin $env(HOLD_MARGIN)
+set aim 10.0
+puts $out ""
+puts $out "links near the repair margin of $margin ps"
+puts $out [format "%-12s %6s %7s %7s %7s %7s %7s %7s %6s %6s %6s" estimate links mean median p90 p99 max min \
+    ">5" ">10" ">20"]
+foreach band {5 10} {
+    set values [lmap link $links {expr {[lindex $link 3] < $margin + $band ? [lindex $link 5] : [continue]}}]
+    if {[llength $values] == 0} {
+        fail "no link within $band ps of the margin"
+    }
+    puts $out [distribution "< [expr {$margin + $band}] ps" $values]
+    set worst($band) [tcl::mathfunc::max {*}$values]
+}
+puts $out [format "margin for %.0f ps of extracted hold: %.0f + %.1f = %.1f ps (worst optimism within 10 ps)" \
+    $aim $aim $worst(10) [expr {$aim + $worst(10)}]]
 puts $out ""
 puts $out [format "%-40s %9s %9s" "worst hold slack, ps" estimate extracted]
 puts $out [format "%-40s %9s %9s" "register endpoints" [worst_of [lmap entry [dict values $estimated] {lindex $entry 0}]] \
