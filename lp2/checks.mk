@@ -291,7 +291,7 @@ LP2_TRIAL_OUT := build/signoff/lp2-trial
 
 # A run with --only ends with a status that is not zero, since it is no sign-off.
 lp2-trial-signoff: macro-views
-	-signoff run signoff/shiraz_awg_lp2.toml -D layout=build/lp2-trial/flow --only slack,corners,power,size \
+	-signoff run signoff/shiraz_awg_lp2.toml -D layout=build/lp2-trial/flow --only slack,corners,power,placement \
 	  --out $(LP2_TRIAL_OUT) -j $(SIGNOFF_JOBS)
 	-signoff run signoff/shiraz_awg_lp2.toml -D layout=build/lp2-trial/flow -D power_run=idle --only power \
 	  --out $(LP2_TRIAL_OUT)-idle -j $(SIGNOFF_JOBS)

@@ -25,10 +25,11 @@ LP2_CLOCK_ECO ?= $(firstword $(wildcard lp2/flow/clock_eco.tcl) long/flow/clock_
 LP2_ECO ?= $(firstword $(wildcard lp2/flow/eco.tcl) flow/eco.tcl)
 LP2_CTS ?= $(firstword $(wildcard lp2/flow/cts.tcl) $(LP_CTS))
 
-# Hold is repaired ahead of routing with release 3.0's margin of 20 ps until the trial has
-# measured how far the estimate misses the extracted hold, and the timing rounds after the
-# balance stage repair hold up to a margin of their own.
-LP2_HOLD_MARGIN ?= 20
+# Hold repair after the tree and on global routes keeps 17 ps, not release 3.0's 20 ps: on the
+# trial's links within 10 ps of the old margin whose clock leaves the balance stage left alone,
+# the estimate was at most 7.0 ps above the extracted FF hold (make lp2-hold-estimate). The
+# timing rounds after the balance stage repair hold up to a margin of their own.
+LP2_HOLD_MARGIN ?= 17
 LP2_ECO_HOLD_MARGIN ?= 10
 
 $(LP2_FLOW)/%: private HOLD_MARGIN := $(LP2_HOLD_MARGIN)
@@ -168,7 +169,7 @@ lp2-check-netlist-fail: $(LP2_SYNTH) $(LP_FLOW)/1_synth.v
 # The trial before any change of release 3.1's own: release 4.0's balance stage as it stands and
 # release 3.0's timing rounds, in a build folder of its own.
 LP2_TRIAL_SETTINGS := LP2_BUILD=build/lp2-trial LP2_CLOCK_ECO=long/flow/clock_eco.tcl LP2_ECO=flow/eco.tcl \
-  LP2_ECO_HOLD_MARGIN=2
+  LP2_ECO_HOLD_MARGIN=2 LP2_HOLD_MARGIN=20
 
 # Its checks report the misses that the release closes, so they do not stop the target.
 lp2-trial:
