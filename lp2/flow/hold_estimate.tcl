@@ -1,4 +1,5 @@
 set clock_pins {CLK clk wclk rclk}
+set macro_inputs [dict create]
 
 proc fail {message} {
     puts "$message: FAIL"
@@ -86,6 +87,7 @@ proc register_endpoints {} {
                 set pin [[$iterm getMTerm] getName]
                 if {[$iterm isInputSignal] && $pin ni $::clock_pins && [$iterm getNet] ne "NULL"} {
                     dict set endpoints [name_of $inst]/$pin func
+                    dict set ::macro_inputs [name_of $inst]/$pin 1
                 }
             }
         } elseif {[is_flop $inst]} {
@@ -348,6 +350,17 @@ puts $out [format "%-40s %9s %9s" "register endpoints" [worst_of [lmap entry [di
     [worst_of [lmap entry [dict values $extracted] {lindex $entry 0}]]]
 puts $out [format "%-40s %9s %9s" "links compared" [worst_of [lmap link $links {lindex $link 3}]] \
     [worst_of [lmap link $links {lindex $link 4}]]]
+set macro_worst ""
+dict for {endpoint entry} $extracted {
+    if {[dict exists $macro_inputs $endpoint] && ($macro_worst eq "" || [lindex $entry 0] < [lindex $macro_worst 1])} {
+        set macro_worst [list $endpoint [lindex $entry 0] [lindex $entry 1]]
+    }
+}
+if {$macro_worst eq ""} {
+    fail "no macro input timed"
+}
+puts $out [format "worst extracted hold at a macro input: %.1f ps, %s from %s" \
+    [lindex $macro_worst 1] [lindex $macro_worst 0] [lindex $macro_worst 2]]
 puts $out ""
 puts $out "links where the estimate is most optimistic, ps"
 puts $out [format "%-8s %9s %9s %9s  %s" inputs estimate extracted difference "endpoint from startpoint"]
