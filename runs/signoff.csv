@@ -116,3 +116,24 @@ shiraz_awg_lp,standard_cell_power_mw,12.9576
 shiraz_awg_lp,synth_cells,34309
 shiraz_awg_lp,timed_endpoints,30693
 shiraz_awg_lp,wire_length_um,354393
+shiraz_awg_lp2,bench_dac_samples_per_cycle,2
+shiraz_awg_lp2,bench_match_latency_cycles,10
+shiraz_awg_lp2,bench_segment_interval_cycles,4
+shiraz_awg_lp2,bench_window_end_ns,4658
+shiraz_awg_lp2,bench_window_start_ns,2658
+shiraz_awg_lp2,cell_area_um2,6356.17
+shiraz_awg_lp2,core_area_um2,22094.5
+shiraz_awg_lp2,die_area_um2,23416.7
+shiraz_awg_lp2,excepted_endpoints,108
+shiraz_awg_lp2,exceptions,15
+shiraz_awg_lp2,hold_slack_ns,0.016329
+shiraz_awg_lp2,match_latency_spread_cycles,0
+shiraz_awg_lp2,max_delays_ns,0.7
+shiraz_awg_lp2,period_ns,1
+shiraz_awg_lp2,power_mw,48.8796
+shiraz_awg_lp2,release_standard_cell_power_mw,12.7872
+shiraz_awg_lp2,setup_slack_ns,0.006036
+shiraz_awg_lp2,standard_cell_power_mw,12.7872
+shiraz_awg_lp2,synth_cells,34309
+shiraz_awg_lp2,timed_endpoints,30693
+shiraz_awg_lp2,wire_length_um,362604
