@@ -1298,6 +1298,95 @@ After the tree's timing repair and again on global routes, cells move towards RV
 slack allows, and timing repair on global routes then touches only the failing paths. Cells that
 are untimed under a mode's constant keep their threshold, because their slew is judged all the same.
 
+Layout of release 3.1
+---------------------
+
+Release 3.1 is a second layout of release 3.0's synthesized netlist (34,309 cells), a drop-in for
+releases 3.0 and 1.2 with the same outline, pins, ports, clocks, constraints, spare mix and 20 scan
+ports. Its level is ``shiraz_awg_lp2``, its top module ``shiraz_awg``, and its sign-off
+configuration ``signoff/shiraz_awg_lp2.toml``. Floorplan, placement, tree and routing are release
+3.0's, the chains are stitched as in the long-shape derivative, and a balance stage follows
+routing.
+
+============================================  ============  ============
+figure (SS, hand-off SPEF)                    release 3.0   release 3.1
+============================================  ============  ============
+clk_core skew, macro clock pins included      79.6 ps       <= 75 ps
+hold buffers, all                             4,093         <= 2,300
+hold buffers driving a scan input             about 2,280   <= 500
+standard-cell area (``cell_area_um2``)        6,565.75 um2  <= 6,500 um2
+standard-cell power, workload                 12.96 mW      <= 12.96 mW
+standard-cell power, idle                     1.066 mW      <= 1.10 mW
+worst hold at FF, func                        +15.0 ps      >= +10 ps
+============================================  ============  ============
+
+Every other target of release 3.0 stays.
+
+Chains
+~~~~~~
+
+Release 3.0 ordered each chain by place, so neighbouring registers of different leaf gates, whose
+clocks arrive tens of picoseconds apart, formed scan links that needed hold buffers. Release 3.1
+orders each chain by the cell that drives its flops' clock: the registers of one leaf gate stay
+together in groups of at most 20, and large branches are cut by place into clusters of 20. The
+chain of clk_cmd holds 80 flops and that of clk_axi 95, as before. The 18 chains of clk_core hold
+345 to 430 flops, against 385 or 386 in release 3.0, within the 600 that the shift time allows.
+223 of the 7,092 scan links join two branches.
+
+Clock balance
+~~~~~~~~~~~~~
+
+The tree is built on placement estimates, which miss the routed clock wires by up to 38 ps. The
+balance stage after routing therefore judges every leaf net of clk_core by the late arrivals of
+its earliest and latest sink on the extracted wires and brings them inside a window of 21 ps. The
+window is placed once, in the first round, where it leaves the fewest leaves outside, and kept for
+the later rounds. A leaf may be moved by these steps, finest first:
+
+========================================================  ==============
+step                                                      late arrival
+========================================================  ==============
+leaf buffer or gate from LVT to SLVT                      5 to 8 ps earlier
+leaf buffer or gate from LVT to RVT                       8 to 15 ps later
+LVT ``BUFx2`` in front of the leaf (with any swap)        19 to 30 ps later
+leaf hung one level up                                    earlier
+========================================================  ==============
+
+A swap keeps the cell's footprint and wires, and each candidate is timed exactly on the extracted
+wires before it is taken. A move is kept only if it leaves fewer sinks outside the window, with a
+tolerance of 5 ps, then fewer added cells, then a leaf nearer the window's middle. The macro clock
+pins are held at the tree's aim of 6 ps ahead of the registers of their branch (within 5 ps), which
+guards the SRAM inputs' 50 ps of hold, and a move is refused where it would take a macro input
+below +10 ps of hold at FF. The stage counts the cells that it adds and swaps by branch, the
+free-running branch apart, because each of them sees every clock edge and those of the free branch
+also run in idle.
+
+After the stage, the timing rounds repair hold at FF up to a margin of 10 ps on every endpoint,
+because the stage moves capture clocks after the tree's repair.
+
+Skew
+~~~~
+
+The clock report takes skew as the latest late arrival less the earliest early arrival, and under
+5% OCV the early arrival of a sink is about 0.84 of its late one (0.849 in the trial and 0.842 in
+the closed layout, run 033). With ``L`` the earliest late arrival and ``S`` the spread of late
+arrivals over every clk_core sink, macro clock pins included:
+
+    skew = L + S - 0.84 L = 0.16 L + S
+
+At release 3.0's earliest insertion of about 290 ps the first term is about 46 ps, so 75 ps of skew
+needs a spread of at most about 29 ps, against 39.7 ps in release 3.0 and 34.9 ps after release
+4.0's balance stage (run 032). The window of 21 ps and the tolerance of 5 ps keep the spread within
+26 ps.
+
+Hold margin before routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold repair after the tree and on global routes keeps a margin above the flow's estimate. The
+margin is set from how far that estimate at FF misses the extracted hold of the final layout, on
+register links whose two clock leaves the balance stage left alone (``make lp2-hold-estimate``).
+Among the compared links within 10 ps of release 3.0's margin of 20 ps, the estimate was at most
+7.0 ps optimistic (run 033), so 10 ps of extracted hold needs a margin of 17 ps.
+
 The long-shape derivative
 =========================
 
