@@ -637,3 +637,74 @@ GDS, run 030 its closure and run 031 its release.
      - The derivative's default mutant draw joins CI, and the flows of the frozen releases
        through placement move to ``make signoff``, as the README says.
      - CI's time on a fresh clone of the release commit (run 031)
+
+Release 3.1 plan review
+=======================
+
+Run 032 is the trial of the second low-power layout (branch stitch, release 3.0's tree and release
+4.0's balance stage as it stands), run 033 its closure and run 034 its release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or the reason for none
+     - covered by
+   * - H1
+     - Skew of 70 ps is out of reach of release 4.0's balance stage. The clock report takes the
+       latest late arrival less the earliest early one, and the early arrival is about 0.86 of
+       the late, so at 283 ps of earliest insertion about 40 ps is OCV alone. Release 4.0's stage
+       judges leaf means with a 10 ps tolerance and steps of 19 to 30 ps, which leaves about
+       25 ps between leaf means alone.
+     - serious
+     - The target is at most 75 ps, derived in the specification (Layout of release 3.1). The
+       balance stage judges each leaf's earliest and latest sink inside a window of 21 ps, with
+       threshold swaps of the leaf cell (5 to 15 ps) as its finest step and a tolerance of 5 ps.
+     - the trial, 78.4 ps with a spread of late arrivals of 34.9 ps (run 032); the closure runs
+       at half windows of 12 and 10.5 ps, 72.9 and 70.1 ps; the clock report on the hand-off
+       SPEF of the closed layout, 70.2 ps with a spread of 22.7 ps (run 033)
+   * - H2
+     - The idle target of 1.07 mW left 3.8 uW over release 3.0's 1.066 mW, while release 4.0's
+       stage added 19 uW in idle. A split costs more than a delay buffer (about 2.9 uW for a
+       ``BUFx12`` clone against 0.7 uW for a ``BUFx2``).
+     - serious
+     - The idle target is at most 1.10 mW and the workload target at most 12.96 mW, with release
+       3.0's goals of 16.6 and 1.53 mW kept. The stage prefers swaps, which add no cell, and
+       counts the cells that it adds and swaps by branch; the clock group is reported against
+       release 3.0's.
+     - the sign-off's power and the idle check on the closed layout, by group against release
+       3.0 (run 033)
+   * - H3
+     - The balance stage undoes release 3.0's hold guard at the macros, whose clock pins the tree
+       aims 6 ps ahead of their registers for the SRAM inputs' 50 ps of hold. In release 4.0 it
+       delayed the descriptor table's clock by 22 ps and FF hold fell to +6.9 ps, and the timing
+       rounds after it repair only negative slack.
+     - serious
+     - The stage brings each macro clock pin to 6 ps ahead of the mean of its branch's registers
+       and refuses a move that takes a macro input below +10 ps of FF hold. The timing rounds
+       after it repair FF hold to 10 ps on every endpoint.
+     - the trial's +9.6 ps at FF on a scan link whose capture leaf the stage moved (run 032);
+       sign-off hold at FF on the closed layout and the worst macro input (run 033)
+   * - H4
+     - Measured on the remaining scan links, the hold estimate's error would include the stage's
+       own moves of 15 to 30 ps and return 20 ps again.
+     - lesser
+     - ``make lp2-hold-estimate`` compares the estimate before routing with the extracted FF hold
+       only on links whose launch and capture clocks the stage left alone, and reports the
+       optimism among links within 5 and 10 ps of the margin. The margin after the stage is set
+       apart (H3).
+     - the trial: at most 7.0 ps of optimism within 10 ps of the margin, so 17 ps (run 032); the
+       closed layout at 17 ps: at most 5.4 ps, worst FF hold +16.3 ps (run 033)
+   * - H5
+     - The plan quoted run 028's 4,357 and 373 hold buffers as counts before repair. They are
+       after the tree's repair, and with release 3.0's tree the branch stitch left 447 buffers on
+       scan links and 387 driving a scan input.
+     - lesser
+     - The figures are corrected and the target of at most 500 driving a scan input stands.
+       ``checks/hold_buffers.py`` counts all hold buffers, those driving a scan input and those
+       on scan links.
+     - the trial, 1,606, 367 and 423 (run 032); the closed layout, 1,618, 201 and 232, against
+       release 3.0's 4,093, 2,282 and 2,967 (run 033)
