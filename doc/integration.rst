@@ -17,12 +17,13 @@ and constraints, which are described under Timing views and Hand-off constraints
 
 Every figure in these notes was measured in run 010 (commit b35fe48), on the layout of release 1.0,
 except in the sections Release 1.1 (run 013), Release 1.2 and Release 2.0 (run 020), Release 3.0
-(run 024) and Release 4.0 (run 030), which give what the views of each release change, and in Two
-channel kinds on one chip, whose tables name the run of each figure.
+(run 024), Release 3.1 (run 033) and Release 4.0 (run 030), which give what the views of each
+release change, and in Two channel kinds on one chip, whose tables name the run of each figure.
 ``make integration-figures`` prints all of them again from the hand-off views, the clock report
 and the sign-off reports of the current build, and stops with an error if an input is missing or
-a report cannot be read. The tables below are copied from its output, except those of Two channel
-kinds on one chip, which come from the run records and the release views.
+a report cannot be read. The tables below are copied from its output, except those of Release 3.1,
+which come from its own views, chain report and sign-off reports, and those of Two channel kinds on
+one chip, which come from the run records and the release views.
 
 Release 1.1
 ===========
@@ -208,6 +209,138 @@ this section was measured on the layout of run 024.
   ==========================  ==========  ==========
 
 - Bring-up, reset after a scan shift and the software probes are those of release 1.2.
+
+Release 3.1
+===========
+
+Release 3.1 (``shiraz_awg_lp2``, top module ``shiraz_awg``) is a second layout of release 3.0's
+synthesized netlist. It is a drop-in for the slots of releases 3.0 and 1.2: the outline, every
+signal and supply pin and the abstract are those of release 3.0, and so are the ports, the clocks
+and constraints, the spare mix and the 20 scan ports. Ports and registers behave as in release
+3.0, cycle for cycle. The layout differs in two ways. The scan chains are stitched by clock
+branch, and a balance stage after routing evens out the leaves of the clk_core tree (specification,
+Layout of release 3.1). The 3.1 figures of this section were measured on the closed layout of run
+033, which the release rebuilds unchanged, and the 3.0 figures on that of run 024.
+
+- Pins and abstract: the LEF of release 3.1 equals that of release 3.0 byte for byte, and the
+  netlist has the same ports, so the chip's placement, routing and supply straps stay as they are.
+- Scan: the chains keep their ports and their clocks, but their order and lengths are new, so the
+  chip's scan patterns for this block must be generated again from the chain order of release 3.1.
+  Patterns made for release 3.0 load the wrong flip-flops. The shift mode, ``scan_en`` and the test
+  clock are unchanged.
+- Views: every view but the LEF is written again. The hand-off constraints carry port delays
+  resolved from the clock arrivals of release 3.1 and name the cells of its netlist, so they are
+  read with the 3.1 netlist only. The timing views and insertion below replace those of release
+  3.0.
+- Bring-up, reset after a scan shift and the software probes are those of release 1.2.
+
+Scan chains of release 3.1
+--------------------------
+
+The hand-off adds the chain order as ``shiraz_awg_scan_chains.txt``, the chain report of the scan
+step. Each chain is given by its clock and length, followed by its flip-flops from ``scan_in`` to
+``scan_out``. The chains of clk_cmd and clk_axi hold 80 and 95 flip-flops as before, and the 18
+chains of clk_core hold 345 to 430 against 385 or 386. The longest chain sets the shift of each
+pattern at 430 cycles of the test clock, against 386. Every stage inverts (Scan), so a chain of odd
+length delivers its bits inverted at ``scan_out``, and the change of length turns the polarity of
+some chains.
+
+=====  ========  ===============  ===============  ============
+chain  clock     3.0 flops        3.1 flops        3.1 scan_out
+                 (run 024)        (run 033)
+=====  ========  ===============  ===============  ============
+0      clk_cmd   80               80               true
+1      clk_axi   95               95               inverted
+2      clk_core  385              388              true
+3      clk_core  385              384              true
+4      clk_core  386              391              inverted
+5      clk_core  385              407              inverted
+6      clk_core  385              384              true
+7      clk_core  386              353              inverted
+8      clk_core  385              384              true
+9      clk_core  386              400              true
+10     clk_core  385              379              inverted
+11     clk_core  385              345              inverted
+12     clk_core  386              383              inverted
+13     clk_core  385              430              true
+14     clk_core  386              387              inverted
+15     clk_core  385              386              true
+16     clk_core  385              380              true
+17     clk_core  386              393              inverted
+18     clk_core  385              383              inverted
+19     clk_core  386              380              true
+=====  ========  ===============  ===============  ============
+
+Timing views and insertion of release 3.1
+-----------------------------------------
+
+The clk_core sinks of release 3.1 arrive within a narrower spread than in release 3.0, and the
+largest insertion in the views is 24.3 ps earlier for clk_axi and 8.4 ps earlier for clk_cmd at SS.
+The chip's tree must be balanced against the figures of release 3.1, and a chip that carries both
+releases balances each copy against its own.
+
+================  ===================  ===================  ==================  ==================
+clock             3.1, every sink SS   3.0, every sink SS   3.1, largest in     3.0, largest in
+                  (run 033)            (run 024)            views SS / FF       views SS / FF
+                                                            (run 033)           (run 024)
+================  ===================  ===================  ==================  ==================
+clk_core          293.8 to 316.5 ps,   283.2 to 322.9 ps,   386.3 / 236.9 ps    388.2 / 237.3 ps
+                  skew 70.2 ps         skew 79.6 ps
+clk_axi           293.0 to 294.6 ps,   308 to 310 ps,       366.2 / 218.9 ps    390.5 / 231.2 ps
+                  skew 36.2 ps         skew 38.0 ps
+clk_cmd           144.2 to 152.3 ps,   144 to 151 ps,       185.8 / 125.1 ps    194.2 / 133.0 ps
+                  skew 27.4 ps         skew 26.4 ps
+================  ===================  ===================  ==================  ==================
+
+The port arcs at SS against the budgets of the interface reference, counted as under Timing views:
+
+==========================  ===========  =================  =================
+arc                         budget (ps)  3.0, SS (run 024)  3.1, SS (run 033)
+==========================  ===========  =================  =================
+DAC clock to output         570.0        456.7              530.6
+``timebase_sync`` setup     470.0        -20.4              39.6
+at the latest insertion     470.0        367.8              425.9
+command input setup         693.0        66.3               56.6
+``cmd_ready`` clock to out  693.0        404.8              397.1
+AXI input setup             1140.0       273.4              347.0
+AXI clock to output         1140.0       482.0              472.1
+==========================  ===========  =================  =================
+
+Every arc of release 3.1 meets its budget, and two have less margin than in release 3.0. The DAC
+clock to output is 530.6 ps at ``dac_data[24]``, 39.4 ps inside the budget against 113.3 ps in
+release 3.0, while the other 32 DAC outputs stay at or below 472.1 ps. The scan chain of release
+3.1 takes the output of that port register on to a coefficient register about 54 um to the west
+and 24 um to the south. The inverter that drives both the scan link and the port buffer stands
+15 um west of the register, so the port path carries the load of the link and runs back east to
+the pin. ``timebase_sync`` at the latest insertion keeps 44.1 ps against 102.2 ps, mostly because
+hold repair left two buffers on the input path where release 3.0 has one, and the input arrives at
+its register 55 ps later at SS. Every other arc keeps more than 290 ps.
+
+The arcs and the largest insertions were read from each release's hand-off views by the Liberty
+view check under Timing views, run with the level's hand-off folder::
+
+    make check-views-liberty TOP=shiraz_awg VIEW_DIR=build/lp2/flow/handoff
+
+Run on the views in ``build/lp/flow/handoff``, the same command prints every 3.0 arc and largest
+insertion of this section to the tenth of a picosecond. The sinks and skews of release 3.1 come
+from the clock report of run 033 on the hand-off SPEF.
+
+Power of release 3.1
+--------------------
+
+The power per channel is given at SS from the sign-off's workload and idle runs on the final
+netlist, with the macros at the specification's planned power, so it is an estimate. The standard
+cells are the block's power less that of the macros and pads.
+
+======================  ============  ============  ============  ============
+figure                  3.1, one      3.1, 64       3.0, one      3.0, 64
+                        (run 033)     (run 033)     (run 024)     (run 024)
+======================  ============  ============  ============  ============
+standard cells, work    12.79 mW      818 mW        12.96 mW      829 mW
+whole block, work       48.88 mW      3,128 mW      49.05 mW      3,139 mW
+standard cells, idle    1.08 mW       69 mW         1.07 mW       68 mW
+whole block, idle       37.08 mW      2,373 mW      37.07 mW      2,372 mW
+======================  ============  ============  ============  ============
 
 Release 4.0
 ===========
