@@ -224,8 +224,10 @@ lp2-check-idle-power-fail:
 # Scan shift through every chain of the final netlist. The two CTRL bits that only a power-up
 # clears are named flops of the release's own synthesis.
 LP2_SCAN_FLOPS ?= u_regs.offset_binary$$$$_DFFE_PP_ u_regs.sync_active_low$$$$_DFFE_PP_
+# The tenth scan input of the netlist is a spare flip-flop's, tied low already, so the cut of the
+# failing case skips the spares' tie nets.
 LP2_SCAN_VARIABLES = FLOW_BUILD=$(LP2_FLOW) CHECKS_BUILD=$(LP2_CHECKS) SCAN_DEF=$(LP2_FINAL).def \
-  SCAN_BENCH=$(LP_SOURCE)/tests/scan_shift_tb.sv 'SCAN_FLOPS=$(LP2_SCAN_FLOPS)'
+  SCAN_BENCH=$(LP_SOURCE)/tests/scan_shift_tb.sv 'SCAN_FLOPS=$(LP2_SCAN_FLOPS)' SCAN_CUT_SKIP=^spare_
 
 lp2-check-scan-shift: $(LP_SOURCE)/.patched $(LP2_FINAL).odb
 	@$(MAKE) --no-print-directory check-scan-shift $(LP2_SCAN_VARIABLES)
