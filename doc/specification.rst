@@ -1367,7 +1367,7 @@ Skew
 ~~~~
 
 The clock report takes skew as the latest late arrival less the earliest early arrival, and under
-5% OCV the early arrival of a sink is about 0.84 of its late one (0.849 in the trial and 0.842 in
+5% OCV the early arrival of a sink is about 0.84 of its late one (0.849 in the trial and 0.838 in
 the closed layout, run 033). With ``L`` the earliest late arrival and ``S`` the spread of late
 arrivals over every clk_core sink, macro clock pins included:
 
@@ -1385,7 +1385,8 @@ Hold repair after the tree and on global routes keeps a margin above the flow's 
 margin is set from how far that estimate at FF misses the extracted hold of the final layout, on
 register links whose two clock leaves the balance stage left alone (``make lp2-hold-estimate``).
 Among the compared links within 10 ps of release 3.0's margin of 20 ps, the estimate was at most
-7.0 ps optimistic (run 033), so 10 ps of extracted hold needs a margin of 17 ps.
+7.0 ps optimistic on the trial (run 032), so 10 ps of extracted hold needs a margin of 17 ps. The
+repair on global routes uses the same margin, so the figure holds for the two repairs together.
 
 The long-shape derivative
 =========================
