@@ -322,3 +322,26 @@ die's.
      - 0
      - 0
      - 35,167
+   * - `032 <032-release-3.1-trial.rst>`_
+     - e1f7dc4
+     - trial of release 3.1 (``shiraz_awg_lp2``) to GDS: branch stitch, release 3.0's tree, release
+       4.0's balance stage; clock report skew 78.4 ps (target 75), 1,606 hold buffers, 367 on scan
+       inputs; sign-off slack, power and placement checks only; hold estimate supports 17 ps
+     - +16.1
+     - 0
+     - +37.1 / +9.6
+     - 0
+     - not run
+     - 23,417
+   * - `033 <033-release-3.1-closure.rst>`_
+     - 25e89cb
+     - closure of release 3.1: own balance stage (half windows 12 and 10.5 ps tried), FF hold
+       repaired to 10 ps after it, repair margin 17 ps; clock report skew 70.2 ps, 1,618 hold
+       buffers, 201 on scan inputs; whole sign-off with ``--record``, PASS; hand-off timing check
+       open (4.7 ps at the DAC ports)
+     - +6.0
+     - 0
+     - +40.5 / +16.3
+     - 0
+     - 0
+     - 23,417
