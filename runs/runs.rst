@@ -330,7 +330,7 @@ die's.
      - +16.1
      - 0
      - +37.1 / +9.6
-     - 0
+     - not run
      - not run
      - 23,417
    * - `033 <033-release-3.1-closure.rst>`_
