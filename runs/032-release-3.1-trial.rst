@@ -1,6 +1,6 @@
-===========================================
+=============================================
 Run 032: trial of the second low-power layout
-===========================================
+=============================================
 
 The trial laid out release 3.0's netlist with the two remedies that release 4.0 showed and no
 change of release 3.1's own: chains stitched by clock branch, release 3.0's tree (no SLVT trunk),

@@ -1,6 +1,6 @@
-=============================================
+===============================================
 Run 033: closure of the second low-power layout
-=============================================
+===============================================
 
 The trial (run 032) missed two targets of release 3.1: 78.4 ps of clk_core skew against 75 ps
 and +9.6 ps of FF hold against +10 ps. This run replaces release 4.0's balance stage with one of
@@ -57,16 +57,16 @@ leaves the stage left alone, the estimate was at most 7.0 ps optimistic among th
 Closure runs
 ------------
 
-=====================================  =======  ======  ===========  ===========  ==========
+=====================================  =======  ======  ============  ==========  ==========
 run                                    skew ps  spread  hold buffers  FF hold ps  workload
-                                                ps      all / SI                    mW
-=====================================  =======  ======  ===========  ===========  ==========
-trial, release 4.0's stage (run 032)   78.4     34.9    1,606 / 367  +9.6         12.745
+                                                ps      all / SI                  mW
+=====================================  =======  ======  ============  ==========  ==========
+trial, release 4.0's stage (run 032)   78.4     34.9    1,606 / 367   +9.6        12.745
 own stage, no macro aim                76.6
 own stage, half window 12 ps           72.9     26.6    1,606 / 367
-own stage, half window 10.5 ps         70.1     23.7    1,606 / 367  +15.3        12.744
-the same, repair margin 17 ps          70.2     22.7    1,618 / 201  +16.3        12.787
-=====================================  =======  ======  ===========  ===========  ==========
+own stage, half window 10.5 ps         70.1     23.7    1,606 / 367   +15.3       12.744
+the same, repair margin 17 ps          70.2     22.7    1,618 / 201   +16.3       12.787
+=====================================  =======  ======  ============  ==========  ==========
 
 - The first version of the stage held no aim for the macro clock pins. It reached 76.6 ps, with the
   command queue's register file and bank 6 the latest and the earliest sinks. Its script was not
