@@ -2,13 +2,15 @@
 Shiraz-AWG releases
 ===================
 
-Shiraz-AWG has five releases, all signed off, and a sixth in closure. Release 1.0 is the flat block
+Shiraz-AWG has six releases, all signed off, and a seventh in closure. Release 1.0 is the flat block
 ``shiraz_awg`` at 1.0 GHz with eight 256x64 shape banks. Releases 1.1 and 1.2 are ECOs on its
 routed layout. Release 2.0 is a 1.2 GHz grade of the 1.2 function, a drop-in on the same outline
 and pins (``shiraz_awg_fast``). Release 3.0 is a low-power layout of that function at 1.0 GHz, a
 drop-in for release 1.2 with leaf clock gates and 70% of its standard-cell power
 (``shiraz_awg_lp``). Release 4.0 is a derivative of release 3.0 with twice the shape memory,
-16,384 samples in eight 256x128 banks, on an outline of its own (``shiraz_awg_long``). Each release
+16,384 samples in eight 256x128 banks, on an outline of its own (``shiraz_awg_long``). Release 3.1
+is a second layout of release 3.0's netlist with chains stitched by clock branch and a clock
+balance stage after routing, a drop-in for releases 3.0 and 1.2 (``shiraz_awg_lp2``). Each release
 has its own sign-off configuration in ``signoff/``, and all of them are built from one checkout.
 
 Release history
@@ -79,6 +81,8 @@ cell of release 1.1. ``runs/images/024_units.png`` shows the units of release 3.
 of release 2.0, with its spare cells, and ``runs/images/028_units.png`` and
 ``runs/images/030_units.png`` those of the derivative of release 4.0 on its first full pass and
 on its closed layout, with its eight banks flipped in y along the north edge.
+``runs/images/033_units.png`` shows the units of release 3.1's closed layout, on release 3.0's
+floorplan.
 
 Building the releases
 =====================
@@ -116,11 +120,32 @@ the files of ``long/rtl`` and ``long/constraints``. It renames every module and 
 placement, scan stitch, clock tree and routing scripts (``long/flow``) with release 3.0's recovery
 and final stages into ``build/long/flow``.
 
-``make signoff`` does all six from a clean build folder and runs the sign-off of the six
+Release 3.1 is a second layout of release 3.0. ``make lp2-final lp2-handoff`` synthesizes release
+3.0's sources again into ``build/lp2/flow`` and shows the netlist equal to release 3.0's
+(``make lp2-check-netlist``). It runs release 3.0's floorplan, placement, tree, routing and final
+scripts with release 4.0's stitch by clock branch, and its own balance stage and timing rounds
+(``lp2/flow``) after routing. ``make lp2-trial`` builds the trial of run 032 in
+``build/lp2-trial``.
+
+``make signoff`` does all seven from a clean build folder and runs the sign-off of the seven
 configurations.
 
 Status
 ======
+
+Release 3.1
+-----------
+
+Release 3.1, the second low-power layout of release 3.0's netlist, is in closure. Its trial (run
+032) laid the netlist out with the branch stitch and release 4.0's balance stage and missed two
+targets, 78.4 ps of clk_core skew against 75 ps and +9.6 ps of FF hold against +10 ps. Its
+closure (run 033, commit 25e89cb) added a balance stage of its own and repaired FF hold to 10 ps
+after it. The clock report gives 70.2 ps of skew, and the sign-off of ``shiraz_awg_lp2`` gave
+``SIGNOFF PASS`` with ``--record`` (28 checks, the release's goals of 6,500 um2 and 12.96 mW among
+them). Every target of the release is met: 1,618 hold buffers with 201 on scan inputs, +16.3 ps of
+FF hold, 6,356.2 um2, 12.787 mW at the workload and 1.080 mW in idle. Every project check passed
+but the hand-off timing check, which misses by 4.7 ps at the DAC ports (Open items). ``make
+signoff`` of the seven configurations and the sign-off with ``--release`` have not passed yet.
 
 Release 4.0
 -----------
@@ -204,6 +229,27 @@ and LVS.
 
 Open items
 ==========
+
+Release 3.1
+-----------
+
+- The hand-off timing check fails at the ports of clk_core: the stand-alone session on the hand-off
+  views gives 4.7 ps more output setup at ``dac_data[24]`` and 4.8 ps more output hold at
+  ``dac_data[3]`` than the sign-off, against a tolerance of 2 ps. Both count the port budgets from
+  the register nearest clk_core's mean arrival, and four registers lie within 0.01 ps of it with
+  late arrivals from 302.1 to 307.1 ps, so the hand-off script and the sign-off pick different ones
+  (run 033). The script and the check are those of releases 1.0 to 4.0.
+- The failing case of the placed netlist's equivalence, the first ``XOR2x2`` made an ``XNOR2x2``,
+  ends INCONCLUSIVE in the equivalence tool on release 3.1's placed netlist, not NOT-EQUIVALENT as
+  on release 3.0's, so ``make lp2-equivalence-fail`` fails (run 033).
+- Setup at SS is +6.0 ps, against +21.5 ps in release 3.0, on a path from ``u_gain1`` into the
+  DAC register ``u_mix.dac_data[14]``. The DAC clock-to-output arc of ``dac_data[24]`` is 530.6 ps
+  against a budget of 570 ps (456.7 ps in release 3.0), because its register also drives a scan
+  link to a coefficient register 54 um west (integration notes, Release 3.1).
+- The first version of the balance stage (76.6 ps, no macro aim) was not kept, so its row in run
+  033 is not rebuilt.
+- The balance stage adds 84 of its 85 delay buffers in the two engines' branches. A delay at the
+  branch would serve with fewer cells, which was not tried.
 
 Release 4.0
 -----------
@@ -297,6 +343,28 @@ Release 1.2 figures are from run 016 (commit 7954b79), which run 017 (commit e9a
 Release 1.1 figures are from run 014 (commit 6924b2f), which equal run 013's, and release 1.0
 figures from run 011 (commit 6e0def5). Every figure is at the slow corner (SS, 0.63 V, 100 C) with
 extracted parasitics, unless the row says otherwise.
+
+Release 3.1 keeps every target of release 3.0 and adds its own. Its figures are from run 033
+(commit 25e89cb), the trial's from run 032.
+
+==========================================  ================  ============  =============================
+target of release 3.1                       release 3.0       trial (032)   release 3.1 (033)
+==========================================  ================  ============  =============================
+clk_core skew, clock report, <= 75 ps       79.6 ps           78.4 ps       70.2 ps
+hold buffers, all, <= 2,300                 4,093             1,606         1,618
+hold buffers on scan inputs, <= 500         2,282             367           201
+``cell_area_um2``, <= 6,500 um2             6,565.75 um2      6,353.4 um2   6,356.2 um2
+standard-cell power, workload, <= 12.96 mW  12.96 mW          12.745 mW     12.787 mW
+standard-cell power, idle, <= 1.10 mW       1.066 mW          1.063 mW      1.080 mW
+hold, func, FF, >= +10 ps                   +15.0 ps          +9.6 ps       +16.3 ps
+setup, func, SS, >= 0                       +21.5 ps          +16.1 ps      +6.0 ps
+hold, func, SS, >= 0                        +41.3 ps          +37.1 ps      +40.5 ps
+clock insertion, <= 350 ps                  283.2 to 322.9    287.6 to      293.8 to 316.5 ps
+                                                              322.5
+chains of <= 600 flops                      385, 386          345 to 430    345 to 430
+SLVT cells, <= 28%                          2.19%             not taken     2.59%
+IR drop per rail, <= 3%                     0.99%             not taken     1.29%
+==========================================  ================  ============  =============================
 
 .. list-table::
    :header-rows: 1
@@ -544,7 +612,11 @@ The flows through placement of releases 1.0, 2.0 and 3.0, whose sources are froz
 release 4.0 to keep it near its 20-minute aim. They took with them their landing gate,
 equivalence, early checks, floorplan targets and the 1.2 GHz grade's request path report.
 ``make signoff`` rebuilds those releases to GDS and judges them whole, and ``make ci`` still runs
-the former set of all releases through placement. ``.ci/run`` passed in 905 s on a fresh clone of
+the former set of all releases through placement. With release 3.1, the derivative's flow through
+placement and its landing gate, equivalence, early check and placed floorplan targets moved to
+``make signoff`` too, and release 3.1's flow through placement, its netlist equality, the
+equivalence of its placed netlist and its early sign-off checks (``lp2/ci.mk``, ``make ci-lp2``)
+joined ``make landing``. ``.ci/run`` passed in 905 s on a fresh clone of
 commit 5efd68d with an empty HOME and an idle machine (run 028), and in 792 s on a fresh clone of
 the release commit bb0e7e5, with ``make signoff`` sharing the machine (run 031).
 
@@ -572,8 +644,9 @@ when the content of its inputs changes.
        the spare patch and its proof, the held-wire route, the final stage and the hand-off views
        in ``build/eco2/flow/handoff``
    * - ``make signoff``
-     - the five releases and the derivative from a clean checkout to GDS, the whole sign-off run
-       of each configuration, the idle power runs and the project's own checks on the six layouts
+     - the seven configurations from a clean checkout to GDS, the whole sign-off run of each, the
+       idle power runs, the project's own checks on the seven layouts and release 4.0's flow checks
+       through placement
    * - ``make signoff-checks-eco2``
      - the checks of release 1.2: start digests, frozen layers, wires of every other net, masks,
        abstract and its chip trial, the scan shift with the power-up bits, and the checks of
@@ -639,6 +712,21 @@ when the content of its inputs changes.
      - the derivative's part of ``make landing`` (above); ``make long-equivalence-fail``,
        ``make long-flow-gate-fail``, ``make long-cases-fail``, ``make long-two-kinds-fail`` and
        ``make long-fetch-assertion-fail`` run each of its checks on a bad input
+   * - ``make lp2-final lp2-handoff``, ``make signoff-checks-lp2``
+     - release 3.1: its layout and hand-off views in ``build/lp2/flow``, and the checks of release
+       3.0 on its final layout with the release's own targets: 75 ps of clk_core skew and the spread
+       of late arrivals (``checks/skew_limit.py``), hold buffers by kind
+       (``checks/hold_buffers.py``), FF hold of at least +10 ps (``checks/hold_margin.py``), idle
+       power at most 1.10 mW, netlist equality and the final netlist's equivalence;
+       ``make signoff-checks-lp2-fail`` runs each on its bad inputs
+   * - ``make lp2-trial``, ``make lp2-trial-signoff``
+     - release 3.1's trial in ``build/lp2-trial`` with its clock report, hold buffers and hold
+       estimate, and the sign-off's slack, power and placement checks on it (run 032)
+   * - ``make lp2-hold-estimate``
+     - the FF hold estimate before routing against the extracted hold of the final layout, on links
+       whose clock leaves the balance stage left alone, and the repair margin that it supports
+   * - ``make ci-lp2``
+     - release 3.1's part of ``make landing``
    * - ``make long-trial``
      - the derivative's placed timing by class with the banks' 10% margin, the clock distance from
        the clk_core pin to every bank and the congestion of global routing (run 027)
@@ -680,12 +768,15 @@ Repository
        wrapper and model, its environment constraints, floorplan, pins, placement, scan stitch,
        clock tree and routing scripts, the two-kind bench, the design description and the make
        includes of its sources, flow, bench, checks and CI; its cases are in tests/cases/long
+   * - ``lp2/``
+     - release 3.1, the second low-power layout: its balance stage, timing rounds and hold estimate
+       scripts, and the make includes of its flow, checks, hold checks, hold estimate and CI
    * - ``tools/``
      - all that names the design tools: their command lines, the synthesis script and notes
    * - ``checks/``
      - the project's own checks and the landing gate
    * - ``signoff/``
-     - the sign-off configurations of the five releases and the derivative, their locked limits,
+     - the sign-off configurations of the six releases and release 3.1, their locked limits,
        and ``signoff/pending`` with the derivative's open row
    * - ``runs/``
      - the table of runs and a record of each that decided something
