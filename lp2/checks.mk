@@ -38,17 +38,43 @@ $(LP2_HANDOFF)/$(TOP)_%.lib: $(LP2_FINAL).odb $(LP2_HANDOFF)/$(TOP)_%.spef $(LP_
 	  SDC=$(LP2_HANDOFF)/model_sdc/$(notdir $(LP_SDC)) STAGE_INPUT=$< STEP=model REPORTS=$(LP2_REPORTS) \
 	  $(call run_pnr,flow/handoff.tcl,$(LP2_LOGS)/handoff_$*.log))
 
-$(LP2_FLOW)/handoff_arrivals_%.tcl: $(LP2_HANDOFF)/$(TOP).v $(LP2_HANDOFF)/$(TOP)_%.spef $(LP_SDC_FILES) \
-  flow/handoff_sdc.tcl
+# The port budgets' reference register is the one that the constraints' helper takes on the final
+# layout, one corner a session (lp2/flow/handoff_arrivals.tcl), and the constraints are then
+# written by release 3.0's script.
+LP2_CORNER_LIBERTY = $(if $(filter fast,$(1)),$(FAST_LIBERTY),$(SLOW_LIBERTY))
+
+$(LP2_FLOW)/handoff_arrivals_%.tcl: $(LP2_FINAL).odb $(LP2_HANDOFF)/$(TOP)_%.spef $(LP_SDC_FILES) \
+  lp2/flow/handoff_arrivals.tcl $(MACRO_VIEWS)
 	@mkdir -p $(LP2_LOGS)
-	STEP=measure CORNER=$* NETLIST=$(LP2_HANDOFF)/$(TOP).v SPEF=$(LP2_HANDOFF)/$(TOP)_$*.spef SDC=$(LP_SDC) \
-	  ARRIVALS=$@ $(HANDOFF_STA) flow/handoff_sdc.tcl > $(LP2_LOGS)/handoff_arrivals_$*.log 2>&1
+	CORNER=$* DEF=$(LP2_FINAL).def SPEF=$(LP2_HANDOFF)/$(TOP)_$*.spef SDC=$(LP_SDC) ARRIVALS=$@ \
+	  CORNER_LIBERTY="$(call LP2_CORNER_LIBERTY,$*)" MACRO_LIBERTY="$(MACRO_VIEWS)" \
+	  openroad -no_splash -no_init -threads 1 -exit lp2/flow/handoff_arrivals.tcl \
+	  > $(LP2_LOGS)/handoff_arrivals_$*.log 2>&1 || { tail -5 $(LP2_LOGS)/handoff_arrivals_$*.log; exit 1; }
 
 $(LP2_HANDOFF)/$(TOP)_%.sdc: $(LP_SDC_FILES) flow/handoff_sdc.tcl \
   $(LP2_FLOW)/handoff_arrivals_slow.tcl $(LP2_FLOW)/handoff_arrivals_fast.tcl
 	STEP=write MODE=$* CORNER=slow NETLIST=$(LP2_HANDOFF)/$(TOP).v SDC=$(LP_SOURCE)/constraints/$(TOP)_$*.sdc OUTPUT=$@ \
 	  ARRIVALS_SLOW=$(LP2_FLOW)/handoff_arrivals_slow.tcl ARRIVALS_FAST=$(LP2_FLOW)/handoff_arrivals_fast.tcl \
 	  $(HANDOFF_STA) flow/handoff_sdc.tcl > $(LP2_LOGS)/handoff_sdc_$*.log 2>&1
+
+# A missing SPEF and constraints without clocks must stop the arrivals.
+lp2_arrivals = CORNER=slow DEF=$(LP2_FINAL).def SPEF=$(1) SDC=$(2) ARRIVALS=$(3) CORNER_LIBERTY="$(SLOW_LIBERTY)" \
+  MACRO_LIBERTY="$(MACRO_VIEWS)" openroad -no_splash -no_init -threads 1 -exit lp2/flow/handoff_arrivals.tcl
+
+lp2-handoff-arrivals-fail: $(LP2_FINAL).odb $(LP2_HANDOFF)/$(TOP)_slow.spef $(MACRO_VIEWS)
+	@mkdir -p $(LP2_DAMAGED)
+	@rm -f $(LP2_DAMAGED)/missing_slow.spef
+	@$(call expect_failure,$(call lp2_arrivals,$(LP2_DAMAGED)/missing_slow.spef,$(LP_SDC),$(LP2_DAMAGED)/arrivals_no_spef.tcl),\
+	  $(LP2_DAMAGED)/arrivals_no_spef.log)
+	@grep -q '^hand-off arrivals: SPEF .* missing: FAIL$$' $(LP2_DAMAGED)/arrivals_no_spef.log \
+	  || { echo "the missing SPEF was not the cause of the failure"; exit 1; }
+	@printf '%s\n' 'set_load 4 [all_outputs]' > $(LP2_DAMAGED)/arrivals_no_clocks.sdc
+	@$(call expect_failure,$(call lp2_arrivals,$(LP2_HANDOFF)/$(TOP)_slow.spef,$(LP2_DAMAGED)/arrivals_no_clocks.sdc,$(LP2_DAMAGED)/arrivals.tcl),\
+	  $(LP2_DAMAGED)/arrivals_no_clocks.log)
+	@grep -q 'define no clock: FAIL$$' $(LP2_DAMAGED)/arrivals_no_clocks.log \
+	  || { echo "the constraints without clocks were not the cause of the failure"; exit 1; }
+
+.PHONY: lp2-handoff-arrivals-fail
 
 # abstract, its check and its chip trial, as for release 2.0
 LP2_ABSTRACT_VARIABLES = ABSTRACT_INPUT=$(LP2_FINAL).odb ABSTRACT_OUTPUT=$(LP2_HANDOFF)/$(TOP).lef \
@@ -271,7 +297,7 @@ signoff-checks-lp2: $(LP2_FINAL).odb $(LP2_FINAL).gds lp2-handoff
 	exit $$status
 
 # each check of the release on its bad inputs
-LP2_OWN_FAIL_CHECKS := lp2-check-netlist-fail lp2-equivalence-fail lp2-hold-estimate-fail lp2-check-hold-buffers-fail lp2-check-hold-margin-fail lp2-check-floorplan-fail lp2-clock-report-fail lp2-check-scan-shift-fail lp2-check-abstract-fail \
+LP2_OWN_FAIL_CHECKS := lp2-check-netlist-fail lp2-equivalence-fail lp2-hold-estimate-fail lp2-handoff-arrivals-fail lp2-check-hold-buffers-fail lp2-check-hold-margin-fail lp2-check-floorplan-fail lp2-clock-report-fail lp2-check-scan-shift-fail lp2-check-abstract-fail \
   lp2-abstract-trial-fail lp2-check-pins-fail lp2-check-idle-power-fail check-slvt-fail check-four-state-fail
 LP2_FINAL_FAIL_CHECKS := check-units-fail check-views-fail check-views-clocks-fail check-handoff-timing-fail
 
