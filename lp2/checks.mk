@@ -317,7 +317,7 @@ include lp2/hold_checks.mk
 # timing and power of the trial layout, which is no sign-off
 LP2_TRIAL_OUT := build/signoff/lp2-trial
 
-# A run with --only ends with a status that is not zero, since it is no sign-off.
+# The trial's runs are records, so a failing item does not stop the target.
 lp2-trial-signoff: macro-views
 	-signoff run signoff/shiraz_awg_lp2.toml -D layout=build/lp2-trial/flow --only slack,corners,power,placement \
 	  --out $(LP2_TRIAL_OUT) -j $(SIGNOFF_JOBS)
