@@ -144,8 +144,9 @@ after it. The clock report gives 70.2 ps of skew, and the sign-off of ``shiraz_a
 ``SIGNOFF PASS`` with ``--record`` (28 checks, the release's goals of 6,500 um2 and 12.96 mW among
 them). Every target of the release is met: 1,618 hold buffers with 201 on scan inputs, +16.3 ps of
 FF hold, 6,356.2 um2, 12.787 mW at the workload and 1.080 mW in idle. Every project check passed
-but the hand-off timing check, which misses by 4.7 ps at the DAC ports (Open items). ``make
-signoff`` of the seven configurations and the sign-off with ``--release`` have not passed yet.
+once the hand-off constraints took their port budget reference from the constraints' own helper
+(commit 833b6a2). ``make signoff`` of the seven configurations and the sign-off with ``--release``
+have not passed yet.
 
 Release 4.0
 -----------
@@ -233,12 +234,6 @@ Open items
 Release 3.1
 -----------
 
-- The hand-off timing check fails at the ports of clk_core: the stand-alone session on the hand-off
-  views gives 4.7 ps more output setup at ``dac_data[24]`` and 4.8 ps more output hold at
-  ``dac_data[3]`` than the sign-off, against a tolerance of 2 ps. Both count the port budgets from
-  the register nearest clk_core's mean arrival, and four registers lie within 0.01 ps of it with
-  late arrivals from 302.1 to 307.1 ps, so the hand-off script and the sign-off pick different ones
-  (run 033). The script and the check are those of releases 1.0 to 4.0.
 - The failing case of the placed netlist's equivalence, the first ``XOR2x2`` made an ``XNOR2x2``,
   ends INCONCLUSIVE in the equivalence tool on release 3.1's placed netlist, not NOT-EQUIVALENT as
   on release 3.0's, so ``make lp2-equivalence-fail`` fails (run 033).
@@ -722,6 +717,8 @@ when the content of its inputs changes.
    * - ``make lp2-trial``, ``make lp2-trial-signoff``
      - release 3.1's trial in ``build/lp2-trial`` with its clock report, hold buffers and hold
        estimate, and the sign-off's slack, power and placement checks on it (run 032)
+   * - ``make lp2-handoff-arrivals-fail``
+     - the port budget arrivals of release 3.1 on a missing SPEF and on constraints without clocks
    * - ``make lp2-hold-estimate``
      - the FF hold estimate before routing against the extracted hold of the final layout, on links
        whose clock leaves the balance stage left alone, and the repair margin that it supports

@@ -14,8 +14,9 @@ signs off the result on commit 25e89cb::
     make signoff-checks-lp2
 
 The sign-off passed with ``--record`` (28 checks, the release's two goals among them) and its rows
-of runs/signoff.csv were written. Every project check passed but the hand-off timing check,
-which is open (below).
+of runs/signoff.csv were written. Every project check passed but the hand-off timing check, which
+missed by 4.7 ps at the DAC ports and was fixed in the hand-off constraints (commit 833b6a2,
+below).
 
 Cause
 -----
@@ -192,15 +193,25 @@ The hand-off timing check failed on the port budgets of clk_core::
     output_setup sign-off    316.0 ps  stand-alone    320.7 ps  MISS  dac_data[24]
 
 The hand-off constraints count every port budget from the register nearest the mean clock
-arrival, and so does the sign-off, but the two choose different registers. On the hand-off views
+arrival, and so does the sign-off, but the two chose different registers. On the hand-off views
 four registers lie within 0.01 ps of clk_core's mean midpoint arrival (281.22 ps at SS), and their
-late arrivals spread from 302.1 to 307.1 ps. The hand-off takes
-``u_coef_store.g_phase[10].g_tap[4].word[5]`` (late 307.1 ps), the sign-off
-``u_engine1.fetch_state[19]`` (302.4 ps), and the sign-off's own helper, run in the layout tool
-on the final database with the same parasitics, a third. The 4.7 ps is the difference of their
-late arrivals, and no choice made outside the sign-off's session reproduces its pick within the
-check's 2 ps. The check and the hand-off script are those of releases 1.0 to 4.0 and stay as
-they are, so the miss is open.
+late arrivals spread from 302.1 to 307.1 ps. Release 3.0's hand-off script, which searches for that
+register on the hand-off netlist, took ``u_coef_store.g_phase[10].g_tap[4].word[5]`` (late
+307.1 ps), the sign-off ``u_engine1.fetch_state[19]`` (302.4 ps), and the constraints' helper run
+in the layout tool on the final database a third. The 4.7 ps is the difference of their late
+arrivals.
+
+Release 3.1 now takes the register from the constraints' helper itself, in an OpenROAD session on
+the final DEF with the hand-off SPEF and one corner loaded (lp2/flow/handoff_arrivals.tcl), and
+writes the constraints with release 3.0's script. It takes ``u_engine1.fetch_state[19]`` at SS
+(early 260.1 ps, late 302.4 ps) and ``u_engine1.current_samples_left[3]`` at FF, and the check then
+agrees within 0.1 ps in both modes and corners::
+
+    output_hold  sign-off    129.1 ps  stand-alone    129.0 ps  within 2 ps  dac_data[3]
+    output_setup sign-off    316.0 ps  stand-alone    316.0 ps  within 2 ps  dac_data[24]
+    func SS: PASS
+
+The Liberty views and the port arcs of the integration notes do not depend on this choice.
 
 ``make signoff-checks-lp2-fail`` found two failing cases that did not fail for the right reason:
 
@@ -214,6 +225,6 @@ they are, so the miss is open.
 Not run
 -------
 
-The mutant and coverage checks ran inside the sign-off. The equivalence of the placed netlist and
-the early check ran in CI only. ``make signoff`` of the seven configurations did not run in this
-run.
+The mutant and coverage checks ran inside the sign-off. The equivalence of the placed netlist
+(EQUIVALENT) ran here and in CI, and the early check in CI only. ``make signoff`` of the seven
+configurations did not run in this run.
