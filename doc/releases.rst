@@ -243,6 +243,10 @@ Release 3.1
   link to a coefficient register 54 um west (integration notes, Release 3.1).
 - The first version of the balance stage (76.6 ps, no macro aim) was not kept, so its row in run
   033 is not rebuilt.
+- ``lp2/flow/eco.tcl`` repeats release 1.0's ``flow/eco.tcl`` but for its hold margin, the balance
+  stage repeats the routing step of the timing rounds and parts of release 4.0's stage, and
+  ``lp2/checks.mk`` repeats ``lp/checks.mk`` with its own names, because the files that build
+  releases 1.0 to 4.0 stay as they are.
 - The balance stage adds 84 of its 85 delay buffers in the two engines' branches. A delay at the
   branch would serve with fewer cells, which was not tried.
 
