@@ -211,7 +211,9 @@ agrees within 0.1 ps in both modes and corners::
     output_setup sign-off    316.0 ps  stand-alone    316.0 ps  within 2 ps  dac_data[24]
     func SS: PASS
 
-The Liberty views and the port arcs of the integration notes do not depend on this choice.
+The Liberty views and the port arcs of the integration notes do not depend on this choice. On
+commit 833b6a2 ``make signoff-checks-lp2`` then passed whole, and ``make signoff-checks-lp2-fail``
+saw every check fail on its bad inputs (60 cases) but the one below.
 
 ``make signoff-checks-lp2-fail`` found two failing cases that did not fail for the right reason:
 
