@@ -145,8 +145,11 @@ after it. The clock report gives 70.2 ps of skew, and the sign-off of ``shiraz_a
 them). Every target of the release is met: 1,618 hold buffers with 201 on scan inputs, +16.3 ps of
 FF hold, 6,356.2 um2, 12.787 mW at the workload and 1.080 mW in idle. Every project check passed
 once the hand-off constraints took their port budget reference from the constraints' own helper
-(commit 833b6a2). ``make signoff`` of the seven configurations and the sign-off with ``--release``
-have not passed yet.
+(commit 833b6a2). On a clean clone of 833b6a2, ``make signoff`` passed releases 1.0, 1.1 and 1.2
+before it was stopped, and release 3.1's part (``signoff-run-lp2`` with its record compared,
+``signoff-idle-lp2``, ``signoff-checks-lp2``) passed in 1,911 s, as did release 4.0's flow checks
+that left CI (327 s). A whole ``make signoff`` of the seven configurations and the sign-off with
+``--release`` have not run yet.
 
 Release 4.0
 -----------
