@@ -234,12 +234,12 @@ is 0 while 64 are held.
 
 A command taken at a clk_cmd edge is written at the next clk_cmd edge, and its write pointer passes
 a two-flop synchronizer into clk_core at the second or third clk_core edge after that.
-``STATUS.queue_not_empty`` rises one cycle later. If the sequencer is idle, with its region gated
-off, the head is first examined 3 cycles after that flag rises. After a pop the next head is
-presented 3 cycles later when more commands are queued, which is in time for the next
-examination. The lead of a command counts from the cycle in which the sequencer examines it, so a
-command must be sent early enough to reach the head with a lead of at least ``MIN_LEAD`` (10),
-behind whatever is queued before it.
+``STATUS.queue_not_empty`` rises one cycle later, and the head is presented one cycle after that. A
+free sequencer first examines the head 2 cycles after the flag rises while its region runs, and 3
+cycles after it if the region is gated off. After a pop the next head is presented 3 cycles later
+when more commands are queued, which is in time for the next examination. The lead of a command
+counts from the cycle in which the sequencer examines it, so a command must be sent early enough to
+reach the head with a lead of at least ``MIN_LEAD`` (10), behind whatever is queued before it.
 
 =========  ==============  ==================================================================
 bits       field           meaning
@@ -280,9 +280,8 @@ Polarity changes (new in 1.2)
 -----------------------------
 
 The port register samples the line at each edge with the polarity that ``CTRL`` holds in the cycle
-before that edge. The core performs a ``CTRL`` write at a clk_core edge w, one clk_axi cycle before
-the edge at which ``axi_bvalid`` rises, and ``CTRL`` holds the new bit from cycle w. Edge w still
-samples the line with the old polarity, and edge w + 1 with the new one.
+before that edge. The core serves a ``CTRL`` write at an edge w as given under Transfers, so edge w
+still samples the line with the old polarity, and edge w + 1 with the new one.
 
 A write that changes the bit while the line idles therefore starts or ends a held load. If the idle
 line is now sampled active, the timebase reads ``TIMEBASE_LOAD`` from cycle w + 2 on. If the write
@@ -357,11 +356,16 @@ with ``axi_bresp`` once the core has performed the write and stays until ``axi_b
 raises ``axi_arready`` for one cycle, and ``axi_rvalid`` rises with ``axi_rdata`` and ``axi_rresp``
 once the core has served it, held until ``axi_rready``.
 
+The core serves every register access at the clk_core edge w, one clk_axi cycle before the edge at
+which the response rises. A write, a counter clear or a sticky-bit clear takes effect from cycle w,
+and a read returns the value of cycle w - 1.
+
 The latency is counted in clk_axi cycles from the cycle in which the master raises VALID (the later
 of ``axi_awvalid`` and ``axi_wvalid`` for a write) to the first cycle with ``axi_bvalid`` or
-``axi_rvalid`` at 1, with the port idle. A shape access takes longer while engine reads keep its
-bank busy, and a descriptor access can take one cycle more when a sequencer read takes the table
-first. The port has no timeout.
+``axi_rvalid`` at 1, with the port idle. The port is idle from the cycle after the handshake of the
+previous response, and it takes no transfer before then. A shape access takes longer while engine
+reads keep its bank busy, and a descriptor access can take one cycle more when a sequencer read
+takes the table first. The port has no timeout.
 
 =====================================================================================  ========
 access                                                                                 cycles
@@ -374,8 +378,9 @@ shape read or high-half shape write, bank region running                        
 shape read or high-half shape write, bank region gated off                             7
 =====================================================================================  ========
 
-The port takes the next transfer only after the response has been taken with ``axi_bready`` or
-``axi_rready``.
+The rows for a running region apply to an access made while a segment is pending or playing on
+either engine for the whole access. At other times either row can apply, because a region also
+stays open for some cycles after a segment or an earlier access.
 
 Responses
 ---------
@@ -404,9 +409,11 @@ Responses
        1.1)
      - OKAY
      - the counter is cleared, whatever the data
-   * - transfer in progress when the core reset is asserted
+   * - transfer whose response is not yet raised at the first clk_axi edge after the core domain
+       enters reset
      - SLVERR
-     - read data 0, even if the core had already performed the write
+     - ends at that edge with read data 0, even if the core had already performed the write. A
+       response already raised stays until it is taken.
 
 Address map
 -----------
@@ -463,7 +470,7 @@ read 0 and ignore writes.
      - ``TIMEBASE``
      - RO
      - 0
-     - [31:0] timebase in the cycle in which the core serves the read
+     - [31:0] timebase
    * - 0x0020
      - ``PARAMS``
      - RO
@@ -520,13 +527,23 @@ bit   STATUS field        access  meaning
 2     bad_descriptor      RW1C    sticky, a command was dropped for a bad descriptor
 3     underrun            RW1C    sticky, a slot gave a zero sample because its word was missing
 4     clipped             RW1C    sticky, the mixer clipped a sample on either lane (new in 1.1)
-8     engine0_active      RO      engine 0 holds a context, or a read or slot is in its stages
-9     engine1_active      RO      engine 1 holds a context, or a read or slot is in its stages
+8     engine0_active      RO      engine 0 holds a context, or a bank read, a start match or a
+                                  slot is in its own stages up to its lane stream register
+9     engine1_active      RO      engine 1 holds a context, or a bank read, a start match or a
+                                  slot is in its own stages up to its lane stream register
 10    queue_not_empty     RO      the command queue holds at least one command
 ====  ==================  ======  ============================================================
 
 Writing 1 to a sticky bit clears it, and writing 0 leaves it. Each counter adds all drops of its
-kind, including several in one cycle after a timebase load, and saturates at 65535.
+kind, including several in one cycle after a timebase load, and saturates at 65535. A drop shows in
+its counter and sticky bit from the second cycle after the one in which it is decided. A late
+command is decided in the cycle that examines it. A bad command, a collision and a held command that
+a load drops are decided in the cycle in which the command's descriptor returns, and the pending
+contexts that a load drops in the first cycle of the new time, cycle e + 1 for a load sampled at
+edge e.
+
+The engine bits leave out the interpolator, gain and mixer stages, so an engine's bit can read 0 up
+to 7 cycles before the segment's last slot reaches the DAC port.
 
 ``CLIP_COUNT`` (new in 1.1) adds one for each lane that the mixer's saturation clips, so 0, 1 or 2
 a cycle, whether or not the DAC output is enabled. It saturates at 65535 like the other counters.
@@ -608,9 +625,10 @@ Requests that meet
      - A shape window access or a coefficient write wakes its region and is performed once the
        region is ready. Only the response time changes.
    * - read and write on AXI in one cycle
-     - If the port is idle and a write (address and data) and a read are both pending, the write
-       goes first and the read is taken after the write response. A write with only its address or
-       only its data present is not pending, so a read can go first.
+     - The port decides at each clk_axi edge from what it samples there. If it is idle and samples
+       a write (address and data) and a read, it takes the write first and the read after the
+       write response. A read sampled while the write is still incomplete, with only its address or
+       only its data present, is taken first.
    * - two 32-bit halves of a 64-bit word
      - As given under 64-bit words. A sequencer read between the halves of a descriptor write sees
        the old descriptor.
@@ -642,7 +660,8 @@ Requests that meet
        is free again after the remaining slots of its playing segment, and commands in the queue
        are examined against the new time.
    * - ``TIMEBASE_LOAD`` write and a load in one cycle
-     - The load uses the old or the new value. The order is free.
+     - A load sampled active at edge e uses the value of a write that the core serves at edge e or
+       earlier (Transfers), and a later write is used from the next load on.
    * - ``CTRL`` write that changes ``sync_active_low`` and a ``timebase_sync`` edge in one cycle
        (new in 1.2)
      - The edge at which the core performs the write samples the line with the old polarity, and
@@ -665,8 +684,8 @@ Requests that meet
      - The write clears the counter first, so it ends at the number of drops or clips counted in
        that cycle.
    * - ``TIMEBASE`` read
-     - The value is the timebase in the cycle in which the core serves the read, which lies between
-       the address handshake and the response.
+     - The read returns the timebase of cycle w - 1, as every register read does (Transfers), and
+       that cycle lies between the address handshake and the response.
 
 Resets
 ======
