@@ -294,11 +294,11 @@ ci: ci-function ci-function-eco ci-function-eco2 model-test model-test-eco model
 
 # The landing gate that continuous integration runs: the function checks of every release and the
 # derivative's own, and release 3.1's flow through placement with its netlist check, equivalence,
-# early check, flow gate and floorplan targets. The flows through placement of releases 1.0 to 4.0, whose sources are frozen,
+# early check, flow gate and floorplan targets, and the reset entry bench of releases 3.2 and 4.1. The flows through placement of releases 1.0 to 4.0, whose sources are frozen,
 # run in make signoff, which rebuilds them to GDS, and make ci still runs them all.
 landing: ci-function ci-function-eco ci-function-eco2 ci-function-fast ci-function-lp model-test model-test-eco \
   model-test-eco2 model-test-fast model-test-lp ci-function-long long-model-test long-cases long-two-kinds \
-  long-fetch-assertion ci-lp2
+  long-fetch-assertion ci-lp2 lp3-reset-entry long2-reset-entry lp3-reset-entry-fail
 
 .PHONY: landing
 
@@ -387,3 +387,8 @@ include long/ci.mk
 include lp2/lp2.mk
 include lp2/checks.mk
 include lp2/ci.mk
+
+# release 3.2, release 3.0 with its ports closed in reset, and release 4.1, release 4.0 on it
+include lp3/lp3.mk
+include long2/long2.mk
+include lp3/checks.mk
