@@ -995,12 +995,15 @@ Each reset can be asserted alone, and the table gives what each one does.
      - descriptor table, shape banks, coefficients, ``CTRL.offset_binary`` (new in 1.1),
        ``CTRL.sync_active_low`` (new in 1.2)
      - ``dac_valid`` 0 and ``dac_data`` zero amplitude in the kept format, ``timebase_sync``
-       ignored, ``cmd_ready`` 0. An AXI transfer in progress completes with SLVERR and read data
-       0, even if the core had already performed the write, and no new one is taken.
+       ignored, ``cmd_ready`` 0. An AXI transfer whose response is not yet raised when the core
+       enters reset ends with SLVERR and read data 0, even if the core had already performed the
+       write, and no new one is taken.
    * - ``rst_axi_n``
      - the AXI channel registers
      - everything in the core, segments play on
-     - ready and valid outputs 0. An outstanding transfer is abandoned with no response, so the
+     - ready and valid outputs 0 from the fall of the pin in releases 3.2 and 4.1, and from the
+       third clk_axi edge after it in the earlier releases. An outstanding transfer is abandoned
+       with no response, so the
        interconnect must not wait for one across this reset. A write that the core had already
        started may or may not land, and nothing is performed twice.
    * - ``rst_cmd_n``
@@ -1013,12 +1016,15 @@ After release the ports behave as follows.
 
 - A transfer may be offered in any cycle, including the first cycle after a reset pin rises. It
   is taken when the ready rises and is performed once.
-- ``cmd_ready`` falls at the third clk_cmd edge after ``rst_cmd_n`` or ``rst_core_n`` falls and
-  can stay 1 for about two clk_cmd cycles until then. A command taken in that time is lost with
-  the rest of the queue. ``cmd_ready`` rises at most 12 ns after the later of the two pins rises.
+- In releases 3.2 and 4.1, ``cmd_ready`` falls at the second clk_cmd edge after ``rst_cmd_n`` or
+  ``rst_core_n`` falls, and no command is taken after it until the release. In the earlier
+  releases it falls at the third edge, and a command taken at that edge is lost unseen (interface
+  reference, Resets). ``cmd_ready`` rises at most 12 ns after the later of the two pins rises.
 - ``axi_awready``, ``axi_wready`` and ``axi_arready`` stay 0 while the AXI port or the core is in
-  reset. After ``rst_axi_n`` alone a ready can rise at the fifth or sixth clk_axi edge after the
-  pin rises.
+  reset. In releases 3.2 and 4.1 no transfer is taken at a clk_axi edge after the core enters
+  reset, and the readies close at that clk_core edge even between clk_axi edges, so the chip must
+  sample them only at clk_axi edges. After ``rst_axi_n`` alone a ready can rise at the fifth or
+  sixth clk_axi edge after the pin rises.
 - ``dac_valid`` is 0 and ``dac_data`` carries zero amplitude from the third clk_core edge after
   ``rst_core_n`` falls, and both stay so after release until software sets ``CTRL.enable``. Zero
   amplitude is 0x0000_0000 in two's complement and 0x8000_8000 in offset binary (new in 1.1). The

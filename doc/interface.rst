@@ -99,7 +99,7 @@ outputs drive 4 fF and the other outputs 10 fF. In ``shift`` every input and out
      - 1
      - clk_axi
      - output 800 ps
-     - write address taken, registered
+     - write address taken, registered; in releases 3.2 and 4.1 gated low in reset (Resets)
    * - ``axi_wvalid``
      - in
      - 1
@@ -123,13 +123,13 @@ outputs drive 4 fF and the other outputs 10 fF. In ``shift`` every input and out
      - 1
      - clk_axi
      - output 800 ps
-     - write data taken, registered
+     - write data taken, registered; in releases 3.2 and 4.1 gated low in reset (Resets)
    * - ``axi_bvalid``
      - out
      - 1
      - clk_axi
      - output 800 ps
-     - write response valid, registered
+     - write response valid, registered; in releases 3.2 and 4.1 gated low in reset (Resets)
    * - ``axi_bresp``
      - out
      - 2
@@ -159,13 +159,13 @@ outputs drive 4 fF and the other outputs 10 fF. In ``shift`` every input and out
      - 1
      - clk_axi
      - output 800 ps
-     - read address taken, registered
+     - read address taken, registered; in releases 3.2 and 4.1 gated low in reset (Resets)
    * - ``axi_rvalid``
      - out
      - 1
      - clk_axi
      - output 800 ps
-     - read data valid, registered
+     - read data valid, registered; in releases 3.2 and 4.1 gated low in reset (Resets)
    * - ``axi_rdata``
      - out
      - 32
@@ -693,21 +693,30 @@ Resets
 Each reset input is asserted asynchronously and must be held for at least four cycles of its clock.
 No port accepts a transfer while the logic behind it is in reset. A reset reaches its domain at the
 second edge of its clock after the input falls and releases it at the fourth or fifth edge after
-the input rises, so the port registers are cleared at the third edge after the fall. A transfer may
-be offered in any cycle, including the first cycle after a reset input rises. It is taken when the
-ready rises and is performed once.
+the input rises. A transfer may be offered in any cycle, including the first cycle after a reset
+input rises. It is taken when the ready rises and is performed once. Releases 3.2 and 4.1 meet the
+entry rules below. Releases 1.0 to 4.0 and 3.1 do not: their ``cmd_ready`` falls only at the third
+clk_cmd edge after the fall, their register port can take a transfer at the third clk_core edge
+after ``rst_core_n`` falls, and their ``axi_bvalid`` and ``axi_rvalid`` can rise at the first two
+clk_axi edges after ``rst_axi_n`` falls (Shiraz-AWG releases).
 
-``cmd_ready`` falls at the third clk_cmd edge after ``rst_cmd_n`` or ``rst_core_n`` falls and can
-stay 1 until then, for about two clk_cmd cycles. A command taken in that time is lost with the rest
-of the queue. After the later of the two inputs rises, the write side leaves reset, the read side leaves reset and
+``cmd_ready`` falls at the second clk_cmd edge after ``rst_cmd_n`` or ``rst_core_n`` falls, the
+edge at which the queue's write side enters reset. A command taken at the first two edges is
+cleared with the rest of the queue, and none is taken after them until the release. After the
+later of the two inputs rises, the write side leaves reset, the read side leaves reset and
 reports it one clk_core edge later, and the report crosses into clk_cmd in two or three clk_cmd
 edges. ``cmd_ready`` rises at the clk_cmd edge after that, at most 12 ns after the rise. It cannot
 rise before the third clk_cmd edge after the fifth clk_core edge that follows the rise.
 
-The AXI port keeps ``axi_awready``, ``axi_wready`` and ``axi_arready`` at 0 while either its own
-logic or the core is in reset. The core reset reaches them at the first clk_axi edge after the core
-domain enters reset. A ready can rise at the first clk_axi edge after both domains are out of
-reset, which after ``rst_axi_n`` alone is the fifth or sixth clk_axi edge after it rises.
+The AXI port takes no transfer at a clk_axi edge after the core domain has entered reset, nor from
+the fall of ``rst_axi_n``, until both domains are out of reset. ``axi_awready``, ``axi_wready`` and
+``axi_arready`` are 0 from the fall of ``rst_axi_n``, and from the clk_core edge at which the core
+enters reset, which can lie between two clk_axi edges. A transfer can still be taken at the clk_axi
+edge at which the core enters reset, and it then ends with SLVERR (Responses). ``axi_bvalid`` and
+``axi_rvalid`` are 0 from the fall of ``rst_axi_n`` until its release, and a transfer outstanding at
+the fall is abandoned with no response. A ready can rise at the first clk_axi edge after both
+domains are out of reset, which after ``rst_axi_n`` alone is the fifth or sixth clk_axi edge after
+it rises.
 
 A core reset sets ``dac_valid`` to 0 and ``dac_data`` to zero amplitude in its format (new in 1.1)
 at the third clk_core edge after ``rst_core_n`` falls.
@@ -740,7 +749,8 @@ first edge after the release samples the line with the kept polarity.
    * - ``rst_axi_n``
      - the AXI channel registers
      - everything in the core, segments play on
-     - ready and valid outputs 0. An outstanding transfer is abandoned with no response. A write
+     - ready and valid outputs 0 from the fall of the input. An outstanding transfer is abandoned
+       with no response. A write
        that the core had already started may or may not land, and nothing is performed twice.
    * - ``rst_cmd_n``
      - the whole queue on both sides, its commands discarded without being counted
