@@ -708,3 +708,44 @@ Run 032 is the trial of the second low-power layout (branch stitch, release 3.0'
        on scan links.
      - the trial, 1,606, 367 and 423 (run 032); the closed layout, 1,618, 201 and 232, against
        release 3.0's 4,093, 2,282 and 2,967 (run 033)
+
+Reset entry review of releases 3.2 and 4.1
+==========================================
+
+Run 035 gives the function runs of the mend on RTL. No layout has run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - case
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - The plan moved the core's reset entry to the next clk_core edge that is also a clk_axi edge.
+       Two core resets of the locked run ``resets`` enter between clk_axi edges, where
+       ``dac_valid`` then falls a cycle later and a CTRL write lands at the later edge. A
+       ``rst_core_n`` pulse shorter than the specified four cycles could also hold the core in
+       reset for one clk_core cycle that no clk_axi edge saw, and the core performed the last
+       write again.
+     - serious
+     - The entry stays at the second edge. A clk_core copy of the core's reset closes the readies
+       at that edge, in mid clk_axi cycle when it falls between clk_axi edges.
+     - the reset entry bench, core test, on both copies and on release 3.0 (run 035)
+   * - R2
+     - The readies' gate from the clk_core copy switches 1 ns before the clk_axi edge at which the
+       master samples, against 0.8 ns of output budget, which leaves about 140 ps for the
+       register, the gate and the wire to the pin.
+     - serious
+     - None yet. The layout must place the register and gate at the AXI pins, and the sign-off's
+       slack judges it.
+     - open (Shiraz-AWG releases, Open items)
+   * - R3
+     - The locked run ``resets`` expects a CTRL write offered as the core enters reset between
+       clk_axi edges to be taken and answered SLVERR, which the mended port refuses.
+     - serious
+     - None in the design, because the requirement forbids the transfer. The run stands in
+       ``signoff/pending`` for both configurations.
+     - the locked bench on both copies, 16 of 17 runs passing (run 035)
