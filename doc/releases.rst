@@ -2,7 +2,7 @@
 Shiraz-AWG releases
 ===================
 
-Shiraz-AWG has six releases, all signed off, and a seventh in closure. Release 1.0 is the flat block
+Shiraz-AWG has seven releases, all signed off, and two more in work. Release 1.0 is the flat block
 ``shiraz_awg`` at 1.0 GHz with eight 256x64 shape banks. Releases 1.1 and 1.2 are ECOs on its
 routed layout. Release 2.0 is a 1.2 GHz grade of the 1.2 function, a drop-in on the same outline
 and pins (``shiraz_awg_fast``). Release 3.0 is a low-power layout of that function at 1.0 GHz, a
@@ -10,8 +10,10 @@ drop-in for release 1.2 with leaf clock gates and 70% of its standard-cell power
 (``shiraz_awg_lp``). Release 4.0 is a derivative of release 3.0 with twice the shape memory,
 16,384 samples in eight 256x128 banks, on an outline of its own (``shiraz_awg_long``). Release 3.1
 is a second layout of release 3.0's netlist with chains stitched by clock branch and a clock
-balance stage after routing, a drop-in for releases 3.0 and 1.2 (``shiraz_awg_lp2``). Each release
-has its own sign-off configuration in ``signoff/``, and all of them are built from one checkout.
+balance stage after routing, a drop-in for releases 3.0 and 1.2 (``shiraz_awg_lp2``). Releases 3.2
+(``shiraz_awg_lp3``) and 4.1 (``shiraz_awg_long2``) are release 3.0 and release 4.0 whose command
+and register ports take no transfer while the logic behind them is in reset. Each release has its
+own sign-off configuration in ``signoff/``, and all of them are built from one checkout.
 
 Release history
 ===============
@@ -67,6 +69,12 @@ Release history
        lengths to 16,384, a shape window of four parts and the ``SHAPE_SIZE`` probe, on its own
        outline of 221.886 x 158.490 um; a new block with the port names of release 1.2 and every
        module renamed apart
+   * - 3.1
+     - ``signoff/shiraz_awg_lp2.toml``
+     - de93853
+     - 034
+     - a second layout of release 3.0's netlist, with chains stitched by clock branch and a clock
+       balance stage after routing: 70.2 ps of clk_core skew, 1,618 hold buffers, 12.787 mW
 
 Pictures
 --------
@@ -136,20 +144,31 @@ Status
 Release 3.1
 -----------
 
-Release 3.1, the second low-power layout of release 3.0's netlist, is in closure. Its trial (run
-032) laid the netlist out with the branch stitch and release 4.0's balance stage and missed two
-targets, 78.4 ps of clk_core skew against 75 ps and +9.6 ps of FF hold against +10 ps. Its
-closure (run 033, commit 25e89cb) added a balance stage of its own and repaired FF hold to 10 ps
-after it. The clock report gives 70.2 ps of skew, and the sign-off of ``shiraz_awg_lp2`` gave
-``SIGNOFF PASS`` with ``--record`` (28 checks, the release's goals of 6,500 um2 and 12.96 mW among
-them). Every target of the release is met: 1,618 hold buffers with 201 on scan inputs, +16.3 ps of
-FF hold, 6,356.2 um2, 12.787 mW at the workload and 1.080 mW in idle. Every project check passed
-once the hand-off constraints took their port budget reference from the constraints' own helper
-(commit 833b6a2). On a clean clone of 833b6a2, ``make signoff`` passed releases 1.0, 1.1 and 1.2
-before it was stopped, and release 3.1's part (``signoff-run-lp2`` with its record compared,
-``signoff-idle-lp2``, ``signoff-checks-lp2``) passed in 1,911 s, as did release 4.0's flow checks
-that left CI (327 s). A whole ``make signoff`` of the seven configurations and the sign-off with
-``--release`` have not run yet.
+Release 3.1, the second low-power layout of release 3.0's netlist, is commit de93853 (run 034).
+Its trial (run 032) laid the netlist out with the branch stitch and release 4.0's balance stage and
+missed two targets, 78.4 ps of clk_core skew against 75 ps and +9.6 ps of FF hold against +10 ps.
+Its closure (run 033, commit 25e89cb) added a balance stage of its own and repaired FF hold to
+10 ps after it. The clock report gives 70.2 ps of skew, and every target of the release is met:
+1,618 hold buffers with 201 on scan inputs, +16.3 ps of FF hold, 6,356.2 um2, 12.787 mW at the
+workload and 1.080 mW in idle. The hand-off constraints take their port budget reference from the
+constraints' own helper (commit 833b6a2).
+
+``make signoff`` from a clean clone of commit de93853 and an empty build folder (10,991 s) rebuilt
+the seven configurations and gave ``SIGNOFF PASS`` for each, with its record compared (release
+3.1's 23 of 23 against run 033's rows), and every project check passed on the seven layouts. The
+sign-off of ``shiraz_awg_lp2`` with ``--release`` then passed with nothing open (run 034).
+
+Releases 3.2 and 4.1
+--------------------
+
+Releases 3.2 and 4.1 carry the mend of the reset entry of the command and register ports
+(interface reference, Resets). Their sources are built (``make lp3-source long2-source``), and the
+reset entry bench passes on both and fails on release 3.0's copy. The locked bench passes 16 of its
+17 runs on both copies. Its run ``resets`` fails, because its vectors expect a CTRL write offered
+as the core enters reset between two clk_axi edges to be taken and answered SLVERR, which the
+requirement that no port accepts a transfer while the logic behind it is in reset forbids. The
+mended port takes that write after the release and performs it. The run stands open in
+``signoff/pending``. Neither release has been synthesized or laid out.
 
 Release 4.0
 -----------
@@ -233,6 +252,21 @@ and LVS.
 
 Open items
 ==========
+
+Releases 3.2 and 4.1
+--------------------
+
+- The locked bench's run ``resets`` fails on both copies (``signoff/pending``), as given under
+  Status.
+- Neither release has been synthesized, laid out or signed off, and the clk_axi to clk_core pin
+  offset that each allows is not yet given.
+- The readies of the register port now pass a gate from a clk_core register. When the core enters
+  reset between clk_axi edges, that register switches 1 ns before the clk_axi edge at which the
+  master samples, against 0.8 ns of output budget, so about 140 ps remain for the register, the
+  gate and the wire to the pin. Whether a layout closes it is not known.
+- The path from ``rst_axi_n`` through the second synchronizer stage to the five ready and valid
+  outputs is not timed, and the constraints give it no bound yet.
+- ``long2/long2.mk`` repeats release 4.0's recipe for its copy with release 3.2's copy as the base.
 
 Release 3.1
 -----------
@@ -602,25 +636,27 @@ runs the sign-off command's function checks of every configuration, each on its 
   without an answer, run 023).
 
 It also runs the model's tests of every release. For the derivative of release 4.0
-(``long/ci.mk``, ``make ci-long``) it runs the lock, design, bench, coverage and default mutant
-checks of ``shiraz_awg_long``, its model tests, the regeneration of its cases, the two-kind
-simulation and its bench with the check bound into the engines' fetchers. It then runs the derivative's flow through placement with its landing gate
-(``checks/flow_gate.tcl``: no unconstrained endpoint, no constraint that matches nothing, no
-illegal macro, no open supply), the equivalence of its synthesized and placed netlists with its
-RTL, the early sign-off checks on its placed DEF, and the floorplan and scan targets on the placed
-design (``checks/floorplan_targets.tcl``).
+(``long/ci.mk``) it runs the lock, design, bench, coverage and default mutant checks of
+``shiraz_awg_long``, its model tests, the regeneration of its cases, the two-kind simulation and its
+bench with the check bound into the engines' fetchers.
 
-The flows through placement of releases 1.0, 2.0 and 3.0, whose sources are frozen, left CI with
-release 4.0 to keep it near its 20-minute aim. They took with them their landing gate,
-equivalence, early checks, floorplan targets and the 1.2 GHz grade's request path report.
-``make signoff`` rebuilds those releases to GDS and judges them whole, and ``make ci`` still runs
-the former set of all releases through placement. With release 3.1, the derivative's flow through
-placement and its landing gate, equivalence, early check and placed floorplan targets moved to
-``make signoff`` too, and release 3.1's flow through placement, its netlist equality, the
-equivalence of its placed netlist and its early sign-off checks (``lp2/ci.mk``, ``make ci-lp2``)
-joined ``make landing``. ``.ci/run`` passed in 905 s on a fresh clone of
-commit 5efd68d with an empty HOME and an idle machine (run 028), and in 792 s on a fresh clone of
-the release commit bb0e7e5, with ``make signoff`` sharing the machine (run 031).
+For release 3.1 (``lp2/ci.mk``, ``make ci-lp2``) it runs the flow through placement, the netlist
+equality with release 3.0, the equivalence of the placed netlist with the RTL and the early sign-off
+checks on the placed DEF. The landing gate (``checks/flow_gate.tcl``: no unconstrained endpoint, no
+constraint that matches nothing, no illegal macro, no open supply) then runs on the placed design in
+both modes, and the floorplan and scan targets (``checks/floorplan_targets.tcl``) on the placed DEF.
+The placed design has no signal wires yet, so the signal wire layers of those targets are judged on
+the final layout alone.
+
+The reset entry bench (``lp3/tb/reset_entry_tb.sv``, ``make lp3-reset-entry long2-reset-entry``)
+runs its three tests on the copies of releases 3.2 and 4.1, and ``make lp3-reset-entry-fail`` runs
+them on release 3.0's copy, where each must fail.
+
+The flows through placement of releases 1.0 to 4.0, whose sources are frozen, run in ``make
+signoff``, which rebuilds them to GDS and judges them whole, together with release 4.0's landing
+gate, equivalence, early check and placed floorplan targets. ``make ci`` still runs the former set
+of all releases through placement. ``.ci/run`` passed in 809 s on a fresh clone of commit
+bd36066 with an empty HOME (run 034).
 
 Make targets
 ------------

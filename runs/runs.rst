@@ -345,3 +345,24 @@ die's.
      - 0
      - 0
      - 23,417
+   * - `034 <034-release-3.1.rst>`_
+     - de93853
+     - release 3.1: ``make signoff`` of the seven configurations on a clean clone, all SIGNOFF PASS
+       with their records compared (10,991 s); sign-off of ``shiraz_awg_lp2`` with ``--release``,
+       PASS (876 s)
+     - +6.0
+     - 0
+     - +40.5 / +16.3
+     - 0
+     - 0
+     - 23,417
+   * - `035 <035-reset-entry-function.rst>`_
+     - bd36066
+     - reset entry of releases 3.2 and 4.1 on RTL: reset entry bench PASS on both, FAIL on 3.0 as
+       it should; locked run ``resets`` fails (pending); entry at the next clk_axi edge dropped
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
