@@ -739,9 +739,9 @@ Run 035 gives the function runs of the mend on RTL. No layout has run.
        master samples, against 0.8 ns of output budget, which leaves about 140 ps for the
        register, the gate and the wire to the pin.
      - serious
-     - None yet. The layout must place the register and gate at the AXI pins, and the sign-off's
-       slack judges it.
-     - open (Shiraz-AWG releases, Open items)
+     - None yet. The register's clk_core leaf must arrive no later than the clk_axi reference and
+       the register and gate must sit at the AXI pins, and the sign-off's slack judges it.
+     - the trial layout of release 3.2, -22.2 ps at SS with the leaf 46 ps late (run 035); open
    * - R3
      - The locked run ``resets`` expects a CTRL write offered as the core enters reset between
        clk_axi edges to be taken and answered SLVERR, which the mended port refuses.

@@ -168,7 +168,8 @@ reset entry bench passes on both and fails on release 3.0's copy. The locked ben
 as the core enters reset between two clk_axi edges to be taken and answered SLVERR, which the
 requirement that no port accepts a transfer while the logic behind it is in reset forbids. The
 mended port takes that write after the release and performs it. The run stands open in
-``signoff/pending``. Neither release has been synthesized or laid out.
+``signoff/pending``. A trial layout of release 3.2 misses setup by 22.2 ps on the register port's
+readies (run 035), and release 4.1 has not been laid out.
 
 Release 4.0
 -----------
@@ -258,12 +259,15 @@ Releases 3.2 and 4.1
 
 - The locked bench's run ``resets`` fails on both copies (``signoff/pending``), as given under
   Status.
-- Neither release has been synthesized, laid out or signed off, and the clk_axi to clk_core pin
-  offset that each allows is not yet given.
+- Neither release has been signed off, and the clk_axi to clk_core pin offset that each allows is
+  not yet given. Release 3.2 has had one trial layout through release 3.1's recipe (run 035), and
+  release 4.1 none.
 - The readies of the register port now pass a gate from a clk_core register. When the core enters
   reset between clk_axi edges, that register switches 1 ns before the clk_axi edge at which the
   master samples, against 0.8 ns of output budget, so about 140 ps remain for the register, the
-  gate and the wire to the pin. Whether a layout closes it is not known.
+  gate and the wire to the pin. A trial layout of release 3.2 missed it by 22.2 ps at SS on the
+  three readies, because that register's clk_core leaf arrives 46 ps after the clk_axi reference
+  (run 035).
 - The path from ``rst_axi_n`` through the second synchronizer stage to the five ready and valid
   outputs is not timed, and the constraints give it no bound yet.
 - ``long2/long2.mk`` repeats release 4.0's recipe for its copy with release 3.2's copy as the base.

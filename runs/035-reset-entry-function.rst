@@ -57,5 +57,31 @@ and answered SLVERR. The mended port does not take it, the bench holds it, and i
 the release and performed, so the DAC plays where the vectors expect it to be quiet. The run
 stands in ``signoff/pending`` for both configurations.
 
-Not run: synthesis, layout, equivalence, crossings and timing of either release, and mutants and
-coverage, which stop on the failing run.
+Trial layout of release 3.2
+---------------------------
+
+Release 3.1's recipe laid out the mended copy in about three minutes, with release 3.0's copy and
+release 3.1's build folder redirected on make's command line as ``make lp2-trial`` does::
+
+    make lp2-final LP_BUILD=build/lp3/base LP2_BUILD=build/lp3 \
+      LP_PATCHES="lp/patches/*.patch lp3/patches/*.patch (each file named, in order)"
+
+The flow's final timing report (``build/lp3/flow/reports/6_final_timing.txt``) misses setup at
+SS on three endpoints, the register port's readies::
+
+    corner check     wns_ps       tns_ps  failing
+    slow   setup      -22.2        -65.7        3
+    slow   hold        40.9          0.0        0
+    fast   setup       46.8          0.0        0
+    fast   hold        16.8          0.0        0
+
+The worst path starts at ``u_axi_port.core_live``, whose clk_core leaf arrives at 303.5 ps,
+46 ps after the clk_axi register that the output budget refers to (257.5 ps). Its 116 ps of data
+path (the flop's QN, an inverter, ``AND3x4`` and the ``BUFx12f`` output buffer, all SLVT) then
+misses the 140 ps left by the 0.8 ns budget. An earlier leaf for that one register, or a register
+that holds the inverted value so that its QN drives the gate directly, would recover the 22 ps;
+neither has been tried. The trial was not signed off, and the recipe's redirection is not yet in
+a make target.
+
+Not run: the sign-off of either release, release 4.1's layout, equivalence, crossings, and
+mutants and coverage, which stop on the failing run.

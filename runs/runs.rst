@@ -359,10 +359,11 @@ die's.
    * - `035 <035-reset-entry-function.rst>`_
      - bd36066
      - reset entry of releases 3.2 and 4.1 on RTL: reset entry bench PASS on both, FAIL on 3.0 as
-       it should; locked run ``resets`` fails (pending); entry at the next clk_axi edge dropped
-     - not run
-     - not run
-     - not run
-     - not run
-     - not run
-     - not run
+       it should; locked run ``resets`` fails (pending); entry at the next clk_axi edge dropped;
+       trial layout of release 3.2 to GDS, flow report only
+     - -22.2
+     - -65.7
+     - +40.9 / +16.8
+     - not read
+     - not read
+     - 23,417
