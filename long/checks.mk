@@ -220,9 +220,12 @@ long-check-slvt: $(LONG_FINAL).odb
 
 .PHONY: long-check-slvt
 
-# idle power: the share of the workload's standard-cell power and the limit of release 3.0
+# the sign-off configuration and the folders of its runs
+LONG_TOML := signoff/shiraz_awg_long.toml
 LONG_SIGNOFF_OUT := build/signoff/shiraz_awg_long
 LONG_IDLE_OUT := build/signoff/shiraz_awg_long-idle
+
+# idle power: the share of the workload's standard-cell power and the limit of release 3.0
 LONG_IDLE_MAX := 1.53
 
 long-check-idle-power:
@@ -283,10 +286,10 @@ LONG_OWN_CHECKS := long-check-floorplan long-clock-report long-check-scan-shift 
   long-abstract-trial long-check-slvt
 
 signoff-run-long: $(LONG_FINAL).odb $(LONG_FINAL).gds long-handoff $(LONG_MACRO_VIEWS)
-	signoff run signoff/shiraz_awg_long.toml --out $(LONG_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run $(LONG_TOML) --out $(LONG_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-idle-long: $(LONG_FINAL).odb $(LONG_FINAL).gds $(LONG_MACRO_VIEWS)
-	signoff run signoff/shiraz_awg_long.toml --only power -D power_run=idle --out $(LONG_IDLE_OUT) -j $(SIGNOFF_JOBS)
+	signoff run $(LONG_TOML) --only power -D power_run=idle --out $(LONG_IDLE_OUT) -j $(SIGNOFF_JOBS)
 
 signoff-checks-long: $(LONG_FINAL).odb $(LONG_FINAL).gds long-handoff
 	@status=0; \

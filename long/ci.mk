@@ -6,7 +6,7 @@ ci-function-long: long-source $(LONG_MACRO_VIEWS)
 	  -j $(SIGNOFF_JOBS)
 
 ci-early-long: $(LONG_FLOW)/3_4_detail.odb $(LONG_MACRO_VIEWS)
-	signoff run signoff/shiraz_awg_long.toml --early $(LONG_FLOW)/3_4_detail.def --out $(CI_OUT)/ci-early-long \
+	signoff run $(LONG_TOML) --early $(LONG_FLOW)/3_4_detail.def --out $(CI_OUT)/ci-early-long \
 	  -j $(SIGNOFF_JOBS)
 
 ci-long: ci-function-long long-model-test long-cases long-two-kinds long-fetch-assertion $(LONG_FLOW)/3_4_detail.odb long-flow-gate \

@@ -26,6 +26,8 @@ long_env := export TOP=$(LONG_TOP) SDC=$(LONG_SDC) MACRO_LIBERTY="$(LONG_MACRO_L
 LONG_FLOORPLAN := long/flow/floorplan.tcl long/flow/pins.tcl
 LONG_PDN ?= $(firstword $(wildcard long/flow/pdn.tcl) flow/pdn.tcl)
 LONG_PLACE := long/flow/place.tcl lp/flow/spares.tcl long/flow/report.tcl
+# The tree script may be followed by the scripts that it sources, so that the stages are redone
+# when any of them changes.
 LONG_CTS ?= $(firstword $(wildcard long/flow/cts.tcl) lp/flow/cts.tcl)
 LONG_ROUTE ?= $(firstword $(wildcard long/flow/route.tcl) lp/flow/route.tcl)
 LONG_FINAL_SCRIPT ?= $(firstword $(wildcard long/flow/final.tcl) lp/flow/final.tcl)
@@ -60,11 +62,11 @@ $(LONG_FLOW)/3_4_detail.png: $(LONG_FLOW)/3_4_detail.odb flow/image.tcl FORCE
 
 $(LONG_FLOW)/4_1_cts.odb: $(LONG_FLOW)/3_4_detail.odb $(LONG_SDC_FILES) flow/setup.tcl $(LONG_CTS) $(LONG_BRANCHES) \
   $(LONG_RECOVER) FORCE
-	$(call stage,$(long_env) $(call timed_stage,$(LONG_CTS),$<,tree,0))
+	$(call stage,$(long_env) $(call timed_stage,$(firstword $(LONG_CTS)),$<,tree,0))
 
 $(LONG_FLOW)/4_2_repair.odb: $(LONG_FLOW)/4_1_cts.odb $(LONG_SDC_FILES) flow/setup.tcl $(LONG_CTS) $(LONG_BRANCHES) \
   $(LONG_RECOVER) flow/timing_report.tcl FORCE
-	$(call stage,$(long_env) $(call timed_stage,$(LONG_CTS),$<,repair,1))
+	$(call stage,$(long_env) $(call timed_stage,$(firstword $(LONG_CTS)),$<,repair,1))
 
 $(LONG_FLOW)/5_1_global.odb: $(LONG_FLOW)/4_2_repair.odb $(LONG_SDC_FILES) flow/setup.tcl $(LONG_ROUTE) \
   $(LONG_RECOVER) flow/timing_report.tcl FORCE

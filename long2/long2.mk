@@ -1,36 +1,28 @@
-# Release 4.1 is release 4.0 built on release 3.2, the level shiraz_awg_long2. Its copy is made
-# as release 4.0's is, from the release 3.2 copy: the patches in long/patches, the files in
-# long/rtl and long/constraints, then the renaming apart of release 4.0.
+# Release 4.1 is release 4.0 built on release 3.2, the level shiraz_awg_long2. Its copy, layout
+# and checks are release 4.0's own, run in a sub-make whose folders are release 4.1's and whose
+# release 3.0 copy is release 3.2's, with release 4.1's tree script and sign-off configuration.
+# The tree step hangs the clk_core register that closes the register port's readies one level
+# above its leaf, as release 3.2's does (lp3/flow/early_sinks.tcl).
 LONG2_BUILD ?= build/long2
 LONG2_SOURCE := $(LONG2_BUILD)/src
-LONG2_PATCHES := $(sort $(wildcard long2/patches/*.patch))
+LONG2_FLOW := $(LONG2_BUILD)/flow
 
 LONG2_RTL_SOURCES = $(LONG2_SOURCE)/rtl/shiraz_long_pkg.sv \
   $(filter-out $(LONG2_SOURCE)/rtl/shiraz_long_pkg.sv,$(sort $(wildcard $(LONG2_SOURCE)/rtl/*.sv)))
 
-$(LONG2_SOURCE)/.patched: $(LP3_SOURCE)/.patched $(LONG_PATCHES) $(LONG2_PATCHES) $(LONG_FILES) long/long.mk \
-  long2/long2.mk
-	rm -rf $(LONG2_SOURCE)
-	mkdir -p $(LONG2_SOURCE)
-	cp -r $(LP3_SOURCE)/. $(LONG2_SOURCE)/
-	rm -f $(LONG2_SOURCE)/.patched
-	for patch in $(LONG_PATCHES) $(LONG2_PATCHES); do \
-	  patch -p1 -s -N -E --no-backup-if-mismatch -d $(LONG2_SOURCE) < $$patch || exit 1; \
-	done
-	$(if $(wildcard long/rtl),cp -r long/rtl/. $(LONG2_SOURCE)/rtl/)
-	$(if $(wildcard long/constraints),cp long/constraints/*.sdc $(LONG2_SOURCE)/constraints/)
-	cd $(LONG2_SOURCE) && modules=$$(ls rtl/shiraz_*.sv | sed 's|rtl/shiraz_||; s|\.sv$$||' | grep -vx awg); \
-	  files=$$(find rtl tb tests -name '*.sv' -o -name '*.svh'); \
-	  $(call long_rename,$$modules,$$files) && \
-	  for module in $$modules; do mv rtl/shiraz_$$module.sv rtl/shiraz_long_$$module.sv; done && \
-	  mv rtl/shiraz_awg.sv rtl/$(LONG_TOP).sv && mv tb/shiraz_awg_tb.sv tb/$(LONG_TOP)_tb.sv && \
-	  mv constraints/shiraz_awg_func.sdc constraints/$(LONG_TOP)_func.sdc && \
-	  mv constraints/shiraz_awg_shift.sdc constraints/$(LONG_TOP)_shift.sdc
-	cd $(LONG2_SOURCE) && find . -type f ! -name .patched | sort | xargs sha256sum > .patched
+LONG2_SETTINGS = LONG_BUILD=$(LONG2_BUILD) LP_BUILD=$(LP3_BUILD)/base LP_PATCHES="$(LP_PATCHES) $(LP3_PATCHES)" \
+  LONG_CTS="long2/flow/cts.tcl long/flow/cts.tcl lp3/flow/early_sinks.tcl" LONG_TOML=signoff/shiraz_awg_long2.toml LONG_SIGNOFF_OUT=build/signoff/shiraz_awg_long2 \
+  LONG_IDLE_OUT=build/signoff/shiraz_awg_long2-idle
 
-long2-source: $(LONG2_SOURCE)/.patched
+long2-source:
+	@$(MAKE) --no-print-directory long-source $(LONG2_SETTINGS)
+
+LONG2_STAGES := synth floorplan place cts route final handoff
+
+$(addprefix long2-,$(LONG2_STAGES)): long2-%:
+	@$(MAKE) --no-print-directory long-$* $(LONG2_SETTINGS)
 
 long2-clean:
 	rm -rf $(LONG2_BUILD)
 
-.PHONY: long2-source long2-clean
+.PHONY: long2-source $(addprefix long2-,$(LONG2_STAGES)) long2-clean

@@ -214,9 +214,12 @@ lp2-check-slvt: $(LP2_FINAL).odb
 
 .PHONY: lp2-check-slvt
 
-# idle power: the share of the workload's standard-cell power and a limit of its own
+# the sign-off configuration and the folders of its runs
+LP2_TOML := signoff/shiraz_awg_lp2.toml
 LP2_SIGNOFF_OUT := build/signoff/shiraz_awg_lp2
 LP2_IDLE_OUT := build/signoff/shiraz_awg_lp2-idle
+
+# idle power: the share of the workload's standard-cell power and a limit of its own
 LP2_IDLE_MAX := 1.10
 
 lp2-check-idle-power:
@@ -279,10 +282,10 @@ LP2_OWN_CHECKS := lp2-check-netlist lp2-equivalence-final lp2-check-floorplan lp
   lp2-abstract-trial lp2-check-pins lp2-check-slvt lp2-check-hold-buffers
 
 signoff-run-lp2: lp2-final lp2-handoff macro-views
-	signoff run signoff/shiraz_awg_lp2.toml --out $(LP2_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run $(LP2_TOML) --out $(LP2_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-idle-lp2: lp2-final macro-views
-	signoff run signoff/shiraz_awg_lp2.toml --only power -D power_run=idle --out $(LP2_IDLE_OUT) -j $(SIGNOFF_JOBS)
+	signoff run $(LP2_TOML) --only power -D power_run=idle --out $(LP2_IDLE_OUT) -j $(SIGNOFF_JOBS)
 
 signoff-checks-lp2: $(LP2_FINAL).odb $(LP2_FINAL).gds lp2-handoff
 	@status=0; \

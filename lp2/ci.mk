@@ -2,7 +2,7 @@
 include tools/lp2.mk
 
 ci-early-lp2: $(LP2_FLOW)/3_4_detail.odb macro-views
-	signoff run signoff/shiraz_awg_lp2.toml --early $(LP2_FLOW)/3_4_detail.def --out $(CI_OUT)/ci-early-lp2 \
+	signoff run $(LP2_TOML) --early $(LP2_FLOW)/3_4_detail.def --out $(CI_OUT)/ci-early-lp2 \
 	  -j $(SIGNOFF_JOBS)
 
 # landing gate on the placed design, whose spare flip-flops have their clocks tied

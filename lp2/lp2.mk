@@ -23,6 +23,8 @@ $(LP2_FLOW)/%: private SDC := $(LP_SDC)
 LP2_STITCH := long/flow/stitch.tcl
 LP2_CLOCK_ECO ?= $(firstword $(wildcard lp2/flow/clock_eco.tcl) long/flow/clock_eco.tcl)
 LP2_ECO ?= $(firstword $(wildcard lp2/flow/eco.tcl) flow/eco.tcl)
+# The tree script may be followed by the scripts that it sources, so that the stages are redone
+# when any of them changes.
 LP2_CTS ?= $(firstword $(wildcard lp2/flow/cts.tcl) $(LP_CTS))
 
 # Hold repair after the tree and on global routes keeps 17 ps, not release 3.0's 20 ps: on the
@@ -66,11 +68,11 @@ $(LP2_FLOW)/3_4_detail.png: $(LP2_FLOW)/3_4_detail.odb flow/image.tcl FORCE
 
 $(LP2_FLOW)/4_1_cts.odb: $(LP2_FLOW)/3_4_detail.odb $(LP_SDC_FILES) flow/setup.tcl $(LP2_CTS) $(LP_BRANCHES) \
   $(LP_RECOVER) FORCE
-	$(call stage,$(lp_env) $(call timed_stage,$(LP2_CTS),$<,tree,0))
+	$(call stage,$(lp_env) $(call timed_stage,$(firstword $(LP2_CTS)),$<,tree,0))
 
 $(LP2_FLOW)/4_2_repair.odb: $(LP2_FLOW)/4_1_cts.odb $(LP_SDC_FILES) flow/setup.tcl $(LP2_CTS) $(LP_BRANCHES) \
   $(LP_RECOVER) flow/timing_report.tcl FORCE
-	$(call stage,$(lp_env) $(call timed_stage,$(LP2_CTS),$<,repair,1))
+	$(call stage,$(lp_env) $(call timed_stage,$(firstword $(LP2_CTS)),$<,repair,1))
 
 $(LP2_FLOW)/5_1_global.odb: $(LP2_FLOW)/4_2_repair.odb $(LP_SDC_FILES) flow/setup.tcl $(LP_ROUTE) $(LP_RECOVER) \
   flow/timing_report.tcl FORCE

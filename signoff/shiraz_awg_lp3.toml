@@ -1,6 +1,6 @@
 include = "signoff/shiraz_awg_lp2.limits.toml"
 name = "shiraz_awg_lp3"
-# the 1.2 copy with the changes of releases 3.0 and 3.2, made by make lp3-source
+# the 1.2 copy with the changes of releases 3.0 and 3.2, made by make lp3-source in build/lp3/base
 design = "lp3/shiraz_awg_lp3.json"
 
 # clk_axi and clk_core are edge aligned at the pins and timed together
@@ -8,7 +8,7 @@ related_clocks = [["clk_core", "clk_axi"]]
 
 [vars]
 layout = "build/lp3/flow"
-source = "build/lp3/src"
+source = "build/lp3/base/src"
 # the bench run whose activity gives power: workload, or idle for the idle-power check
 power_run = "workload"
 
