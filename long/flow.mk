@@ -26,9 +26,10 @@ long_env := export TOP=$(LONG_TOP) SDC=$(LONG_SDC) MACRO_LIBERTY="$(LONG_MACRO_L
 LONG_FLOORPLAN := long/flow/floorplan.tcl long/flow/pins.tcl
 LONG_PDN ?= $(firstword $(wildcard long/flow/pdn.tcl) flow/pdn.tcl)
 LONG_PLACE := long/flow/place.tcl lp/flow/spares.tcl long/flow/report.tcl
-# The tree script may be followed by the scripts that it sources, so that the stages are redone
-# when any of them changes.
+# The tree and balance scripts may be followed by the scripts that they source, so that the
+# stages are redone when any of them changes.
 LONG_CTS ?= $(firstword $(wildcard long/flow/cts.tcl) lp/flow/cts.tcl)
+LONG_CLOCK_ECO ?= long/flow/clock_eco.tcl
 LONG_ROUTE ?= $(firstword $(wildcard long/flow/route.tcl) lp/flow/route.tcl)
 LONG_FINAL_SCRIPT ?= $(firstword $(wildcard long/flow/final.tcl) lp/flow/final.tcl)
 LONG_RECOVER := lp/flow/recover.tcl
@@ -84,12 +85,12 @@ long_clock_rounds = input=$<; \
   for round in 1 2 3; do \
     ROUND=$$round CORNERS="$(CORNERS)" CLOCK_TREE_BUILT=1 FILL_CELLS="$(FILL_CELLS)" STAGE_INPUT=$$input \
     STAGE_OUTPUT=$(@:.odb=) REPORTS=$(REPORTS) \
-    $(call run_pnr,long/flow/clock_eco.tcl,$(LOGS)/5_3_clock_$$round.log) || exit 1; \
+    $(call run_pnr,$(firstword $(LONG_CLOCK_ECO)),$(LOGS)/5_3_clock_$$round.log) || exit 1; \
     [ "$$(cat $(@:.odb=.left))" = 0 ] && break; \
     input=$@; \
   done
 
-$(LONG_FLOW)/5_3_clock.odb: $(LONG_FLOW)/5_2_route.odb $(LONG_SDC_FILES) flow/setup.tcl long/flow/clock_eco.tcl \
+$(LONG_FLOW)/5_3_clock.odb: $(LONG_FLOW)/5_2_route.odb $(LONG_SDC_FILES) flow/setup.tcl $(LONG_CLOCK_ECO) \
   $(LONG_BRANCHES) flow/timing_report.tcl FORCE
 	$(call stage,$(long_env) $(long_clock_rounds))
 

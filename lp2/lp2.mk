@@ -23,8 +23,8 @@ $(LP2_FLOW)/%: private SDC := $(LP_SDC)
 LP2_STITCH := long/flow/stitch.tcl
 LP2_CLOCK_ECO ?= $(firstword $(wildcard lp2/flow/clock_eco.tcl) long/flow/clock_eco.tcl)
 LP2_ECO ?= $(firstword $(wildcard lp2/flow/eco.tcl) flow/eco.tcl)
-# The tree script may be followed by the scripts that it sources, so that the stages are redone
-# when any of them changes.
+# The tree and balance scripts may be followed by the scripts that they source, so that the
+# stages are redone when any of them changes.
 LP2_CTS ?= $(firstword $(wildcard lp2/flow/cts.tcl) $(LP_CTS))
 
 # Hold repair after the tree and on global routes keeps 17 ps, not release 3.0's 20 ps: on the
@@ -90,7 +90,7 @@ lp2_clock_rounds = input=$<; \
   for round in 1 2 3; do \
     ROUND=$$round CORNERS="$(CORNERS)" CLOCK_TREE_BUILT=1 FILL_CELLS="$(FILL_CELLS)" STAGE_INPUT=$$input \
     STAGE_OUTPUT=$(@:.odb=) REPORTS=$(REPORTS) \
-    $(call run_pnr,$(LP2_CLOCK_ECO),$(LOGS)/5_3_clock_$$round.log) || exit 1; \
+    $(call run_pnr,$(firstword $(LP2_CLOCK_ECO)),$(LOGS)/5_3_clock_$$round.log) || exit 1; \
     [ "$$(cat $(@:.odb=.left))" = 0 ] && break; \
     input=$@; \
   done

@@ -52,6 +52,21 @@ proc flavour {master} {
     return $vt
 }
 
+# A leaf whose registers are all early sinks, which a release names by sourcing its list before
+# this script (lp3/flow/early_sinks.tcl), is clocked ahead of its branch on purpose and is left
+# as it is.
+proc early_leaf {sinks} {
+    if {[info commands is_early_sink] eq ""} {
+        return 0
+    }
+    foreach iterm $sinks {
+        if {![is_early_sink [[$iterm getInst] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # leaf nets of clk_core below the regional and leaf gates: nets that drive register clock pins and
 # no further tree cell or gate, each with its sinks and the branch that it belongs to
 proc leaf_nets {} {
@@ -80,7 +95,7 @@ proc leaf_nets {} {
                 lappend sinks $iterm
             }
         }
-        if {[llength $sinks] > 0 && $inner == 0} {
+        if {[llength $sinks] > 0 && $inner == 0 && ![early_leaf $sinks]} {
             dict set leaves $net [list $sinks $branch]
         }
     }
