@@ -326,13 +326,15 @@ signoff-checks: final handoff
 	  WORKLOAD_POWER=$(SIGNOFF_OUT)/report.json || status=1; \
 	exit $$status
 
-# The seven configurations: release 1.0 (shiraz_awg), its ECO release 1.1 (shiraz_awg_eco1), the
+# The nine configurations: release 1.0 (shiraz_awg), its ECO release 1.1 (shiraz_awg_eco1), the
 # metal-only ECO on that, release 1.2 (shiraz_awg_eco2), the 1.2 GHz grade of the 1.2 function,
 # release 2.0 (shiraz_awg_fast), its low-power layout at 1.0 GHz, release 3.0 (shiraz_awg_lp), the
 # long-shape derivative of release 3.0, release 4.0 (shiraz_awg_long), with the flow checks that
-# left CI, and the second low-power layout, release 3.1 (shiraz_awg_lp2).
+# left CI, the second low-power layout, release 3.1 (shiraz_awg_lp2), and the releases with the
+# mended reset entry of the ports, release 3.2 (shiraz_awg_lp3) and release 4.1
+# (shiraz_awg_long2).
 signoff:
-	$(MAKE) clean eco-clean eco2-clean fast-clean lp-clean long-clean lp2-clean
+	$(MAKE) clean eco-clean eco2-clean fast-clean lp-clean long-clean lp2-clean lp3-clean long2-clean
 	$(MAKE) final handoff
 	@status=0; \
 	$(MAKE) signoff-run || status=1; \
@@ -359,6 +361,14 @@ signoff:
 	$(MAKE) signoff-run-lp2 || status=1; \
 	$(MAKE) signoff-idle-lp2 || status=1; \
 	$(MAKE) signoff-checks-lp2 || status=1; \
+	$(MAKE) lp3-final lp3-handoff || status=1; \
+	$(MAKE) signoff-run-lp3 || status=1; \
+	$(MAKE) signoff-idle-lp3 || status=1; \
+	$(MAKE) signoff-checks-lp3 || status=1; \
+	$(MAKE) long2-final long2-handoff || status=1; \
+	$(MAKE) signoff-run-long2 || status=1; \
+	$(MAKE) signoff-idle-long2 || status=1; \
+	$(MAKE) signoff-checks-long2 || status=1; \
 	exit $$status
 
 .PHONY: signoff signoff-run signoff-idle signoff-checks

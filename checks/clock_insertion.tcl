@@ -16,7 +16,10 @@ proc finish {} {
     exit 0
 }
 
-# design of one corner
+# design of one corner: release 1.0's top and macros unless others are named
+set top [expr {[info exists env(INSERTION_TOP)] ? $env(INSERTION_TOP) : "shiraz_awg"}]
+set macros [expr {[info exists env(INSERTION_MACROS)] ? $env(INSERTION_MACROS) : \
+    "fakeram_256x64 fakeram7_128x64 fakeregfile_64x64"}]
 set platform [file join $env(FLOW_HOME) platforms asap7]
 set inputs [list $env(INSERTION_NETLIST) $env(INSERTION_SPEF) $env(INSERTION_SDC) {*}$env(LIBERTY) {*}$env(MACRO_LIBERTY)]
 foreach file $inputs {
@@ -33,14 +36,14 @@ if {[catch {
     foreach flavor {R L SL} {
         read_lef [file join $platform lef asap7sc7p5t_28_${flavor}_1x_220121a.lef]
     }
-    foreach macro {fakeram_256x64 fakeram7_128x64 fakeregfile_64x64} {
+    foreach macro $macros {
         read_lef [file join $platform lef $macro.lef]
     }
     foreach lib [concat $env(LIBERTY) $env(MACRO_LIBERTY)] {
         read_liberty $lib
     }
     read_verilog $env(INSERTION_NETLIST)
-    link_design shiraz_awg
+    link_design $top
 } message]} {
     fail "read design" $message
     finish
@@ -48,7 +51,11 @@ if {[catch {
 
 # The constraints bring the drivers, loads and derates that the mean arrival needs, and
 # the parasitics are read after them, because a load set later is timed wrongly until
-# the parasitics are read again.
+# the parasitics are read again. With clock_tree_built the constraints count the port
+# delays from the mean arrival of the built tree, as at sign-off; without it the ports
+# count from the ideal clock edge, which timed a clk_core launch into a clk_axi output
+# against a required time 276 ps early.
+set ::clock_tree_built 1
 if {[catch {read_sdc $env(INSERTION_SDC)} message]} {
     fail "read constraints" $message
     finish
@@ -61,9 +68,14 @@ set_propagated_clock [all_clocks]
 sta::worst_slack -max
 puts "corner $env(INSERTION_CORNER): [file tail $env(INSERTION_NETLIST)], [file tail $env(INSERTION_SPEF)], [file tail $env(INSERTION_SDC)]"
 
-# sinks: register clock pins and macro clock pins, clock gates left out
+# sinks: register clock pins and macro clock pins, clock gates left out, and the spare registers
+# whose clocks are tied, where a layout has them (INSERTION_SKIP, a pattern of instance names)
+set skip [expr {[info exists env(INSERTION_SKIP)] ? $env(INSERTION_SKIP) : ""}]
 set sinks [dict create]
 foreach pin [all_registers -clock_pins] {
+    if {$skip ne "" && [string match $skip [get_full_name [get_cells -of_objects $pin]]]} {
+        continue
+    }
     dict set sinks [get_full_name $pin] register
 }
 foreach cell [get_cells -filter "ref_name =~ fake*"] {

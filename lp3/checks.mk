@@ -42,3 +42,100 @@ lp3-reset-entry-fail: lp-source
 	done; exit $$status
 
 .PHONY: lp3-reset-entry long2-reset-entry lp3-reset-entry-fail
+
+# Sign-off of releases 3.2 and 4.1: the sign-off command, the idle power run and the project's
+# checks of releases 3.1 and 4.0 on their layouts. Release 3.2's netlist is not release 3.0's,
+# so the byte comparison of release 3.1 gives way to the proofs of its netlists against its RTL,
+# which release 3.1 runs too.
+LP3_OWN_CHECKS := $(filter-out lp2-check-netlist,$(LP2_OWN_CHECKS))
+
+signoff-run-lp3:
+	@$(MAKE) --no-print-directory signoff-run-lp2 $(LP3_SETTINGS)
+
+signoff-idle-lp3:
+	@$(MAKE) --no-print-directory signoff-idle-lp2 $(LP3_SETTINGS)
+
+# Both releases also bound the outputs that rst_axi_n holds low and measure the clk_axi pin offset
+# that their layouts allow (below).
+signoff-checks-lp3:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-checks-lp2 $(LP3_SETTINGS) LP2_OWN_CHECKS="$(LP3_OWN_CHECKS)" || status=1; \
+	$(MAKE) --no-print-directory reset-outputs-lp3 reset-outputs-fail clock-offset-lp3 || status=1; \
+	exit $$status
+
+signoff-run-long2:
+	@$(MAKE) --no-print-directory signoff-run-long $(LONG2_SETTINGS)
+
+signoff-idle-long2:
+	@$(MAKE) --no-print-directory signoff-idle-long $(LONG2_SETTINGS)
+
+signoff-checks-long2:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-checks-long $(LONG2_SETTINGS) || status=1; \
+	$(MAKE) --no-print-directory long-flow-gate long-equivalence long-check-floorplan-placed $(LONG2_SETTINGS) \
+	  || status=1; \
+	$(MAKE) --no-print-directory reset-outputs-long2 clock-offset-long2 || status=1; \
+	exit $$status
+
+.PHONY: signoff-run-lp3 signoff-idle-lp3 signoff-checks-lp3 signoff-run-long2 signoff-idle-long2 signoff-checks-long2
+
+# The clk_axi and clk_core paths of releases 3.2 and 4.1 on their hand-off views, at SS and FF:
+# the worst setup and hold each way, and the pin offset that they leave (integration notes, Edge
+# alignment). $(1) views, $(2) top, $(3) functional constraints, $(4) macros, $(5) folder
+define clock_offset
+mkdir -p $(5); status=0; \
+for corner in slow fast; do \
+  case $$corner in slow) liberty="$(SLOW_LIBERTY)";; fast) liberty="$(FAST_LIBERTY)";; esac; \
+  INSERTION_TOP=$(2) INSERTION_MACROS="$(4)" INSERTION_SKIP='$(LP2_SPARE_FLOPS)' INSERTION_CORNER=$$corner INSERTION_NETLIST=$(1)/$(2).v \
+    INSERTION_SPEF=$(1)/$(2)_$$corner.spef INSERTION_SDC=$(3) LIBERTY="$$liberty" \
+    MACRO_LIBERTY="$(4:%=$(LIB_DIR)/%.lib)" $(OPENROAD_CHECK) checks/clock_insertion.tcl \
+    > $(5)/insertion_$$corner.log 2>&1 || status=1; \
+  echo "$$corner:"; grep -E ' slack |may reach|FAIL|clock insertion' $(5)/insertion_$$corner.log; \
+done; exit $$status
+endef
+
+clock-offset-lp3: lp3-handoff
+	@$(call clock_offset,$(LP3_FLOW)/handoff,$(TOP),$(LP3_SOURCE)/constraints/shiraz_awg_func.sdc,$(MACROS),$(LP3_BUILD)/checks/clock_offset)
+
+clock-offset-long2: long2-handoff
+	@$(call clock_offset,$(LONG2_FLOW)/handoff,$(LONG_TOP),$(LONG2_SOURCE)/constraints/$(LONG_TOP)_func.sdc,$(LONG_MACROS),$(LONG2_BUILD)/checks/clock_offset)
+
+.PHONY: clock-offset-lp3 clock-offset-long2
+
+# The five register port outputs that rst_axi_n holds low fall through the clear of its
+# synchronizer's second stage, which the constraints leave untimed. They are bounded at SS on the
+# hand-off views to 700 ps from the fall at the pin, the bound that the constraints give each
+# reset input to its synchronizers. $(1) views, $(2) top, $(3) log, $(4) bound, $(5) outputs,
+# $(6) parasitics if not the views', $(7) macro timing views
+RESET_OUTPUTS := axi_bvalid axi_rvalid axi_awready axi_wready axi_arready
+RESET_OUTPUT_BOUND := 700
+reset_outputs = ( CORNER=slow CORNER_LIBERTY="$(SLOW_LIBERTY)" MACRO_LIBERTY="$(7)" NETLIST=$(1)/$(2).v \
+  SPEF=$(or $(6),$(1)/$(2)_slow.spef) HANDOFF_SDC=$(1)/$(2)_func.sdc TOP=$(2) RESET_OUTPUT_BOUND=$(4) \
+  RESET_OUTPUTS="$(5)" sta -no_splash -no_init -threads 1 -exit checks/reset_outputs.tcl > $(3) 2>&1; \
+  status=$$?; grep -E 'PASS|FAIL|reset outputs' $(3); exit $$status )
+
+reset-outputs-lp3: lp3-handoff
+	@mkdir -p $(LP3_CHECKS)
+	@$(call reset_outputs,$(LP3_FLOW)/handoff,$(TOP),$(LP3_CHECKS)/reset_outputs.log,$(RESET_OUTPUT_BOUND),\
+	  $(RESET_OUTPUTS),,$(MACRO_LIBERTY))
+
+reset-outputs-long2: long2-handoff
+	@mkdir -p $(LONG2_CHECKS)
+	@$(call reset_outputs,$(LONG2_FLOW)/handoff,$(LONG_TOP),$(LONG2_CHECKS)/reset_outputs.log,$(RESET_OUTPUT_BOUND),\
+	  $(RESET_OUTPUTS),,$(LONG_MACROS:%=$(LIB_DIR)/%.lib))
+
+# a bound of 100 ps, an output that no clear reaches (axi_bresp[1] is a plain register) and
+# parasitics that are not there must each fail
+reset-outputs-fail: lp3-handoff
+	@mkdir -p $(LP3_CHECKS)/damaged
+	@$(call expect_failure,$(call reset_outputs,$(LP3_FLOW)/handoff,$(TOP),$(LP3_CHECKS)/damaged/reset_tight.log,100,\
+	  $(RESET_OUTPUTS),,$(MACRO_LIBERTY)),$(LP3_CHECKS)/damaged/reset_tight.txt)
+	@grep -q '^axi_bvalid .* FAIL$$' $(LP3_CHECKS)/damaged/reset_tight.log || { echo "reset_tight.log: no bound failed"; exit 1; }
+	@$(call expect_failure,$(call reset_outputs,$(LP3_FLOW)/handoff,$(TOP),$(LP3_CHECKS)/damaged/reset_plain.log,700,\
+	  axi_bresp[1],,$(MACRO_LIBERTY)),$(LP3_CHECKS)/damaged/reset_plain.txt)
+	@grep -q 'FAIL, no path' $(LP3_CHECKS)/damaged/reset_plain.log || { echo "reset_plain.log: the path was found"; exit 1; }
+	@$(call expect_failure,$(call reset_outputs,$(LP3_FLOW)/handoff,$(TOP),$(LP3_CHECKS)/damaged/reset_no_spef.log,700,\
+	  $(RESET_OUTPUTS),$(LP3_CHECKS)/damaged/missing.spef,$(MACRO_LIBERTY)),$(LP3_CHECKS)/damaged/reset_no_spef.txt)
+	@echo "reset outputs check failed on every damaged input"
+
+.PHONY: reset-outputs-lp3 reset-outputs-long2 reset-outputs-fail
