@@ -26,6 +26,13 @@ set delay_buffer BUFx2_ASAP7_75t_L
 set macro_hold_margin 10.0
 set macro_aim -6.0
 
+# A release may let a leaf come earlier than its macro inputs' FF hold allows by up to
+# leaf_hold_debt ps, set ahead of this script, which the timing rounds after this stage then repair
+# on the data path.
+if {![info exists leaf_hold_debt]} {
+    set leaf_hold_debt 0.0
+}
+
 proc read_parasitics {file} {
     extract_parasitics -ext_model_file $::rules
     write_spef $file
@@ -448,7 +455,8 @@ proc balance {} {
         if {[dict exists $moved $net]} {
             continue
         }
-        set allowance [expr {[dict exists $allowances $net] ? max(0.0, [dict get $allowances $net]) : Inf}]
+        set allowance [expr {[dict exists $allowances $net] ? \
+            max(0.0, [dict get $allowances $net] + $::leaf_hold_debt) : Inf}]
         if {[is_macro_leaf $sinks]} {
             set aim [expr {[mean [dict get $sums $branch]] + $::macro_aim}]
             set macro [[[lindex $sinks 0] getInst] getName]
