@@ -367,3 +367,15 @@ die's.
      - not read
      - not read
      - 23,417
+   * - `036 <036-releases-3.2-4.1-layout.rst>`_
+     - 4421170
+     - releases 3.2 and 4.1 to GDS by the recipes of 3.1 and 4.0, the readies' register clocked
+       early; sign-off of each with ``--record``, SIGNOFF OPEN (locked run ``resets`` and what
+       takes it); 3.2: clock report 69.9 ps, view check and idle target open; 4.1: +19.5 ps,
+       clock report 111.9 ps open (figures of release 3.2)
+     - +7.9
+     - 0
+     - +41.3 / +16.2
+     - 0
+     - 0
+     - 23,417
