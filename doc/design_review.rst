@@ -712,7 +712,8 @@ Run 032 is the trial of the second low-power layout (branch stitch, release 3.0'
 Reset entry review of releases 3.2 and 4.1
 ==========================================
 
-Run 035 gives the function runs of the mend on RTL. No layout has run.
+Run 035 gives the function runs of the mend on RTL, and run 036 the layouts and sign-off of both
+releases.
 
 .. list-table::
    :header-rows: 1
@@ -739,13 +740,18 @@ Run 035 gives the function runs of the mend on RTL. No layout has run.
        master samples, against 0.8 ns of output budget, which leaves about 140 ps for the
        register, the gate and the wire to the pin.
      - serious
-     - None yet. The register's clk_core leaf must arrive no later than the clk_axi reference and
-       the register and gate must sit at the AXI pins, and the sign-off's slack judges it.
-     - the trial layout of release 3.2, -22.2 ps at SS with the leaf 46 ps late (run 035); open
+     - The tree step clocks the register through a buffer of its own on the net above its leaf
+       (``lp3/flow/early_sinks.tcl``), about 20 ps ahead of its branch, and the balance stages
+       leave it there.
+     - sign-off of both releases: slack PASS, +21.7 ps at SS on the readies in release 3.2 and
+       +25.0 ps in release 4.1 (run 036); the trial missed by 22.2 ps with the leaf 46 ps late
+       (run 035). The Liberty view check, which counts from the clk_axi pin, fails on the arc
+       (run 036, open).
    * - R3
      - The locked run ``resets`` expects a CTRL write offered as the core enters reset between
        clk_axi edges to be taken and answered SLVERR, which the mended port refuses.
      - serious
      - None in the design, because the requirement forbids the transfer. The run stands in
-       ``signoff/pending`` for both configurations.
-     - the locked bench on both copies, 16 of 17 runs passing (run 035)
+       ``signoff/pending`` for both configurations, with its gate-level runs, and coverage and
+       mutants, which take every bench run and are therefore not measured.
+     - the locked bench on both copies, 16 of 17 runs passing (runs 035 and 036)

@@ -714,7 +714,9 @@ the fall of ``rst_axi_n``, until both domains are out of reset. ``axi_awready``,
 enters reset, which can lie between two clk_axi edges. A transfer can still be taken at the clk_axi
 edge at which the core enters reset, and it then ends with SLVERR (Responses). ``axi_bvalid`` and
 ``axi_rvalid`` are 0 from the fall of ``rst_axi_n`` until its release, and a transfer outstanding at
-the fall is abandoned with no response. A ready can rise at the first clk_axi edge after both
+the fall is abandoned with no response. These five outputs follow the fall without a clock,
+through the clear of the AXI reset synchronizer, and are 0 within 0.7 ns of the fall at the pin at
+SS (integration notes, Resets). A ready can rise at the first clk_axi edge after both
 domains are out of reset, which after ``rst_axi_n`` alone is the fifth or sixth clk_axi edge after
 it rises.
 

@@ -90,7 +90,7 @@ of release 2.0, with its spare cells, and ``runs/images/028_units.png`` and
 ``runs/images/030_units.png`` those of the derivative of release 4.0 on its first full pass and
 on its closed layout, with its eight banks flipped in y along the north edge.
 ``runs/images/033_units.png`` shows the units of release 3.1's closed layout, on release 3.0's
-floorplan.
+floorplan, and ``runs/images/036_units.png`` those of release 3.2's layout.
 
 Building the releases
 =====================
@@ -135,7 +135,16 @@ scripts with release 4.0's stitch by clock branch, and its own balance stage and
 (``lp2/flow``) after routing. ``make lp2-trial`` builds the trial of run 032 in
 ``build/lp2-trial``.
 
-``make signoff`` does all seven from a clean build folder and runs the sign-off of the seven
+Releases 3.2 and 4.1 run the targets of releases 3.1 and 4.0 in a sub-make with their own
+settings. ``make lp3-final lp3-handoff`` builds release 3.0's copy with the patches of
+``lp3/patches`` after those of ``lp/patches`` in ``build/lp3/base/src`` and lays it out by release
+3.1's recipe in ``build/lp3/flow``, with the tree and balance wrappers of ``lp3/flow``. ``make
+long2-final long2-handoff`` makes release 4.0's copy from that one in ``build/long2/src`` and lays
+it out by release 4.0's recipe in ``build/long2/flow``, with the wrappers of ``long2/flow``. A
+target of release 3.1 or 4.0 run by hand on those folders without the sub-make's settings rebuilds
+them by the older recipe.
+
+``make signoff`` does all nine from a clean build folder and runs the sign-off of the nine
 configurations.
 
 Status
@@ -162,14 +171,27 @@ Releases 3.2 and 4.1
 --------------------
 
 Releases 3.2 and 4.1 carry the mend of the reset entry of the command and register ports
-(interface reference, Resets). Their sources are built (``make lp3-source long2-source``), and the
-reset entry bench passes on both and fails on release 3.0's copy. The locked bench passes 16 of its
-17 runs on both copies. Its run ``resets`` fails, because its vectors expect a CTRL write offered
-as the core enters reset between two clk_axi edges to be taken and answered SLVERR, which the
-requirement that no port accepts a transfer while the logic behind it is in reset forbids. The
-mended port takes that write after the release and performs it. The run stands open in
-``signoff/pending``. A trial layout of release 3.2 misses setup by 22.2 ps on the register port's
-readies (run 035), and release 4.1 has not been laid out.
+(interface reference, Resets). The reset entry bench passes on both copies and fails on release
+3.0's (run 035). Both are laid out by the recipes of releases 3.1 and 4.0 with their own settings
+(run 036, layout scripts of commit 4421170). The clk_core register that closes the readies in mid
+clk_axi cycle is clocked through a buffer of its own on the net above its leaf, and release 3.2's
+balance stage may take 20 ps of FF hold allowance that the timing rounds repair.
+
+The sign-off of each gives ``SIGNOFF OPEN``: 24 checks pass, and what stays open is the locked
+bench's run ``resets``, its gate-level runs, and coverage and the mutant draw, which take every
+bench run and so were not measured. The run's vectors expect a CTRL write offered as the core
+enters reset between two clk_axi edges to be taken and answered SLVERR, which the requirement that
+no port accepts a transfer while the logic behind it is in reset forbids. The mended port takes
+that write after the release and performs it. These items stand in ``signoff/pending``, so
+neither release can reach ``SIGNOFF PASS`` while the locked vectors stand.
+
+Release 3.2 meets setup by +7.9 ps at SS (+21.7 ps on the readies) and FF hold by +16.2 ps, with a
+clk_core skew of 69.9 ps in the clock report, 12.766 mW of standard-cell power at the workload and
+1.109 mW in idle. Release 4.1 meets setup by +19.5 ps (+25.0 ps on the readies) and FF hold by
++10.1 ps, with 12.968 mW and 1.217 mW, but its clock report gives 111.9 ps of clk_core skew against
+80 ps, because release 4.0's balance stage does not converge on its layout. The Liberty view check
+fails on both, because it counts the readies' new clk_core arc from the clk_axi pin. Open items
+lists what each leaves.
 
 Release 4.0
 -----------
@@ -257,20 +279,27 @@ Open items
 Releases 3.2 and 4.1
 --------------------
 
-- The locked bench's run ``resets`` fails on both copies (``signoff/pending``), as given under
-  Status.
-- Neither release has been signed off, and the clk_axi to clk_core pin offset that each allows is
-  not yet given. Release 3.2 has had one trial layout through release 3.1's recipe (run 035), and
-  release 4.1 none.
-- The readies of the register port now pass a gate from a clk_core register. When the core enters
-  reset between clk_axi edges, that register switches 1 ns before the clk_axi edge at which the
-  master samples, against 0.8 ns of output budget, so about 140 ps remain for the register, the
-  gate and the wire to the pin. A trial layout of release 3.2 missed it by 22.2 ps at SS on the
-  three readies, because that register's clk_core leaf arrives 46 ps after the clk_axi reference
-  (run 035).
-- The path from ``rst_axi_n`` through the second synchronizer stage to the five ready and valid
-  outputs is not timed, and the constraints give it no bound yet.
-- ``long2/long2.mk`` repeats release 4.0's recipe for its copy with release 3.2's copy as the base.
+- The locked bench's run ``resets`` fails on both copies, and with it their gate-level runs, while
+  coverage and the mutant draw are not measured (``signoff/pending``), as given under Status.
+- Release 4.1's clock report gives 111.9 ps of clk_core skew against 80 ps, in the banks branch.
+  The registers behind ``u_shape_store.g_engine[0].u_leaf_read_data`` lie across 108 um on 15 leaf
+  groups and arrive at 290 to 339 ps. Release 4.0's balance stage left 22 leaves outside its
+  tolerance after three rounds, its leaf gates' offsets growing each round (run 036). Nothing was
+  tried on it beyond the early sink.
+- The Liberty view check (``check-views-liberty``) fails on both releases. It takes each port from
+  its clock pin with the far side clocked at 0, and the readies, launched by clk_core in mid
+  clk_axi cycle, read 1,392.9 ps (3.2) and 1,360.5 ps (4.1) at SS against 1,140 ps there; in
+  release 4.1 two of their fast arcs are also not below 90% of the slow ones. The constraints and the sign-off count the budget from the mean clk_axi
+  arrival, where the readies meet with +21.7 and +25.0 ps (run 036). The check was left as it is.
+- Release 3.2's idle standard-cell power, 1.109 mW, is 9 uW over release 3.1's own target of
+  1.10 mW, and within the requirements' 1.53 mW.
+- The flow's final report counts the output budget from a clk_axi register clocked about 20 ps
+  before the one that the sign-off's helper takes, so it reads the readies 35 ps worse than
+  sign-off and its timing rounds chase a miss that sign-off does not see (-13.1 ps in the flow,
+  +21.7 ps at sign-off on release 3.2).
+- Release 3.2's balance stage lets leaves launch into macro inputs with up to 20 ps less FF hold
+  than release 3.1's keeps, and relies on the timing rounds after it to repair that hold. The
+  sign-off's FF hold is +16.2 ps; how many buffers the rounds added there was not counted.
 
 Release 3.1
 -----------
@@ -686,9 +715,18 @@ when the content of its inputs changes.
        the spare patch and its proof, the held-wire route, the final stage and the hand-off views
        in ``build/eco2/flow/handoff``
    * - ``make signoff``
-     - the seven configurations from a clean checkout to GDS, the whole sign-off run of each, the
-       idle power runs, the project's own checks on the seven layouts and release 4.0's flow checks
-       through placement
+     - the nine configurations from a clean checkout to GDS, the whole sign-off run of each, the
+       idle power runs, the project's own checks on the nine layouts and release 4.0's and 4.1's
+       flow checks through placement
+   * - ``make lp3-final lp3-handoff``, ``make long2-final long2-handoff``
+     - releases 3.2 and 4.1 by the recipes of releases 3.1 and 4.0, with their own settings, in
+       ``build/lp3/flow`` and ``build/long2/flow``
+   * - ``make signoff-run-lp3``, ``signoff-idle-lp3``, ``signoff-checks-lp3`` and the same for
+       ``long2``
+     - the sign-off, idle power run and project checks of releases 3.2 and 4.1: those of releases
+       3.1 and 4.0 without release 3.1's netlist comparison, with the bound of the reset outputs
+       (``reset-outputs-lp3``, ``reset-outputs-long2``, ``reset-outputs-fail``) and the pin offset
+       measure (``clock-offset-lp3``, ``clock-offset-long2``)
    * - ``make signoff-checks-eco2``
      - the checks of release 1.2: start digests, frozen layers, wires of every other net, masks,
        abstract and its chip trial, the scan shift with the power-up bits, and the checks of

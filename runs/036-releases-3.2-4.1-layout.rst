@@ -136,5 +136,6 @@ Not run
 
 The locked bench's run ``resets`` and, with it, the gate-level runs of that test, coverage and the
 mutant draw stand open in ``signoff/pending`` for both releases (run 035), so neither release
-reaches ``SIGNOFF PASS``. CI was run as given in the README. ``make signoff`` of all nine
-configurations was not run.
+reaches ``SIGNOFF PASS``. CI (``.ci/run``) passed in 803 s on a fresh clone of commit 5ffa704 with
+an empty HOME. ``make signoff`` of all nine configurations was not run, nor the ``-fail`` checks
+of releases 3.1 and 4.0 on the new layouts, which run 034 saw fail on their bad inputs.
