@@ -284,8 +284,8 @@ Releases 3.2 and 4.1
 - Release 4.1's clock report gives 111.9 ps of clk_core skew against 80 ps, in the banks branch.
   The registers behind ``u_shape_store.g_engine[0].u_leaf_read_data`` lie across 108 um on 15 leaf
   groups and arrive at 290 to 339 ps. Release 4.0's balance stage left 22 leaves outside its
-  tolerance after three rounds, its leaf gates' offsets growing each round (run 036). Nothing was
-  tried on it beyond the early sink.
+  tolerance after three rounds, its leaf gates' offsets growing each round. Balancing the leaves
+  of the widest gates one by one gave 116.7 ps and was not kept (run 036).
 - The Liberty view check (``check-views-liberty``) fails on both releases. It takes each port from
   its clock pin with the far side clocked at 0, and the readies, launched by clk_core in mid
   clk_axi cycle, read 1,392.9 ps (3.2) and 1,360.5 ps (4.1) at SS against 1,140 ps there; in

@@ -102,8 +102,11 @@ branch. The registers behind ``u_shape_store.g_engine[0].u_leaf_read_data`` lie 
 arrive at 290 to 339 ps. The balance stage of release 4.0 did not converge on it: the leaf gates'
 offsets from the mean after each of its three rounds were +20.6, +23.3 and +51.8 ps, and 22 leaves
 were still outside its tolerance when it stopped. The same stage gives release 4.0 77.2 ps on a
-rebuild of its own layout. Release 4.1 is not closed, and nothing was tried on it beyond the
-early sink.
+rebuild of its own layout. One change was tried in a build folder of its own: gates whose
+registers spread more than 20 ps were left unmoved so that their leaves were balanced one by one.
+Two to six gates were so treated in each round, the leaves' offsets still grew (+33.3, +42.0 and
++68.3 ps), and the clock report gave 116.7 ps, so the change was not kept. Release 4.1 is not
+closed.
 
 A clock report run by hand with release 3.1's or 4.0's target and only the build folders changed
 rebuilt each layout by the older recipe, without the early sink: 81.3 ps of skew on release 3.2
