@@ -4,16 +4,18 @@ LONG_CHECKS := $(LONG_BUILD)/checks
 long-model-test: long-source
 	cd $(LONG_SOURCE)/model && python3 -m unittest -q test_shiraz_model test_net_zero
 
-# The cases are generated in the copy by its patched generator and must equal the committed
-# ones. To change them, copy the generated folder over tests/cases/long.
-LONG_CASES := tests/cases/long
+# The cases are generated in the copy's folder tests/cases/long by its patched generator and must
+# equal the committed ones, which the bench reads. To change them, copy the generated folder over
+# LONG_CASES (release 4.1 sets tests/cases/long2).
+LONG_GENERATED := tests/cases/long
+LONG_CASES ?= tests/cases/long
 LONG_CASES_REFERENCE ?= $(LONG_CASES)
 
 long-cases: long-source
 	@mkdir -p $(LONG_CHECKS)
-	rm -rf $(LONG_SOURCE)/$(LONG_CASES)
+	rm -rf $(LONG_SOURCE)/$(LONG_GENERATED)
 	cd $(LONG_SOURCE) && python3 model/gen_cases.py > $(abspath $(LONG_CHECKS))/cases.log
-	diff -r -q $(LONG_SOURCE)/$(LONG_CASES) $(LONG_CASES_REFERENCE)
+	diff -r -q $(LONG_SOURCE)/$(LONG_GENERATED) $(LONG_CASES_REFERENCE)
 
 # the comparison against a copy of the committed cases with one expected DAC word changed
 LONG_DAMAGED_CASES := $(LONG_CHECKS)/damaged/cases

@@ -43,6 +43,54 @@ lp3-reset-entry-fail: lp-source
 
 .PHONY: lp3-reset-entry long2-reset-entry lp3-reset-entry-fail
 
+# The vectors of release 3.2's copy come from the patches, the last of them the corrected reset
+# vectors, and its generator, patched by lp3/patches/gen_cases.patch, must give them again byte for
+# byte in a second copy.
+LP3_GENERATED := $(LP3_CHECKS)/generated
+LP3_CASES_REFERENCE ?= $(LP3_SOURCE)/tests/cases
+
+lp3-cases: lp3-source
+	@rm -rf $(LP3_GENERATED) && mkdir -p $(LP3_CHECKS)
+	cp -r $(LP3_SOURCE) $(LP3_GENERATED)
+	rm -f $(LP3_GENERATED)/tests/cases/*.hex
+	cd $(LP3_GENERATED) && python3 model/gen_cases.py > $(abspath $(LP3_CHECKS))/cases.log
+	diff -q $(LP3_GENERATED)/tests/cases $(LP3_CASES_REFERENCE)
+
+# the comparison against a copy of the copy's vectors with one expected DAC word of the corrected
+# trial changed back
+LP3_DAMAGED_CASES := $(LP3_CHECKS)/damaged/cases
+
+lp3-cases-fail: lp3-source
+	@rm -rf $(LP3_DAMAGED_CASES) && mkdir -p $(dir $(LP3_DAMAGED_CASES))
+	@cp -r $(LP3_SOURCE)/tests/cases $(LP3_DAMAGED_CASES)
+	@line=$$(grep -n -m 1 '^0100000000$$' $(LP3_DAMAGED_CASES)/resets.dac.hex | cut -d: -f1); \
+	  sed -i "$${line}s/^0100000000$$/0080008000/" $(LP3_DAMAGED_CASES)/resets.dac.hex
+	@! cmp -s $(LP3_SOURCE)/tests/cases/resets.dac.hex $(LP3_DAMAGED_CASES)/resets.dac.hex || \
+	  { echo "$(LP3_DAMAGED_CASES): the cases were not damaged"; exit 1; }
+	@$(call expect_failure,$(MAKE) --no-print-directory lp3-cases LP3_CASES_REFERENCE=$(LP3_DAMAGED_CASES),\
+	  $(LP3_CHECKS)/damaged/cases.log)
+
+# Release 4.1's cases come from release 4.0's generator in its copy, which carries the same rule,
+# and must equal the committed ones (long/bench.mk). To change them, copy the generated folder over
+# tests/cases/long2.
+long2-cases:
+	@$(MAKE) --no-print-directory long-cases $(LONG2_SETTINGS)
+
+long2-cases-fail:
+	@$(MAKE) --no-print-directory long-cases-fail $(LONG2_SETTINGS)
+
+# the sign-off function checks of both releases, as for the others; the mutant draw runs in the
+# whole sign-off
+ci-function-lp3: lp3-source macro-views
+	signoff run signoff/shiraz_awg_lp3.toml --only lock,design,bench,coverage --out $(CI_OUT)/ci-function-lp3 \
+	  -j $(SIGNOFF_JOBS)
+
+ci-function-long2: long2-source $(LONG_MACRO_VIEWS)
+	signoff run signoff/shiraz_awg_long2.toml --only lock,design,bench,coverage --out $(CI_OUT)/ci-function-long2 \
+	  -j $(SIGNOFF_JOBS)
+
+.PHONY: lp3-cases lp3-cases-fail long2-cases long2-cases-fail ci-function-lp3 ci-function-long2
+
 # Sign-off of releases 3.2 and 4.1: the sign-off command, the idle power run and the project's
 # checks of releases 3.1 and 4.0 on their layouts. Release 3.2's netlist is not release 3.0's,
 # so the byte comparison of release 3.1 gives way to the proofs of its netlists against its RTL,

@@ -36,7 +36,7 @@ model = ["$source/rtl/models/fakeregfile_64x64.sv"]
 
 [power]
 # the bench run by its name, which carries the vector folder of the patched copy, and its measured window
-workload = "test=$power_run,cases=long"
+workload = "test=$power_run,cases=long2"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 macro_mw.fakeram_256x128 = 8.0
