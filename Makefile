@@ -293,12 +293,14 @@ ci: ci-function ci-function-eco ci-function-eco2 model-test model-test-eco model
 .PHONY: ci ci-function ci-function-eco ci-early model-test model-test-eco
 
 # The landing gate that continuous integration runs: the function checks of every release and the
-# derivative's own, and release 3.1's flow through placement with its netlist check, equivalence,
-# early check, flow gate and floorplan targets, and the reset entry bench of releases 3.2 and 4.1. The flows through placement of releases 1.0 to 4.0, whose sources are frozen,
-# run in make signoff, which rebuilds them to GDS, and make ci still runs them all.
+# derivative's own, release 3.1's flow through placement with its netlist check, equivalence, early
+# check, flow gate and floorplan targets, and for releases 3.2 and 4.1 the regeneration of their
+# cases and the reset entry bench. The flows through placement of releases 1.0 to 4.0, whose
+# sources are frozen, run in make signoff, which rebuilds them to GDS, and make ci still runs them all.
 landing: ci-function ci-function-eco ci-function-eco2 ci-function-fast ci-function-lp model-test model-test-eco \
   model-test-eco2 model-test-fast model-test-lp ci-function-long long-model-test long-cases long-two-kinds \
-  long-fetch-assertion ci-lp2 lp3-reset-entry long2-reset-entry lp3-reset-entry-fail
+  long-fetch-assertion ci-lp2 ci-function-lp3 ci-function-long2 lp3-cases long2-cases lp3-reset-entry \
+  long2-reset-entry lp3-reset-entry-fail
 
 .PHONY: landing
 
