@@ -33,6 +33,22 @@ if {![info exists leaf_hold_debt]} {
     set leaf_hold_debt 0.0
 }
 
+# Each climb is judged on the arrivals before any change, as though the leaf climbed alone. A
+# release may set climbs_per_net ahead of this script to let at most that many leaves climb onto
+# one net in a round, so that leaves of one trunk do not all climb onto a gate that cannot drive
+# them.
+if {![info exists climbs_per_net]} {
+    set climbs_per_net Inf
+}
+
+# A release may set window_free_first to 1 ahead of this script to place the window where it leaves
+# the fewest leaves of the free-running branch outside, and among those places the fewest of all.
+# The free-running leaves run in idle, and a threshold swap to SLVT that brings one into the window
+# costs idle power, where a gated leaf is moved at no idle cost.
+if {![info exists window_free_first]} {
+    set window_free_first 0
+}
+
 proc read_parasitics {file} {
     extract_parasitics -ext_model_file $::rules
     write_spef $file
@@ -330,7 +346,8 @@ proc balance_leaf {net sinks low high allowance room} {
     }
     if {$last > $high && $upper ne "NULL" && [string match clock_eco* [$upper getName]]} {
         lappend candidates [list drop [expr {$first - $::stage_delay}] [expr {$last - $::stage_delay}] -1]
-    } elseif {$last > $high && $upper ne "NULL" && [is_tree_cell $upper]} {
+    } elseif {$last > $high && $upper ne "NULL" && [is_tree_cell $upper] && \
+            [climbs_onto [[$upper findITerm A] getNet]] < $::climbs_per_net} {
         set gain [expr {[late $input] - [late [$upper findITerm A]]}]
         lappend candidates [list climb [expr {$first - $gain}] [expr {$last - $gain}] 0]
     }
@@ -379,16 +396,25 @@ proc balance_leaf {net sinks low high allowance room} {
             drop_buffer $upper
         }
         climb {
+            set feed [[$upper findITerm A] getNet]
+            dict incr ::climbs [$feed getName]
             $input disconnect
-            $input connect [[$upper findITerm A] getNet]
+            $input connect $feed
         }
     }
     return $name
 }
 
+# leaves that climbed onto a net in this round
+proc climbs_onto {net} {
+    set name [$net getName]
+    return [expr {[dict exists $::climbs $name] ? [dict get $::climbs $name] : 0}]
+}
+
 # one pass of decisions, all taken on the arrivals measured before any change
 proc balance {} {
     set ::branch_of [dict create]
+    set ::climbs [dict create]
     set leaves [leaf_nets]
     set all {}
     set ranges {}
@@ -396,7 +422,8 @@ proc balance {} {
         set values [arrivals [lindex $entry 0]]
         lappend all {*}$values
         if {![is_macro_leaf [lindex $entry 0]]} {
-            lappend ranges [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+            lappend ranges [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+                [expr {[lindex $entry 1] eq "free"}]]
         }
     }
 
@@ -411,16 +438,20 @@ proc balance {} {
         set earliest [tcl::mathfunc::min {*}$all]
         set latest [tcl::mathfunc::max {*}$all]
         set low $earliest
-        set fewest Inf
+        set fewest {Inf Inf}
         for {set start $earliest} {$start <= $latest - 2 * $::half_window} {set start [expr {$start + 0.5}]} {
             set outside 0
+            set free_outside 0
             foreach range $ranges {
                 if {[lindex $range 0] < $start || [lindex $range 1] > $start + 2 * $::half_window} {
                     incr outside
+                    incr free_outside [lindex $range 2]
                 }
             }
-            if {$outside < $fewest} {
-                set fewest $outside
+            set score [expr {$::window_free_first ? [list $free_outside $outside] : [list 0 $outside]}]
+            if {[lindex $score 0] < [lindex $fewest 0] || \
+                    ([lindex $score 0] == [lindex $fewest 0] && [lindex $score 1] < [lindex $fewest 1])} {
+                set fewest $score
                 set low $start
             }
         }
