@@ -16,7 +16,7 @@ LONG2_RTL_SOURCES = $(LONG2_SOURCE)/rtl/shiraz_long_pkg.sv \
 
 LONG2_SETTINGS = LONG_BUILD=$(LONG2_BUILD) LONG_CASES=tests/cases/long2 LP_BUILD=$(LP3_BUILD)/base LP_PATCHES="$(LP_PATCHES) $(LP3_PATCHES)" \
   LONG_CTS="long2/flow/cts.tcl long/flow/cts.tcl lp3/flow/early_sinks.tcl" \
-  LONG_CLOCK_ECO="long2/flow/clock_eco.tcl long/flow/clock_eco.tcl lp3/flow/early_sinks.tcl" LONG_TOML=signoff/shiraz_awg_long2.toml LONG_SIGNOFF_OUT=build/signoff/shiraz_awg_long2 \
+  LONG_CLOCK_ECO="long2/flow/clock_eco.tcl lp3/flow/clock_eco.tcl lp2/flow/clock_eco.tcl lp3/flow/early_sinks.tcl" LONG_TOML=signoff/shiraz_awg_long2.toml LONG_SIGNOFF_OUT=build/signoff/shiraz_awg_long2 \
   LONG_IDLE_OUT=build/signoff/shiraz_awg_long2-idle
 
 long2-source:
