@@ -35,21 +35,6 @@ proc late {iterm} {
     return [lindex [arrivals [list $iterm]] 0]
 }
 
-# A leaf whose registers are all early sinks, which a release names by sourcing its list before
-# this script (lp3/flow/early_sinks.tcl), is clocked ahead of its branch on purpose and is left
-# as it is.
-proc early_leaf {sinks} {
-    if {[info commands is_early_sink] eq ""} {
-        return 0
-    }
-    foreach iterm $sinks {
-        if {![is_early_sink [[$iterm getInst] getName]]} {
-            return 0
-        }
-    }
-    return 1
-}
-
 # leaf nets of clk_core, below the regional and leaf gates too: nets that drive sinks and no
 # further tree cell or gate, each with its sinks
 proc leaf_nets {} {
@@ -73,7 +58,7 @@ proc leaf_nets {} {
                 lappend sinks $iterm
             }
         }
-        if {[llength $sinks] > 0 && $inner == 0 && ![early_leaf $sinks]} {
+        if {[llength $sinks] > 0 && $inner == 0} {
             dict set leaves $net $sinks
         } elseif {[llength $sinks] > 0} {
             incr mixed
