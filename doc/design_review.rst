@@ -712,8 +712,8 @@ Run 032 is the trial of the second low-power layout (branch stitch, release 3.0'
 Reset entry review of releases 3.2 and 4.1
 ==========================================
 
-Run 035 gives the function runs of the mend on RTL, and run 036 the layouts and sign-off of both
-releases.
+Run 035 gives the function runs of the mend on RTL, run 036 the first layouts of both releases, and
+run 037 the corrected reset vectors and the sign-off of both releases.
 
 .. list-table::
    :header-rows: 1
@@ -743,15 +743,18 @@ releases.
      - The tree step clocks the register through a buffer of its own on the net above its leaf
        (``lp3/flow/early_sinks.tcl``), about 20 ps ahead of its branch, and the balance stages
        leave it there.
-     - sign-off of both releases: slack PASS, +21.7 ps at SS on the readies in release 3.2 and
-       +25.0 ps in release 4.1 (run 036); the trial missed by 22.2 ps with the leaf 46 ps late
-       (run 035). The Liberty view check, which counts from the clk_axi pin, fails on the arc
-       (run 036, open).
+     - sign-off of both releases: slack PASS, +22.0 ps at SS on the readies in release 3.2
+       (run 037) and +25.0 ps in release 4.1 (run 036); the trial missed by 22.2 ps with the leaf
+       46 ps late (run 035). The Liberty view check, which counts from the clk_axi pin, fails on
+       the arc (runs 036 and 037, open).
    * - R3
-     - The locked run ``resets`` expects a CTRL write offered as the core enters reset between
+     - The locked run ``resets`` expected a CTRL write offered as the core enters reset between
        clk_axi edges to be taken and answered SLVERR, which the mended port refuses.
      - serious
-     - None in the design, because the requirement forbids the transfer. The run stands in
-       ``signoff/pending`` for both configurations, with its gate-level runs, and coverage and
-       mutants, which take every bench run and are therefore not measured.
-     - the locked bench on both copies, 16 of 17 runs passing (runs 035 and 036)
+     - None in the design, because the requirement forbids the transfer. The lock's corrected
+       vectors of release 3.2's copy expect the write held until the release and answered OKAY.
+       Release 3.2's generator and release 4.1's (``tests/cases/long2``) give the same vectors
+       by the same rule.
+     - the locked bench on both copies, 17 of 17 runs, with gate-level runs, coverage and
+       mutants in the sign-off of each; the corrected run fails on release 3.0's RTL; ``make
+       lp3-cases long2-cases`` and their ``-fail`` targets (run 037)

@@ -643,7 +643,7 @@ driver that the chip's own would add to.
 
 The stand-alone hand-off timing figures kept with the runs are those of release 1.0 (commit 6e0def5)
 and apply to neither kind. The limits on the offset between clk_axi and clk_core under Edge
-alignment are recorded for releases 3.2 and 4.1 (run 036), not for releases 3.0, 3.1 and 4.0. The
+alignment are recorded for releases 3.2 and 4.1 (run 037), not for releases 3.0, 3.1 and 4.0. The
 mean arrivals under Hand-off constraints were measured on release 1.0 and are not recorded for
 either kind.
 
@@ -910,19 +910,19 @@ through synchronizers, and needs no alignment.
 
 In releases 3.2 and 4.1 a clk_core register also closes the three readies between clk_axi edges,
 so a clk_core launch meets the clk_axi output budget half a clk_axi period later. ``make
-clock-offset-lp3 clock-offset-long2`` measures the same slacks on their hand-off views (run 036),
+clock-offset-lp3 clock-offset-long2`` measures the same slacks on their hand-off views (run 037),
 with the port delays counted from the mean arrival of each built tree as at sign-off, in ps:
 
 =========  =====================  ==========  ==========  ==========  ==========
 release    path                   setup, SS   hold, SS    setup, FF   hold, FF
 =========  =====================  ==========  ==========  ==========  ==========
-3.2        clk_axi to clk_core    360.9       90.1        675.8       35.1
-3.2        clk_core to clk_axi    21.7        83.1        74.6        32.3
-4.1        clk_axi to clk_core    270.3       70.9        623.5       27.6
-4.1        clk_core to clk_axi    25.3        83.2        79.2        34.2
+3.2        clk_axi to clk_core    367.6       87.4        677.9       33.8
+3.2        clk_core to clk_axi    22.0        82.7        74.8        34.2
+4.1        clk_axi to clk_core    270.2       71.0        623.4       27.7
+4.1        clk_core to clk_axi    25.5        83.1        79.3        34.1
 =========  =====================  ==========  ==========  ==========  ==========
 
-clk_axi may reach its pin at most 32 ps after clk_core or 21 ps before it in release 3.2, and at
+clk_axi may reach its pin at most 34 ps after clk_core or 22 ps before it in release 3.2, and at
 most 34 ps after or 25 ps before it in release 4.1. The limit after is set by hold at the fast
 corner, and the limit before by the SS setup of clk_core to clk_axi, the readies' path from
 ``u_axi_port.core_live``, which an earlier clk_axi pin shortens. Releases 3.0, 3.1 and 4.0 were not
@@ -1042,7 +1042,7 @@ In releases 3.2 and 4.1 ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_
 which ``rst_axi_n`` clears without a clock. The constraints do not time that clear, so ``make
 reset-outputs-lp3 reset-outputs-long2`` times it on the hand-off views at SS and bounds each output
 to 0.7 ns from the fall of the pin, the bound that the constraints give each reset pin to its
-synchronizers. On the layouts of run 036 the outputs fell after 246.1 to 289.5 ps in release 3.2
+synchronizers. On the layouts of run 037 the outputs fell after 246.1 to 289.5 ps in release 3.2
 and 244.0 to 303.0 ps in release 4.1, the responses last. A chip that samples these outputs in
 the same clk_axi cycle as the fall must allow for that delay.
 

@@ -90,7 +90,8 @@ of release 2.0, with its spare cells, and ``runs/images/028_units.png`` and
 ``runs/images/030_units.png`` those of the derivative of release 4.0 on its first full pass and
 on its closed layout, with its eight banks flipped in y along the north edge.
 ``runs/images/033_units.png`` shows the units of release 3.1's closed layout, on release 3.0's
-floorplan, and ``runs/images/036_units.png`` those of release 3.2's layout.
+floorplan, and ``runs/images/037_lp3_units.png`` and ``runs/images/037_long2_units.png`` those of
+the layouts of releases 3.2 and 4.1 that run 037 signed off.
 
 Building the releases
 =====================
@@ -140,8 +141,8 @@ settings. ``make lp3-final lp3-handoff`` builds release 3.0's copy with the patc
 ``lp3/patches`` after those of ``lp/patches`` in ``build/lp3/base/src`` and lays it out by release
 3.1's recipe in ``build/lp3/flow``, with the tree and balance wrappers of ``lp3/flow``. ``make
 long2-final long2-handoff`` makes release 4.0's copy from that one in ``build/long2/src`` and lays
-it out by release 4.0's recipe in ``build/long2/flow``, with the wrappers of ``long2/flow``. A
-target of release 3.1 or 4.0 run by hand on those folders without the sub-make's settings rebuilds
+it out by release 4.0's recipe in ``build/long2/flow``, with the wrappers of ``long2/flow``, whose
+balance stage is release 3.2's. A target of release 3.1 or 4.0 run by hand on those folders without the sub-make's settings rebuilds
 them by the older recipe.
 
 ``make signoff`` does all nine from a clean build folder and runs the sign-off of the nine
@@ -172,26 +173,27 @@ Releases 3.2 and 4.1
 
 Releases 3.2 and 4.1 carry the mend of the reset entry of the command and register ports
 (interface reference, Resets). The reset entry bench passes on both copies and fails on release
-3.0's (run 035). Both are laid out by the recipes of releases 3.1 and 4.0 with their own settings
-(run 036, layout scripts of commit 4421170). The clk_core register that closes the readies in mid
-clk_axi cycle is clocked through a buffer of its own on the net above its leaf, and release 3.2's
-balance stage may take 20 ps of FF hold allowance that the timing rounds repair.
+3.0's (run 035). Both copies take the lock's corrected reset vectors, in which the CTRL write
+offered as the core enters reset before its handshake edge is held until the release and answered
+OKAY, and their generators give the same vectors by the same rule: release 3.2's copy its own, and
+release 4.1's the cases in ``tests/cases/long2`` (run 037). The clk_core register that closes the
+readies in mid clk_axi cycle is clocked through a buffer of its own on the net above its leaf.
 
-The sign-off of each gives ``SIGNOFF OPEN``: 24 checks pass, and what stays open is the locked
-bench's run ``resets``, its gate-level runs, and coverage and the mutant draw, which take every
-bench run and so were not measured. The run's vectors expect a CTRL write offered as the core
-enters reset between two clk_axi edges to be taken and answered SLVERR, which the requirement that
-no port accepts a transfer while the logic behind it is in reset forbids. The mended port takes
-that write after the release and performs it. These items stand in ``signoff/pending``, so
-neither release can reach ``SIGNOFF PASS`` while the locked vectors stand.
+Release 3.2 is laid out by release 3.1's recipe, with a balance stage that may take 20 ps of FF
+hold allowance, which the timing rounds repair, and that places its window for the free-running
+leaves first (layout scripts of commit d61561c). Release 4.1 is laid out by release 4.0's recipe
+with release 3.2's balance stage, in which at most one leaf climbs onto a net in a round (layout
+scripts of commit 66370a0). The sign-off of each with ``--record`` gave ``SIGNOFF PASS`` (28
+checks, bench 17 of 17, gate-level runs 24 of 24, mutants 100%, control 85%), with nothing in
+``signoff/pending`` (run 037).
 
-Release 3.2 meets setup by +7.9 ps at SS (+21.7 ps on the readies) and FF hold by +16.2 ps, with a
-clk_core skew of 69.9 ps in the clock report, 12.766 mW of standard-cell power at the workload and
-1.109 mW in idle. Release 4.1 meets setup by +19.5 ps (+25.0 ps on the readies) and FF hold by
-+10.1 ps, with 12.968 mW and 1.217 mW, but its clock report gives 111.9 ps of clk_core skew against
-80 ps, because release 4.0's balance stage does not converge on its layout. The Liberty view check
-fails on both, because it counts the readies' new clk_core arc from the clk_axi pin. Open items
-lists what each leaves.
+Release 3.2 meets setup by +5.0 ps at SS (+22.0 ps on the readies) and FF hold by +15.3 ps, with a
+clk_core skew of 74.8 ps in the clock report, 12.764 mW of standard-cell power at the workload and
+1.082 mW in idle, and passes every project check but the Liberty view check. Release 4.1 meets
+setup by +19.5 ps (+25.1 ps on the readies) and FF hold by +15.4 ps, with 12.939 mW and 1.222 mW,
+but its clock report gives 100.9 ps of clk_core skew against 80 ps, in the banks branch. The
+Liberty view check fails on both, because it counts the readies' clk_core arc from the clk_axi pin.
+Neither release is closed while these stand; Open items lists them.
 
 Release 4.0
 -----------
@@ -279,27 +281,26 @@ Open items
 Releases 3.2 and 4.1
 --------------------
 
-- The locked bench's run ``resets`` fails on both copies, and with it their gate-level runs, while
-  coverage and the mutant draw are not measured (``signoff/pending``), as given under Status.
-- Release 4.1's clock report gives 111.9 ps of clk_core skew against 80 ps, in the banks branch.
-  The registers behind ``u_shape_store.g_engine[0].u_leaf_read_data`` lie across 108 um on 15 leaf
-  groups and arrive at 290 to 339 ps. Release 4.0's balance stage left 22 leaves outside its
-  tolerance after three rounds, its leaf gates' offsets growing each round. Balancing the leaves
-  of the widest gates one by one gave 116.7 ps and was not kept (run 036).
+- Release 4.1's clock report gives 100.9 ps of clk_core skew against 80 ps, in the banks branch
+  (96.9 ps; the other branches 41.5 to 56.6 ps). Engine 0's bank channel 3 gate stands east of
+  its bank, and its five leaves west of the bank hang on a split of its trunk beside the trunk,
+  44 um away, at 319.5 to 329.7 ps. Release 4.0's balance stage gave 111.9 ps on this layout, and
+  five other stages were tried and not kept (run 037).
 - The Liberty view check (``check-views-liberty``) fails on both releases. It takes each port from
   its clock pin with the far side clocked at 0, and the readies, launched by clk_core in mid
-  clk_axi cycle, read 1,392.9 ps (3.2) and 1,360.5 ps (4.1) at SS against 1,140 ps there; in
-  release 4.1 two of their fast arcs are also not below 90% of the slow ones. The constraints and the sign-off count the budget from the mean clk_axi
-  arrival, where the readies meet with +21.7 and +25.0 ps (run 036). The check was left as it is.
-- Release 3.2's idle standard-cell power, 1.109 mW, is 9 uW over release 3.1's own target of
-  1.10 mW, and within the requirements' 1.53 mW.
+  clk_axi cycle, read 1,392.6 ps (3.2) and 1,360.4 ps (4.1) at SS against 1,140 ps there, and in release 4.1 two
+  of their fast arcs are not below 90% of the slow ones, since 1,000 ps of each is the half
+  period. The
+  constraints and the sign-off count the budget from the mean clk_axi arrival, where the readies
+  meet with +22.0 and +25.1 ps (run 037). The check was left as it is.
 - The flow's final report counts the output budget from a clk_axi register clocked about 20 ps
-  before the one that the sign-off's helper takes, so it reads the readies 35 ps worse than
-  sign-off and its timing rounds chase a miss that sign-off does not see (-13.1 ps in the flow,
-  +21.7 ps at sign-off on release 3.2).
+  before the one that the sign-off's helper takes, so it reads the readies some 25 to 35 ps worse
+  than sign-off and its timing rounds chase a miss that sign-off does not see (-12.7 ps in the
+  flow, +22.0 ps at sign-off on release 3.2).
 - Release 3.2's balance stage lets leaves launch into macro inputs with up to 20 ps less FF hold
   than release 3.1's keeps, and relies on the timing rounds after it to repair that hold. The
-  sign-off's FF hold is +16.2 ps; how many buffers the rounds added there was not counted.
+  sign-off's FF hold is +15.3 ps; how many buffers the rounds added there was not counted.
+  Release 4.1 takes the same stage.
 
 Release 3.1
 -----------
@@ -727,6 +728,11 @@ when the content of its inputs changes.
        3.1 and 4.0 without release 3.1's netlist comparison, with the bound of the reset outputs
        (``reset-outputs-lp3``, ``reset-outputs-long2``, ``reset-outputs-fail``) and the pin offset
        measure (``clock-offset-lp3``, ``clock-offset-long2``)
+   * - ``make lp3-cases``, ``make long2-cases``, ``make ci-function-lp3 ci-function-long2``
+     - the regeneration of release 3.2's cases in a second copy, compared with the copy's locked
+       vectors, and of release 4.1's, compared with ``tests/cases/long2`` (each with a ``-fail``
+       target on one damaged word), and the sign-off function checks of both releases (lock,
+       design, bench, coverage), which ``make landing`` runs
    * - ``make signoff-checks-eco2``
      - the checks of release 1.2: start digests, frozen layers, wires of every other net, masks,
        abstract and its chip trial, the scan shift with the power-up bits, and the checks of

@@ -379,3 +379,16 @@ die's.
      - 0
      - 0
      - 23,417
+   * - `037 <037-releases-3.2-4.1-signoff.rst>`_
+     - 66370a0
+     - the lock's corrected reset vectors and the generators' rule for them, release 3.2's window
+       placed for the free-running leaves (idle 1.082 mW), release 4.1 with release 3.2's balance
+       stage (six stages tried); sign-off of each with ``--record``, SIGNOFF PASS; 3.2: clock
+       report 74.8 ps, view check open; 4.1: clock report 100.9 ps and view check open (figures
+       of release 3.2)
+     - +5.0
+     - 0
+     - +40.4 / +15.3
+     - 0
+     - 0
+     - 23,417
