@@ -183,6 +183,12 @@ clk_axi may reach its pin at most 34 ps after clk_core or 25 ps before it.
 ``runs/images/037_lp3_units.png`` and ``runs/images/037_long2_units.png`` show the units of the two
 layouts (``make check-units`` on the final DEF).
 
+Continuous integration
+----------------------
+
+``.ci/run`` (``make landing``, now with the function checks and case regeneration of both
+releases) passed in 1,020 s on a fresh clone of commit 66391a3 with an empty HOME.
+
 Not run
 -------
 
