@@ -285,7 +285,7 @@ Releases 3.2 and 4.1
   (96.9 ps; the other branches 41.5 to 56.6 ps). Engine 0's bank channel 3 gate stands east of
   its bank, and its five leaves west of the bank hang on a split of its trunk beside the trunk,
   44 um away, at 319.5 to 329.7 ps. Release 4.0's balance stage gave 111.9 ps on this layout, and
-  five other stages were tried and not kept (run 037).
+  six other trials of the balance stage and the tree step were not kept (run 037).
 - The Liberty view check (``check-views-liberty``) fails on both releases. It takes each port from
   its clock pin with the far side clocked at 0, and the readies, launched by clk_core in mid
   clk_axi cycle, read 1,392.6 ps (3.2) and 1,360.4 ps (4.1) at SS against 1,140 ps there, and in release 4.1 two

@@ -119,6 +119,7 @@ t3     t2, each far-load buffer placed among its far loads           129.8 ps
 t4     t2 with six rounds                                            115.8 ps
 t5     t2 after a tree step with a buffer per cluster of leaves      not kept
 t6     t2, far-load buffer among its loads where they lie in 40 um   131.2 ps
+t8     t2 after a tree step with a buffer per column of leaves        178.5 ps
 =====  ===========================================================  ============
 
 - t1: the engine 0 read-data gate came to 273.5 to 287.8 ps, but all ten leaves of engine 0's
@@ -134,6 +135,11 @@ t6     t2, far-load buffer among its loads where they lie in 40 um   131.2 ps
 - t5: a tree step that put a BUFx12 SLVT in the middle of each 40 um cluster of leaf buffers below
   a trunk added 158 buffers below 41 gates; the stage's latest arrival was 357.5 ps before its
   first round and 381.8 ps before its third, and the run was not taken further.
+- t8 (after the sign-off): a tree step that split only the trunks whose leaf buffers lie in two
+  columns more than 30 um apart put 60 buffers below 30 gates, among them all ten bank gates and
+  most engine gates. The tree step's gate tuning then left a gate 69.1 ps late, the stage's latest
+  arrival was 399.6 ps before its third round, and the clock report gave 178.5 ps (engine 0's
+  branch 177.3 ps, the banks 135.4 ps).
 
 Release 4.1 takes t2 (commit 66370a0), and release 4.0's balance stage no longer carries the
 early-sink exception that only release 4.1 used (commit a2ae698). A rebuild of release 4.1 with

@@ -383,7 +383,7 @@ die's.
      - 66370a0
      - the lock's corrected reset vectors and the generators' rule for them, release 3.2's window
        placed for the free-running leaves (idle 1.082 mW), release 4.1 with release 3.2's balance
-       stage (six stages tried); sign-off of each with ``--record``, SIGNOFF PASS; 3.2: clock
+       stage (seven trials); sign-off of each with ``--record``, SIGNOFF PASS; 3.2: clock
        report 74.8 ps, view check open; 4.1: clock report 100.9 ps and view check open (figures
        of release 3.2)
      - +5.0
