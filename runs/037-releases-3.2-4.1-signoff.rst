@@ -6,7 +6,7 @@ The locked reset vectors of release 3.2's copy were corrected: in the first tria
 reset across a CTRL write, the core enters reset before the handshake edge, so the mended port
 holds the write, takes it after the release and answers OKAY. This run takes those vectors, gives
 both releases' generators the same rule, closes release 3.2's idle power, signs off both
-releases and tries six balance stages on release 4.1. Layout scripts of commit 66370a0, function
+releases and tries seven changes of release 4.1's clock balance. Layout scripts of commit 66370a0, function
 files of commit b10f341.
 
 Vectors and generators
