@@ -41,6 +41,21 @@ if {![info exists climbs_per_net]} {
     set climbs_per_net Inf
 }
 
+# A release may set climb_reach ahead of this script to let a leaf climb only onto a net that
+# already has a pin within that many um of the leaf buffer. The climb is judged on the leaf's own
+# arrivals, and the wire that it adds to the net delays every other load there.
+if {![info exists climb_reach]} {
+    set climb_reach Inf
+}
+
+# A release may set tree_sizing to 1 ahead of this script to size up, at the start of each round,
+# the tree buffers above the latest sinks of clk_core (tree_sizes).
+if {![info exists tree_sizing]} {
+    set tree_sizing 0
+}
+set tree_drives {BUFx4 BUFx6f BUFx8 BUFx12 BUFx16f}
+set tree_size_steps 12
+
 # A release may set window_free_first to 1 ahead of this script to place the window where it leaves
 # the fewest leaves of the free-running branch outside, and among those places the fewest of all.
 # The free-running leaves run in idle, and a threshold swap to SLVT that brings one into the window
@@ -347,7 +362,8 @@ proc balance_leaf {net sinks low high allowance room} {
     if {$last > $high && $upper ne "NULL" && [string match clock_eco* [$upper getName]]} {
         lappend candidates [list drop [expr {$first - $::stage_delay}] [expr {$last - $::stage_delay}] -1]
     } elseif {$last > $high && $upper ne "NULL" && [is_tree_cell $upper] && \
-            [climbs_onto [[$upper findITerm A] getNet]] < $::climbs_per_net} {
+            [climbs_onto [[$upper findITerm A] getNet]] < $::climbs_per_net && \
+            [reach_of $driver [[$upper findITerm A] getNet]] <= $::climb_reach} {
         set gain [expr {[late $input] - [late [$upper findITerm A]]}]
         lappend candidates [list climb [expr {$first - $gain}] [expr {$last - $gain}] 0]
     }
@@ -405,16 +421,148 @@ proc balance_leaf {net sinks low high allowance room} {
     return $name
 }
 
+# distance in um from a leaf buffer to the nearest cell with a pin on a net
+proc reach_of {inst net} {
+    lassign [$inst getLocation] x y
+    set nearest Inf
+    foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] px py
+        set nearest [expr {min($nearest, abs($px - $x) + abs($py - $y))}]
+    }
+    return [expr {$nearest eq "Inf" ? Inf : [ord::dbu_to_microns $nearest]}]
+}
+
 # leaves that climbed onto a net in this round
 proc climbs_onto {net} {
     set name [$net getName]
     return [expr {[dict exists $::climbs $name] ? [dict get $::climbs $name] : 0}]
 }
 
+# A late sink that no leaf move brings back often hangs below a tree buffer too weak for its wire,
+# or below one whose input the net above reaches slowly. Each buffer of the tree above the latest
+# sink of clk_core is tried at the larger drives of its threshold, timed exactly on the extracted
+# wires, and the one size that narrows the spread of clk_core's late arrivals most, by 1 ps at
+# least, is kept. That is repeated on the new latest sink, up to tree_size_steps times a round.
+# The registers count, save the early sinks; the macro clock pins, which the leaf moves after this
+# bring to their aim, do not. The regional and leaf gates are passed through, and the macro and
+# delay buffers of this stage are left as they are.
+proc core_sinks {} {
+    set all {}
+    dict for {branch sinks} [core_branches] {
+        foreach iterm $sinks {
+            if {![[[$iterm getInst] getMaster] isBlock] && ![early_leaf [list $iterm]]} {
+                lappend all $iterm
+            }
+        }
+    }
+    return $all
+}
+
+proc spread_of {sinks} {
+    set values {}
+    foreach pin [get_pins [lmap iterm $sinks {pin_name $iterm}]] {
+        set value [get_property $pin arrival_max_rise]
+        if {$value ne "" && abs($value) < 1e20} {
+            lappend values $value
+        }
+    }
+    return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+proc latest_sink {sinks} {
+    set latest ""
+    set time -Inf
+    foreach iterm $sinks {
+        set value [late $iterm]
+        if {$value ne "" && $value > $time} {
+            set time $value
+            set latest $iterm
+        }
+    }
+    return $latest
+}
+
+proc sizable_above {iterm} {
+    set found {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set name [$driver getName]
+        set master [[$driver getMaster] getName]
+        if {[is_gate $driver]} {
+            set net [[$driver findITerm CLK] getNet]
+            continue
+        }
+        if {![regexp {^BUF} $master]} {
+            break
+        }
+        if {![string match macro_clock* $name] && ![string match clock_eco* $name]} {
+            lappend found $driver
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return $found
+}
+
+# The trunk buffers of the leaf gates are kept from the timing repairs, and are sized here alone.
+proc resize {inst master} {
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    replace_cell [get_cells [$inst getName]] [get_lib_cells $master]
+    $inst setDoNotTouch $kept
+}
+
+proc size_tree {} {
+    set sinks [core_sinks]
+    set sized 0
+    for {set step 0} {$step < $::tree_size_steps} {incr step} {
+        lassign [spread_of $sinks] first last
+        set best {}
+        set best_spread [expr {$last - $first - 1.0}]
+        foreach driver [sizable_above [latest_sink $sinks]] {
+            set master [[$driver getMaster] getName]
+            set base [base_name $master]
+            set vt [flavour $master]
+            set index [lsearch -exact $::tree_drives $base]
+            if {$index < 0} {
+                continue
+            }
+            foreach larger [lrange $::tree_drives [expr {$index + 1}] end] {
+                set other ${larger}_ASAP7_75t_$vt
+                if {[get_lib_cells -quiet $other] eq ""} {
+                    continue
+                }
+                resize $driver $other
+                lassign [spread_of $sinks] new_first new_last
+                resize $driver $master
+                if {$new_last - $new_first < $best_spread} {
+                    set best_spread [expr {$new_last - $new_first}]
+                    set best [list $driver $other]
+                }
+            }
+        }
+        if {$best eq ""} {
+            break
+        }
+        lassign $best driver other
+        puts [format "clock eco: %s %s to %s, late arrivals %.1f to %.1f ps" [$driver getName] \
+            [[$driver getMaster] getName] $other $first $last]
+        resize $driver $other
+        incr sized
+    }
+    lassign [spread_of $sinks] first last
+    puts [format "clock eco: %d tree buffers sized up, late arrivals %.1f to %.1f ps" $sized $first $last]
+    return $sized
+}
+
 # one pass of decisions, all taken on the arrivals measured before any change
 proc balance {} {
     set ::branch_of [dict create]
     set ::climbs [dict create]
+    set resized [expr {$::tree_sizing ? [size_tree] : 0}]
     set leaves [leaf_nets]
     set all {}
     set ranges {}
@@ -465,6 +613,7 @@ proc balance {} {
 
     set allowances [macro_allowances]
     lassign [split_far_loads] changed far_nets
+    incr changed $resized
     set moved [dict create]
     foreach net $far_nets {
         dict set moved $net 1
