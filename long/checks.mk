@@ -199,8 +199,8 @@ long-clock-report-fail: $(LONG_FINAL).odb $(LONG_SYNTH) $(LONG_HANDOFF)/$(LONG_T
 	  $(LONG_SDC) > $(LONG_DAMAGED)/short_core.sdc
 	@grep -q 'clk_core -period 300 ' $(LONG_DAMAGED)/short_core.sdc || \
 	  { echo "$(LONG_DAMAGED)/short_core.sdc: clk_core was not changed"; exit 1; }
-	@$(call expect_failure,$(call long_clock_check,$(LONG_FINAL).def,$(LONG_DAMAGED)/short_core.sdc,\
-	  $(LONG_HANDOFF)/$(LONG_TOP)_slow.spef),$(LONG_DAMAGED)/clock_report_short_core.log)
+	@$(call expect_failure,$(call long_clock_check,$(LONG_FINAL).def,$(LONG_DAMAGED)/short_core.sdc,$(LONG_HANDOFF)/$(LONG_TOP)_slow.spef),\
+	  $(LONG_DAMAGED)/clock_report_short_core.log)
 	@grep -q '^worst leaf enable setup slack .*FAIL$$' $(LONG_DAMAGED)/clock_report_short_core.log \
 	  && ! grep -E '(insertion|skew|at the gate).*FAIL$$' $(LONG_DAMAGED)/clock_report_short_core.log \
 	  || { echo "the 300 ps clk_core did not fail on the leaf enables alone"; exit 1; }
