@@ -125,7 +125,18 @@ signoff-checks-long2:
 	$(MAKE) --no-print-directory reset-outputs-long2 clock-offset-long2 || status=1; \
 	exit $$status
 
-.PHONY: signoff-run-lp3 signoff-idle-lp3 signoff-checks-lp3 signoff-run-long2 signoff-idle-long2 signoff-checks-long2
+# each project check of releases 3.1 and 4.0 on its bad inputs, on the layouts and files of releases
+# 3.2 and 4.1; release 3.2 leaves out the byte comparison with release 3.0's netlist, as above
+LP3_OWN_FAIL_CHECKS := $(filter-out lp2-check-netlist-fail,$(LP2_OWN_FAIL_CHECKS))
+
+signoff-checks-lp3-fail:
+	@$(MAKE) --no-print-directory signoff-checks-lp2-fail $(LP3_SETTINGS) LP2_OWN_FAIL_CHECKS="$(LP3_OWN_FAIL_CHECKS)"
+
+signoff-checks-long2-fail:
+	@$(MAKE) --no-print-directory signoff-checks-long-fail $(LONG2_SETTINGS)
+
+.PHONY: signoff-run-lp3 signoff-idle-lp3 signoff-checks-lp3 signoff-run-long2 signoff-idle-long2 signoff-checks-long2 \
+  signoff-checks-lp3-fail signoff-checks-long2-fail
 
 # The clk_axi and clk_core paths of releases 3.2 and 4.1 on their hand-off views, at SS and FF:
 # the worst setup and hold each way, and the pin offset that they leave (integration notes, Edge
