@@ -713,7 +713,8 @@ Reset entry review of releases 3.2 and 4.1
 ==========================================
 
 Run 035 gives the function runs of the mend on RTL, run 036 the first layouts of both releases, and
-run 037 the corrected reset vectors and the sign-off of both releases.
+run 037 the corrected reset vectors and the sign-off of both releases, and run 038 release 4.1's
+sign-off on the layout that meets the skew target.
 
 .. list-table::
    :header-rows: 1
@@ -744,9 +745,10 @@ run 037 the corrected reset vectors and the sign-off of both releases.
        (``lp3/flow/early_sinks.tcl``), about 20 ps ahead of its branch, and the balance stages
        leave it there.
      - sign-off of both releases: slack PASS, +22.0 ps at SS on the readies in release 3.2
-       (run 037) and +25.0 ps in release 4.1 (run 036); the trial missed by 22.2 ps with the leaf
-       46 ps late (run 035). The Liberty view check, which counts from the clk_axi pin, fails on
-       the arc (runs 036 and 037, open).
+       (run 037) and +25.1 ps in release 4.1 (runs 037 and 038); the trial missed by 22.2 ps
+       with the leaf 46 ps late (run 035). The Liberty view check, which counts from the clk_axi
+       pin, fails on the arc, and no tree within the skew target can meet it (runs 036 to 038,
+       open).
    * - R3
      - The locked run ``resets`` expected a CTRL write offered as the core enters reset between
        clk_axi edges to be taken and answered SLVERR, which the mended port refuses.

@@ -643,7 +643,7 @@ driver that the chip's own would add to.
 
 The stand-alone hand-off timing figures kept with the runs are those of release 1.0 (commit 6e0def5)
 and apply to neither kind. The limits on the offset between clk_axi and clk_core under Edge
-alignment are recorded for releases 3.2 and 4.1 (run 037), not for releases 3.0, 3.1 and 4.0. The
+alignment are recorded for releases 3.2 and 4.1 (runs 037 and 038), not for releases 3.0, 3.1 and 4.0. The
 mean arrivals under Hand-off constraints were measured on release 1.0 and are not recorded for
 either kind.
 
@@ -910,8 +910,9 @@ through synchronizers, and needs no alignment.
 
 In releases 3.2 and 4.1 a clk_core register also closes the three readies between clk_axi edges,
 so a clk_core launch meets the clk_axi output budget half a clk_axi period later. ``make
-clock-offset-lp3 clock-offset-long2`` measures the same slacks on their hand-off views (run 037),
-with the port delays counted from the mean arrival of each built tree as at sign-off, in ps:
+clock-offset-lp3 clock-offset-long2`` measures the same slacks on their hand-off views (release
+3.2 in run 037, release 4.1 in run 038, whose figures equal run 037's), with the port delays
+counted from the mean arrival of each built tree as at sign-off, in ps:
 
 =========  =====================  ==========  ==========  ==========  ==========
 release    path                   setup, SS   hold, SS    setup, FF   hold, FF
@@ -1042,8 +1043,8 @@ In releases 3.2 and 4.1 ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_
 which ``rst_axi_n`` clears without a clock. The constraints do not time that clear, so ``make
 reset-outputs-lp3 reset-outputs-long2`` times it on the hand-off views at SS and bounds each output
 to 0.7 ns from the fall of the pin, the bound that the constraints give each reset pin to its
-synchronizers. On the layouts of run 037 the outputs fell after 246.1 to 289.5 ps in release 3.2
-and 244.0 to 303.0 ps in release 4.1, the responses last. A chip that samples these outputs in
+synchronizers. The outputs fell after 246.1 to 289.5 ps in release 3.2 (run 037) and 244.0 to
+303.0 ps in release 4.1 (run 038), the responses last. A chip that samples these outputs in
 the same clk_axi cycle as the fall must allow for that delay.
 
 After release the ports behave as follows.

@@ -90,8 +90,8 @@ of release 2.0, with its spare cells, and ``runs/images/028_units.png`` and
 ``runs/images/030_units.png`` those of the derivative of release 4.0 on its first full pass and
 on its closed layout, with its eight banks flipped in y along the north edge.
 ``runs/images/033_units.png`` shows the units of release 3.1's closed layout, on release 3.0's
-floorplan, and ``runs/images/037_lp3_units.png`` and ``runs/images/037_long2_units.png`` those of
-the layouts of releases 3.2 and 4.1 that run 037 signed off.
+floorplan, ``runs/images/037_lp3_units.png`` that of release 3.2's layout that run 037 signed
+off, and ``runs/images/038_long2_units.png`` that of release 4.1's layout that run 038 signed off.
 
 Building the releases
 =====================
@@ -142,7 +142,7 @@ settings. ``make lp3-final lp3-handoff`` builds release 3.0's copy with the patc
 3.1's recipe in ``build/lp3/flow``, with the tree and balance wrappers of ``lp3/flow``. ``make
 long2-final long2-handoff`` makes release 4.0's copy from that one in ``build/long2/src`` and lays
 it out by release 4.0's recipe in ``build/long2/flow``, with the wrappers of ``long2/flow``, whose
-balance stage is release 3.2's. A target of release 3.1 or 4.0 run by hand on those folders without the sub-make's settings rebuilds
+balance stage is release 3.2's with two options of its own. A target of release 3.1 or 4.0 run by hand on those folders without the sub-make's settings rebuilds
 them by the older recipe.
 
 ``make signoff`` does all nine from a clean build folder and runs the sign-off of the nine
@@ -182,18 +182,19 @@ readies in mid clk_axi cycle is clocked through a buffer of its own on the net a
 Release 3.2 is laid out by release 3.1's recipe, with a balance stage that may take 20 ps of FF
 hold allowance, which the timing rounds repair, and that places its window for the free-running
 leaves first (layout scripts of commit d61561c). Release 4.1 is laid out by release 4.0's recipe
-with release 3.2's balance stage, in which at most one leaf climbs onto a net in a round (layout
-scripts of commit 66370a0). The sign-off of each with ``--record`` gave ``SIGNOFF PASS`` (28
-checks, bench 17 of 17, gate-level runs 24 of 24, mutants 100%, control 85%), with nothing in
-``signoff/pending`` (run 037).
+with release 3.2's balance stage, in which at most one leaf climbs onto a net in a round, only
+onto a net that passes within 10 um of it, and the tree buffers above the latest registers are
+sized up at the start of each round (layout scripts of commit a14f862). The sign-off of each with
+``--record`` gave ``SIGNOFF PASS`` (28 checks, bench 17 of 17, gate-level runs 24 of 24, mutants
+100%, control 85%), with nothing in ``signoff/pending`` (release 3.2 in run 037, release 4.1 in
+run 038).
 
 Release 3.2 meets setup by +5.0 ps at SS (+22.0 ps on the readies) and FF hold by +15.3 ps, with a
 clk_core skew of 74.8 ps in the clock report, 12.764 mW of standard-cell power at the workload and
-1.082 mW in idle, and passes every project check but the Liberty view check. Release 4.1 meets
-setup by +19.5 ps (+25.1 ps on the readies) and FF hold by +15.4 ps, with 12.939 mW and 1.222 mW,
-but its clock report gives 100.9 ps of clk_core skew against 80 ps, in the banks branch. The
-Liberty view check fails on both, because it counts the readies' clk_core arc from the clk_axi pin.
-Neither release is closed while these stand; Open items lists them.
+1.082 mW in idle. Release 4.1 meets setup by +19.5 ps (+25.1 ps on the readies) and FF hold by
++14.0 ps, with a clk_core skew of 68.8 ps in the clock report, 12.946 mW and 1.216 mW. Each
+passes every project check but the Liberty view check, which counts the readies' clk_core arc
+from the clk_axi pin. Neither release is closed while it stands; Open items gives the reason.
 
 Release 4.0
 -----------
@@ -281,18 +282,19 @@ Open items
 Releases 3.2 and 4.1
 --------------------
 
-- Release 4.1's clock report gives 100.9 ps of clk_core skew against 80 ps, in the banks branch
-  (96.9 ps; the other branches 41.5 to 56.6 ps). Engine 0's bank channel 3 gate stands east of
-  its bank, and its five leaves west of the bank hang on a split of its trunk beside the trunk,
-  44 um away, at 319.5 to 329.7 ps. Release 4.0's balance stage gave 111.9 ps on this layout, and
-  six other trials of the balance stage and the tree step were not kept (run 037).
 - The Liberty view check (``check-views-liberty``) fails on both releases. It takes each port from
-  its clock pin with the far side clocked at 0, and the readies, launched by clk_core in mid
-  clk_axi cycle, read 1,392.6 ps (3.2) and 1,360.4 ps (4.1) at SS against 1,140 ps there, and in release 4.1 two
-  of their fast arcs are not below 90% of the slow ones, since 1,000 ps of each is the half
-  period. The
-  constraints and the sign-off count the budget from the mean clk_axi arrival, where the readies
-  meet with +22.0 and +25.1 ps (run 037). The check was left as it is.
+  its clock pin with the far side clocked at 0, as the plan judges the clock-to-output arcs of the
+  hand-off Liberty. The readies are closed by ``u_axi_port.core_live`` at the clk_core edge in mid
+  clk_axi cycle (design review R1 and R2), so from that edge at the clk_core pin the arc has
+  140 ps for the register's insertion, its clock to output, the gate and the wire to the pin. In
+  release 4.1 the register is clocked at 271.3 ps and the rest takes about 89 ps (run 038), and
+  within the skew target of 80 ps it could come no earlier than about 215 ps, since the latest
+  register of clk_core is at 295.1 ps. No layout therefore meets the check while the core enters
+  reset at the second clk_core edge, which the locked vectors take. The arcs read 1,392.6 ps
+  (3.2, run 037) and 1,360.4 ps (4.1, runs 037 and 038) at SS against 1,140 ps, and in release
+  4.1 two of the fast arcs are not below 90% of the slow ones, since 1,000 ps of each is the half
+  period. The constraints and the sign-off count the budget from the mean clk_axi arrival, where
+  the readies meet with +22.0 and +25.1 ps. The check was left as it is.
 - The flow's final report counts the output budget from a clk_axi register clocked about 20 ps
   before the one that the sign-off's helper takes, so it reads the readies some 25 to 35 ps worse
   than sign-off and its timing rounds chase a miss that sign-off does not see (-12.7 ps in the
@@ -300,7 +302,10 @@ Releases 3.2 and 4.1
 - Release 3.2's balance stage lets leaves launch into macro inputs with up to 20 ps less FF hold
   than release 3.1's keeps, and relies on the timing rounds after it to repair that hold. The
   sign-off's FF hold is +15.3 ps; how many buffers the rounds added there was not counted.
-  Release 4.1 takes the same stage.
+  Release 4.1 takes the same stage, with +14.0 ps of FF hold (run 038).
+- Release 4.1's balance stage judges a climb by the wire that it adds only through the distance
+  to the net, and sizes tree buffers on the registers' late arrivals alone; both were tried on
+  release 4.1's layout only (run 038).
 
 Release 3.1
 -----------
@@ -727,7 +732,8 @@ when the content of its inputs changes.
      - the sign-off, idle power run and project checks of releases 3.2 and 4.1: those of releases
        3.1 and 4.0 without release 3.1's netlist comparison, with the bound of the reset outputs
        (``reset-outputs-lp3``, ``reset-outputs-long2``, ``reset-outputs-fail``) and the pin offset
-       measure (``clock-offset-lp3``, ``clock-offset-long2``)
+       measure (``clock-offset-lp3``, ``clock-offset-long2``); ``signoff-checks-lp3-fail`` and
+       ``signoff-checks-long2-fail`` run the failing-input targets of releases 3.1 and 4.0 on them
    * - ``make lp3-cases``, ``make long2-cases``, ``make ci-function-lp3 ci-function-long2``
      - the regeneration of release 3.2's cases in a second copy, compared with the copy's locked
        vectors, and of release 4.1's, compared with ``tests/cases/long2`` (each with a ``-fail``

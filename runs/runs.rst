@@ -392,3 +392,14 @@ die's.
      - 0
      - 0
      - 23,417
+   * - `038 <038-release-4.1-clock.rst>`_
+     - a14f862
+     - release 4.1's balance stage: climbs only onto a net within 10 um, tree buffers above the
+       latest registers sized up (five trials); sign-off with ``--record``, SIGNOFF PASS; clock
+       report 68.8 ps, view check open (figures of release 4.1)
+     - +19.5
+     - 0
+     - +47.3 / +14.0
+     - 0
+     - 0
+     - 35,167

@@ -101,22 +101,22 @@ shiraz_awg_long2,bench_match_latency_cycles,10
 shiraz_awg_long2,bench_segment_interval_cycles,4
 shiraz_awg_long2,bench_window_end_ns,4622
 shiraz_awg_long2,bench_window_start_ns,2622
-shiraz_awg_long2,cell_area_um2,7567.71
+shiraz_awg_long2,cell_area_um2,7567.65
 shiraz_awg_long2,core_area_um2,33542.2
 shiraz_awg_long2,die_area_um2,35166.7
 shiraz_awg_long2,die_aspect_ratio,1.4
 shiraz_awg_long2,excepted_endpoints,108
 shiraz_awg_long2,exceptions,15
-shiraz_awg_long2,hold_slack_ns,0.015436
+shiraz_awg_long2,hold_slack_ns,0.014019
 shiraz_awg_long2,match_latency_spread_cycles,0
 shiraz_awg_long2,max_delays_ns,0.7
 shiraz_awg_long2,period_ns,1
-shiraz_awg_long2,power_mw,81.1103
+shiraz_awg_long2,power_mw,81.1171
 shiraz_awg_long2,setup_slack_ns,0.019519
-shiraz_awg_long2,standard_cell_power_mw,12.9394
+shiraz_awg_long2,standard_cell_power_mw,12.9462
 shiraz_awg_long2,synth_cells,39374
 shiraz_awg_long2,timed_endpoints,40081
-shiraz_awg_long2,wire_length_um,515091
+shiraz_awg_long2,wire_length_um,515146
 shiraz_awg_lp,bench_dac_samples_per_cycle,2
 shiraz_awg_lp,bench_match_latency_cycles,10
 shiraz_awg_lp,bench_segment_interval_cycles,4
