@@ -175,12 +175,17 @@ $(LP2_CLOCK_REPORT): $(LP2_FINAL).odb $(LP2_SYNTH) $(LP2_HANDOFF)/$(TOP)_slow.sp
 
 lp2-clock-report: $(LP2_CLOCK_REPORT)
 
+# Release 3.0's layout and constraints, the bad input of the failing-input targets; a release built
+# on another copy of release 3.0 names release 3.0's own.
+LP2_BASE_FLOW ?= $(LP_FLOW)
+LP2_BASE_SDC ?= $(LP_SDC)
+
 # The release's layout must fail without constraints, and with clk_core at 300 ps on its leaf
 # enables alone, since insertion, skew and gate arrivals do not depend on the period. The release
 # 1.2 layout has no leaf gate and must fail on their count alone, when synthesis has made some,
 # and release 3.0's layout, at 79.6 ps, on skew alone.
 lp2-clock-report-fail: $(LP2_FINAL).odb $(LP2_SYNTH) $(LP2_HANDOFF)/$(TOP)_slow.spef $(ECO2_FLOW)/8_final.odb \
-  $(ECO2_HANDOFF)/$(TOP)_slow.spef $(LP_FLOW)/6_final.odb $(LP_HANDOFF)/$(TOP)_slow.spef
+  $(ECO2_HANDOFF)/$(TOP)_slow.spef $(LP2_BASE_FLOW)/6_final.odb $(LP2_BASE_FLOW)/handoff/$(TOP)_slow.spef
 	@mkdir -p $(LP2_DAMAGED)
 	@$(call expect_failure,$(call lp2_clock_check,$(LP2_FINAL).def,,$(LP2_HANDOFF)/$(TOP)_slow.spef,$(LP2_DAMAGED)/clock_report_no_sdc.raw),\
 	  $(LP2_DAMAGED)/clock_report_no_sdc.log)
@@ -199,7 +204,7 @@ lp2-clock-report-fail: $(LP2_FINAL).odb $(LP2_SYNTH) $(LP2_HANDOFF)/$(TOP)_slow.
 	@[ "$$(grep -c 'FAIL$$' $(LP2_DAMAGED)/clock_report_1.2.log)" = 1 ] \
 	  && grep -q '^leaf gates, .*FAIL$$' $(LP2_DAMAGED)/clock_report_1.2.log \
 	  || { echo "the release 1.2 layout did not fail on the count of leaf gates alone"; exit 1; }
-	@$(call expect_failure,$(call lp2_clock_check,$(LP_FLOW)/6_final.def,$(LP_SDC),$(LP_HANDOFF)/$(TOP)_slow.spef,$(LP2_DAMAGED)/clock_report_3.0.raw),\
+	@$(call expect_failure,$(call lp2_clock_check,$(LP2_BASE_FLOW)/6_final.def,$(LP2_BASE_SDC),$(LP2_BASE_FLOW)/handoff/$(TOP)_slow.spef,$(LP2_DAMAGED)/clock_report_3.0.raw),\
 	  $(LP2_DAMAGED)/clock_report_3.0.log)
 	@grep -q '^clk_core, all branches skew, release target .*FAIL$$' $(LP2_DAMAGED)/clock_report_3.0.log \
 	  && [ "$$(grep -c 'FAIL$$' $(LP2_DAMAGED)/clock_report_3.0.log)" = 1 ] \

@@ -17,7 +17,7 @@ lp2-check-hold-buffers: $(LP2_FINAL).odb
 # nets must fail as unreadable.
 lp2-check-hold-buffers-fail: $(LP2_FINAL).odb
 	@mkdir -p $(LP2_DAMAGED)
-	@$(call expect_failure,$(call lp2_hold_buffers,$(LP_FLOW)/6_final.def),$(LP2_DAMAGED)/hold_buffers_3.0.log)
+	@$(call expect_failure,$(call lp2_hold_buffers,$(LP2_BASE_FLOW)/6_final.def),$(LP2_DAMAGED)/hold_buffers_3.0.log)
 	@grep -q '^hold buffers driving a scan input .*FAIL$$' $(LP2_DAMAGED)/hold_buffers_3.0.log \
 	  && ! grep -q '^read layout .*FAIL$$' $(LP2_DAMAGED)/hold_buffers_3.0.log \
 	  || { echo "release 3.0's layout did not fail on its counts"; exit 1; }

@@ -126,11 +126,13 @@ signoff-checks-long2:
 	exit $$status
 
 # each project check of releases 3.1 and 4.0 on its bad inputs, on the layouts and files of releases
-# 3.2 and 4.1; release 3.2 leaves out the byte comparison with release 3.0's netlist, as above
+# 3.2 and 4.1; release 3.2 leaves out the byte comparison with release 3.0's netlist, as above, and
+# takes release 3.0's own layout as the bad input where release 3.1's targets take it
 LP3_OWN_FAIL_CHECKS := $(filter-out lp2-check-netlist-fail,$(LP2_OWN_FAIL_CHECKS))
 
-signoff-checks-lp3-fail:
-	@$(MAKE) --no-print-directory signoff-checks-lp2-fail $(LP3_SETTINGS) LP2_OWN_FAIL_CHECKS="$(LP3_OWN_FAIL_CHECKS)"
+signoff-checks-lp3-fail: $(LP_FLOW)/6_final.odb $(LP_HANDOFF)/$(TOP)_slow.spef
+	@$(MAKE) --no-print-directory signoff-checks-lp2-fail $(LP3_SETTINGS) LP2_OWN_FAIL_CHECKS="$(LP3_OWN_FAIL_CHECKS)" \
+	  LP2_BASE_FLOW=$(LP_FLOW) LP2_BASE_SDC=$(LP_SDC)
 
 signoff-checks-long2-fail:
 	@$(MAKE) --no-print-directory signoff-checks-long-fail $(LONG2_SETTINGS)
