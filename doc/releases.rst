@@ -301,8 +301,10 @@ Releases 3.2 and 4.1
   flow, +22.0 ps at sign-off on release 3.2).
 - Release 3.2's balance stage lets leaves launch into macro inputs with up to 20 ps less FF hold
   than release 3.1's keeps, and relies on the timing rounds after it to repair that hold. The
-  sign-off's FF hold is +15.3 ps; how many buffers the rounds added there was not counted.
-  Release 4.1 takes the same stage, with +14.0 ps of FF hold (run 038).
+  sign-off's FF hold is +15.3 ps. Release 4.1 takes the same stage, with +14.0 ps of FF hold
+  (run 038). The timing rounds after the stage inserted 227 hold buffers in release 3.2 (175, 48
+  and 4 in their three rounds, from the logs of the layout of run 037) and 9 in release 4.1 (run
+  038); how many of them the allowance caused was not separated.
 - Release 4.1's balance stage judges a climb by the wire that it adds only through the distance
   to the net, and sizes tree buffers on the registers' late arrivals alone; both were tried on
   release 4.1's layout only (run 038).

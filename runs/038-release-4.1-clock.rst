@@ -123,6 +123,22 @@ LEF, SPEF and GDS views, the views' clocks and the hand-off timing), but two:
 - ``check-views-liberty-fail`` stops before its damaged views, by design, because the intact slow
   view must pass first and fails on the readies' arc.
 
+``make signoff-checks-lp3-fail`` ran the failing-input targets of release 3.1 on release 3.2's
+layout of run 037. Two of them take release 3.0's layout as their bad input, and with release
+3.2's settings they named release 3.0's recipe on release 3.2's copy, which stopped in placement
+on its scan enable check, so neither could fail as it should. With release 3.0's own
+layout (commit c7d17bc, release 3.0 rebuilt in ``build/lp``), every target failed on its bad
+inputs as it should, among them the placed netlist's equivalence with an ``XOR2x2`` made an
+``XNOR2x2`` (NOT-EQUIVALENT, where release 3.1's ends without an answer), release 3.0's hold
+buffers (4,093, 2,282 on scan inputs) and release 3.0's clock report (79.6 ps against 75), but
+the Liberty view's, for the reason above.
+
+Continuous integration
+----------------------
+
+``.ci/run`` (``make landing``) passed in 1,134 s on a fresh clone of commit 5c99165 with an empty
+HOME.
+
 Not run
 -------
 
