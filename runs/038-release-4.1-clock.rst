@@ -136,8 +136,8 @@ the Liberty view's, for the reason above.
 Continuous integration
 ----------------------
 
-``.ci/run`` (``make landing``) passed in 1,134 s on a fresh clone of commit 5c99165 with an empty
-HOME.
+``.ci/run`` (``make landing``) passed in 1,134 s on a fresh clone of commit 5c99165 and in 1,121 s
+on one of commit 7ee3856, which has the failing-input wrappers, each with an empty HOME.
 
 Not run
 -------
