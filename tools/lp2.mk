@@ -30,4 +30,18 @@ lp2-equivalence-fail: $(LP2_FLOW)/3_4_detail.odb $(LP2_FLOW)/1_synth.v
 	@grep -q 'Verdict: NOT-EQUIVALENT' $(LP2_DAMAGED)/equivalence.log || \
 	  { echo "$(LP2_DAMAGED)/equivalence.log: the proof stopped without a verdict"; exit 1; }
 
-.PHONY: lp2-equivalence lp2-equivalence-final lp2-equivalence-fail
+# The placed netlist with the output buffer of dac_valid made an inverter, release 4.0's bad input,
+# which the proof must reject too. The XOR2x2 case above ends INCONCLUSIVE on release 3.1's
+# placed netlist and stays, listed as a miss.
+lp2-equivalence-fail-output: $(LP2_FLOW)/3_4_detail.odb $(LP2_FLOW)/1_synth.v
+	@mkdir -p $(LP2_DAMAGED)
+	@perl -0pe 's/\bBUFx\d+f?_ASAP7_75t_(\w+)(\s+\S+\s*\(\.A\([^)]*\),\s*\.Y\(dac_valid\)\))/INVx2_ASAP7_75t_$$1$$2/' \
+	  $(LP2_FLOW)/3_4_detail.v > $(LP2_DAMAGED)/3_4_detail_output.v
+	@! cmp -s $(LP2_FLOW)/3_4_detail.v $(LP2_DAMAGED)/3_4_detail_output.v || \
+	  { echo "$(LP2_DAMAGED)/3_4_detail_output.v: the netlist was not damaged"; exit 1; }
+	@$(call expect_failure,$(call lp2_equivalence,$(LP2_DAMAGED)/3_4_detail_output.v,$(LP2_DAMAGED)/equivalence_output),\
+	  $(LP2_DAMAGED)/equivalence_output.log)
+	@grep -q 'Verdict: NOT-EQUIVALENT' $(LP2_DAMAGED)/equivalence_output.log || \
+	  { echo "$(LP2_DAMAGED)/equivalence_output.log: the proof stopped without a verdict"; exit 1; }
+
+.PHONY: lp2-equivalence lp2-equivalence-final lp2-equivalence-fail lp2-equivalence-fail-output
