@@ -314,7 +314,9 @@ Release 3.1
 
 - The failing case of the placed netlist's equivalence, the first ``XOR2x2`` made an ``XNOR2x2``,
   ends INCONCLUSIVE in the equivalence tool on release 3.1's placed netlist, not NOT-EQUIVALENT as
-  on release 3.0's, so ``make lp2-equivalence-fail`` fails (run 033).
+  on release 3.0's, so ``make lp2-equivalence-fail`` fails (run 033). A second bad input, the
+  output buffer of ``dac_valid`` made an inverter (``make lp2-equivalence-fail-output``), ends
+  NOT-EQUIVALENT on the placed netlists of releases 3.1 and 3.2 (run 038).
 - Setup at SS is +6.0 ps, against +21.5 ps in release 3.0, on a path from ``u_gain1`` into the
   DAC register ``u_mix.dac_data[14]``. The DAC clock-to-output arc of ``dac_data[24]`` is 530.6 ps
   against a budget of 570 ps (456.7 ps in release 3.0), because its register also drives a scan

@@ -305,7 +305,7 @@ signoff-checks-lp2: $(LP2_FINAL).odb $(LP2_FINAL).gds lp2-handoff
 	exit $$status
 
 # each check of the release on its bad inputs
-LP2_OWN_FAIL_CHECKS := lp2-check-netlist-fail lp2-equivalence-fail lp2-hold-estimate-fail lp2-handoff-arrivals-fail lp2-check-hold-buffers-fail lp2-check-hold-margin-fail lp2-check-floorplan-fail lp2-clock-report-fail lp2-check-scan-shift-fail lp2-check-abstract-fail \
+LP2_OWN_FAIL_CHECKS := lp2-check-netlist-fail lp2-equivalence-fail lp2-equivalence-fail-output lp2-hold-estimate-fail lp2-handoff-arrivals-fail lp2-check-hold-buffers-fail lp2-check-hold-margin-fail lp2-check-floorplan-fail lp2-clock-report-fail lp2-check-scan-shift-fail lp2-check-abstract-fail \
   lp2-abstract-trial-fail lp2-check-pins-fail lp2-check-idle-power-fail check-slvt-fail check-four-state-fail \
   lp2-flow-gate-fail lp2-check-floorplan-placed-fail
 LP2_FINAL_FAIL_CHECKS := check-units-fail check-views-fail check-views-clocks-fail check-handoff-timing-fail

@@ -133,6 +133,14 @@ inputs as it should, among them the placed netlist's equivalence with an ``XOR2x
 buffers (4,093, 2,282 on scan inputs) and release 3.0's clock report (79.6 ps against 75), but
 the Liberty view's, for the reason above.
 
+Release 3.1's placed-netlist equivalence
+----------------------------------------
+
+Its failing case, the first ``XOR2x2`` made an ``XNOR2x2``, ends INCONCLUSIVE on release 3.1's
+placed netlist (run 033) and stays. A second bad input, release 4.0's, makes the output buffer of
+``dac_valid`` an inverter (``make lp2-equivalence-fail-output``, commit 43c8365): the proof ended
+NOT-EQUIVALENT on the placed netlists of releases 3.1 and 3.2, each in about a minute.
+
 Continuous integration
 ----------------------
 
