@@ -145,7 +145,8 @@ Continuous integration
 ----------------------
 
 ``.ci/run`` (``make landing``) passed in 1,134 s on a fresh clone of commit 5c99165 and in 1,121 s
-on one of commit 7ee3856, which has the failing-input wrappers, each with an empty HOME.
+on one of commit 7ee3856, which has the failing-input wrappers, and in 1,010 s on one of commit
+2d3b29f, the last of the run, each with an empty HOME.
 
 Not run
 -------
